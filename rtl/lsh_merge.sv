@@ -1,0 +1,348 @@
+// Candidate merge and seen map
+
+module lsh_merge #(
+  parameter int SLOT_W = 3,
+  parameter int STORE_DEPTH = 8,
+  parameter int BANK_DEPTH = 16
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+
+  input  logic [3:0]             head_valid,
+  input  logic [3:0]             head_empty,
+  input  logic [3:0][9:0]        head_id,
+  input  logic [3:0]             head_last,
+  input  logic [3:0]             head_truncated,
+  input  logic [3:0]             second_valid,
+  input  logic [3:0][9:0]        second_id,
+  input  logic [3:0]             second_last,
+  input  logic [3:0]             second_truncated,
+  output logic [3:0][1:0]        take_count,
+
+  input  logic                   merge_valid,
+  input  logic                   merge_insert,
+  input  logic [9:0]             merge_id,
+  input  logic [SLOT_W-1:0]      merge_slot,
+  output logic                   merge_advance,
+
+  output logic [1:0]             bank_valid,
+  input  logic [1:0]             bank_ready,
+  output logic [1:0]             bank_write,
+  output logic [1:0][8:0]        bank_row,
+  output logic [1:0][9:0]        bank_id,
+  output logic [1:0][SLOT_W-1:0] bank_slot,
+
+  output logic [1:0]             count_valid,
+  input  logic [1:0]             count_ready,
+  output logic [1:0][9:0]        count_value,
+  output logic [1:0][SLOT_W-1:0] count_slot,
+  output logic [1:0]             count_truncated
+);
+
+  localparam int BANK_LEVEL_W = $clog2(BANK_DEPTH + 1);
+  localparam int COUNT_LEVEL_W = $clog2(STORE_DEPTH + 1);
+  localparam int BANK_ENTRY_W = 11 + SLOT_W;
+  localparam int COUNT_ENTRY_W = 11 + SLOT_W;
+
+  // Two tokens in flight plus the one being issued may each push two entries.
+  localparam int BANK_ISSUE_LEVEL = BANK_DEPTH - 6;
+
+  logic [3:0]        stream_done_q;
+  logic              first_pending_q;
+  logic              truncated_q;
+
+  logic [3:0]        head_ok;
+  logic [3:0]        second_ok;
+  logic [3:0]        marker;
+  logic              pick0_valid;
+  logic              pick1_valid;
+  logic [9:0]        pick0_id;
+  logic [9:0]        pick1_id;
+  logic [3:0][1:0]   pick_count;
+  logic [3:0]        stream_end;
+  logic [3:0]        stream_end_truncated;
+  logic              query_end;
+  logic              query_truncated;
+  logic              bank_room;
+  logic              query_step;
+  logic              insert_step;
+
+  logic              token_first_q;
+  logic              token_valid0_q;
+  logic              token_valid1_q;
+  logic [9:0]        token_id0_q;
+  logic [9:0]        token_id1_q;
+  logic              token_write_q;
+  logic              token_end_q;
+  logic              token_truncated_q;
+  logic [SLOT_W-1:0] token_slot_q;
+
+  logic [1023:0]     seen_q;
+  logic [1023:0]     seen_set;
+  logic [31:0]       set0_high;
+  logic [31:0]       set0_low;
+  logic [31:0]       set1_high;
+  logic [31:0]       set1_low;
+  logic              duplicate0;
+  logic              duplicate1;
+
+  logic              unique0_q;
+  logic              unique1_q;
+  logic [9:0]        unique_id0_q;
+  logic [9:0]        unique_id1_q;
+  logic              unique_write_q;
+  logic              unique_end_q;
+  logic              unique_truncated_q;
+  logic [SLOT_W-1:0] unique_slot_q;
+
+  logic [1:0][9:0]               bank_reads_q;
+  logic [1:0][BANK_LEVEL_W-1:0]  bank_level;
+  logic [1:0][COUNT_LEVEL_W-1:0] count_level;
+
+  // Find what each stream offers to the current query
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      head_ok[k] = ~stream_done_q[k] & head_valid[k] & ~head_empty[k];
+      second_ok[k] = head_ok[k] & second_valid[k] & ~head_last[k];
+      marker[k] = ~stream_done_q[k] & head_valid[k] & head_empty[k];
+    end
+  end
+
+  // Pick up to two IDs, lowest stream first
+  always_comb begin
+    pick0_valid = 1'b0;
+    pick1_valid = 1'b0;
+    pick0_id = '0;
+    pick1_id = '0;
+    for (int k = 0; k < 4; k++) begin
+      pick_count[k] = 2'd0;
+      if (head_ok[k] && !pick1_valid) begin
+        if (!pick0_valid) begin
+          pick0_valid = 1'b1;
+          pick0_id = head_id[k];
+          pick_count[k] = 2'd1;
+          if (second_ok[k]) begin
+            pick1_valid = 1'b1;
+            pick1_id = second_id[k];
+            pick_count[k] = 2'd2;
+          end
+        end else begin
+          pick1_valid = 1'b1;
+          pick1_id = head_id[k];
+          pick_count[k] = 2'd1;
+        end
+      end
+    end
+  end
+
+  // Detect streams that finish the query this cycle
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      stream_end[k] = marker[k];
+      stream_end_truncated[k] = marker[k] & head_truncated[k];
+      if (pick_count[k] == 2'd1) begin
+        stream_end[k] = head_last[k];
+        stream_end_truncated[k] = head_last[k] & head_truncated[k];
+      end
+      if (pick_count[k] == 2'd2) begin
+        stream_end[k] = second_last[k];
+        stream_end_truncated[k] = second_last[k] & second_truncated[k];
+      end
+    end
+  end
+
+  // End the query once every stream has ended
+  assign query_end = &(stream_done_q | stream_end);
+  assign query_truncated = truncated_q | (|stream_end_truncated);
+
+  // Issue only when both bank queues can absorb everything in flight
+  assign bank_room = (bank_level[0] <= BANK_LEVEL_W'(BANK_ISSUE_LEVEL))
+                   & (bank_level[1] <= BANK_LEVEL_W'(BANK_ISSUE_LEVEL));
+  assign query_step = merge_valid & ~merge_insert & bank_room & (pick0_valid | (|marker));
+  assign insert_step = merge_valid & merge_insert & bank_room;
+  assign merge_advance = (query_step & query_end) | insert_step;
+
+  // Pop what each stream gave
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      take_count[k] = query_step ? (pick_count[k] | {1'b0, marker[k]}) : 2'd0;
+    end
+  end
+
+  // Track stream completion within the query
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stream_done_q <= '0;
+      first_pending_q <= 1'b1;
+      truncated_q <= 1'b0;
+    end else if (query_step) begin
+      first_pending_q <= query_end;
+      if (query_end) begin
+        stream_done_q <= '0;
+        truncated_q <= 1'b0;
+      end else begin
+        stream_done_q <= stream_done_q | stream_end;
+        truncated_q <= query_truncated;
+      end
+    end
+  end
+
+  // Register the selected pair or the insert write
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      token_first_q <= 1'b0;
+      token_valid0_q <= 1'b0;
+      token_valid1_q <= 1'b0;
+      token_id0_q <= '0;
+      token_id1_q <= '0;
+      token_write_q <= 1'b0;
+      token_end_q <= 1'b0;
+      token_truncated_q <= 1'b0;
+      token_slot_q <= '0;
+    end else begin
+      token_first_q <= query_step & first_pending_q;
+      token_valid0_q <= query_step & pick0_valid;
+      token_valid1_q <= query_step & pick1_valid;
+      token_id0_q <= insert_step ? merge_id : pick0_id;
+      token_id1_q <= pick1_id;
+      token_write_q <= insert_step;
+      token_end_q <= query_step & query_end;
+      token_truncated_q <= query_truncated;
+      token_slot_q <= merge_slot;
+    end
+  end
+
+  // Check both IDs against the map and each other
+  // The first pair of a query sees an empty map, so the previous query's bits never suppress it.
+  assign duplicate0 = ~token_first_q & seen_q[token_id0_q];
+  assign duplicate1 = (~token_first_q & seen_q[token_id1_q])
+                    | (token_valid0_q & (token_id0_q == token_id1_q));
+
+  // Decode both IDs in two halves
+  always_comb begin
+    for (int j = 0; j < 32; j++) begin
+      set0_high[j] = token_valid0_q & (token_id0_q[9:5] == 5'(j));
+      set0_low[j] = token_id0_q[4:0] == 5'(j);
+      set1_high[j] = token_valid1_q & (token_id1_q[9:5] == 5'(j));
+      set1_low[j] = token_id1_q[4:0] == 5'(j);
+    end
+  end
+
+  // Combine the halves into one bit per ID
+  always_comb begin
+    for (int i = 0; i < 1024; i++) begin
+      seen_set[i] = (set0_high[i / 32] & set0_low[i % 32]) | (set1_high[i / 32] & set1_low[i % 32]);
+    end
+  end
+
+  // Clear on a query's first pair and set both IDs
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seen_q <= '0;
+    end else begin
+      seen_q <= (seen_q & {1024{~token_first_q}}) | seen_set;
+    end
+  end
+
+  // Register the unique IDs
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      unique0_q <= 1'b0;
+      unique1_q <= 1'b0;
+      unique_id0_q <= '0;
+      unique_id1_q <= '0;
+      unique_write_q <= 1'b0;
+      unique_end_q <= 1'b0;
+      unique_truncated_q <= 1'b0;
+      unique_slot_q <= '0;
+    end else begin
+      unique0_q <= token_valid0_q & ~duplicate0;
+      unique1_q <= token_valid1_q & ~duplicate1;
+      unique_id0_q <= token_id0_q;
+      unique_id1_q <= token_id1_q;
+      unique_write_q <= token_write_q;
+      unique_end_q <= token_end_q;
+      unique_truncated_q <= token_truncated_q;
+      unique_slot_q <= token_slot_q;
+    end
+  end
+
+  // Push into the bank and count queues
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    logic                     front;
+    logic                     front_read;
+    logic                     back;
+    logic [1:0]               push_count;
+    logic [BANK_ENTRY_W-1:0]  front_entry;
+    logic [BANK_ENTRY_W-1:0]  back_entry;
+    logic [9:0]               reads_total;
+    logic [BANK_ENTRY_W-1:0]  head_entry;
+    logic [COUNT_ENTRY_W-1:0] count_entry;
+    logic [COUNT_ENTRY_W-1:0] count_head;
+
+    // Steer this bank's IDs, first ID ahead
+    assign front_read = unique0_q & (unique_id0_q[0] == 1'(b));
+    assign front = front_read | (unique_write_q & (unique_id0_q[0] == 1'(b)));
+    assign back = unique1_q & (unique_id1_q[0] == 1'(b));
+    assign push_count = {front & back, front ^ back};
+    assign front_entry = {unique_write_q, unique_id0_q, unique_slot_q};
+    assign back_entry = {1'b0, unique_id1_q, unique_slot_q};
+    // Count this query's reads per bank
+    assign reads_total = bank_reads_q[b] + 10'(front_read) + 10'(back);
+    assign count_entry = {reads_total, unique_slot_q, unique_truncated_q};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bank_reads_q[b] <= '0;
+      end else begin
+        bank_reads_q[b] <= unique_end_q ? 10'd0 : reads_total;
+      end
+    end
+
+    // Queue reads and writes for the bank
+    lsh_fifo #(
+      .WIDTH(BANK_ENTRY_W),
+      .DEPTH(BANK_DEPTH)
+    ) u_bank_queue (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .in_count  (push_count),
+      .in_data0  (front ? front_entry : back_entry),
+      .in_data1  (back_entry),
+      .out_count ({1'b0, bank_valid[b] & bank_ready[b]}),
+      .out_data0 (head_entry),
+      .out_data1 (),
+      .level     (bank_level[b])
+    );
+
+    assign bank_valid[b] = bank_level[b] != '0;
+    assign bank_write[b] = head_entry[BANK_ENTRY_W-1];
+    assign bank_id[b] = head_entry[SLOT_W +: 10];
+    assign bank_row[b] = head_entry[SLOT_W + 1 +: 9];
+    assign bank_slot[b] = head_entry[SLOT_W-1:0];
+
+    // Queue one count per query
+    // It is only as deep as the request store and can never overflow, because a query keeps its
+    // store entry until the distance unit has taken its count.
+    lsh_fifo #(
+      .WIDTH(COUNT_ENTRY_W),
+      .DEPTH(STORE_DEPTH)
+    ) u_count_queue (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .in_count  ({1'b0, unique_end_q}),
+      .in_data0  (count_entry),
+      .in_data1  (count_entry),
+      .out_count ({1'b0, count_valid[b] & count_ready[b]}),
+      .out_data0 (count_head),
+      .out_data1 (),
+      .level     (count_level[b])
+    );
+
+    assign count_valid[b] = count_level[b] != '0;
+    assign count_value[b] = count_head[COUNT_ENTRY_W-1 -: 10];
+    assign count_slot[b] = count_head[SLOT_W:1];
+    assign count_truncated[b] = count_head[0];
+  end
+
+endmodule

@@ -1,0 +1,152 @@
+// Request store
+
+module lsh_request_store #(
+  parameter int DEPTH = 8,
+  parameter int SLOT_W = 3
+) (
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     scan_en,
+
+  input  logic                     write,
+  input  logic [255:0]             write_desc,
+  input  logic [15:0]              write_tag,
+  input  logic                     write_insert,
+  output logic                     room,
+  output logic                     room_next,
+  output logic                     empty,
+
+  output logic                     merge_valid,
+  output logic                     merge_insert,
+  output logic [9:0]               merge_id,
+  output logic [SLOT_W-1:0]        merge_slot,
+  input  logic                     merge_advance,
+
+  input  logic [1:0][SLOT_W-1:0]   store_rd_slot,
+  output logic [1:0][255:0]        store_rd_desc,
+  input  logic [SLOT_W-1:0]        select_slot,
+  output logic [15:0]              select_tag,
+
+  input  logic [1:0]               insert_done,
+  input  logic [1:0][SLOT_W-1:0]   insert_done_slot,
+  input  logic                     query_done,
+  input  logic [SLOT_W-1:0]        query_done_slot
+);
+
+  localparam int COUNT_W = $clog2(DEPTH + 1);
+
+  logic [255:0]       desc_entry [DEPTH];
+  logic [15:0]        tag_entry [DEPTH];
+  logic [DEPTH-1:0]   insert_q;
+  logic [DEPTH-1:0]   done_q;
+  logic [SLOT_W-1:0]  write_ptr_q;
+  logic [SLOT_W-1:0]  merge_ptr_q;
+  logic [SLOT_W-1:0]  free_ptr_q;
+  logic [COUNT_W-1:0] used_q;
+  logic [COUNT_W-1:0] unmerged_q;
+  logic [COUNT_W-1:0] used_next;
+  logic               release_head;
+  logic [DEPTH-1:0]   entry_write;
+  logic [DEPTH-1:0]   entry_done;
+
+  // Step a slot pointer around the ring
+  function automatic logic [SLOT_W-1:0] step(input logic [SLOT_W-1:0] ptr);
+    return (ptr == SLOT_W'(DEPTH - 1)) ? '0 : ptr + 1'b1;
+  endfunction
+
+  // Gate each entry's clock on its write
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic         gated_clk;
+    logic [255:0] desc_q;
+    logic [15:0]  tag_q;
+
+    assign entry_write[e] = write & (write_ptr_q == SLOT_W'(e));
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (entry_write[e]),
+      .scan_en   (scan_en),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      desc_q <= write_desc;
+      tag_q <= write_tag;
+    end
+
+    assign desc_entry[e] = desc_q;
+    assign tag_entry[e] = tag_q;
+  end
+
+  // Collect completions from both banks and the selection
+  always_comb begin
+    for (int e = 0; e < DEPTH; e++) begin
+      entry_done[e] = (insert_done[0] & (insert_done_slot[0] == SLOT_W'(e)))
+                    | (insert_done[1] & (insert_done_slot[1] == SLOT_W'(e)))
+                    | (query_done & (query_done_slot == SLOT_W'(e)));
+    end
+  end
+
+  // Free the oldest entry once it is done
+  assign release_head = done_q[free_ptr_q];
+
+  // Keep kind and completion per entry
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      insert_q <= '0;
+      done_q <= '0;
+    end else begin
+      for (int e = 0; e < DEPTH; e++) begin
+        if (entry_write[e]) begin
+          insert_q[e] <= write_insert;
+        end
+        if (release_head && free_ptr_q == SLOT_W'(e)) begin
+          done_q[e] <= 1'b0;
+        end else if (entry_done[e]) begin
+          done_q[e] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Move the write, merge and free pointers
+  assign used_next = used_q + COUNT_W'(write) - COUNT_W'(release_head);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_ptr_q <= '0;
+      merge_ptr_q <= '0;
+      free_ptr_q <= '0;
+      used_q <= '0;
+      unmerged_q <= '0;
+    end else begin
+      if (write) begin
+        write_ptr_q <= step(write_ptr_q);
+      end
+      if (merge_advance) begin
+        merge_ptr_q <= step(merge_ptr_q);
+      end
+      if (release_head) begin
+        free_ptr_q <= step(free_ptr_q);
+      end
+      used_q <= used_next;
+      unmerged_q <= unmerged_q + COUNT_W'(write) - COUNT_W'(merge_advance);
+    end
+  end
+
+  // Report room and the merge position
+  assign room = used_q != COUNT_W'(DEPTH);
+  assign room_next = used_next != COUNT_W'(DEPTH);
+  assign empty = used_q == '0;
+
+  assign merge_valid = unmerged_q != '0;
+  assign merge_insert = insert_q[merge_ptr_q];
+  assign merge_id = tag_entry[merge_ptr_q][9:0];
+  assign merge_slot = merge_ptr_q;
+
+  // Read the descriptors and the tag
+  assign store_rd_desc[0] = desc_entry[store_rd_slot[0]];
+  assign store_rd_desc[1] = desc_entry[store_rd_slot[1]];
+  assign select_tag = tag_entry[select_slot];
+
+endmodule

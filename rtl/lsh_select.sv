@@ -1,0 +1,192 @@
+// Match selection
+
+module lsh_select #(
+  parameter int SLOT_W = 3
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+
+  // Ratio test threshold
+  input  logic [7:0]        ratio,
+
+  // Bank 0 partial result, whose slot stands for both banks
+  input  logic              result0_valid,
+  output logic              result0_ready,
+  input  logic [SLOT_W-1:0] result0_slot,
+  input  logic [8:0]        result0_best_distance,
+  input  logic [9:0]        result0_best_id,
+  input  logic [8:0]        result0_second_distance,
+  input  logic              result0_truncated,
+
+  // Bank 1 partial result
+  input  logic              result1_valid,
+  output logic              result1_ready,
+  input  logic [8:0]        result1_best_distance,
+  input  logic [9:0]        result1_best_id,
+  input  logic [8:0]        result1_second_distance,
+  input  logic              result1_truncated,
+
+  // Request store tag port
+  output logic [SLOT_W-1:0] select_slot,
+  input  logic [15:0]       select_tag,
+
+  // Query completion
+  output logic              query_done,
+  output logic [SLOT_W-1:0] query_done_slot,
+
+  // Match stream
+  output logic              match_valid,
+  input  logic              match_ready,
+  output logic [45:0]       match_record
+);
+
+  localparam logic [8:0] NO_DISTANCE = 9'd511;
+  localparam logic [8:0] NO_SECOND_IN_TEST = 9'd256;
+  localparam int RECORD_DEPTH = 4;
+
+  logic                  running;
+
+  logic                  bank0_wins;
+  logic [8:0]            winner_best_distance;
+  logic [9:0]            winner_best_id;
+  logic [8:0]            winner_second_distance;
+  logic [8:0]            loser_best_distance;
+  logic                  pair_fire;
+
+  logic                  combined_valid;
+  logic [SLOT_W-1:0]     combined_slot;
+  logic [8:0]            combined_best_distance;
+  logic [9:0]            combined_best_id;
+  logic [8:0]            combined_second_distance;
+  logic                  combined_truncated;
+
+  logic                  found;
+  logic [8:0]            second_for_test;
+  logic [16:0]           scaled_best;
+  logic [16:0]           scaled_second;
+  logic                  accepted;
+  logic [45:0]           new_record;
+
+  logic [RECORD_DEPTH-1:0]       record_valid;
+  logic [RECORD_DEPTH-1:0][45:0] record_entry;
+  logic [RECORD_DEPTH-1:0][45:0] following_entry;
+  logic [RECORD_DEPTH-1:0]       shifted_valid;
+  logic [RECORD_DEPTH-1:0]       push_here;
+  logic                          record_pop;
+  logic                          record_push;
+
+  // Leave reset
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+    end else begin
+      running <= 1'b1;
+    end
+  end
+
+  // Pick the better bank
+  assign bank0_wins = (result0_best_distance < result1_best_distance)
+                    | ((result0_best_distance == result1_best_distance)
+                      & (result0_best_id < result1_best_id));
+
+  assign winner_best_distance = bank0_wins ? result0_best_distance : result1_best_distance;
+  assign winner_best_id = bank0_wins ? result0_best_id : result1_best_id;
+  assign winner_second_distance = bank0_wins ? result0_second_distance : result1_second_distance;
+  assign loser_best_distance = bank0_wins ? result1_best_distance : result0_best_distance;
+
+  // Take both banks' results of one query
+  assign pair_fire = running & result0_valid & result1_valid & (~combined_valid | record_push);
+  assign result0_ready = pair_fire;
+  assign result1_ready = pair_fire;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      combined_valid <= 1'b0;
+    end else if (pair_fire) begin
+      combined_valid <= 1'b1;
+    end else if (record_push) begin
+      combined_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pair_fire) begin
+      combined_slot <= result0_slot;
+      combined_best_distance <= winner_best_distance;
+      combined_best_id <= winner_best_id;
+      if (loser_best_distance < winner_second_distance) begin
+        combined_second_distance <= loser_best_distance;
+      end else begin
+        combined_second_distance <= winner_second_distance;
+      end
+      combined_truncated <= result0_truncated | result1_truncated;
+    end
+  end
+
+  // Apply the ratio test. Count a missing second distance as 256 here, because with 511 a lone
+  // candidate would pass at any distance once the ratio exceeds 128.
+  assign found = combined_best_distance != NO_DISTANCE;
+  assign second_for_test = (combined_second_distance == NO_DISTANCE) ? NO_SECOND_IN_TEST
+                                                                     : combined_second_distance;
+  assign scaled_best = {combined_best_distance, 8'd0};
+  assign scaled_second = ratio * second_for_test;
+  assign accepted = found & (scaled_best < scaled_second);
+
+  // Form the record
+  assign select_slot = combined_slot;
+  assign new_record = {select_tag, combined_best_id, combined_best_distance,
+                       combined_second_distance, accepted, combined_truncated};
+
+  // Shift the record queue
+  assign record_pop = record_valid[0] & match_ready;
+  assign record_push = combined_valid & ~record_valid[RECORD_DEPTH-1];
+
+  for (genvar i = 0; i < RECORD_DEPTH; i++) begin : g_record
+    if (i == RECORD_DEPTH - 1) begin : g_last
+      assign shifted_valid[i] = record_valid[i] & ~record_pop;
+      assign following_entry[i] = record_entry[i];
+    end else begin : g_inner
+      assign shifted_valid[i] = record_pop ? record_valid[i+1] : record_valid[i];
+      assign following_entry[i] = record_entry[i+1];
+    end
+
+    if (i == 0) begin : g_head
+      assign push_here[i] = record_push & ~shifted_valid[i];
+    end else begin : g_tail
+      assign push_here[i] = record_push & ~shifted_valid[i] & shifted_valid[i-1];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_valid <= '0;
+      record_entry <= '0;
+    end else begin
+      for (int i = 0; i < RECORD_DEPTH; i++) begin
+        record_valid[i] <= shifted_valid[i] | push_here[i];
+        if (push_here[i]) begin
+          record_entry[i] <= new_record;
+        end else if (record_pop) begin
+          record_entry[i] <= following_entry[i];
+        end
+      end
+    end
+  end
+
+  assign match_valid = record_valid[0];
+  assign match_record = record_entry[0];
+
+  // Free the request store slot
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      query_done <= 1'b0;
+      query_done_slot <= '0;
+    end else begin
+      query_done <= record_push;
+      if (record_push) begin
+        query_done_slot <= combined_slot;
+      end
+    end
+  end
+
+endmodule
