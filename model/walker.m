@@ -9,7 +9,8 @@ const
   FLIGHT: 3;
   CHAIN_LIMIT: 3;
   MAX_AGE: 20;
-  POOL_FORWARD: true;
+  -- pool rule: 0 as planned, 1 forward the pending pool write, 2 hold pool reads behind it
+  POOL_RULE: 2;
 
 type
   id_t: 0..REQUESTS;
@@ -204,6 +205,13 @@ ruleset writes_first: boolean do
       flight[reader].phase := bucket_read;
       bucket_busy := true;
     endif;
+    if POOL_RULE = 2 & pool_reader != FLIGHT then
+      for o: entry_t do
+        if o < used & start[o].phase = write_pending & start[o].allocates then
+          pool_reader := FLIGHT;
+        endif;
+      endfor;
+    endif;
     if pool_reader != FLIGHT & !pool_busy then
       flight[pool_reader].read_word := pool[start[pool_reader].address];
       flight[pool_reader].phase := pool_read;
@@ -274,7 +282,7 @@ ruleset writes_first: boolean do
     for e: entry_t do
       if e < used & start[e].phase = pool_read then
         flight[e].read_word := start[e].read_word;
-        if POOL_FORWARD then
+        if POOL_RULE = 1 then
           for o: entry_t do
             if o < e & start[o].phase = write_pending & start[o].allocates & start[o].entry = start[e].address then
               flight[e].read_word := start[o].pool_word;

@@ -38,7 +38,8 @@ check() {
 }
 
 # Build the planted faults
-sed 's/POOL_FORWARD: true/POOL_FORWARD: false/' "$root/model/walker.m" >"$work/walker_no_pool_forward.m"
+sed 's/POOL_RULE: 2;/POOL_RULE: 1;/' "$root/model/walker.m" >"$work/walker_pool_forward.m"
+sed 's/POOL_RULE: 2;/POOL_RULE: 0;/' "$root/model/walker.m" >"$work/walker_as_planned.m"
 sed 's/^  apb_reset & (core_reset | !request_stage1 & !request_stage2 & !acknowledge)$/  apb_reset/' \
     "$root/model/handshake.m" >"$work/handshake_short_presetn.m"
 sed 's/^  core_reset & (apb_reset | core_reset_stage2 & apb_state = idle)$/  core_reset/' \
@@ -46,7 +47,8 @@ sed 's/^  core_reset & (apb_reset | core_reset_stage2 & apb_state = idle)$/  cor
 
 check walker "$root/model/walker.m" pass
 check handshake "$root/model/handshake.m" pass
-check walker_no_pool_forward "$work/walker_no_pool_forward.m" "query result differs from the in-order reference"
+check walker_pool_forward "$work/walker_pool_forward.m" pass
+check walker_as_planned "$work/walker_as_planned.m" "query result differs from the in-order reference"
 check handshake_short_presetn "$work/handshake_short_presetn.m" "new request while an older acknowledge is still high"
 check handshake_short_rst_n "$work/handshake_short_rst_n.m" "a completed transfer is executed again"
 
