@@ -1,0 +1,110 @@
+# Top level
+
+EXEDRA_LSH_HOOKS := $(addprefix flow/exedra_lsh/, floorplan.tcl pins.tcl rows.tcl power_grid.tcl \
+  route_layers.tcl clear_macros.tcl post_cts.tcl) flow/lsh_table/tracks.tcl
+EXEDRA_LSH_SOURCES := \
+  $(wildcard rtl/*.sv) \
+  constraints/exedra_lsh.sdc \
+  flow/exedra_lsh/config.mk \
+  flow/exedra_lsh/synth_canonicalize.tcl \
+  $(EXEDRA_LSH_HOOKS)
+
+EXEDRA_LSH_CPUS ?= 0-7
+EXEDRA_LSH_WORK := $(BUILD)/orfs/exedra_lsh
+EXEDRA_LSH_COPY := $(EXEDRA_LSH_WORK)/source
+EXEDRA_LSH_RESULTS := $(EXEDRA_LSH_WORK)/results/ihp-sg13g2/exedra_lsh/base
+
+# Partition views from the partition's own flow
+# Give another folder with the same file names to floorplan the top against a provisional abstract.
+LSH_TABLE_VIEWS ?= $(BUILD)/orfs/lsh_table/results/ihp-sg13g2/lsh_table/base
+
+# The flow runs on a copy of its sources, as at the partition, so that a touched file does not
+# restart a finished stage.
+EXEDRA_LSH_FLOW = cd $(EXEDRA_LSH_WORK) && taskset -c $(EXEDRA_LSH_CPUS) $(MAKE) --no-print-directory \
+  -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(EXEDRA_LSH_COPY)/flow/exedra_lsh/config.mk \
+  WORK_HOME=$(EXEDRA_LSH_WORK) \
+  NUM_CORES=$(NUM_CORES) \
+  LSH_TABLE_VIEWS=$(abspath $(LSH_TABLE_VIEWS)) \
+  STORE_SLOW_LIB=$(word 1,$(LSH_TABLE_MEMORY_LIBS)) \
+  STORE_FAST_LIB=$(word 2,$(LSH_TABLE_MEMORY_LIBS))
+
+.PHONY: exedra_lsh-sources exedra_lsh-netlist exedra_lsh-synth exedra_lsh-floorplan \
+  exedra_lsh-global-place exedra_lsh-place exedra_lsh-cts exedra_lsh-grt exedra_lsh-route \
+  exedra_lsh-final exedra_lsh-clean exedra_lsh-early exedra_lsh-timing exedra_lsh-image
+
+# A changed setting or partition abstract restarts the flow at synthesis, since the database keeps
+# the abstract from then on, and a changed hook restarts it at the floorplan.
+exedra_lsh-sources: $(LSH_TABLE_MEMORY_LIBS)
+	@mkdir -p $(EXEDRA_LSH_COPY) $(EXEDRA_LSH_RESULTS)
+	@for file in $(EXEDRA_LSH_SOURCES); do \
+	  test -f $$file || { echo "exedra_lsh: missing $$file"; exit 1; }; \
+	  cmp -s $$file $(EXEDRA_LSH_COPY)/$$file || install -D -m 644 $$file $(EXEDRA_LSH_COPY)/$$file; \
+	done
+	@for file in $(EXEDRA_LSH_COPY)/rtl/*.sv; do \
+	  test -f rtl/$$(basename $$file) || { echo "exedra_lsh: removed $$file"; rm $$file; }; \
+	done
+	@cd $(EXEDRA_LSH_RESULTS) && sha1sum $(EXEDRA_LSH_COPY)/flow/exedra_lsh/config.mk \
+	  $(EXEDRA_LSH_COPY)/flow/exedra_lsh/synth_canonicalize.tcl \
+	  $(wildcard $(abspath $(LSH_TABLE_VIEWS))/lsh_table.lef) > settings.sha1.new
+	@cd $(EXEDRA_LSH_RESULTS) && sha1sum $(addprefix $(EXEDRA_LSH_COPY)/,$(EXEDRA_LSH_HOOKS)) > hooks.sha1.new
+	@cd $(EXEDRA_LSH_RESULTS) && if ! cmp -s settings.sha1 settings.sha1.new; then \
+	  echo "exedra_lsh: settings changed, flow restarts at synthesis"; rm -f [1-6]_*; \
+	elif ! cmp -s hooks.sha1 hooks.sha1.new; then \
+	  echo "exedra_lsh: hooks changed, flow restarts at the floorplan"; rm -f [2-6]_*; \
+	fi
+	@cd $(EXEDRA_LSH_RESULTS) && mv settings.sha1.new settings.sha1 && mv hooks.sha1.new hooks.sha1
+
+exedra_lsh-netlist: exedra_lsh-sources
+	$(EXEDRA_LSH_FLOW) $(EXEDRA_LSH_RESULTS)/1_2_yosys.v
+
+exedra_lsh-synth: exedra_lsh-sources
+	$(EXEDRA_LSH_FLOW) synth
+
+exedra_lsh-floorplan: exedra_lsh-sources
+	$(EXEDRA_LSH_FLOW) floorplan
+
+exedra_lsh-global-place: exedra_lsh-sources
+	$(EXEDRA_LSH_FLOW) $(EXEDRA_LSH_RESULTS)/3_3_place_gp.odb
+
+exedra_lsh-place: exedra_lsh-sources
+	$(EXEDRA_LSH_FLOW) place
+
+exedra_lsh-cts: exedra_lsh-sources
+	$(EXEDRA_LSH_FLOW) cts
+
+exedra_lsh-grt: exedra_lsh-sources
+	$(EXEDRA_LSH_FLOW) grt
+
+exedra_lsh-route: exedra_lsh-sources
+	$(EXEDRA_LSH_FLOW) route
+
+exedra_lsh-final: exedra_lsh-sources
+	$(EXEDRA_LSH_FLOW) finish
+
+exedra_lsh-clean:
+	rm -rf $(EXEDRA_LSH_WORK)
+
+# Constraints on the synthesized netlist, since CI does not place the top
+exedra_lsh-early: exedra_lsh-netlist
+	signoff run signoff/exedra_lsh.toml --early $(EXEDRA_LSH_RESULTS)/1_2_yosys.v
+
+# Timing and layout picture of a finished stage, 3_place by default
+EXEDRA_LSH_STAGE ?= 3_place
+EXEDRA_LSH_REPORT_ENV = EXEDRA_LSH_RESULTS=$(EXEDRA_LSH_RESULTS) EXEDRA_LSH_STAGE=$(EXEDRA_LSH_STAGE) \
+  EXEDRA_LSH_SDC=$(PROJECT_ROOT)/constraints/exedra_lsh.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+  EXEDRA_LSH_SLOW_LIBS="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(word 1,$(LSH_TABLE_MEMORY_LIBS)) $(abspath $(LSH_TABLE_VIEWS))/lsh_table_slow.lib" \
+  EXEDRA_LSH_FAST_LIBS="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $(word 2,$(LSH_TABLE_MEMORY_LIBS)) $(abspath $(LSH_TABLE_VIEWS))/lsh_table_fast.lib"
+EXEDRA_LSH_OPENROAD = taskset -c $(EXEDRA_LSH_CPUS) openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+
+exedra_lsh-timing:
+	cd $(EXEDRA_LSH_WORK) && $(EXEDRA_LSH_REPORT_ENV) \
+	  $(EXEDRA_LSH_OPENROAD) $(PROJECT_ROOT)/flow/exedra_lsh/report_timing.tcl \
+	  | tee $(EXEDRA_LSH_WORK)/timing_$(EXEDRA_LSH_STAGE).txt
+
+exedra_lsh-image:
+	cd $(EXEDRA_LSH_WORK) && $(EXEDRA_LSH_REPORT_ENV) \
+	  EXEDRA_LSH_IMAGE=$(EXEDRA_LSH_WORK)/exedra_lsh_$(EXEDRA_LSH_STAGE).png \
+	  $(EXEDRA_LSH_OPENROAD) $(PROJECT_ROOT)/flow/exedra_lsh/save_image.tcl

@@ -1,0 +1,44 @@
+# Partition timing report
+
+# Read a stage of the partition with both corners
+set results $::env(LSH_TABLE_RESULTS)
+set stage $::env(LSH_TABLE_STAGE)
+define_corners slow fast
+foreach lib $::env(LSH_TABLE_SLOW_LIBS) {
+    read_liberty -corner slow $lib
+}
+foreach lib $::env(LSH_TABLE_FAST_LIBS) {
+    read_liberty -corner fast $lib
+}
+read_db $results/$stage.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Estimate wires
+if {[string match {[56]_*} $stage]} {
+    estimate_parasitics -global_routing
+} else {
+    estimate_parasitics -placement
+}
+
+# Read the constraints
+# Once the tree is built, the port budgets count from the registers' mean clock arrival.
+if {[string match {[4-6]_*} $stage]} {
+    set ::clock_tree_built 1
+}
+read_sdc $::env(LSH_TABLE_SDC)
+if {[string match {[4-6]_*} $stage]} {
+    set_propagated_clock [all_clocks]
+}
+
+# Report slack by corner
+puts "timing: $stage"
+foreach corner {slow fast} {
+    foreach {check side} {setup -max hold -min} {
+        set worst [sta::worst_slack -corner $corner $side]
+        set total [sta::total_negative_slack -corner $corner $side]
+        puts "timing: $corner $check WNS [format %.3f $worst] ns, TNS [format %.3f $total] ns"
+    }
+}
+report_checks -corner slow -path_delay max -group_path_count 10 -endpoint_path_count 1 -unique_paths_to_endpoint -format end
+report_checks -corner slow -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3
+report_checks -corner fast -path_delay min -group_path_count 3 -format end

@@ -1,0 +1,34 @@
+# Exedra-LSH top-level sign-off
+include = "signoff/exedra_lsh.limits.toml"
+design = "designs/exedra_lsh.json"
+
+[files]
+synth = "build/orfs/exedra_lsh/results/ihp-sg13g2/exedra_lsh/base/1_2_yosys.v"
+odb = "build/orfs/exedra_lsh/results/ihp-sg13g2/exedra_lsh/base/6_final.odb"
+gds = "build/orfs/exedra_lsh/results/ihp-sg13g2/exedra_lsh/base/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# Hash-table partition, hardened once and placed four times
+[[macro]]
+name = "lsh_table"
+lef = "build/orfs/lsh_table/results/ihp-sg13g2/lsh_table/base/lsh_table.lef"
+gds = "build/orfs/lsh_table/results/ihp-sg13g2/lsh_table/base/6_final.gds"
+lib = { slow = "build/orfs/lsh_table/results/ihp-sg13g2/lsh_table/base/lsh_table_slow.lib", typical = "build/orfs/lsh_table/results/ihp-sg13g2/lsh_table/base/lsh_table_typ.lib", fast = "build/orfs/lsh_table/results/ihp-sg13g2/lsh_table/base/lsh_table_fast.lib" }
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/exedra_lsh.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/exedra_lsh.sdc"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's own scan flops are stitched after placement, and the partitions' chains come through their own scan ports"
