@@ -198,7 +198,8 @@ package lsh_model_pkg;
     // Candidates of a query: all IDs returned, and the unique ones in first-seen order
     function void candidates(logic [255:0] desc, ref int all_ids[$], ref int unique_ids[$], ref bit truncated,
                              ref int most_links);
-      bit seen[MAP_IDS];
+      bit seen[int];
+      seen.delete();
       all_ids.delete();
       unique_ids.delete();
       truncated = 0;
@@ -209,7 +210,7 @@ package lsh_model_pkg;
         if (links > most_links) most_links = links;
       end
       foreach (all_ids[i]) begin
-        if (!seen[all_ids[i]]) begin
+        if (!seen.exists(all_ids[i])) begin
           seen[all_ids[i]] = 1;
           unique_ids.push_back(all_ids[i]);
         end

@@ -1,0 +1,1003 @@
+// Exedra-LSH testbench scenarios
+
+  function automatic request_t free_request();
+    logic [255:0] desc;
+    int pick;
+    pick = random_below(100);
+    if (chance(traffic_insert_percent)) begin
+      if (pick < 35) desc = flip_free_bits(traffic_bases[random_below(8)], random_below(60));
+      else desc = random_desc();
+      return stimulus.insert(random_below(traffic_id_range), desc);
+    end
+    if (pick < 30) desc = flip_free_bits(traffic_bases[random_below(8)], random_below(60));
+    else if (pick < 60) desc = flip_bits(model.store[random_below(traffic_id_range)], random_below(24));
+    else if (pick < 70) desc = model.store[random_below(traffic_id_range)];
+    else desc = random_desc();
+    return stimulus.query(desc);
+  endfunction
+
+  task automatic start_free_traffic(input int count, input int insert_percent, input int id_range);
+    traffic_free = 1;
+    traffic_insert_percent = insert_percent;
+    traffic_id_range = id_range;
+    for (int b = 0; b < 8; b++) traffic_bases[b] = random_desc();
+    workload_left = count;
+  endtask
+
+  // Wait for the records of accepted queries only
+  task automatic drain_records(input int patience = 20000);
+    while (model.expected.size() > 0) begin
+      @(negedge clk);
+      if (cycle - last_progress_cycle > patience) begin
+        fail($sformatf("records stuck: %0d outstanding", model.expected.size()));
+        model.expected.delete();
+        return;
+      end
+    end
+  endtask
+
+  // Wait until acceptance has stopped for a while
+  task automatic wait_stalled(input int quiet_cycles);
+    longint since;
+    since = cycle;
+    while (cycle - last_progress_cycle < quiet_cycles) begin
+      @(negedge clk);
+      if (cycle - since > 20 * quiet_cycles) begin
+        fail("requests kept flowing with match_ready held low");
+        return;
+      end
+    end
+  endtask
+
+  task automatic read_all_registers();
+    read_reg(ADDR_CTRL);
+    read_reg(ADDR_STATUS);
+    read_reg(ADDR_RATIO);
+    read_reg(ADDR_CHAIN_LIMIT);
+    read_reg(ADDR_DROP_COUNT);
+    for (int t = 0; t < TABLES; t++)
+      for (int w = 0; w < 3; w++) read_reg(ADDR_BITPOS + 12'(16 * t + 4 * w));
+  endtask
+
+  function automatic void random_positions(output logic [7:0] positions[TABLES][KEY_BITS], input bit overlap);
+    for (int t = 0; t < TABLES; t++)
+      for (int k = 0; k < KEY_BITS; k++) positions[t][k] = 8'(random32());
+    if (overlap) begin
+      // Share positions between tables and repeat one inside a table
+      for (int k = 0; k < 5; k++) positions[2][k] = positions[0][k];
+      positions[3][8] = positions[3][0];
+      positions[1][4] = positions[1][3];
+    end
+  endfunction
+
+  // Core reset of minimum or given length, optionally with the APB reset
+  task automatic core_reset_pulse(input real length_ns, input bit with_apb);
+    rst_n = 0;
+    if (with_apb) presetn = 0;
+    workload_left = 0;
+    request_queue.delete();
+    query_valid = 0;
+    #(length_ns);
+    rst_n = 1;
+    if (with_apb) presetn = 1;
+  endtask
+
+  // Access in the first pclk cycle after a reset ends, alternating read and write
+  task automatic first_access(input int kind);
+    logic [31:0] data;
+    bit error;
+    if (kind % 2 == 0) reg_access(0, ADDR_CHAIN_LIMIT, '0, 1, data, error);
+    else reg_access(1, ADDR_CHAIN_LIMIT, 32'(random_below(8)), 1, data, error);
+  endtask
+
+  // Sustained workload
+  task automatic test_workload();
+    real interval[4];
+    real figure;
+    realtime window_start;
+    realtime window_end;
+    int latency_longest;
+
+    enable_engine();
+    $display("BENCH workload: filling the map with %0d descriptors", MAP_IDS);
+    for (int id = 0; id < MAP_IDS; id++) send_insert(id, random_desc());
+    wait_sent();
+
+    // Latency on an idle pipeline, acceptance to match_valid
+    latency_longest = 0;
+    for (int i = 0; i < 8; i++) begin
+      drain();
+      clock_cycles(40);
+      send_query(flip_bits(model.store[random_below(MAP_IDS)], random_below(20)));
+      drain();
+      if (last_latency > latency_longest) latency_longest = last_latency;
+    end
+    $display("FIGURE record_latency_cycles %0d", latency_longest);
+
+    // Phases: typical queries alone and with one insert in four, then both again at the top of the rate condition
+    for (int phase = 0; phase < 4; phase++) begin
+      workload_serial = 0;
+      workload_insert_every = phase % 2 == 0 ? 0 : 4;
+      workload_least_candidates = phase >= 2 ? 15 : 0;
+      workload_candidates = 0;
+      workload_queries = 0;
+      measure_skip = 64;
+      measure_count = 0;
+      measuring = 1;
+      workload_left = phase % 2 == 0 ? 640 : 860;
+      case (phase)
+        0: $display("BENCH workload: phase 0, %0d queries back to back", workload_left);
+        1: $display("BENCH workload: phase 1, %0d requests back to back, one insert in four", workload_left);
+        2: $display("BENCH workload: phase 2, %0d queries with 15 or 16 candidates", workload_left);
+        default: $display("BENCH workload: phase 3, %0d requests, one insert in four, queries with 15 or 16 candidates",
+                          workload_left);
+      endcase
+      while (workload_left > 0 || query_valid) begin
+        @(negedge clk);
+        if (measure_count == 1 && phase == 0) window_start = $realtime;
+      end
+      measuring = 0;
+      if (measure_count < 2) begin
+        fail("workload measured too few queries");
+        interval[phase] = 0.0;
+      end else begin
+        interval[phase] = real'(measure_last_cycle - measure_first_cycle) / real'(measure_count - 1);
+      end
+      $display("BENCH workload: phase %0d mean interval %0.3f cycles over %0d queries, %0.1f candidates a query",
+               phase, interval[phase], measure_count, real'(workload_candidates) / real'(workload_queries));
+      window_end = $realtime;
+      drain();
+    end
+
+    // Report the slowest phase
+    workload_least_candidates = 0;
+    figure = interval[0];
+    if (interval[1] > figure) figure = interval[1];
+    if (interval[2] > figure) figure = interval[2];
+    if (interval[3] > figure) figure = interval[3];
+    $display("FIGURE query_interval_light_cycles %0.3f", interval[0]);
+    $display("FIGURE query_interval_light_mixed_cycles %0.3f", interval[1]);
+    $display("FIGURE query_interval_full_cycles %0.3f", interval[2]);
+    $display("FIGURE query_interval_full_mixed_cycles %0.3f", interval[3]);
+    $display("FIGURE query_interval_cycles %0.3f", figure);
+    $display("FIGURE workload_from_ns %0.0f", window_start);
+    $display("FIGURE workload_to_ns %0.0f", window_end);
+    if (figure > 8.0) $display("BENCH note: query interval above 8 cycles");
+    check_quiet();
+  endtask
+
+  // Requests meeting on one bucket
+  task automatic ordering_cases(input int base);
+    keys_t keys;
+    keys_t keys_long;
+    keys_t keys_full;
+    keys_t keys_full2;
+    keys_t keys_other;
+    keys_t storm[3];
+    logic [8:0] key0;
+    logic [255:0] desc;
+    logic [255:0] query;
+    int id;
+    int again;
+    id = base;
+
+    $display("BENCH ordering: back-to-back inserts into one bucket of table 0");
+    key0 = 9'(random32());
+    for (int i = 0; i < 3; i++) send_insert(id++, model.with_key(random_desc(), 0, key0));
+    send_query(model.with_key(random_desc(), 0, key0));
+    send_insert(id++, model.with_key(random_desc(), 0, key0));
+    send_query(model.with_key(random_desc(), 0, key0));
+    for (int i = 0; i < 6; i++) send_insert(id++, model.with_key(random_desc(), 0, key0));
+    send_query(model.with_key(random_desc(), 0, key0));
+    for (int i = 0; i < 5; i++) begin
+      send_insert(id++, model.with_key(random_desc(), 0, key0));
+      send_query(model.with_key(random_desc(), 0, key0));
+    end
+    drain();
+
+    $display("BENCH ordering: the same in all four tables at once");
+    keys = random_keys();
+    for (int i = 0; i < 3; i++) send_insert(id++, desc_with_keys(random_desc(), keys));
+    send_query(desc_with_keys(random_desc(), keys));
+    for (int i = 0; i < 7; i++) send_insert(id++, desc_with_keys(random_desc(), keys));
+    send_query(desc_with_keys(random_desc(), keys));
+    for (int i = 0; i < 5; i++) begin
+      send_insert(id++, desc_with_keys(random_desc(), keys));
+      send_query(desc_with_keys(random_desc(), keys));
+    end
+    drain();
+
+    $display("BENCH ordering: the same ID twice in a row");
+    keys = random_keys();
+    again = id++;
+    send_insert(again, desc_with_keys(random_desc(), keys));
+    send_insert(again, desc_with_keys(random_desc(), keys));
+    send_query(desc_with_keys(random_desc(), keys));
+    send_insert(id++, desc_with_keys(random_desc(), keys));
+    send_insert(again, desc_with_keys(random_desc(), keys));
+    send_insert(id++, desc_with_keys(random_desc(), keys));
+    send_query(desc_with_keys(random_desc(), keys));
+    drain();
+
+    $display("BENCH ordering: insert into a full bucket behind a two-link query, then a query of it");
+    keys_long = random_keys();
+    keys_full = random_keys();
+    keys_full2 = random_keys();
+    for (int i = 0; i < 12; i++) send_insert(id++, desc_with_keys(random_desc(), keys_long));
+    for (int i = 0; i < 4; i++) send_insert(id++, desc_with_keys(random_desc(), keys_full));
+    for (int i = 0; i < 4; i++) send_insert(id++, desc_with_keys(random_desc(), keys_full2));
+    drain();
+    send_query(desc_with_keys(random_desc(), keys_long));
+    send_insert(id++, desc_with_keys(random_desc(), keys_full));
+    send_query(desc_with_keys(random_desc(), keys_full));
+    drain();
+
+    $display("BENCH ordering: two allocations behind a two-link query");
+    for (int i = 0; i < 3; i++) send_insert(id++, desc_with_keys(random_desc(), keys_full));
+    drain();
+    send_query(desc_with_keys(random_desc(), keys_long));
+    send_insert(id++, desc_with_keys(random_desc(), keys_full));
+    send_insert(id++, desc_with_keys(random_desc(), keys_full2));
+    send_query(desc_with_keys(random_desc(), keys_full));
+    send_query(desc_with_keys(random_desc(), keys_full2));
+    send_query(desc_with_keys(random_desc(), keys_long));
+    drain();
+
+    $display("BENCH ordering: requests crowding three buckets");
+    for (int s = 0; s < 3; s++) storm[s] = random_keys();
+    for (int i = 0; i < 240; i++) begin
+      int s;
+      s = random_below(3);
+      if (chance(50)) send_insert(base + random_below(200), desc_with_keys(random_desc(), storm[s]));
+      else send_query(desc_with_keys(random_desc(), storm[s]));
+    end
+    drain();
+
+    $display("BENCH ordering: re-insert of an ID between queries that find it");
+    keys = random_keys();
+    again = id++;
+    desc = desc_with_keys(random_desc(), keys);
+    query = flip_free_bits(desc, 10);
+    send_insert(again, desc);
+    drain();
+    send_query(query);
+    send_insert(again, random_desc());
+    send_query(query);
+    send_insert(again, flip_free_bits(query, 3));
+    send_query(query);
+    send_insert(again, desc_with_keys(random_desc(), keys));
+    send_query(query);
+    send_query(query);
+    drain();
+
+    $display("BENCH ordering: the same IDs in consecutive queries");
+    repeat (6) send_query(query);
+    keys = random_keys();
+    keys_other = random_keys();
+    for (int i = 0; i < 6; i++) begin
+      desc = model.with_key(random_desc(), 0, keys[0]);
+      desc = model.with_key(desc, 1, keys_other[1]);
+      send_insert(id++, desc);
+    end
+    drain();
+    for (int i = 0; i < 8; i++) begin
+      send_query(desc_with_keys(random_desc(), keys));
+      send_query(desc_with_keys(random_desc(), keys_other));
+    end
+    drain();
+  endtask
+
+  task automatic test_ordering();
+    keys_t keys;
+    int id;
+
+    configure(-1, 7);
+    for (int pass = 0; pass < 2; pass++) begin
+      match_ready_percent = pass == 0 ? 100 : 50;
+      $display("BENCH ordering: pass %0d with match_ready high %0d%% of cycles", pass, match_ready_percent);
+      ordering_cases(400 * pass);
+    end
+    match_ready_percent = 100;
+
+    // A chain limit of 0 shows a link, so both copies of a repeated ID must be in the bucket
+    $display("BENCH ordering: chain limit 0, repeated ID fills the bucket");
+    configure(-1, 0);
+    id = 900;
+    keys = random_keys();
+    send_insert(id, desc_with_keys(random_desc(), keys));
+    send_insert(id, desc_with_keys(random_desc(), keys));
+    send_insert(id + 1, desc_with_keys(random_desc(), keys));
+    send_query(desc_with_keys(random_desc(), keys));
+    send_insert(id + 2, desc_with_keys(random_desc(), keys));
+    send_query(desc_with_keys(random_desc(), keys));
+    send_insert(id + 3, desc_with_keys(random_desc(), keys));
+    send_query(desc_with_keys(random_desc(), keys));
+    drain();
+    check_quiet();
+  endtask
+
+  // One bank far busier than the other
+  task automatic add_cluster_member(input int id, input logic [255:0] query, input int t, input int flips);
+    logic [255:0] desc;
+    desc = flip_bits(query, flips);
+    desc = model.with_key(desc, t, model.key_of(t, query));
+    send_insert(id, desc);
+  endtask
+
+  task automatic test_bank_skew();
+    int even_count[12] = '{24, 1, 20, 0, 12, 0, 30, 2, 8, 8, 16, 3};
+    int odd_count[12] = '{1, 24, 0, 20, 12, 0, 2, 30, 8, 9, 3, 16};
+    logic [255:0] queries[$];
+    logic [255:0] desc;
+    keys_t keys;
+    int even_id;
+    int odd_id;
+
+    enable_engine();
+    $display("BENCH bank_skew: building 12 clusters of uneven bank load");
+    even_id = 0;
+    odd_id = 1;
+    for (int c = 0; c < 12; c++) begin
+      logic [255:0] query;
+      query = random_desc();
+      for (int i = 0; i < even_count[c]; i++) begin
+        add_cluster_member(even_id, query, i % 4, random_below(130));
+        even_id += 2;
+      end
+      for (int i = 0; i < odd_count[c]; i++) begin
+        add_cluster_member(odd_id, query, (i + 1) % 4, random_below(130));
+        odd_id += 2;
+      end
+      queries.push_back(query);
+    end
+
+    $display("BENCH bank_skew: ties across and within banks");
+    for (int c = 0; c < 4; c++) begin
+      logic [255:0] query;
+      keys = random_keys();
+      desc = desc_with_keys(random_desc(), keys);
+      query = flip_free_bits(desc, 5 + c);
+      case (c)
+        0: begin
+          send_insert(even_id, desc);
+          send_insert(odd_id, desc);
+        end
+        1: begin
+          send_insert(even_id, desc);
+          send_insert(even_id + 2, desc);
+        end
+        2: begin
+          send_insert(odd_id + 2, desc);
+          send_insert(odd_id, desc);
+        end
+        default: begin
+          send_insert(odd_id, desc);
+          send_insert(even_id, flip_free_bits(query, 5 + c));
+          send_insert(even_id + 2, flip_free_bits(query, 9));
+        end
+      endcase
+      even_id += 4;
+      odd_id += 4;
+      queries.push_back(query);
+    end
+    drain();
+
+    for (int pass = 0; pass < 2; pass++) begin
+      match_ready_percent = pass == 0 ? 100 : 60;
+      $display("BENCH bank_skew: pass %0d, clusters in order then at random", pass);
+      for (int round = 0; round < 3; round++)
+        foreach (queries[c]) send_query(queries[c]);
+      for (int i = 0; i < 60; i++) begin
+        if (chance(15)) send_query(random_desc());
+        else send_query(queries[random_below(queries.size())]);
+      end
+      drain();
+    end
+    match_ready_percent = 100;
+
+    // Table 0 offers the ID alone and table 1 offers it behind another ID, so the merge meets it in its
+    // first pick slot beside a different ID and again a cycle later; every ID and store row is covered
+    $display("BENCH bank_skew: every ID repeated across both pick slots of the merge");
+    for (int group = 0; group < 4; group++) begin
+      keys_t keys;
+      keys_t partner_keys;
+      go_idle();
+      write_reg(ADDR_CTRL, 32'h3);
+      for (int n = 0; n < 256; n++) begin
+        partner_keys = {TABLES{9'h1FF}};
+        partner_keys[1] = 9'((n * 5 + 3 * group) % 511);
+        send_insert((256 * group + n + 512) % MAP_IDS, desc_with_keys(random_desc(), partner_keys));
+      end
+      for (int n = 0; n < 256; n++) begin
+        keys[0] = 9'((n * 2 + group) % 511);
+        keys[1] = 9'((n * 5 + 3 * group) % 511);
+        keys[2] = 9'((n * 11 + 7) % 511);
+        keys[3] = 9'((n * 13 + group) % 511);
+        send_insert(256 * group + n, desc_with_keys(random_desc(), keys));
+      end
+      drain();
+      for (int n = 0; n < 256; n++) send_query(flip_free_bits(model.store[256 * group + n], 1 + random_below(6)));
+      drain();
+    end
+    check_quiet();
+  endtask
+
+  // Ratio test boundaries
+  bit key_used[TABLES][BUCKETS];
+
+  function automatic bit keys_free(keys_t keys);
+    for (int t = 0; t < TABLES; t++)
+      if (key_used[t][keys[t]]) return 0;
+    return 1;
+  endfunction
+
+  function automatic void claim_keys(keys_t keys);
+    for (int t = 0; t < TABLES; t++) key_used[t][keys[t]] = 1;
+  endfunction
+
+  // A query whose buckets, and their complements, hold nothing yet
+  function automatic logic [255:0] fresh_query();
+    keys_t keys;
+    keys_t inverse;
+    for (int attempt = 0; attempt < 1000; attempt++) begin
+      keys = random_keys();
+      for (int t = 0; t < TABLES; t++) inverse[t] = ~keys[t];
+      if (keys_free(keys) && keys_free(inverse)) begin
+        claim_keys(keys);
+        claim_keys(inverse);
+        return desc_with_keys(random_desc(), keys);
+      end
+    end
+    fail("no free buckets left for a ratio query");
+    return random_desc();
+  endfunction
+
+  // Store a descriptor at an exact distance from the query, filed under the query's buckets
+  task automatic insert_at_distance(input int id, input logic [255:0] query, input int distance);
+    int free_count;
+    logic [255:0] desc;
+    keys_t keys;
+    free_count = 0;
+    for (int p = 0; p < 256; p++)
+      if (!model.is_key_position(p)) free_count++;
+    if (distance <= free_count) begin
+      send_insert(id, flip_free_bits(query, distance));
+      return;
+    end
+
+    // Beyond the free bits: file under the query, then re-insert a far descriptor elsewhere
+    send_insert(id, query);
+    for (int attempt = 0; attempt < 1000; attempt++) begin
+      desc = ~query;
+      if (distance < 256) desc = flip_bits(desc, 256 - distance);
+      for (int t = 0; t < TABLES; t++) keys[t] = model.key_of(t, desc);
+      if (distance == 256 || keys_free(keys)) break;
+    end
+    claim_keys(keys);
+    send_insert(id, desc);
+  endtask
+
+  task automatic test_ratio();
+    int distances[23] = '{0, 1, 2, 63, 64, 65, 99, 100, 101, 126, 127, 128, 129, 130, 199, 200, 203, 204, 205,
+                          253, 254, 255, 256};
+    int pair_best[12] = '{100, 99, 51, 50, 255, 254, 0, 0, 0, 1, 128, 1};
+    int pair_second[12] = '{200, 200, 64, 64, 256, 256, 0, 0, 1, 1, 128, 2};
+    int ratios[15] = '{204, 0, 1, 2, 64, 65, 100, 101, 127, 128, 129, 200, 205, 254, 255};
+    logic [255:0] queries[$];
+    int id;
+
+    enable_engine();
+    $display("BENCH ratio: single candidates at %0d distances, %0d pairs", 23, 12);
+    id = 0;
+    foreach (distances[i]) begin
+      logic [255:0] query;
+      query = fresh_query();
+      insert_at_distance(id, query, distances[i]);
+      id++;
+      queries.push_back(query);
+    end
+    foreach (pair_best[i]) begin
+      logic [255:0] query;
+      int best_id;
+      int second_id;
+      query = fresh_query();
+      best_id = 2 * id + (i % 4 == 1 ? 1 : 0);
+      second_id = 2 * id + 2 + (i % 2);
+      insert_at_distance(best_id, query, pair_best[i]);
+      insert_at_distance(second_id, query, pair_second[i]);
+      id += 2;
+      queries.push_back(query);
+    end
+    queries.push_back(fresh_query());
+    drain();
+
+    // Confirm the scenario before relying on it
+    foreach (queries[i]) begin
+      int total;
+      int bank0;
+      int bank1;
+      int longest;
+      model.query_load(queries[i], total, bank0, bank1, longest);
+      if (bank0 + bank1 != (i < 23 ? 1 : (i < 35 ? 2 : 0)))
+        $display("BENCH note: ratio query %0d meets %0d candidates", i, bank0 + bank1);
+    end
+
+    foreach (ratios[r]) begin
+      $display("BENCH ratio: ratio %0d", ratios[r]);
+      configure(ratios[r], -1);
+      read_reg(ADDR_RATIO);
+      foreach (queries[i]) send_query(queries[i]);
+      drain();
+    end
+    check_quiet();
+  endtask
+
+  // Configuration rules
+  task automatic test_config();
+    logic [7:0] positions[TABLES][KEY_BITS];
+    logic [11:0] unmapped[10] = '{12'h014, 12'h020, 12'h0FC, 12'h10C, 12'h13C, 12'h140, 12'hFFC, 12'h001, 12'h00A, 12'h102};
+    int found_before;
+
+    $display("BENCH config: reset values");
+    read_all_registers();
+
+    $display("BENCH config: unmapped and read-only addresses");
+    foreach (unmapped[i]) begin
+      read_reg(unmapped[i]);
+      write_reg(unmapped[i], random32());
+    end
+    write_reg(ADDR_STATUS, 32'hFFFF_FFFF);
+    write_reg(ADDR_DROP_COUNT, 32'h0000_FFFF);
+    read_all_registers();
+
+    $display("BENCH config: writes while disabled and idle, unused bits set");
+    write_reg(ADDR_RATIO, random32());
+    write_reg(ADDR_CHAIN_LIMIT, random32());
+    write_reg(ADDR_BITPOS + 12'h008, random32());
+    write_reg(ADDR_CTRL, random32() & 32'hFFFF_FFFC);
+    random_positions(positions, 0);
+    write_positions(positions);
+    read_all_registers();
+
+    $display("BENCH config: enable straight after a position change, with a query waiting");
+    send_query(random_desc());
+    clock_cycles(3);
+    enable_engine();
+    read_reg(ADDR_STATUS);
+    read_reg(ADDR_STATUS);
+    drain();
+
+    $display("BENCH config: writes while enabled are refused");
+    write_reg(ADDR_RATIO, 32'(random_below(256)));
+    write_reg(ADDR_CHAIN_LIMIT, 32'(random_below(8)));
+    write_reg(ADDR_BITPOS + 12'h014, random32());
+    write_reg(ADDR_CTRL, 32'h3);
+    write_reg(ADDR_CTRL, 32'h2);
+    write_reg(ADDR_CTRL, 32'h1);
+    read_all_registers();
+
+    $display("BENCH config: fill the tables, then move every position");
+    for (int i = 0; i < 600; i++) send_insert(random_below(MAP_IDS), random_desc());
+    for (int i = 0; i < 60; i++) send_query(flip_bits(model.store[random_below(MAP_IDS)], random_below(20)));
+    drain();
+    go_idle();
+    random_positions(positions, 1);
+    write_positions(positions);
+    read_reg(ADDR_STATUS);
+    found_before = model.found_seen;
+    for (int i = 0; i < 60; i++) begin
+      if (chance(50)) send_query(model.store[random_below(MAP_IDS)]);
+      else send_query(random_desc());
+    end
+    clock_cycles(2);
+    enable_engine();
+    drain();
+    if (model.found_seen != found_before) fail("model found entries right after a table clear");
+    for (int i = 0; i < 200; i++) send_insert(random_below(MAP_IDS), random_desc());
+    for (int i = 0; i < 60; i++) send_query(flip_bits(model.store[random_below(MAP_IDS)], random_below(20)));
+    drain();
+
+    $display("BENCH config: clear command, then enable");
+    go_idle();
+    write_reg(ADDR_CTRL, 32'h2);
+    read_reg(ADDR_STATUS);
+    write_reg(ADDR_CTRL, 32'h1);
+    read_reg(ADDR_STATUS);
+    for (int i = 0; i < 30; i++) send_query(model.store[random_below(MAP_IDS)]);
+    drain();
+    for (int i = 0; i < 100; i++) send_insert(random_below(MAP_IDS), random_desc());
+    drain();
+    $display("BENCH config: clear and enable in one write");
+    go_idle();
+    write_reg(ADDR_CTRL, 32'h3);
+    for (int i = 0; i < 30; i++) send_query(model.store[random_below(MAP_IDS)]);
+    drain();
+
+    $display("BENCH config: clear and enable refused while queries wait behind inserts");
+    for (int i = 0; i < 100; i++) send_insert(random_below(MAP_IDS), random_desc());
+    drain();
+    match_ready_hold_low = 1;
+    for (int i = 0; i < 6; i++) send_insert(random_below(MAP_IDS), random_desc());
+    for (int i = 0; i < 24; i++) send_query(model.store[random_below(MAP_IDS)]);
+    wait_stalled(200);
+    write_reg(ADDR_CTRL, 32'h0);
+    if (model.expected.size() <= RECORD_QUEUE_DEPTH)
+      fail($sformatf("only %0d queries held, so busy refusals cannot be checked", model.expected.size()));
+    write_reg(ADDR_CTRL, 32'h2);
+    write_reg(ADDR_CTRL, 32'h1);
+    write_reg(ADDR_CTRL, 32'h3);
+    write_reg(ADDR_RATIO, 32'(random_below(256)));
+    write_reg(ADDR_BITPOS, random32());
+    read_reg(ADDR_STATUS);
+    read_all_registers();
+    match_ready_hold_low = 0;
+    drain_records();
+    go_idle();
+    write_reg(ADDR_CTRL, 32'h3);
+    drain();
+
+    $display("BENCH config: disable in mid-traffic, then enable with no clear owed");
+    gap_percent = 30;
+    gap_longest = 4;
+    start_free_traffic(400, 30, MAP_IDS);
+    clock_cycles(300);
+    write_reg(ADDR_CTRL, 32'h0);
+    clock_cycles(200);
+    read_reg(ADDR_STATUS);
+    go_idle();
+    write_reg(ADDR_CTRL, 32'h1);
+    drain();
+    gap_percent = 0;
+    traffic_free = 0;
+    check_quiet();
+  endtask
+
+  // Core reset alone and with the APB reset
+  task automatic check_tables_empty();
+    $display("BENCH   enable at once, query waiting: the tables must start empty");
+    send_query(model.store[random_below(MAP_IDS)]);
+    write_reg(ADDR_CTRL, 32'h1);
+    drain();
+  endtask
+
+  task automatic test_core_reset();
+    logic [31:0] data;
+    bit error;
+    int kinds;
+
+    $display("BENCH core_reset: resets from random traffic");
+    for (int round = 0; round < 6; round++) begin
+      int kind;
+      kind = round % 3;
+      enable_engine();
+      match_ready_percent = 40 + random_below(61);
+      gap_percent = random_below(50);
+      gap_longest = 3;
+      start_free_traffic(100000, 10 + random_below(50), 256);
+      clock_cycles(300 + random_below(1200));
+      @(negedge pclk);
+      #(random_below(int'(pclk_period_ns)));
+      case (kind)
+        0: $display("BENCH core_reset: round %0d, rst_n alone at minimum length", round);
+        1: $display("BENCH core_reset: round %0d, both resets at minimum length", round);
+        default: $display("BENCH core_reset: round %0d, rst_n alone with APB accesses inside", round);
+      endcase
+      if (kind == 2) begin
+        fork
+          core_reset_pulse(600.0, 0);
+          begin
+            repeat (4) @(negedge pclk);
+            reg_read(ADDR_RATIO, data);
+            reg_write(ADDR_RATIO, 32'(random_below(256)), error);
+            reg_read(ADDR_STATUS, data);
+            reg_write(ADDR_CTRL, 32'h1, error);
+          end
+        join
+      end else begin
+        core_reset_pulse(RESET_NS, kind == 1);
+      end
+      first_access(round);
+      repeat (12) @(negedge pclk);
+      read_all_registers();
+      check_tables_empty();
+      match_ready_percent = 100;
+    end
+
+    $display("BENCH core_reset: rst_n in each cycle of a transfer");
+    kinds = 0;
+    for (int offset = 0; offset < 18; offset++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        logic [31:0] value;
+        value = 32'(random_below(200));
+        repeat (6) @(negedge pclk);
+        write_reg(ADDR_RATIO, value);
+        fork
+          begin
+            if (kind == 0) reg_write(ADDR_RATIO, 32'(value + 1), error);
+            else reg_read(ADDR_RATIO, data);
+          end
+          begin
+            @(negedge pclk);
+            #(offset * pclk_period_ns / 2.0 + 3.0);
+            core_reset_pulse(RESET_NS, 0);
+            first_access(kinds++);
+          end
+        join
+        repeat (10) @(negedge pclk);
+        reg_read(ADDR_RATIO, data);
+      end
+    end
+    repeat (10) @(negedge pclk);
+    read_all_registers();
+    check_tables_empty();
+    check_quiet();
+  endtask
+
+  // APB reset alone
+  task automatic apb_reset_pulse(input int kind);
+    presetn = 0;
+    #(RESET_NS);
+    presetn = 1;
+    first_access(kind);
+  endtask
+
+  task automatic test_apb_reset();
+    logic [31:0] data;
+    bit error;
+    int kinds;
+
+    $display("BENCH apb_reset: presetn in each cycle of a transfer, engine idle");
+    kinds = 0;
+    for (int offset = 0; offset < 18; offset++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        logic [31:0] value;
+        value = 32'(random_below(256));
+        fork
+          begin
+            if (kind == 0) reg_write(ADDR_RATIO, value, error);
+            else reg_read(ADDR_RATIO, data);
+          end
+          begin
+            @(negedge pclk);
+            #(offset * pclk_period_ns / 2.0 + 3.0);
+            apb_reset_pulse(kinds++);
+          end
+        join
+        reg_read(ADDR_RATIO, data);
+        reg_read(ADDR_CHAIN_LIMIT, data);
+        if (uncertain_valid) fail("interrupted write left unsettled");
+      end
+    end
+
+    $display("BENCH apb_reset: presetn in mid-traffic");
+    enable_engine();
+    gap_percent = 20;
+    gap_longest = 3;
+    match_ready_percent = 70;
+    start_free_traffic(100000, 30, MAP_IDS);
+    for (int round = 0; round < 16; round++) begin
+      clock_cycles(100 + random_below(300));
+      fork
+        begin
+          case (round % 4)
+            0: reg_read(ADDR_STATUS, data);
+            1: reg_write(ADDR_RATIO, random32(), error);
+            2: reg_read(ADDR_RATIO, data);
+            default: reg_write(ADDR_CTRL, 32'h1, error);
+          endcase
+        end
+        begin
+          @(negedge pclk);
+          #(random_below(int'(6 * pclk_period_ns)) + 1.0);
+          apb_reset_pulse(round);
+        end
+      join
+      reg_read(ADDR_CTRL, data);
+    end
+    workload_left = 0;
+    traffic_free = 0;
+    match_ready_percent = 100;
+    gap_percent = 0;
+    drain();
+    check_quiet();
+  endtask
+
+  // Pool exhaustion and chain limits
+  task automatic test_pool_full();
+    logic [7:0] positions[TABLES][KEY_BITS];
+    logic [8:0] key_fill;
+    logic [8:0] key_three;
+    logic [8:0] key_none;
+    int fill_count;
+    int sent;
+
+    configure(-1, 7);
+    key_fill = 9'(random32());
+    key_three = key_fill ^ 9'h155;
+    key_none = key_fill ^ 9'h0AA;
+
+    $display("BENCH pool_full: buckets with three links and with none in table 0");
+    for (int i = 0; i < 16; i++) send_insert(1000 - i, model.with_key(random_desc(), 0, key_three));
+    for (int i = 0; i < 4; i++) send_insert(980 - i, model.with_key(random_desc(), 0, key_none));
+    drain();
+
+    fill_count = 4 + 4 * (POOL_ENTRIES - model.pool_next[0]);
+    $display("BENCH pool_full: %0d inserts into one bucket of table 0, then 12 more", fill_count);
+    sent = 0;
+    while (sent < fill_count + 12) begin
+      send_insert(sent % MAP_IDS, model.with_key(random_desc(), 0, key_fill));
+      sent++;
+      if (sent % 256 == 0 || sent == fill_count + 1) begin
+        send_query(model.with_key(random_desc(), 0, key_fill));
+        wait_sent();
+      end
+    end
+    send_query(model.with_key(random_desc(), 0, key_fill));
+    drain();
+    if (!model.pool_full(0)) fail("scenario left the pool of table 0 short of full");
+    go_idle();
+    read_reg(ADDR_STATUS);
+    read_reg(ADDR_DROP_COUNT);
+
+    for (int limit = 0; limit < 8; limit++) begin
+      $display("BENCH pool_full: chain limit %0d", limit);
+      configure(-1, limit);
+      send_query(model.with_key(random_desc(), 0, key_fill));
+      send_query(model.with_key(random_desc(), 0, key_three));
+      send_query(model.with_key(random_desc(), 0, key_none));
+      send_query(random_desc());
+      send_insert(random_below(MAP_IDS), model.with_key(random_desc(), 0, key_fill));
+      send_query(model.with_key(random_desc(), 0, key_three));
+      drain();
+    end
+
+    $display("BENCH pool_full: clear, then allocate again from the start");
+    go_idle();
+    write_reg(ADDR_CHAIN_LIMIT, 32'h7);
+    write_reg(ADDR_CTRL, 32'h3);
+    read_reg(ADDR_STATUS);
+    for (int i = 0; i < 10; i++) send_insert(i, model.with_key(random_desc(), 0, key_fill));
+    send_query(model.with_key(random_desc(), 0, key_fill));
+    drain();
+    check_quiet();
+
+    // Four tables on one key drop together, so DROP_COUNT takes four counts in one cycle
+    $display("BENCH pool_full: all tables on the positions of table 0, fill every pool");
+    for (int t = 0; t < TABLES; t++)
+      for (int k = 0; k < KEY_BITS; k++) positions[t][k] = model.bitpos[0][k];
+    write_positions(positions);
+    enable_engine();
+    for (int i = 0; i < 4 + 4 * POOL_ENTRIES + 100; i++)
+      send_insert(i % MAP_IDS, model.with_key(random_desc(), 0, key_fill));
+    drain();
+    go_idle();
+    read_reg(ADDR_STATUS);
+    read_reg(ADDR_DROP_COUNT);
+
+    $display("BENCH pool_full: DROP_COUNT to saturation");
+    enable_engine();
+    for (int i = 0; i < 16384; i++) send_insert(i % MAP_IDS, model.with_key(random_desc(), 0, key_fill));
+    send_query(model.with_key(random_desc(), 0, key_fill));
+    drain();
+    if (model.drop_count != 16'hFFFF) fail("scenario left DROP_COUNT short of saturation");
+    check_quiet();
+  endtask
+
+  // Back-pressure on the match port
+  task automatic test_backpressure();
+    logic [31:0] data;
+    bit error;
+    int patterns[4] = '{12, 90, 10, 50};
+
+    enable_engine();
+    for (int i = 0; i < 300; i++) send_insert(i, random_desc());
+    drain();
+
+    $display("BENCH backpressure: match_ready held low for 3000 cycles");
+    match_ready_hold_low = 1;
+    start_free_traffic(300, 20, 300);
+    clock_cycles(3000);
+    if (model.expected.size() == 0) fail("no query held during the stall");
+    if (model.expected.size() > 32)
+      fail($sformatf("%0d queries accepted with match_ready low", model.expected.size()));
+    $display("BENCH backpressure: %0d queries held; APB accesses during the stall", model.expected.size());
+    reg_read(ADDR_STATUS, data);
+    reg_read(ADDR_RATIO, data);
+    reg_write(ADDR_RATIO, random32(), error);
+    reg_write(ADDR_CTRL, 32'h0, error);
+    reg_write(ADDR_CTRL, 32'h1, error);
+    reg_read(ADDR_STATUS, data);
+    clock_cycles(500);
+    match_ready_hold_low = 0;
+    drain_records();
+    go_idle();
+    enable_engine();
+    drain();
+
+    foreach (patterns[p]) begin
+      $display("BENCH backpressure: match_ready high %0d%% of cycles", patterns[p]);
+      match_ready_percent = patterns[p];
+      gap_percent = 20;
+      gap_longest = 2;
+      start_free_traffic(300, 20, 300);
+      if (p == 3) begin
+        while (workload_left > 0) begin
+          match_ready_hold_low = 1;
+          clock_cycles(random_below(60));
+          match_ready_hold_low = 0;
+          clock_cycles(random_below(60));
+        end
+      end
+      drain();
+    end
+    match_ready_percent = 100;
+    gap_percent = 0;
+    traffic_free = 0;
+    check_quiet();
+  endtask
+
+  // Everything at random
+  task automatic test_random();
+    logic [7:0] positions[TABLES][KEY_BITS];
+    logic [31:0] data;
+
+    for (int round = 0; round < 8; round++) begin
+      int event_kind;
+      $display("BENCH random: round %0d", round);
+      go_idle();
+      if (chance(60)) begin
+        random_positions(positions, chance(50));
+        write_positions(positions);
+      end
+      if (chance(70)) write_reg(ADDR_RATIO, 32'(random_below(256)));
+      if (chance(70)) write_reg(ADDR_CHAIN_LIMIT, 32'(random_below(8)));
+      if (chance(20)) write_reg(ADDR_CTRL, 32'h2);
+      enable_engine();
+      match_ready_percent = 30 + random_below(71);
+      gap_percent = random_below(60);
+      gap_longest = 1 + random_below(4);
+      start_free_traffic(300 + random_below(300), 10 + random_below(50), 64 << random_below(5));
+      clock_cycles(200 + random_below(800));
+
+      event_kind = random_below(5);
+      case (event_kind)
+        0: begin
+          $display("BENCH random: rst_n pulse");
+          @(negedge pclk);
+          #(random_below(20));
+          core_reset_pulse(RESET_NS + random_below(200), 0);
+          first_access(round);
+          repeat (12) @(negedge pclk);
+          enable_engine();
+          start_free_traffic(200, 30, 512);
+        end
+        1: begin
+          $display("BENCH random: presetn pulse");
+          fork
+            reg_read(ADDR_RATIO, data);
+            begin
+              @(negedge pclk);
+              #(random_below(int'(4 * pclk_period_ns)));
+              apb_reset_pulse(round);
+            end
+          join
+        end
+        2: begin
+          $display("BENCH random: disable and enable");
+          write_reg(ADDR_CTRL, 32'h0);
+          clock_cycles(random_below(200));
+          go_idle();
+          enable_engine();
+        end
+        default: begin
+          reg_read(ADDR_STATUS, data);
+        end
+      endcase
+      wait_sent();
+      drain();
+    end
+    match_ready_percent = 100;
+    gap_percent = 0;
+    traffic_free = 0;
+    check_quiet();
+  endtask
