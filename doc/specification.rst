@@ -1,0 +1,738 @@
+========================
+Exedra-LSH specification
+========================
+
+Exedra-LSH matches 256-bit binary descriptors against a map of 1,024 stored
+descriptors by locality-sensitive hashing. It is built in IHP SG13G2 and runs
+at 115 MHz. A request carries a descriptor, a 16-bit tag and an insert/query
+bit. Four hash-table partitions, one design placed four times, each turn the
+descriptor into a 9-bit bucket key and return the map IDs filed in that bucket
+and its overflow chain. The top merges the four candidate lists, drops
+duplicates, reads each unique candidate's descriptor from the map store,
+computes Hamming distances in two units and emits one 46-bit match record per
+query. An insert files its map ID in all four partitions and writes its
+descriptor into the store.
+
+Ports, registers, word formats and the outcome of every collision between
+requests are given in the Exedra-LSH interface document.
+
+
+Levels and names
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 20 34 12
+
+   * - Level
+     - Module
+     - Instances
+     - SRAMs
+     - Planned cells
+   * - Partition
+     - ``lsh_table``
+     - ``u_table0`` to ``u_table3``
+     - bucket table ``u_bucket_ram``, overflow pool ``u_pool_ram``
+     - 14,000 each
+   * - Top
+     - ``exedra_lsh``
+     - one
+     - store bank 0 and bank 1, four macros each (``u_ram0`` to ``u_ram3``
+       in each distance unit)
+     - 15,000 own
+
+Every SRAM is ``RM_IHPSG13_1P_512x64_c2_bm_bist`` (784.48 x 191.34 um, all
+signal pins on the bottom edge in Metal2, power on Metal4 stripes), used
+through the wrapper ``sram_512x64``. The wrapper ties the BIST port off, ties
+``A_DLY`` to 1, sets every bit of ``A_BM`` and holds ``A_MEN`` low when the
+memory is idle. Read data appear after the edge that samples the read and hold
+until the next read. Clock gates (``clock_gate`` around ``sg13g2_slgcp_1``,
+test enable on ``scan_en``), synchronizers (``sync_2ff``, ``reset_sync``) and
+the APB clock multiplexer (``test_clock_mux`` around ``sg13g2_mux2_2``) also
+sit behind wrappers. The kit cell or macro inside a wrapper is named
+``u_macro`` or ``u_cell`` (for example ``u_table0/u_bucket_ram/u_macro``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Module
+     - Function
+   * - ``exedra_lsh``
+     - top assembly
+   * - ``lsh_ingress``
+     - ingress register at the west edge, ``query_ready``
+   * - ``lsh_broadcast``
+     - broadcast register and the mask of partitions that have taken it
+   * - ``lsh_request_store``
+     - the last ``QUERY_DEPTH + 4`` requests in order (descriptor, tag, kind)
+   * - ``lsh_cand_queue``
+     - merge input queue, one per partition
+   * - ``lsh_merge``
+     - merge, seen map, bank queues and per-bank count queues
+   * - ``lsh_distance_unit``
+     - one store bank: four macros, write path, read, XOR, count, partial
+       result
+   * - ``lsh_select``
+     - combination of both banks, ratio test, record queue, ``match_`` port
+   * - ``lsh_table``
+     - partition top
+   * - ``lsh_request_buffer``
+     - ``QUERY_DEPTH`` whole requests at the pin edge
+   * - ``lsh_key_select``
+     - nine 256-to-1 multiplexers that form the key
+   * - ``lsh_walker``
+     - bucket and pool reads, insert, clear, forwarding of pending writes
+   * - ``lsh_cand_output``
+     - partition output register at the pin edge
+   * - ``lsh_apb_slave``
+     - APB slave, ``pclk`` half of the handshake
+   * - ``lsh_reg_file``
+     - configuration and status registers, core half of the handshake
+
+A generic FIFO (``lsh_fifo``) and a pipelined count (``lsh_popcount``) may be
+used inside these. Every module has its own file of the same name.
+
+``QUERY_DEPTH`` is a parameter of ``lsh_table`` with the default 4, accepted
+from 2 to 8. The top instantiates ``lsh_table`` without a parameter override
+and uses a local constant of the same value for its request store.
+
+
+Request flow
+============
+
+A request is accepted at the west edge and registered in the ingress stage.
+The map ID of an insert is ``query_tag[9:0]``. One cycle later the request
+moves into the broadcast register in the central band, where the four
+partitions' pin clusters meet. The broadcast register holds the request until
+every partition has taken it, and drives the four partitions over short wires.
+The move into the broadcast register also writes the request into the request
+store, which keeps every request, insert or query, in order until it is
+complete.
+
+Inside a partition the request is written, whole, into the request buffer at
+the pin edge, and the arriving wires end in flops. The walker takes one request
+at a time from the head of the buffer. Nine 256-to-1 multiplexers form the key
+from the head entry (key bit k is ``desc[bitpos[k]]``), and they have a full
+cycle from that local register to the SRAM address pins. A query reads its
+bucket and then follows at most ``chain_limit`` links through the overflow
+pool. The SRAM clock-to-output is 6.4 to 6.7 ns at the slow corner, so every
+SRAM output is registered with no logic ahead of the flop, and each link costs
+two cycles. A query with two links takes six walker cycles, and consecutive
+requests overlap their bucket and pool reads so that the walker sustains one
+query in eight cycles.
+
+Candidates return to the top on the ``cand_`` link, two IDs a beat. Every
+query gives at least one beat from each partition, which tells the top when a
+partition has finished with it. Inserts give no beat.
+
+The merge takes up to two IDs a cycle from the heads of the four candidate
+queues, in any combination, and finishes one query before it starts the next.
+Each queue is deep enough to hold the next query's beats while the current
+query is merged. Both IDs are checked and set in a 1,024-bit seen map in the
+same cycle and are also compared with each other. In a query's first merge
+cycle the map reads as clear, and the clear of the previous query's bits takes
+effect in that cycle. No cycle is lost, and an ID of the previous query is
+not dropped from the next. A unique ID goes to the queue of bank ``id[0]``.
+When a query has been merged, the number of unique IDs each bank received
+(which can be 0) goes into that bank's count queue.
+
+Inserts pass the broadcast stage at once. The merge follows the request
+store's order, and when it reaches an insert it queues a write of the insert's
+descriptor for bank ``id[0]``, behind the reads of every earlier query. Each
+bank works through its queue in order. An insert therefore costs one bank
+cycle, and a query reads the descriptor that was current when it was accepted.
+
+Each distance unit reads row ``id[9:1]`` from its bank's four macros (macro m
+holds descriptor bits ``[64m+63:64m]``), registers the 256 bits next to the
+macros, XORs them with the query's descriptor from the request store and
+counts the ones in a pipeline of two or three stages, one candidate a cycle.
+The two units may work on different queries at once. Each keeps a partial
+result for its current query (best distance and its ID, second-best
+distance), and the selection stage combines a query's two partial results once
+both count queues show the query complete. The combined best is the smaller
+best distance, with the lower ID on a tie. The combined second is the smaller
+of the losing bank's best and the winning bank's second. The result does not
+depend on the order in which candidates arrive.
+
+The ratio test accepts when at least one candidate was found and
+``best * 256 < ratio * second``, with the 8-bit ``ratio`` register. A missing
+second distance counts as 256 in the test and reads 511 in the record.
+Records leave in query order. When ``match_ready`` is low the pipeline fills
+and stalls back to ``query_ready``.
+
+Unloaded latency
+----------------
+
+The latency bound of 8 cycles applies to a query that finds no earlier request
+waiting in a partition's buffer. A query that waits there is queued, not
+pipelined. The bound is measured at the merge's input registers.
+
+======  ==============================================================
+Edge    Event
+======  ==============================================================
+0       request accepted and registered in the ingress stage
+1       request in the broadcast register (central band)
+2       request written into the partition's buffer at the pin edge
+3       key multiplexers done, bucket address sampled by the SRAM
+4       bucket word registered
+5       first candidate beat registered in the walker
+6       partition output register at the pin edge
+7       first candidate registered in the top's candidate queue
+======  ==============================================================
+
+One cycle of the bound is left for a later stage. In the sustained workload,
+with requests at the stated rate, every query meets the bound. The latency
+from acceptance to ``match_valid`` is to be measured.
+
+Sustained rate
+--------------
+
+The engine sustains one query every 8 cycles when, for every query, the four
+tables return at most 16 candidates in all, no bank receives more than eight
+unique ones, and no walk follows more than two links, with ``match_ready``
+high. At that load the merge is busy in every cycle (16 candidates at two a
+cycle) and so is each distance unit (eight reads). The workload run of the
+testbench mixes one insert into every four requests and prints
+``FIGURE query_interval_cycles N``, the mean number of cycles between accepted
+queries in the steady state. The top's sign-off holds this figure to at most 8.
+
+
+Partition tables
+================
+
+Each partition holds a bucket table and an overflow pool, both 512 words of
+64 bits in the format given in the interface document. A bucket holds up to
+four IDs, a count and a link to a pool entry. A pool entry has the same format
+and always holds four IDs.
+
+An insert reads its bucket. If the count is below 4, the new ID goes into slot
+``count`` and the count rises by one. If the bucket is full, the partition
+takes the next free pool entry, writes the bucket's four IDs and link into it,
+and rewrites the bucket with the new ID alone, a count of 1 and a link to the
+new entry. Both writes happen in the same cycle, because the two SRAMs are
+separate macros. The newest IDs therefore stay in the bucket and the oldest
+sit at the end of the chain. The pool is allocated from a pointer that only
+rises and is taken when the allocation is decided. Once all 512 entries are
+taken, an insert that needs one is dropped in that table, ``stat_drop``
+pulses and ``stat_pool_full`` stays high.
+
+A query reads its bucket, emits its IDs, and then reads the pool entry that
+the link names, for as long as a link is present and fewer than
+``chain_limit`` links have been followed. When it stops at the limit with a
+further link present, the walk is marked truncated.
+
+Every read of either table must return the newest value written by an earlier
+request, including writes still pending in the walker. The walker keeps its
+pending bucket write and its pending pool write (address and word), and a
+later read of the same address takes the pending word instead of the macro's
+output, or waits until the write is done. This covers two requests to one
+bucket in consecutive cycles, and a query that follows a link to a pool entry
+whose allocating insert has not yet written it. No cycle and no ID is lost.
+
+A clear writes a zero word into all 512 buckets and resets the pool pointer,
+which takes 512 cycles. It runs after every core reset and when the engine is
+enabled while a clear is owed. ``req_ready`` stays low until it has finished.
+The pool is not written by a clear, because an entry is only read through a
+link.
+
+
+Ordering rules
+==============
+
+Requests take effect in the order accepted. A query sees every earlier insert
+and no later one, both in the tables and in the store. The same ID inserted
+twice is filed twice in a bucket, and the merge drops the second copy. A
+re-insert of an ID with a new descriptor leaves the old entries in the tables,
+and a later query that finds any of them reads the new descriptor. Records
+leave in query order.
+
+Configuration
+-------------
+
+The engine has an enable bit, cleared by reset. While it is clear,
+``query_ready`` stays low. The engine is idle when every accepted request has
+finished in every partition, in the store and in the selection. Note that the
+request store alone does not show this, because an insert leaves the store when
+its bank write is done and may still be in a partition's walker. The bit
+positions, the ratio and the chain limit can be written only while the engine
+is disabled and idle. The clear command and the setting of the enable are
+refused under the same condition, because a clear would otherwise empty the
+tables under queries already accepted. A refused write completes at once with
+``pslverr`` and changes nothing. Clearing the enable is accepted at any time,
+and the requests in flight then complete normally.
+
+A bit-position write or a clear command makes a clear owed. Setting the enable
+while a clear is owed first clears the tables, because entries filed under the
+old key would no longer be found. The configuration reaches the partitions
+over the ``cfg_`` ports, which therefore change only while no request is in a
+partition, and they are timed as ordinary paths with no exception.
+
+No APB transfer waits on the datapath. Every transfer completes within a
+bounded number of cycles, whether the engine is busy, stalled by
+``match_ready`` or in reset.
+
+
+Clocks, resets and test modes
+=============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 60
+
+   * - Clock
+     - Port
+     - Period
+     - Use
+   * - ``clk``, mode ``func``
+     - ``clk``
+     - 8.695 ns
+     - core, both levels. The pad is at the south-west corner.
+   * - ``clk``, mode ``shift``
+     - ``clk``
+     - 40 ns
+     - scan shift, 25 MHz
+   * - ``pclk``, mode ``func``
+     - ``pclk``
+     - 20 ns
+     - APB, asynchronous to ``clk``
+
+Setup uncertainty is 0.26 ns and hold uncertainty 0.05 ns on every clock.
+Sign-off times two modes, ``func`` (``test_mode`` = 0, ``scan_en`` = 0) and
+``shift`` (``test_mode`` = 1, ``scan_en`` = 1). The project's own timing
+scripts add a capture analysis (``test_mode`` = 1, ``scan_en`` = 0, ``clk`` at
+40 ns). In test mode the APB flops are clocked from ``clk``, which makes the
+paths between APB and core flops synchronous during capture. Their hold is
+checked and repaired at the slow and fast corners.
+
+In test mode the APB domain is clocked from ``clk`` through the test clock
+multiplexer and every asynchronous reset comes straight from its port. Each
+chain then shifts on the core clock alone. The multiplexer's ``clk`` input is a
+tap of the balanced tree, which keeps the APB flops within the skew limit in
+shift mode, and the APB flops form a scan chain of their own. A partition has
+the single clock ``clk``.
+
+Scan chains are stitched by location, with at most 600 flops in a chain, and
+no chain ends on the first stage of a synchronizer. Each partition has four
+chains. The top adds 15 chains of its own core flops and one chain of APB
+flops, and ``scan_in`` and ``scan_out`` are 32 bits wide at the top.
+
+Resets and the APB crossing
+---------------------------
+
+The APB slave lives in the ``pclk`` domain and the configuration and status
+registers in the core domain. The two meet through a four-phase request and
+acknowledge handshake with two-flop synchronizers. The ``pclk`` side loads
+address, write data and the write bit into flops without reset when it raises
+the request. The core captures them when its synchronized request rises,
+performs the access, loads the read data and error bit into flops without
+reset and raises the acknowledge. These flops are loaded only when the request
+or the acknowledge rises and stay stable until the handshake ends. A reset of
+one domain therefore cannot change data that the other domain is about to
+capture.
+The ``pclk`` side completes the transfer when it sees the acknowledge, drops
+the request, and starts no new request until it sees the acknowledge low. A
+later transfer cannot complete against a stale acknowledge.
+
+Each domain's reset is asserted asynchronously and released through its own
+synchronizer. The partitions receive the core's synchronized reset. While the
+core is in reset, as seen through a synchronized copy of its reset state in the
+``pclk`` domain, an APB transfer completes at once with ``pslverr`` and no
+effect. No port accepts a transfer while the logic behind it is in reset, and
+``query_ready`` stays low through the table clear that follows a core reset.
+What each reset does alone, in each phase of a transfer, each reset's minimum
+length and the rule for leaving test mode are given in the interface
+document, section Resets.
+
+
+Sizes
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Part
+     - Planned cells
+     - Note
+   * - Partition ``lsh_table``
+     - 14,000
+     - each of four, ``QUERY_DEPTH`` = 4
+   * - Top ``exedra_lsh``, own logic
+     - 15,000
+     -
+   * - Whole design
+     - 71,000
+     - 16 SRAMs
+   * - Hold-repair delay cells
+     - 1,200 to 2,400
+     - estimate, counted separately, mostly at SRAM inputs
+
+Each request buffer entry holds 267 bits (descriptor, ID and kind), and each
+request store entry 273 bits (descriptor, tag and kind). One step of
+``QUERY_DEPTH`` therefore moves the total by about 1,500 cells (estimate), and
+the accepted range of 2 to 8 spans about 68,000 to 77,000 cells. Cells are
+counted at the first synthesis, ``QUERY_DEPTH`` is set within its range to
+come nearest to 71,000 in all, and if the design is still off, the planned
+sizes above are corrected to the measured ones. Nothing is padded and no
+function is cut.
+
+Partition area
+--------------
+
+A partition starts at 52% utilization, macros included. Its area is estimated
+from the planned cells and the kit's cell areas.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Content (estimate)
+     - Area, um²
+   * - two SRAMs, 784.48 x 191.34 um each
+     - 300,205
+   * - request buffer, 4 x 267 scan flops of 63.5 um²
+     - 67,822
+   * - walker and output registers, about 410 scan flops
+     - 26,037
+   * - key multiplexers, 9 x 85 four-input multiplexers of 38.1 um²
+     - 29,148
+   * - other logic, about 11,760 cells of 9.1 um²
+     - 106,660
+   * - hold-repair delay cells, about 300 of 16.3 um²
+     - 4,899
+   * - total
+     - 534,771
+
+At 52% this needs 1,028,000 um², so the partition is planned as a square of
+about 1,015 x 1,015 um (estimate). The partition is measured after its first
+placement, and the outline is then fixed.
+
+Outline
+-------
+
+The die is a 1.6:1 rectangle, fixed at RTL freeze from the measured partition,
+and it never grows. Its height is twice the partition's height, plus the
+central band and the power ring's margin of 17.5 um on each side. Its width is
+1.6 times its height. With the estimated partition:
+
+* height = 2 x 1,015 + 240 + 2 x 17.5 = 2,305 um
+* width = 1.6 x 2,305 = 3,688 um
+
+The columns across the width must fit inside it. They need
+17.5 + 120 (west strip) + 2 x 1,015 (partitions) + 60 (channel) + 200 (store
+strip) + 825 (store column) + 200 (east strip) + 17.5 = 3,470 um, which leaves
+218 um to widen the strips. The die is therefore about 3,690 x 2,305 um
+(estimate) until the partition is measured.
+
+
+Floorplan
+=========
+
+Data flows from west to east. Query pins and the ingress stage sit at the
+central band's height on the west edge, the partitions form a 2 x 2 block, the
+store column follows, and the match pins leave on the east edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Region
+     - Contents
+   * - West strip, about 120 um wide
+     - query pins and ingress stage at the band's height. Clock, reset, APB
+       and scan pins on the south edge near the south-west corner, with the
+       APB slave and its synchronizers.
+   * - Partitions, a 2 x 2 block
+     - ``u_table0`` to ``u_table3``, placed as in the next table. The plain
+       channel between the two columns is at most 60 um wide.
+   * - Central band, about 240 um high
+     - between the partition rows. Broadcast register, candidate queues,
+       merge and seen map, register file. The only east-west route for the
+       query, APB and store nets.
+   * - Store strip, about 200 um wide
+     - request store, store address and write path
+   * - Store column, 825 um wide
+     - eight macros as four facing pairs (upper macro R0, lower MX), bank 1
+       north and bank 0 south. Each pair's channel holds the output registers,
+       the XOR and the first stages of the count.
+   * - East strip, about 200 um wide
+     - final distance sums, selection, ratio test, record queue, match pins
+
+The 275 query pins, placed 0.84 um apart on Metal3 and Metal5, take about
+231 um of the west edge and fit within the band's height. The store
+column is one macro width plus a 20 um halo on each side
+(784.48 + 2 x 20 = 825 um). Its four pairs take 1,531 um of the 2,270 um
+between the ring margins, which leaves about 145 um for each pair's channel
+after the halos.
+
+Partition placement
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 20 40
+
+   * - Instance
+     - Position
+     - Orientation
+     - Pin edge and cluster
+   * - ``u_table1``
+     - north-west
+     - R0
+     - bottom edge, east end
+   * - ``u_table3``
+     - north-east
+     - MY
+     - bottom edge, west end
+   * - ``u_table0``
+     - south-west
+     - MX
+     - top edge, east end
+   * - ``u_table2``
+     - south-east
+     - R180
+     - top edge, west end
+
+Inside the partition in R0, the bucket table sits at the top with its pins
+down, the walker channel below it, the pool (MX) below that with its pins up,
+and the ingress band along the bottom edge. Every partition pin, the clock pin
+among them, sits in one cluster near the east end of the bottom edge. With the
+orientations above, the four clusters face the central band and meet at its
+middle, next to the broadcast register and the candidate queues. The walker
+and the ingress band exchange only about 60 signals, which pass beside the
+pool.
+
+A partition has 386 pins. Placed 0.96 um apart on Metal2 and Metal4, they
+take about 370 um of the edge. A partition's signals route on Metal1 to
+Metal5. The top's signals route on Metal1 to TopMetal1 outside the
+partitions.
+
+Central band
+------------
+
+The band holds about 155,000 um² of cells before hold repair (estimate),
+about 31% of its area between the west strip and the store strip. About 385
+nets cross it from west to east (estimate). At a pitch of 0.42 um, Metal3 and
+Metal5 each offer about 570 horizontal tracks across 240 um. The crossing
+nets take about half of the tracks that remain after power and vias.
+
+
+Clocking
+========
+
+The clock enters at the south-west corner. It runs as a buffered trunk up the
+west strip to the band's height (about 1.15 mm) and along the central band to
+the east strip (about 3.55 mm more), with branches to the four partition clock
+pins at the band's middle, to the store column and to the east strip. The
+partitions' clock pins are equidistant from the trunk, and the top's tree is
+balanced against the partition's own latency taken from its abstract. The
+trunk is built by script on Metal5 and TopMetal1 at double width and spacing,
+because a stock trunk of this length gives 3.8 to 4.5 ns of insertion delay
+(estimate), close to the cap.
+
+Insertion delay is limited to 5.1 ns from the block pin to any flop or SRAM
+clock pin, and skew to 0.7 ns across both levels. The output budgets set a
+tighter target. Counted from the edge at the ``clk`` pin, ``query_ready``
+has 8.695 - 0.26 - 3.9 = 4.535 ns for the insertion delay of its register,
+the flop, one gate and the output buffer. The flop, gate and buffer take about
+0.62 ns at the slow corner with the 5% derate (estimate), so the register may
+be reached at up to about 3.9 ns. The target of 3.6 ns keeps 0.3 ns for the
+wire and for the estimate's error. Because the skew limit is 0.7 ns, no sink
+may then be later than 4.3 ns. The match outputs have
+8.695 - 0.26 - 3.5 = 4.935 ns, of which the flop and buffer take about
+0.46 ns (estimate), so their registers may be reached at up to about 4.47 ns.
+
+Sign-off counts a port budget from the mean clock arrival at the registers on
+port paths and holds those registers close to their mean. Under that reading
+the paths above have at least 3.9 ns of slack. The targets below also meet the
+stricter reading from the pin edge. Input hold is judged from the mean
+arrival, as sign-off does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Clock target, slow corner with derate
+     - Arrival after the edge at ``clk``
+   * - ``query_ready`` register
+     - at most 3.6 ns
+   * - every register on a top port of ``clk``
+     - within 0.15 ns of one another
+   * - any flop or SRAM clock pin, both levels
+     - at most 4.3 ns, and at least the latest minus 0.7 ns
+   * - trunk and branch, top ``clk`` pin to each partition ``clk`` pin
+     - 3.3 ns
+   * - inside a partition, ``clk`` pin to any flop or SRAM clock pin
+     - 0.7 to 1.0 ns
+
+These are the project's targets for the split between trunk and partition,
+fixed before the partition is hardened. They are plan figures, to be confirmed
+by the clock tree runs and measured by the project's own insertion-delay
+script at every corner.
+
+
+Power
+=====
+
+The partition's grid uses Metal5 and TopMetal1, with Metal5 straps over its
+SRAMs, and its supply pins are on TopMetal1. The top's grid uses TopMetal1 and
+TopMetal2, with TopMetal2 for power alone and a macro grid of Metal5 straps
+over the store. TopMetal2 is joined to each partition's TopMetal1 pins. The
+ring margin of 17.5 um holds a VDD ring and a VSS ring on TopMetal1 and
+TopMetal2, each 5 um wide and 5 um apart, 2.5 um from the die edge.
+
+Wherever TopMetal2 lines wider than 5 um run side by side for more than 50 um,
+they must be at least 5 um apart (the kit's TM2.bR). This holds for straps and
+rings too, and the project's own script measures it on the final layout.
+
+The static drop limit of 3% per rail is shared between the levels, because
+their drops add. A partition may drop 1.0% (12 mV at 1.2 V) and the top 2.0%
+(24 mV), on each rail.
+
+
+Port budgets
+============
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 30 28
+
+   * - Ports
+     - Mode
+     - Input and output delay
+   * - ``query_valid``, ``query_desc``, ``query_tag``, ``query_insert``,
+       ``query_ready``
+     - ``func``
+     - 3.9 ns, west edge
+   * - ``match_valid``, ``match_record``, ``match_ready``
+     - ``func``
+     - 3.5 ns, east edge
+   * - ``psel``, ``penable``, ``pwrite``, ``paddr``, ``pwdata``, ``prdata``,
+       ``pready``, ``pslverr``
+     - ``func``
+     - 10 ns of 20 ns, south edge
+   * - other ports (``rst_n``, ``presetn``, ``scan_en``, ``test_mode``, scan)
+     - ``func``
+     - 4.3 ns
+   * - every port
+     - ``shift``
+     - 10 ns of 40 ns
+
+The reverse signal of each stream uses its stream's budget. External drivers
+are ``sg13g2_buf_2`` with a 20 fF load on data ports, and ``sg13g2_buf_8`` on
+clock ports. With the query path from the pin through the input buffer to the
+ingress flop taking about 0.9 ns including setup (estimate), the query inputs
+keep about 3.6 ns of the 4.535 ns left after the input delay.
+
+Partition
+---------
+
+The partition's budgets are derived from the floorplan. Partition inputs land
+in flops at the pin edge (the request buffer, with only the entry's write
+enable ahead of its clock gate), and partition outputs leave straight from
+flops at the pin edge. On the top side, the broadcast register, the candidate
+queues and the register file sit in the central band next to the four pin
+clusters, and every wire between the levels is short. The top side of each
+path must also absorb the skew between the levels (up to 0.7 ns) and the
+derate on the clock paths that the levels do not share (about 0.1 ns).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Budget, ``func`` mode
+     - Value
+   * - input delay, all inputs but ``clk``
+     - 3.0 ns maximum, 0.0 ns minimum
+   * - output delay, all outputs
+     - 3.0 ns maximum, 0.0 ns minimum
+   * - input driver and output load
+     - ``sg13g2_buf_2``, 50 fF
+   * - clock driver
+     - ``sg13g2_buf_8``
+   * - ``shift`` mode, every port
+     - 10 ns of 40 ns
+
+Each level therefore has a fixed share of the 8.695 - 0.26 = 8.435 ns, and
+the partition keeps 5.435 ns. The wire estimates below use the flow's signal
+wire resistance and capacitance raised by 10% for the slow corner, and the
+slow-corner Liberty with the 5% derate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Path
+     - Top side, of 3.0 ns
+     - Partition side, of 5.435 ns
+   * - ``req_`` from the broadcast register
+     - flop and driver into about 1,200 um of tree 0.54, ``req_valid`` gate
+       0.2, skew and derate 0.8. About 1.5 ns, 1.5 ns spare.
+     - input buffer and 300 um to four entry flops 0.54, setup 0.35,
+       write-enable logic 0.4. About 1.3 ns, 4.1 ns spare.
+   * - ``cand_`` to the candidate queue
+     - 250 um of wire 0.15, setup 0.3, skew and derate 0.8. About 1.25 ns,
+       1.75 ns spare.
+     - flop, output buffer and 100 um 0.45. About 5.0 ns spare.
+   * - ``req_ready`` to the broadcast control
+     - wire 0.15, mask and load logic 0.8, fan-out 0.5, setup 0.3, skew and
+       derate 0.8. About 2.55 ns, 0.45 ns spare.
+     - flop and output buffer 0.45
+   * - ``cfg_`` from the register file
+     - flop and wire 0.6, skew and derate 0.8. About 1.4 ns.
+     - buffer tree 0.5, multiplexer tree 1.4, wire to the SRAM address
+       0.4. About 2.3 ns, 3.1 ns spare.
+
+``req_ready`` feeds the tightest path. At the top it must pass at most four
+gates before the load of the broadcast register. A ``stat_`` output that feeds
+more logic at the top, such as the drop counter, is registered first. Hold
+across the boundary is repaired at the top, on its side of each net, from the
+flat timing of both levels. Each partition must meet these budgets alone, and
+its port registers stay close to their mean clock arrival because they sit at
+the pin edge next to the clock pin.
+
+
+Margins
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 40 28
+
+   * - Item
+     - Derivation
+     - Margin
+   * - SRAM read into its output register
+     - clock-to-output 6.4 to 6.7 ns, 7.04 ns with the 5% derate, setup
+       0.21 ns, in 8.695 - 0.26 = 8.435 ns
+     - about 1.2 ns for wire and local skew (estimate)
+   * - SRAM input hold, slow corner
+     - about 1.0 ns on data and 0.85 ns on address
+     - met by delay cells, counted in the sizes
+   * - clock uncertainty
+     - 0.26 ns setup, 0.05 ns hold, every clock
+     - in every path above
+   * - on-chip variation
+     - 5% early and late on cells and nets (10% on instances with a typical
+       view only)
+     - in every estimate above
+   * - insertion delay
+     - target 4.3 ns against the cap of 5.1 ns
+     - 0.8 ns
+   * - ``query_ready`` from the pin edge
+     - 3.6 + 0.62 against 4.535 ns
+     - 0.3 ns (estimate)
+   * - match outputs from the pin edge
+     - register within 0.15 ns of ``query_ready``'s, 3.75 + 0.46 against
+       4.935 ns
+     - 0.7 ns (estimate)
+   * - partition boundary, top side
+     - tightest path ``req_ready``, 2.55 of 3.0 ns
+     - 0.45 ns (estimate)
+   * - static drop
+     - 1.0% in a partition, 2.0% at the top
+     - to be measured
