@@ -33,13 +33,13 @@ Levels and names
      - ``lsh_table``
      - ``u_table0`` to ``u_table3``
      - bucket table ``u_bucket_ram``, overflow pool ``u_pool_ram``
-     - 14,000 each
+     - 8,600 each
    * - Top
      - ``exedra_lsh``
      - one
      - store bank 0 and bank 1, four macros each (``u_ram0`` to ``u_ram3``
        in each distance unit)
-     - 15,000 own
+     - 39,000 own
 
 Every SRAM is ``RM_IHPSG13_1P_512x64_c2_bm_bist`` (784.48 x 191.34 um, all
 signal pins on the bottom edge in Metal2, power on Metal4 stripes), used
@@ -93,7 +93,7 @@ sit behind wrappers. The kit cell or macro inside a wrapper is named
 A generic FIFO (``lsh_fifo``) and a pipelined count (``lsh_popcount``) may be
 used inside these. Every module has its own file of the same name.
 
-``QUERY_DEPTH`` is a parameter of ``lsh_table`` with the default 4, accepted
+``QUERY_DEPTH`` is a parameter of ``lsh_table`` with the default 3, accepted
 from 2 to 8. The top instantiates ``lsh_table`` without a parameter override
 and uses a local constant of the same value for its request store.
 
@@ -348,6 +348,42 @@ document, section Resets.
 Sizes
 =====
 
+Cells were counted at the first synthesis of each level for ``QUERY_DEPTH``
+2, 3, 4 and 8. A count here is a logic cell count: buffers, tie cells and
+macros are left out, as the size check of sign-off counts them. The request
+store of the top follows ``QUERY_DEPTH``, so both levels change with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - ``QUERY_DEPTH``
+     - Partition, each
+     - Top, own logic
+     - Whole design
+   * - 2
+     - 7,401
+     - 37,442
+     - 67,046
+   * - 3
+     - 8,569
+     - 39,011
+     - 73,287
+   * - 4
+     - 9,508
+     - 39,705
+     - 77,737
+   * - 8
+     - 12,877
+     - 50,073
+     - 101,581
+
+One request buffer entry costs about 1,050 cells in each partition, not the
+1,500 of the plan, and the top is more than twice its planned 15,000 cells
+(the merge input queues, the seen map and the request store are most of it).
+``QUERY_DEPTH`` = 3 comes nearest to the 71,000 cells of the requirements, so
+it is the default. The planned sizes are corrected to the measured ones.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 20 40
@@ -356,26 +392,20 @@ Sizes
      - Planned cells
      - Note
    * - Partition ``lsh_table``
-     - 14,000
-     - each of four, ``QUERY_DEPTH`` = 4
+     - 8,600
+     - each of four, ``QUERY_DEPTH`` = 3
    * - Top ``exedra_lsh``, own logic
-     - 15,000
+     - 39,000
      -
    * - Whole design
-     - 71,000
+     - 73,300
      - 16 SRAMs
    * - Hold-repair delay cells
      - 1,200 to 2,400
      - estimate, counted separately, mostly at SRAM inputs
 
-Each request buffer entry holds 267 bits (descriptor, ID and kind), and each
-request store entry 273 bits (descriptor, tag and kind). One step of
-``QUERY_DEPTH`` therefore moves the total by about 1,500 cells (estimate), and
-the accepted range of 2 to 8 spans about 68,000 to 77,000 cells. Cells are
-counted at the first synthesis, ``QUERY_DEPTH`` is set within its range to
-come nearest to 71,000 in all, and if the design is still off, the planned
-sizes above are corrected to the measured ones. Nothing is padded and no
-function is cut.
+Nothing is padded and no function is cut. The runs record gives the counts
+with buffers and the run that produced each.
 
 Partition area
 --------------

@@ -31,7 +31,7 @@ module exedra_lsh (
   output logic [31:0]  scan_out
 );
 
-  localparam int QUERY_DEPTH = 4;
+  localparam int QUERY_DEPTH = 3;
   localparam int STORE_DEPTH = QUERY_DEPTH + 4;
   localparam int SLOT_W = $clog2(STORE_DEPTH);
 

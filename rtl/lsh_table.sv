@@ -1,7 +1,7 @@
 // Hash-table partition
 
 module lsh_table #(
-  parameter int QUERY_DEPTH = 4
+  parameter int QUERY_DEPTH = 3
 ) (
   input  logic         clk,
   input  logic         rst_n,
