@@ -7,7 +7,7 @@ NUM_CORES ?= 8
 export FLOW_HOME
 export PDK_ROOT ?= /opt/pdk
 
-.PHONY: all test ci-place signoff signoff-lock-design-bench
+.PHONY: all test ci-place signoff signoff-lock-design-bench model
 
 all: test
 
@@ -17,10 +17,14 @@ include flow/lsh_table/level.mk
 # Placed partition, as CI runs it
 ci-place: lsh_table-check-placed
 
-# Source checks on both levels
+# Source checks on both levels, mutants included
 signoff-lock-design-bench:
-	signoff run signoff/lsh_table.toml --only lock,design,bench
-	signoff run signoff/exedra_lsh.toml --only lock,design,bench
+	signoff run signoff/lsh_table.toml --only lock,design,bench,mutants --out build/signoff/lsh_table.function
+	signoff run signoff/exedra_lsh.toml --only lock,design,bench,mutants --out build/signoff/exedra_lsh.function
+
+# Protocol models, outside CI
+model:
+	scripts/run_models.sh
 
 # Every check that runs on a landing
 test: signoff-lock-design-bench ci-place lsh_table-check-floorplan lsh_table-early exedra_lsh-early

@@ -351,6 +351,13 @@ module exedra_lsh_tb;
     if (apb_outputs_live && psel && penable && pready && $isunknown(prdata)) fail("prdata unknown on completion");
   end
 
+  // APB outputs launch from the rising edge of pclk, so with zero-delay models they move only while pclk is high.
+  // The assertion of presetn is the one exception.
+  always @(pready or pslverr or prdata) begin
+    if (apb_outputs_live && presetn === 1'b1 && pclk !== 1'b1)
+      fail($sformatf("APB outputs changed while pclk is low: pready %b pslverr %b prdata %08h", pready, pslverr, prdata));
+  end
+
   // APB master: one process runs every transfer and checks it against the model
   typedef struct {
     bit write;
