@@ -139,9 +139,12 @@ When a query has been merged, the number of unique IDs each bank received
 
 Inserts pass the broadcast stage at once. The merge follows the request
 store's order, and when it reaches an insert it queues a write of the insert's
-descriptor for bank ``id[0]``, behind the reads of every earlier query. Each
-bank works through its queue in order. An insert therefore costs one bank
-cycle, and a query reads the descriptor that was current when it was accepted.
+descriptor for bank ``id[0]``, behind the reads of every earlier query. An
+insert that directly follows a query is queued in that query's last merge
+cycle, after its reads, so it costs the merge no cycle. Any other insert takes
+a merge cycle of its own. Each bank works through its queue in order. An insert
+therefore costs one bank cycle, and a query reads the descriptor that was
+current when it was accepted.
 
 Each distance unit reads row ``id[9:1]`` from its bank's four macros (macro m
 holds descriptor bits ``[64m+63:64m]``), registers the 256 bits next to the

@@ -81,7 +81,11 @@ module exedra_lsh (
   logic                   merge_insert;
   logic [9:0]             merge_id;
   logic [SLOT_W-1:0]      merge_slot;
-  logic                   merge_advance;
+  logic                   merge_next_valid;
+  logic                   merge_next_insert;
+  logic [9:0]             merge_next_id;
+  logic [SLOT_W-1:0]      merge_next_slot;
+  logic [1:0]             merge_advance;
 
   logic [3:0]             cand_valid;
   logic [3:0][9:0]        cand_id0;
@@ -255,29 +259,33 @@ module exedra_lsh (
     .DEPTH  (STORE_DEPTH),
     .SLOT_W (SLOT_W)
   ) u_request_store (
-    .clk              (clk),
-    .rst_n            (core_rst_n),
-    .scan_en          (scan_en),
-    .write            (move),
-    .write_desc       (ingress_desc),
-    .write_tag        (ingress_tag),
-    .write_insert     (ingress_insert),
-    .room             (store_room),
-    .room_next        (store_room_next),
-    .empty            (store_empty),
-    .merge_valid      (merge_valid),
-    .merge_insert     (merge_insert),
-    .merge_id         (merge_id),
-    .merge_slot       (merge_slot),
-    .merge_advance    (merge_advance),
-    .store_rd_slot    (store_rd_slot),
-    .store_rd_desc    (store_rd_desc),
-    .select_slot      (select_slot),
-    .select_tag       (select_tag),
-    .insert_done      (insert_done),
-    .insert_done_slot (insert_done_slot),
-    .query_done       (query_done),
-    .query_done_slot  (query_done_slot)
+    .clk               (clk),
+    .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
+    .write             (move),
+    .write_desc        (ingress_desc),
+    .write_tag         (ingress_tag),
+    .write_insert      (ingress_insert),
+    .room              (store_room),
+    .room_next         (store_room_next),
+    .empty             (store_empty),
+    .merge_valid       (merge_valid),
+    .merge_insert      (merge_insert),
+    .merge_id          (merge_id),
+    .merge_slot        (merge_slot),
+    .merge_next_valid  (merge_next_valid),
+    .merge_next_insert (merge_next_insert),
+    .merge_next_id     (merge_next_id),
+    .merge_next_slot   (merge_next_slot),
+    .merge_advance     (merge_advance),
+    .store_rd_slot     (store_rd_slot),
+    .store_rd_desc     (store_rd_desc),
+    .select_slot       (select_slot),
+    .select_tag        (select_tag),
+    .insert_done       (insert_done),
+    .insert_done_slot  (insert_done_slot),
+    .query_done        (query_done),
+    .query_done_slot   (query_done_slot)
   );
 
   // Hash-table partitions
@@ -426,34 +434,38 @@ module exedra_lsh (
     .SLOT_W      (SLOT_W),
     .STORE_DEPTH (STORE_DEPTH)
   ) u_merge (
-    .clk              (clk),
-    .rst_n            (core_rst_n),
-    .head_valid       (head_valid),
-    .head_empty       (head_empty),
-    .head_id          (head_id),
-    .head_last        (head_last),
-    .head_truncated   (head_truncated),
-    .second_valid     (second_valid),
-    .second_id        (second_id),
-    .second_last      (second_last),
-    .second_truncated (second_truncated),
-    .take_count       (take_count),
-    .merge_valid      (merge_valid),
-    .merge_insert     (merge_insert),
-    .merge_id         (merge_id),
-    .merge_slot       (merge_slot),
-    .merge_advance    (merge_advance),
-    .bank_valid       (bank_valid),
-    .bank_ready       (bank_ready),
-    .bank_write       (bank_write),
-    .bank_row         (bank_row),
-    .bank_id          (bank_id),
-    .bank_slot        (bank_slot),
-    .count_valid      (count_valid),
-    .count_ready      (count_ready),
-    .count_value      (count_value),
-    .count_slot       (count_slot),
-    .count_truncated  (count_truncated)
+    .clk               (clk),
+    .rst_n             (core_rst_n),
+    .head_valid        (head_valid),
+    .head_empty        (head_empty),
+    .head_id           (head_id),
+    .head_last         (head_last),
+    .head_truncated    (head_truncated),
+    .second_valid      (second_valid),
+    .second_id         (second_id),
+    .second_last       (second_last),
+    .second_truncated  (second_truncated),
+    .take_count        (take_count),
+    .merge_valid       (merge_valid),
+    .merge_insert      (merge_insert),
+    .merge_id          (merge_id),
+    .merge_slot        (merge_slot),
+    .merge_next_valid  (merge_next_valid),
+    .merge_next_insert (merge_next_insert),
+    .merge_next_id     (merge_next_id),
+    .merge_next_slot   (merge_next_slot),
+    .merge_advance     (merge_advance),
+    .bank_valid        (bank_valid),
+    .bank_ready        (bank_ready),
+    .bank_write        (bank_write),
+    .bank_row          (bank_row),
+    .bank_id           (bank_id),
+    .bank_slot         (bank_slot),
+    .count_valid       (count_valid),
+    .count_ready       (count_ready),
+    .count_value       (count_value),
+    .count_slot        (count_slot),
+    .count_truncated   (count_truncated)
   );
 
   // Distance units, one per store bank

@@ -59,6 +59,7 @@ module lsh_cand_queue #(
     .in_count  (arrive_count),
     .in_data0  (arrive_first),
     .in_data1  (arrive_second),
+    .in_data2  (arrive_second),
     .out_count (take_count),
     .out_data0 (head_entry),
     .out_data1 (second_entry),

@@ -1,4 +1,4 @@
-// FIFO with two-entry ports
+// FIFO with multi-entry ports
 
 module lsh_fifo #(
   parameter int WIDTH = 8,
@@ -9,6 +9,7 @@ module lsh_fifo #(
   input  logic [1:0]                   in_count,
   input  logic [WIDTH-1:0]             in_data0,
   input  logic [WIDTH-1:0]             in_data1,
+  input  logic [WIDTH-1:0]             in_data2,
   input  logic [1:0]                   out_count,
   output logic [WIDTH-1:0]             out_data0,
   output logic [WIDTH-1:0]             out_data1,
@@ -23,9 +24,10 @@ module lsh_fifo #(
   logic [PTR_W-1:0]   read_ptr_q;
   logic [LEVEL_W-1:0] level_q;
   logic [PTR_W-1:0]   write_next_ptr;
+  logic [PTR_W-1:0]   write_third_ptr;
   logic [PTR_W-1:0]   read_next_ptr;
 
-  // Advance a pointer by up to two entries with wrap
+  // Advance a pointer by up to three entries with wrap
   function automatic logic [PTR_W-1:0] advance(input logic [PTR_W-1:0] ptr, input logic [1:0] step);
     logic [PTR_W+1:0] sum;
     sum = {2'b00, ptr} + {{PTR_W{1'b0}}, step};
@@ -35,11 +37,12 @@ module lsh_fifo #(
     return sum[PTR_W-1:0];
   endfunction
 
-  // Locate the second entry on each side
+  // Locate the following entries on each side
   assign write_next_ptr = advance(write_ptr_q, 2'd1);
+  assign write_third_ptr = advance(write_ptr_q, 2'd2);
   assign read_next_ptr = advance(read_ptr_q, 2'd1);
 
-  // Write up to two entries in order
+  // Write up to three entries in order
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < DEPTH; i++) begin
@@ -49,8 +52,10 @@ module lsh_fifo #(
       for (int i = 0; i < DEPTH; i++) begin
         if (in_count != 2'd0 && write_ptr_q == PTR_W'(i)) begin
           entry_q[i] <= in_data0;
-        end else if (in_count == 2'd2 && write_next_ptr == PTR_W'(i)) begin
+        end else if (in_count >= 2'd2 && write_next_ptr == PTR_W'(i)) begin
           entry_q[i] <= in_data1;
+        end else if (in_count == 2'd3 && write_third_ptr == PTR_W'(i)) begin
+          entry_q[i] <= in_data2;
         end
       end
     end

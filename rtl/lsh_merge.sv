@@ -23,7 +23,11 @@ module lsh_merge #(
   input  logic                   merge_insert,
   input  logic [9:0]             merge_id,
   input  logic [SLOT_W-1:0]      merge_slot,
-  output logic                   merge_advance,
+  input  logic                   merge_next_valid,
+  input  logic                   merge_next_insert,
+  input  logic [9:0]             merge_next_id,
+  input  logic [SLOT_W-1:0]      merge_next_slot,
+  output logic [1:0]             merge_advance,
 
   output logic [1:0]             bank_valid,
   input  logic [1:0]             bank_ready,
@@ -44,8 +48,8 @@ module lsh_merge #(
   localparam int BANK_ENTRY_W = 11 + SLOT_W;
   localparam int COUNT_ENTRY_W = 11 + SLOT_W;
 
-  // Two tokens in flight plus the one being issued may each push two entries.
-  localparam int BANK_ISSUE_LEVEL = BANK_DEPTH - 6;
+  // Two tokens in flight plus the one being issued may each push three entries.
+  localparam int BANK_ISSUE_LEVEL = BANK_DEPTH - 9;
 
   logic [3:0]        stream_done_q;
   logic              first_pending_q;
@@ -66,6 +70,7 @@ module lsh_merge #(
   logic              bank_room;
   logic              query_step;
   logic              insert_step;
+  logic              insert_follows;
 
   logic              token_first_q;
   logic              token_valid0_q;
@@ -73,6 +78,8 @@ module lsh_merge #(
   logic [9:0]        token_id0_q;
   logic [9:0]        token_id1_q;
   logic              token_write_q;
+  logic [9:0]        token_write_id_q;
+  logic [SLOT_W-1:0] token_write_slot_q;
   logic              token_end_q;
   logic              token_truncated_q;
   logic [SLOT_W-1:0] token_slot_q;
@@ -91,6 +98,8 @@ module lsh_merge #(
   logic [9:0]        unique_id0_q;
   logic [9:0]        unique_id1_q;
   logic              unique_write_q;
+  logic [9:0]        unique_write_id_q;
+  logic [SLOT_W-1:0] unique_write_slot_q;
   logic              unique_end_q;
   logic              unique_truncated_q;
   logic [SLOT_W-1:0] unique_slot_q;
@@ -160,7 +169,12 @@ module lsh_merge #(
                    & (bank_level[1] <= BANK_LEVEL_W'(BANK_ISSUE_LEVEL));
   assign query_step = merge_valid & ~merge_insert & bank_room & (pick0_valid | (|marker));
   assign insert_step = merge_valid & merge_insert & bank_room;
-  assign merge_advance = (query_step & query_end) | insert_step;
+
+  // Finish an insert that directly follows a query in the query's last step
+  // Its write is queued behind that step's reads, which keeps it after every
+  // earlier read and ahead of every later one.
+  assign insert_follows = query_step & query_end & merge_next_valid & merge_next_insert;
+  assign merge_advance = insert_follows ? 2'd2 : {1'b0, (query_step & query_end) | insert_step};
 
   // Pop what each stream gave
   always_comb begin
@@ -196,6 +210,8 @@ module lsh_merge #(
       token_id0_q <= '0;
       token_id1_q <= '0;
       token_write_q <= 1'b0;
+      token_write_id_q <= '0;
+      token_write_slot_q <= '0;
       token_end_q <= 1'b0;
       token_truncated_q <= 1'b0;
       token_slot_q <= '0;
@@ -203,9 +219,11 @@ module lsh_merge #(
       token_first_q <= query_step & first_pending_q;
       token_valid0_q <= query_step & pick0_valid;
       token_valid1_q <= query_step & pick1_valid;
-      token_id0_q <= insert_step ? merge_id : pick0_id;
+      token_id0_q <= pick0_id;
       token_id1_q <= pick1_id;
-      token_write_q <= insert_step;
+      token_write_q <= insert_step | insert_follows;
+      token_write_id_q <= insert_step ? merge_id : merge_next_id;
+      token_write_slot_q <= insert_step ? merge_slot : merge_next_slot;
       token_end_q <= query_step & query_end;
       token_truncated_q <= query_truncated;
       token_slot_q <= merge_slot;
@@ -252,6 +270,8 @@ module lsh_merge #(
       unique_id0_q <= '0;
       unique_id1_q <= '0;
       unique_write_q <= 1'b0;
+      unique_write_id_q <= '0;
+      unique_write_slot_q <= '0;
       unique_end_q <= 1'b0;
       unique_truncated_q <= 1'b0;
       unique_slot_q <= '0;
@@ -261,6 +281,8 @@ module lsh_merge #(
       unique_id0_q <= token_id0_q;
       unique_id1_q <= token_id1_q;
       unique_write_q <= token_write_q;
+      unique_write_id_q <= token_write_id_q;
+      unique_write_slot_q <= token_write_slot_q;
       unique_end_q <= token_end_q;
       unique_truncated_q <= token_truncated_q;
       unique_slot_q <= token_slot_q;
@@ -270,25 +292,28 @@ module lsh_merge #(
   // Push into the bank and count queues
   for (genvar b = 0; b < 2; b++) begin : g_bank
     logic                     front;
-    logic                     front_read;
     logic                     back;
+    logic                     write;
     logic [1:0]               push_count;
     logic [BANK_ENTRY_W-1:0]  front_entry;
     logic [BANK_ENTRY_W-1:0]  back_entry;
+    logic [BANK_ENTRY_W-1:0]  write_entry;
     logic [9:0]               reads_total;
     logic [BANK_ENTRY_W-1:0]  head_entry;
     logic [COUNT_ENTRY_W-1:0] count_entry;
     logic [COUNT_ENTRY_W-1:0] count_head;
 
-    // Steer this bank's IDs, first ID ahead
-    assign front_read = unique0_q & (unique_id0_q[0] == 1'(b));
-    assign front = front_read | (unique_write_q & (unique_id0_q[0] == 1'(b)));
+    // Steer this bank's entries, first ID ahead and the write last
+    assign front = unique0_q & (unique_id0_q[0] == 1'(b));
     assign back = unique1_q & (unique_id1_q[0] == 1'(b));
-    assign push_count = {front & back, front ^ back};
-    assign front_entry = {unique_write_q, unique_id0_q, unique_slot_q};
+    assign write = unique_write_q & (unique_write_id_q[0] == 1'(b));
+    assign push_count = 2'(front) + 2'(back) + 2'(write);
+    assign front_entry = {1'b0, unique_id0_q, unique_slot_q};
     assign back_entry = {1'b0, unique_id1_q, unique_slot_q};
+    assign write_entry = {1'b1, unique_write_id_q, unique_write_slot_q};
+
     // Count this query's reads per bank
-    assign reads_total = bank_reads_q[b] + 10'(front_read) + 10'(back);
+    assign reads_total = bank_reads_q[b] + 10'(front) + 10'(back);
     assign count_entry = {reads_total, unique_slot_q, unique_truncated_q};
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -307,8 +332,9 @@ module lsh_merge #(
       .clk       (clk),
       .rst_n     (rst_n),
       .in_count  (push_count),
-      .in_data0  (front ? front_entry : back_entry),
-      .in_data1  (back_entry),
+      .in_data0  (front ? front_entry : (back ? back_entry : write_entry)),
+      .in_data1  ((front & back) ? back_entry : write_entry),
+      .in_data2  (write_entry),
       .out_count ({1'b0, bank_valid[b] & bank_ready[b]}),
       .out_data0 (head_entry),
       .out_data1 (),
@@ -333,6 +359,7 @@ module lsh_merge #(
       .in_count  ({1'b0, unique_end_q}),
       .in_data0  (count_entry),
       .in_data1  (count_entry),
+      .in_data2  (count_entry),
       .out_count ({1'b0, count_valid[b] & count_ready[b]}),
       .out_data0 (count_head),
       .out_data1 (),

@@ -20,7 +20,11 @@ module lsh_request_store #(
   output logic                     merge_insert,
   output logic [9:0]               merge_id,
   output logic [SLOT_W-1:0]        merge_slot,
-  input  logic                     merge_advance,
+  output logic                     merge_next_valid,
+  output logic                     merge_next_insert,
+  output logic [9:0]               merge_next_id,
+  output logic [SLOT_W-1:0]        merge_next_slot,
+  input  logic [1:0]               merge_advance,
 
   input  logic [1:0][SLOT_W-1:0]   store_rd_slot,
   output logic [1:0][255:0]        store_rd_desc,
@@ -41,6 +45,7 @@ module lsh_request_store #(
   logic [DEPTH-1:0]   done_q;
   logic [SLOT_W-1:0]  write_ptr_q;
   logic [SLOT_W-1:0]  merge_ptr_q;
+  logic [SLOT_W-1:0]  merge_next_ptr;
   logic [SLOT_W-1:0]  free_ptr_q;
   logic [COUNT_W-1:0] used_q;
   logic [COUNT_W-1:0] unmerged_q;
@@ -123,8 +128,10 @@ module lsh_request_store #(
       if (write) begin
         write_ptr_q <= step(write_ptr_q);
       end
-      if (merge_advance) begin
-        merge_ptr_q <= step(merge_ptr_q);
+      if (merge_advance == 2'd1) begin
+        merge_ptr_q <= merge_next_ptr;
+      end else if (merge_advance == 2'd2) begin
+        merge_ptr_q <= step(merge_next_ptr);
       end
       if (release_head) begin
         free_ptr_q <= step(free_ptr_q);
@@ -143,6 +150,13 @@ module lsh_request_store #(
   assign merge_insert = insert_q[merge_ptr_q];
   assign merge_id = tag_entry[merge_ptr_q][9:0];
   assign merge_slot = merge_ptr_q;
+
+  // Show the request after it
+  assign merge_next_ptr = step(merge_ptr_q);
+  assign merge_next_valid = unmerged_q > COUNT_W'(1);
+  assign merge_next_insert = insert_q[merge_next_ptr];
+  assign merge_next_id = tag_entry[merge_next_ptr][9:0];
+  assign merge_next_slot = merge_next_ptr;
 
   // Read the descriptors and the tag
   assign store_rd_desc[0] = desc_entry[store_rd_slot[0]];
