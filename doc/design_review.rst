@@ -7,7 +7,7 @@ it and were given only the requirements and the plan. They worked concrete
 cases through it, recomputed its budgets, and reported only faults that they
 could show with a failing case. Rows 1 to 19 are the findings of that review.
 Rows 20 to 24 come from a second review of the same kind, made on the revised
-plan. Every later change to the architecture gets the same review. No
+plan. Row 25 was found in the RTL and changed the partition's ports. Every later change to the architecture gets the same review. No
 requirement was eased.
 
 A serious fault breaks a requirement or loses data. A minor fault is a gap in
@@ -33,7 +33,8 @@ plusargs.
      - The walker forwards its pending bucket write to every later read of
        that address. The pool pointer is taken when the allocation is
        decided.
-     - ``+test=same_bucket``, ``+test=pool_full``, not yet run
+     - ``+test=ordering`` and ``+test=pool_full`` pass; the walker model
+       (``make model``) passes
    * - 2
      - An insert held at the broadcast stage until earlier queries have read
        the store stops the stream for about 10 cycles, so a mix of inserts
@@ -41,8 +42,8 @@ plusargs.
      - serious
      - Inserts pass the broadcast stage at once. The store write is queued
        for bank ``id[0]`` behind the reads of earlier queries.
-     - ``+test=workload`` (one insert in four requests), ``+test=reinsert``,
-       not yet run
+     - ``+test=workload`` phases with one insert in four run at 5.572 and
+       8.000 cycles a query (seed 1); ``+test=ordering`` (re-insert) passes
    * - 3
      - With ``query_valid`` held high, queries wait in the partition buffers
        and the first candidate reaches the merge 15 to 40 cycles after
@@ -50,8 +51,9 @@ plusargs.
      - serious
      - The 8-cycle bound applies to a query that finds no earlier request
        waiting in a buffer. At the stated rate every query meets it.
-     - latency at the merge input registers in ``+test=workload``, not yet
-       run
+     - not yet built: the own latency check at the merge input registers.
+       ``+test=workload`` gives 27 cycles from acceptance to the record on an
+       idle pipeline
    * - 4
      - The two distance units work on different queries in the same cycle,
        and one shared best and second-best accumulator mixes a candidate of
@@ -60,19 +62,18 @@ plusargs.
      - Each unit keeps a partial result for its query. The selection
        combines the two when both banks are done, in a way that does not
        depend on order.
-     - ``+test=unbalanced``, not yet run
+     - ``+test=bank_skew`` passes
    * - 5
      - An insert's map ID has no source at the top ports.
      - minor
      - The map ID is ``query_tag[9:0]`` of the insert.
-     - every run that inserts, first ``+test=workload``, not yet run
+     - every run that inserts passes, first ``+test=workload``
    * - 6
      - A seen map cleared while the next query is merged can drop an ID of
        query n + 1 that was also a candidate of query n.
      - minor
      - In a query's first merge cycle the map reads as clear.
-     - ``+test=same_bucket`` (the same IDs in consecutive queries), not yet
-       run
+     - ``+test=ordering`` (the same IDs in consecutive queries) passes
    * - 7
      - Bit positions written after inserts leave those entries under the old
        key, so an exact match is missed. Three separate position writes mix
@@ -81,7 +82,7 @@ plusargs.
      - Configuration is written only while the engine is disabled and idle.
        Enabling after a position change clears the tables. Reset leaves the
        engine disabled.
-     - ``+test=config``, not yet run
+     - ``+test=config`` passes
    * - 8
      - An APB transfer that waits for a drain or for the core's reset hangs
        the bus, for example while ``rst_n`` is held or while
@@ -90,7 +91,7 @@ plusargs.
      - No transfer waits on the datapath. During core reset a transfer
        completes at once with ``pslverr``, from a synchronized copy of the
        reset state.
-     - ``+test=resets``, ``+test=backpressure``, not yet run
+     - ``+test=core_reset`` and ``+test=backpressure`` pass
    * - 9
      - A ``pclk`` reset in mid-handshake leaves the core's acknowledge high,
        and a later transfer completes against it or applies zeroed data.
@@ -98,30 +99,29 @@ plusargs.
      - The core captures address and data when its synchronized request
        rises. The ``pclk`` side starts no request until the acknowledge is
        low. The minimum reset length covers the round trip.
-     - ``+test=resets``, not yet run
+     - ``+test=apb_reset`` passes; the handshake model (``make model``)
+       passes and fails with a shortened ``presetn``
    * - 10
      - The ``cfg_`` ports were called static, with no rule for when a change
        has settled before the first request.
      - minor
      - They change only while the engine is disabled and idle and are timed
        as ordinary paths.
-     - sign-off timing with no exception on ``cfg_``, ``+test=config``
-       (enable right after a change), not yet run
+     - ``+test=config`` (enable right after a change) passes; sign-off timing
+       with no exception on ``cfg_`` not yet run
    * - 11
      - Leaving test mode without a reset leaves scan values in the crossing
        registers, which can perform a write.
      - minor
      - Both resets must be asserted across the fall of ``test_mode``.
-     - own scan shift simulation followed by reset and a functional run, not
-       yet run
+     - not yet run: the own scan shift simulation is not built
    * - 12
      - With one candidate, a missing second distance of 511 makes the ratio
        test accept any distance once the ratio is 129 or more.
      - minor
      - A missing second counts as 256 in the test. The record still shows
        511.
-     - ``+test=ratio`` (one candidate at distance 0, mid-range and 256), not
-       yet run
+     - ``+test=ratio`` passes
    * - 13
      - A partition buffer of 20-bit entries leaves a partition at 2,000 to
        3,500 cells, and the sizing parameter cannot move the total toward
@@ -130,15 +130,16 @@ plusargs.
      - The buffer holds whole requests and the key is formed at its head.
        Cells are counted at the first synthesis and the planned sizes are
        corrected if still off.
-     - trial synthesis at ``QUERY_DEPTH`` 2, 4 and 8 in the runs table, not
-       yet run
+     - trial synthesis at ``QUERY_DEPTH`` 2, 3, 4 and 8 (runs record *Trial
+       synthesis*); 3 is the default
    * - 14
      - An outline of 3,100 x 1,940 um leaves no room for the power ring or
        for the halos of the store macros.
      - serious
      - The outline is derived from the measured partition, the band and the
        ring margin, then set to 1.6:1.
-     - own floorplan check in CI, outline goal at RTL freeze, not yet run
+     - own floorplan check in CI on the partition; the top's outline at RTL
+       freeze, not yet run
    * - 15
      - A central band 140 um high needs about 155,000 um² of cells (62%
        before repair) and carries about 385 through nets against about 450
@@ -153,28 +154,29 @@ plusargs.
      - serious
      - The test multiplexer's ``clk`` input is a tap of the balanced tree,
        and the APB flops form a chain of their own.
-     - own skew script in ``shift`` mode, own scan shift simulation, not yet
-       run
+     - not yet run: own skew script in ``shift`` mode and scan shift
+       simulation
    * - 17
      - SRAM input hold (about 1.0 ns on data and 0.85 ns on address at the
        slow corner) and the broadcast fan-in need 1,200 to 2,400 delay
        cells that no budget holds.
      - minor
      - They are counted separately in the sizes and the channel areas.
-     - cell counts after hold repair in the runs table, not yet run
+     - partition after global route: 2,608 buffers and delay cells in 13,218
+       cells (runs record *Partition trial*); top not yet counted
    * - 18
      - The count of ones after the XOR does not fit one cycle at the slow
        corner (about 7 ns for the adder tree alone).
      - minor
      - The count is pipelined over two or three stages.
-     - sign-off timing at the slow corner, not yet run
+     - placed top at the slow corner, see the runs table
    * - 19
      - A stock clock trunk of about 4.9 mm gives 3.8 to 4.5 ns of insertion
        delay, close to the 5.1 ns cap.
      - minor
      - The trunk is built by script on Metal5 and TopMetal1 at double width
        and spacing.
-     - own insertion-delay script at every corner, not yet run
+     - not yet run: own insertion-delay script
    * - 20
      - A query follows a link to a pool entry whose allocating insert has not
        yet written it. The pending bucket write is forwarded but the pool
@@ -183,7 +185,9 @@ plusargs.
      - serious
      - Pending pool writes are forwarded too, or the read waits. The query
        sees all five IDs.
-     - ``+test=same_bucket``, not yet run
+     - ``+test=ordering`` (query with two links, insert into the full bucket,
+       query of it) passes; the walker model finds the fault in the plan's
+       pipeline and passes on the design's
    * - 21
      - A clock tree within 5.1 ns and 0.7 ns can still miss the output
        budgets when they are counted from the edge at the ``clk`` pin.
@@ -194,7 +198,7 @@ plusargs.
        at the ``query_ready`` register and 4.3 ns at the farthest sink, and
        split between trunk and partition before hardening. These outputs
        come straight from flops.
-     - own insertion-delay script and sign-off timing, not yet run
+     - not yet run: own insertion-delay script and sign-off timing
    * - 22
      - A reset of one domain clears handshake data that the other domain is
        about to capture.
@@ -202,7 +206,8 @@ plusargs.
      - Address, write data, write bit and read data are held in flops without
        reset, loaded only when the request or acknowledge rises, and stable
        until the handshake ends.
-     - ``+test=resets``, not yet run
+     - ``+test=core_reset`` and ``+test=apb_reset`` pass; the handshake model
+       passes
    * - 23
      - Hold between APB and core flops is never checked in scan capture
        (``test_mode`` = 1, ``scan_en`` = 0), where those paths become
@@ -211,11 +216,22 @@ plusargs.
      - The project's own timing scripts add a capture analysis
        (``test_mode`` = 1, ``scan_en`` = 0, ``clk`` at 40 ns), with hold
        repair on those paths at both corners.
-     - own capture timing script, not yet run
+     - not yet built: own capture timing script
    * - 24
      - A clear command followed by the enable empties the tables under
        queries already accepted.
      - serious
      - The clear command and the setting of the enable are refused with
        ``pslverr`` unless the engine is disabled and idle.
-     - ``+test=config``, not yet run
+     - ``+test=config`` passes
+   * - 25
+     - An insert leaves the request store once its bank write is done, which
+       can be before every partition has filed it. The engine then reads as
+       idle, and a bit-position write or a clear can land under that insert.
+     - serious
+     - Each partition reports ``stat_idle`` from a flop, which falls on the
+       edge that hands it a request, and the engine is idle only when all
+       four report idle.
+     - no bench run reaches it: an insert is filed within a few cycles and
+       an APB transfer takes longer, so a mutant of ``stat_idle`` survives
+       the bench; covered by the reasoning above only

@@ -1,0 +1,74 @@
+Runs
+====
+
+Every run that decided something, in order. Slack is at the slow corner
+(1.08 V, 125 C) with 5% derates and 0.26 ns setup uncertainty, from the
+project's timing report of that stage (``make lsh_table-timing``). Before the
+clock tree the clock is ideal and no setup repair has run yet. Area is the
+standard-cell area without fill. A commit names the sources that the run
+read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 12 12 9 9 12 9 7 14
+
+   * - Run
+     - Level
+     - Sources
+     - Stage reached
+     - WNS, ns
+     - TNS, ns
+     - Hold WNS slow / fast, ns
+     - Overflow
+     - DRC
+     - Area, um²
+   * - `Trial synthesis <size_trial.rst>`_
+     - both
+     - 7f31652
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - see record
+   * - `Partition at depth 4 <lsh_table_trial.rst>`_
+     - partition
+     - before f5cf24a
+     - global route
+     - +0.142
+     - 0
+     - +0.125 / +0.048
+     - 0
+     - not routed
+     - 222,701
+   * - `Partition at depth 3 <lsh_table_trial.rst>`_, placement
+     - partition
+     - 7f31652
+     - placement
+     - -3.381
+     - -58.1
+     - -0.613 / -0.254
+     - n/a
+     - n/a
+     - 170,100
+   * - `Partition at depth 3 <lsh_table_trial.rst>`_, clock tree
+     - partition
+     - 7f31652
+     - clock tree
+     - +0.043
+     - 0
+     - +0.058 / +0.050
+     - n/a
+     - n/a
+     - n/a
+   * - `Partition at depth 3 <lsh_table_trial.rst>`_, global route
+     - partition
+     - 7f31652
+     - global route
+     - +0.004
+     - 0
+     - +0.051 / +0.012
+     - 0
+     - not routed
+     - 198,820
