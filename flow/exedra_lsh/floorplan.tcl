@@ -56,13 +56,13 @@ set core_top [expr {[$core yMax] / double($dbu)}]
 set core_width [expr {$core_right - $core_left}]
 set core_height [expr {$core_top - $core_bottom}]
 puts "floorplan: die [format %.2f $die_width] x [format %.2f $die_height] um, aspect [format %.3f [expr {$die_width / $die_height}]],\
-    core [format %.2f $core_width] x [format %.2f [expr {$core_top - $core_bottom}]] um"
+    core [format %.2f $core_width] x [format %.2f $core_height] um"
 
 # Check that the columns fit across the width
 set west_strip $::env(WEST_STRIP_WIDTH)
 set channel $::env(PARTITION_CHANNEL_WIDTH)
 set store_strip $::env(STORE_STRIP_WIDTH)
-lassign $::env(MACRO_PLACE_HALO) halo
+set halo $::env(MACRO_HALO)
 set store_column [expr {$store_width + 2 * $halo}]
 set east_strip_least 200.0
 set east_strip [expr {$core_width - $west_strip - 2 * $partition_width - $channel - $store_strip - $store_column}]
@@ -105,7 +105,7 @@ puts "floorplan: central band [format %.2f [expr {$band_top - $band_bottom}]] um
 set store_x [snap [expr {$east_column + $partition_width + $store_strip + $halo}] 0 $site_width]
 set pair_channel [snap $::env(STORE_PAIR_CHANNEL) 0 $row_height]
 set pair_height [expr {2 * $store_height + $pair_channel}]
-set pair_gap [snap [expr {2 * $halo}] 0 $row_height]
+set pair_gap [expr {2 * $halo}]
 set middle_gap [expr {$core_height - 4 * $pair_height - 2 * $pair_gap}]
 if {$middle_gap < 2 * $halo} {
     error "floorplan: the store column needs [format %.2f [expr {4 * $pair_height + 2 * $pair_gap + 2 * $halo}]] um\
@@ -132,20 +132,47 @@ foreach bank {0 1} {
     }
 }
 
-# Guide the broadcast register, the register file, the merge and its input queues into the central band
-# The global placer keeps every other cell out of a region, so only these units are guided and the
-# strips stay open to the rest of the logic and its repair buffers.
-set band_region [odb::dbRegion_create $block central_band]
-$band_region setRegionType INCLUSIVE
-odb::dbBox_create $band_region \
-    [expr {round(($west_column + $halo) * $dbu)}] [expr {round(($band_bottom + $halo) * $dbu)}] \
-    [expr {round(($east_column + $partition_width - $halo) * $dbu)}] [expr {round(($band_top - $halo) * $dbu)}]
-set band_group [odb::dbGroup_create $band_region central_band]
-set guided 0
-foreach inst [$block getInsts] {
-    if {[regexp {^(u_broadcast|u_reg_file|u_merge|g_stream\[\d\]\.u_cand_queue)[./]} [$inst getName]]} {
-        $band_group addInst $inst
-        incr guided
+# Find the span of the four partition pin clusters
+set cluster_left $die_width
+set cluster_right 0.0
+dict for {table inst} $partitions {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set box [$iterm getBBox]
+        set cluster_left [expr {min($cluster_left, [$box xMin] / double($dbu))}]
+        set cluster_right [expr {max($cluster_right, [$box xMax] / double($dbu))}]
     }
 }
-puts "floorplan: $guided cells guided into the central band"
+set cluster_left [expr {ceil($cluster_left / $site_width) * $site_width}]
+set cluster_right [expr {floor($cluster_right / $site_width) * $site_width}]
+puts "floorplan: partition pin clusters span x = [format %.2f $cluster_left] to [format %.2f $cluster_right] um"
+
+# Guide the broadcast register between the pin clusters in the middle of the band
+# The global placer keeps every other cell out of a region, so the region is sized for the
+# register alone, at about half density, and the rest of the band stays open to the merge, the
+# register file and the repair buffers.
+set broadcast_area 0.0
+set broadcast {}
+foreach inst [$block getInsts] {
+    if {[string match {u_broadcast[./]*} [$inst getName]]} {
+        lappend broadcast $inst
+        set master [$inst getMaster]
+        set broadcast_area [expr {$broadcast_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    }
+}
+set band_middle [snap [expr {($band_bottom + $band_top) / 2.0}] $core_bottom $row_height]
+set region_height [expr {2 * ceil($broadcast_area / ($cluster_right - $cluster_left) / $row_height) * $row_height}]
+set region_height [expr {max($region_height, 4 * $row_height)}]
+set region [odb::dbRegion_create $block broadcast]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region \
+    [expr {round($cluster_left * $dbu)}] [expr {round(($band_middle - $region_height / 2.0) * $dbu)}] \
+    [expr {round($cluster_right * $dbu)}] [expr {round(($band_middle + $region_height / 2.0) * $dbu)}]
+set group [odb::dbGroup_create $region broadcast]
+foreach inst $broadcast {
+    $group addInst $inst
+}
+puts "floorplan: [llength $broadcast] broadcast cells ([format %.0f $broadcast_area] um2) guided into\
+    [format %.2f [expr {$cluster_right - $cluster_left}]] x [format %.2f $region_height] um at the band's middle"

@@ -104,7 +104,9 @@ exedra_lsh-timing:
 	  $(EXEDRA_LSH_OPENROAD) $(PROJECT_ROOT)/flow/exedra_lsh/report_timing.tcl \
 	  | tee $(EXEDRA_LSH_WORK)/timing_$(EXEDRA_LSH_STAGE).txt
 
+# The picture needs the viewer's display controls, so OpenROAD runs with an offscreen window.
 exedra_lsh-image:
-	cd $(EXEDRA_LSH_WORK) && $(EXEDRA_LSH_REPORT_ENV) \
+	cd $(EXEDRA_LSH_WORK) && $(EXEDRA_LSH_REPORT_ENV) QT_QPA_PLATFORM=offscreen \
 	  EXEDRA_LSH_IMAGE=$(EXEDRA_LSH_WORK)/exedra_lsh_$(EXEDRA_LSH_STAGE).png \
-	  $(EXEDRA_LSH_OPENROAD) $(PROJECT_ROOT)/flow/exedra_lsh/save_image.tcl
+	  taskset -c $(EXEDRA_LSH_CPUS) openroad -gui -no_init -no_splash \
+	  $(PROJECT_ROOT)/flow/exedra_lsh/save_image.tcl

@@ -1,17 +1,20 @@
 # Top layout picture
 
 # Read the stage
-set stage $::env(EXEDRA_LSH_STAGE)
-read_db $::env(EXEDRA_LSH_RESULTS)/$stage.odb
+read_db $::env(EXEDRA_LSH_RESULTS)/$::env(EXEDRA_LSH_STAGE).odb
 
-# Show macros, cells and pins over a faint power grid
+# Show macros, cells and pins without the power grid and tracks
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Tracks/*" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
 gui::fit
 
-# Save about 1,200 pixels across
-set die [[ord::get_db_block] getDieArea]
-set resolution [expr {[ord::dbu_to_microns [$die dx]] / 1200.0}]
-save_image -resolution $resolution $::env(EXEDRA_LSH_IMAGE)
+# Save the whole die, 1,200 pixels across
+set block [ord::get_db_block]
+set die [$block getDieArea]
+save_image -width 1200 \
+    -area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]] \
+    $::env(EXEDRA_LSH_IMAGE)
 puts "image: $::env(EXEDRA_LSH_IMAGE)"
+exit
