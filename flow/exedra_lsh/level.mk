@@ -91,7 +91,7 @@ exedra_lsh-early: exedra_lsh-netlist
 
 # Timing and layout picture of a finished stage, 3_place by default
 EXEDRA_LSH_STAGE ?= 3_place
-EXEDRA_LSH_REPORT_ENV = EXEDRA_LSH_RESULTS=$(EXEDRA_LSH_RESULTS) EXEDRA_LSH_STAGE=$(EXEDRA_LSH_STAGE) \
+EXEDRA_LSH_REPORT_ENV = TIMING_LEVEL=EXEDRA_LSH EXEDRA_LSH_RESULTS=$(EXEDRA_LSH_RESULTS) EXEDRA_LSH_STAGE=$(EXEDRA_LSH_STAGE) \
   EXEDRA_LSH_SDC=$(PROJECT_ROOT)/constraints/exedra_lsh.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
   EXEDRA_LSH_SLOW_LIBS="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $(word 1,$(LSH_TABLE_MEMORY_LIBS)) $(abspath $(LSH_TABLE_VIEWS))/lsh_table_slow.lib" \
@@ -101,7 +101,7 @@ EXEDRA_LSH_OPENROAD = taskset -c $(EXEDRA_LSH_CPUS) openroad -no_init -no_splash
 
 exedra_lsh-timing:
 	cd $(EXEDRA_LSH_WORK) && $(EXEDRA_LSH_REPORT_ENV) \
-	  $(EXEDRA_LSH_OPENROAD) $(PROJECT_ROOT)/flow/exedra_lsh/report_timing.tcl \
+	  $(EXEDRA_LSH_OPENROAD) $(PROJECT_ROOT)/flow/report_timing.tcl \
 	  | tee $(EXEDRA_LSH_WORK)/timing_$(EXEDRA_LSH_STAGE).txt
 
 # The picture needs the viewer's display controls, so OpenROAD runs with an offscreen window.

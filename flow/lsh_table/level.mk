@@ -115,9 +115,9 @@ lsh_table-check-floorplan: lsh_table-place
 # Timing of a finished stage, 3_place by default
 LSH_TABLE_STAGE ?= 3_place
 lsh_table-timing:
-	$(LSH_TABLE_CHECK) LSH_TABLE_STAGE=$(LSH_TABLE_STAGE) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	$(LSH_TABLE_CHECK) TIMING_LEVEL=LSH_TABLE LSH_TABLE_STAGE=$(LSH_TABLE_STAGE) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
 	  taskset -c $(LSH_TABLE_CPUS) openroad -no_init -no_splash -threads $(NUM_CORES) -exit \
-	  $(PROJECT_ROOT)/flow/lsh_table/report_timing.tcl | tee $(LSH_TABLE_REPORTS)/timing_$(LSH_TABLE_STAGE).txt
+	  $(PROJECT_ROOT)/flow/report_timing.tcl | tee $(LSH_TABLE_REPORTS)/timing_$(LSH_TABLE_STAGE).txt
 
 # Timing views and abstract of the routed partition, one corner a session
 # With several corners loaded, every view would get the slow corner's clock-to-output.

@@ -1,13 +1,15 @@
-# Top timing report
+# Stage timing report
 
-# Read a stage of the top with both corners
-set results $::env(EXEDRA_LSH_RESULTS)
-set stage $::env(EXEDRA_LSH_STAGE)
+# Read a stage of the level with both corners
+# TIMING_LEVEL names the level's variables (LSH_TABLE or EXEDRA_LSH).
+set level $::env(TIMING_LEVEL)
+set results $::env(${level}_RESULTS)
+set stage $::env(${level}_STAGE)
 define_corners slow fast
-foreach lib $::env(EXEDRA_LSH_SLOW_LIBS) {
+foreach lib $::env(${level}_SLOW_LIBS) {
     read_liberty -corner slow $lib
 }
-foreach lib $::env(EXEDRA_LSH_FAST_LIBS) {
+foreach lib $::env(${level}_FAST_LIBS) {
     read_liberty -corner fast $lib
 }
 read_db $results/$stage.odb
@@ -25,7 +27,7 @@ if {[string match {[56]_*} $stage]} {
 if {[string match {[4-6]_*} $stage]} {
     set ::clock_tree_built 1
 }
-read_sdc $::env(EXEDRA_LSH_SDC)
+read_sdc $::env(${level}_SDC)
 if {[string match {[4-6]_*} $stage]} {
     set_propagated_clock [all_clocks]
 }
