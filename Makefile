@@ -13,6 +13,7 @@ all: test
 
 include flow/lsh_table/level.mk
 -include flow/exedra_lsh/level.mk
+include tests/latency/latency.mk
 
 # Placed partition, as CI runs it
 ci-place: lsh_table-check-placed
@@ -27,7 +28,7 @@ model:
 	scripts/run_models.sh
 
 # Every check that runs on a landing
-test: signoff-lock-design-bench ci-place lsh_table-check-floorplan lsh_table-early exedra_lsh-early
+test: signoff-lock-design-bench latency ci-place lsh_table-check-floorplan lsh_table-early exedra_lsh-early
 
 # Whole sign-off of both levels, from routed layouts
 # The top is built only once the partition's views exist, since its flow reads them.

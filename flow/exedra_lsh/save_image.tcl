@@ -10,10 +10,10 @@ gui::set_display_controls "Tracks/*" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
 gui::fit
 
-# Save the whole die, 1,200 pixels across
+# Save the whole die, 800 pixels across
 set block [ord::get_db_block]
 set die [$block getDieArea]
-save_image -width 1200 \
+save_image -width 800 \
     -area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]] \
     $::env(EXEDRA_LSH_IMAGE)
 puts "image: $::env(EXEDRA_LSH_IMAGE)"
