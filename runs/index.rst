@@ -72,3 +72,13 @@ read.
      - 0
      - not routed
      - 198,820
+   * - `Top placement <exedra_lsh_trial.rst>`_
+     - top
+     - 3410cb5
+     - placement
+     - -5.303
+     - -3,373
+     - -0.376 / -0.161
+     - n/a
+     - n/a
+     - 820,825

@@ -1,0 +1,88 @@
+Top trial placement
+===================
+
+The top was placed against the routed partition's abstract and slow, typical
+and fast views, with the four partitions around the central band and the
+store column as four facing pairs. The die follows from the measured
+partition (922.02 x 922.02 um): 3,398.88 x 2,124.36 um, an aspect of 1.600,
+with 334.84 um left for the east strip after the other columns.
+
+Legalization
+------------
+
+The first placements stopped in detailed placement::
+
+    [ERROR DPL-0036] Detailed placement failed.
+
+Repair puts buffers on the Steiner tree of each long net, and many trees
+cross a partition or a store macro, so thousands of cells lay under macros,
+far from any row. A hook before detailed placement now moves each such cell
+to the nearest side of the macro's halo that has rows, and the placer then
+legalizes the top in about a minute::
+
+    clear_macros: moved 2136 cells off macros and their halos, 0 left for the detailed placer
+
+An earlier region that held the merge, its queues and the register file in
+the band left too little room for the repair buffers around them. The region
+now holds only the broadcast register, between the four pin clusters.
+
+Timing
+------
+
+After placement, with an ideal clock and before the flow's setup repair, the
+top misses the period by far more than the 5% aimed at:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Path family (slow corner)
+     - Worst slack, ns
+     - Failing endpoints
+   * - merge input queue read pointer to the request store's advance
+     - -5.30
+     - 556 in the merge, 38 in the queues
+   * - distance unit result slot to the selection's combine
+     - -5.15
+     - 177 in the selection
+   * - request store read port to the distance unit and store macro inputs
+     - -4.57
+     - about 1,030 in both units
+   * - register file address to read data and bit positions
+     - -3.27
+     - 297
+   * - ``scan_en`` to the partitions and clock gates
+     - -3.09
+     - 13
+
+The merge path runs through about 45 levels from the queue pointers, the
+selection of two IDs, the end-of-query test and the store's advance, with
+buffer trees on the selection signals. The ``scan_en`` paths exist only in the
+flow's own view, which leaves the test controls free so that shift paths get
+hold repair; in the signed-off modes ``scan_en`` is a constant (``func``) or
+runs at 40 ns (``shift``).
+
+The top has 54,347 cells after placement (7,461 buffers and delay cells,
+8,506 flops) in 820,825 um² of cells, at 77.3% of the core with the macros.
+Clock tree, routing and the congestion report of the band were not run.
+
+The report of the run, slow corner, setup::
+
+    max_delay/setup group clk
+    
+                                         Required  Actual
+    Endpoint                               Delay   Delay   Slack
+    ------------------------------------------------------------
+    u_request_store.unmerged_q[2]$_DFF_PN0_/D (sg13g2_dfrbpq_1)    8.21   13.51   -5.30 (VIOLATED)
+    u_request_store.unmerged_q[1]$_DFF_PN0_/D (sg13g2_dfrbpq_1)    8.22   13.38   -5.16 (VIOLATED)
+    u_select.combined_second_distance[0]$_DFFE_PP_/D (sg13g2_dfrbpq_1)    8.17   13.32   -5.15 (VIOLATED)
+    u_select.combined_second_distance[1]$_DFFE_PP_/D (sg13g2_dfrbpq_1)    8.14   13.27   -5.13 (VIOLATED)
+    u_select.combined_second_distance[2]$_DFFE_PP_/D (sg13g2_dfrbpq_1)    8.14   13.26   -5.12 (VIOLATED)
+    u_select.combined_second_distance[5]$_DFFE_PP_/D (sg13g2_dfrbpq_1)    8.14   13.26   -5.11 (VIOLATED)
+    u_select.combined_second_distance[6]$_DFFE_PP_/D (sg13g2_dfrbpq_1)    8.20   13.31   -5.11 (VIOLATED)
+    u_select.combined_second_distance[7]$_DFFE_PP_/D (sg13g2_dfrbpq_1)    8.14   13.20   -5.06 (VIOLATED)
+    u_request_store.unmerged_q[0]$_DFF_PN0_/D (sg13g2_dfrbpq_1)    8.14   13.20   -5.05 (VIOLATED)
+    u_select.combined_second_distance[3]$_DFFE_PP_/D (sg13g2_dfrbpq_1)    8.21   13.23   -5.02 (VIOLATED)
+
+Recovery to the seen map from the synchronized reset misses by 0.32 ns through
+its fan-out tree, which the clock tree stage will have to buffer.
