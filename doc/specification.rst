@@ -276,6 +276,47 @@ bounded number of cycles, whether the engine is busy, stalled by
 ``match_ready`` or in reset.
 
 
+Protocol models
+---------------
+
+Two Murphi models check these rules at the smallest size at which requests
+collide. You run them with ``make model`` (rumur, outside CI). Each runs in
+under a second.
+
+The walker model is cycle by cycle: one bucket that every request hits, one
+slot a bucket, three pool entries, six requests and at most three in flight,
+single-port bucket and pool memories, a registered read word, forwarding of
+the pending bucket write, and both writes of an insert in one cycle. Port
+arbitration between reads and the pending write is left free, so every
+priority is explored. It checks every query's result against the in-order
+reference, that no ID is returned twice, that the idle table holds every
+accepted insert exactly once, and that no request waits without end. With only
+the bypasses of the original plan it finds a counterexample in six cycles:
+insert 1, insert 2 (which allocates pool entry 0) and a query, back to back.
+The query takes the forwarded bucket word, follows its link and reads entry 0
+before insert 2 has written it, so it misses ID 1. The design holds every pool
+read while an allocating write is pending, and the model passes with that
+rule (7,191 states) and with forwarding of the pending pool word instead
+(8,458 states). The bench repeats the counterexample in ``+test=ordering``.
+The model leaves out the key multiplexers, several buckets, the chain limit
+below the pool size and the candidate output.
+
+The handshake model has the two clock domains as free-running rules, two-flop
+synchronizers, the held address, data and read data without reset, and both
+resets asserted at any time. Three transfers of either kind are run. It checks
+that no transfer completes against an older acknowledge, that no completed
+transfer is performed again, and that no request starts while an older
+acknowledge is still high. It passes only with both minimum reset lengths: a
+``presetn`` released before the core has seen the request fall and dropped its
+acknowledge lets a new transfer complete against the old acknowledge, and an
+``rst_n`` released before the ``pclk`` side has seen it performs a transfer
+again after the reset. The model follows the plan's protocol. The design
+differs in three details that the model leaves out: the core copies the
+request's fields into its own flops before the access, gives no acknowledge to
+a request that has already fallen, and the ``pclk`` side resets its
+acknowledge synchronizer to 1.
+
+
 Clocks, resets and test modes
 =============================
 
