@@ -43,7 +43,8 @@ module lsh_reg_file (
   logic        access_q;
   logic        ack_q;
   logic        access_write_q;
-  logic [11:0] access_addr_q;
+  logic [1:0]  bitpos_table_q;
+  logic [1:0]  bitpos_word_q;
   logic [31:0] access_wdata_q;
   logic [31:0] rdata_q;
   logic        error_q;
@@ -59,14 +60,18 @@ module lsh_reg_file (
   logic        cfg_clear_q;
   logic        query_enable_q;
 
+  logic        decode_ctrl;
+  logic        decode_status;
+  logic        decode_ratio;
+  logic        decode_chain_limit;
+  logic        decode_drop_count;
+  logic        decode_bitpos;
   logic        select_ctrl;
   logic        select_status;
   logic        select_ratio;
   logic        select_chain_limit;
   logic        select_drop_count;
   logic        select_bitpos;
-  logic [1:0]  bitpos_table;
-  logic [1:0]  bitpos_word;
   logic        mapped;
   logic        disabled_idle;
   logic        enable_written;
@@ -112,25 +117,34 @@ module lsh_reg_file (
     end
   end
 
+  // Decode the address ahead of the capture
+  // The APB side loads reg_addr as it raises reg_req and holds it until the
+  // acknowledge, so the decode settles during the request synchronizer's two
+  // cycles and the access cycle starts from registered selects.
+  assign decode_ctrl = reg_addr == ADDR_CTRL;
+  assign decode_status = reg_addr == ADDR_STATUS;
+  assign decode_ratio = reg_addr == ADDR_RATIO;
+  assign decode_chain_limit = reg_addr == ADDR_CHAIN_LIMIT;
+  assign decode_drop_count = reg_addr == ADDR_DROP_COUNT;
+  assign decode_bitpos = reg_addr[11:6] == 6'b000100 && reg_addr[3:2] != 2'd3 && reg_addr[1:0] == 2'd0;
+
   // Capture the request fields
   always_ff @(posedge clk) begin
     if (request_seen && !ack_q && !access_q) begin
       access_write_q <= reg_write;
-      access_addr_q <= reg_addr;
       access_wdata_q <= reg_wdata;
+      bitpos_table_q <= reg_addr[5:4];
+      bitpos_word_q <= reg_addr[3:2];
+      select_ctrl <= decode_ctrl;
+      select_status <= decode_status;
+      select_ratio <= decode_ratio;
+      select_chain_limit <= decode_chain_limit;
+      select_drop_count <= decode_drop_count;
+      select_bitpos <= decode_bitpos;
+      mapped <= decode_ctrl | decode_status | decode_ratio | decode_chain_limit | decode_drop_count
+              | decode_bitpos;
     end
   end
-
-  // Decode the address
-  assign bitpos_table = access_addr_q[5:4];
-  assign bitpos_word = access_addr_q[3:2];
-  assign select_ctrl = access_addr_q == ADDR_CTRL;
-  assign select_status = access_addr_q == ADDR_STATUS;
-  assign select_ratio = access_addr_q == ADDR_RATIO;
-  assign select_chain_limit = access_addr_q == ADDR_CHAIN_LIMIT;
-  assign select_drop_count = access_addr_q == ADDR_DROP_COUNT;
-  assign select_bitpos = access_addr_q[11:6] == 6'b000100 && bitpos_word != 2'd3 && access_addr_q[1:0] == 2'd0;
-  assign mapped = select_ctrl | select_status | select_ratio | select_chain_limit | select_drop_count | select_bitpos;
 
   // Apply the write rules
   assign disabled_idle = ~enable_q & engine_idle;
@@ -153,9 +167,9 @@ module lsh_reg_file (
   assign start_clear = commit & select_ctrl & sets_enable & (clear_owed_q | sets_clear);
 
   // Select the read value
-  assign bitpos_table_read = bitpos_q[bitpos_table];
-  assign bitpos_read = bitpos_word == 2'd0 ? bitpos_table_read[31:0]
-                     : bitpos_word == 2'd1 ? bitpos_table_read[63:32]
+  assign bitpos_table_read = bitpos_q[bitpos_table_q];
+  assign bitpos_read = bitpos_word_q == 2'd0 ? bitpos_table_read[31:0]
+                     : bitpos_word_q == 2'd1 ? bitpos_table_read[63:32]
                      : {24'd0, bitpos_table_read[71:64]};
   assign clearing = clear_busy_q | (|stat_clearing);
   always_comb begin
@@ -203,10 +217,10 @@ module lsh_reg_file (
         chain_limit_q <= access_wdata_q[2:0];
       end
       if (select_bitpos) begin
-        case (bitpos_word)
-          2'd0: bitpos_q[bitpos_table][31:0] <= access_wdata_q;
-          2'd1: bitpos_q[bitpos_table][63:32] <= access_wdata_q;
-          default: bitpos_q[bitpos_table][71:64] <= access_wdata_q[7:0];
+        case (bitpos_word_q)
+          2'd0: bitpos_q[bitpos_table_q][31:0] <= access_wdata_q;
+          2'd1: bitpos_q[bitpos_table_q][63:32] <= access_wdata_q;
+          default: bitpos_q[bitpos_table_q][71:64] <= access_wdata_q[7:0];
         endcase
       end
     end

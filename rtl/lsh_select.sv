@@ -46,12 +46,24 @@ module lsh_select #(
 
   logic                  running;
 
+  logic                  pair_fire;
+  logic                  pair_open;
+  logic                  pair_valid;
+  logic [SLOT_W-1:0]     pair_slot;
+  logic [8:0]            pair0_best_distance;
+  logic [9:0]            pair0_best_id;
+  logic [8:0]            pair0_second_distance;
+  logic [8:0]            pair1_best_distance;
+  logic [9:0]            pair1_best_id;
+  logic [8:0]            pair1_second_distance;
+  logic                  pair_truncated;
+
   logic                  bank0_wins;
   logic [8:0]            winner_best_distance;
   logic [9:0]            winner_best_id;
   logic [8:0]            winner_second_distance;
   logic [8:0]            loser_best_distance;
-  logic                  pair_fire;
+  logic                  combine_fire;
 
   logic                  combined_valid;
   logic [SLOT_W-1:0]     combined_slot;
@@ -59,6 +71,7 @@ module lsh_select #(
   logic [9:0]            combined_best_id;
   logic [8:0]            combined_second_distance;
   logic                  combined_truncated;
+  logic [15:0]           combined_tag;
 
   logic                  found;
   logic [8:0]            second_for_test;
@@ -84,25 +97,57 @@ module lsh_select #(
     end
   end
 
-  // Pick the better bank
-  assign bank0_wins = (result0_best_distance < result1_best_distance)
-                    | ((result0_best_distance == result1_best_distance)
-                      & (result0_best_id < result1_best_id));
-
-  assign winner_best_distance = bank0_wins ? result0_best_distance : result1_best_distance;
-  assign winner_best_id = bank0_wins ? result0_best_id : result1_best_id;
-  assign winner_second_distance = bank0_wins ? result0_second_distance : result1_second_distance;
-  assign loser_best_distance = bank0_wins ? result1_best_distance : result0_best_distance;
-
   // Take both banks' results of one query
-  assign pair_fire = running & result0_valid & result1_valid & (~combined_valid | record_push);
+  // Register them as they come, because each bank's result leaves a per-slot
+  // pick in its distance unit with no time left for the combine. The fields
+  // load whenever the stage is open, which keeps the late result_valid off
+  // their enables.
+  assign pair_open = ~pair_valid | combine_fire;
+  assign pair_fire = running & result0_valid & result1_valid & pair_open;
   assign result0_ready = pair_fire;
   assign result1_ready = pair_fire;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      combined_valid <= 1'b0;
+      pair_valid <= 1'b0;
     end else if (pair_fire) begin
+      pair_valid <= 1'b1;
+    end else if (combine_fire) begin
+      pair_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pair_open) begin
+      pair_slot <= result0_slot;
+      pair0_best_distance <= result0_best_distance;
+      pair0_best_id <= result0_best_id;
+      pair0_second_distance <= result0_second_distance;
+      pair1_best_distance <= result1_best_distance;
+      pair1_best_id <= result1_best_id;
+      pair1_second_distance <= result1_second_distance;
+      pair_truncated <= result0_truncated | result1_truncated;
+    end
+  end
+
+  // Pick the better bank
+  assign bank0_wins = (pair0_best_distance < pair1_best_distance)
+                    | ((pair0_best_distance == pair1_best_distance)
+                      & (pair0_best_id < pair1_best_id));
+
+  assign winner_best_distance = bank0_wins ? pair0_best_distance : pair1_best_distance;
+  assign winner_best_id = bank0_wins ? pair0_best_id : pair1_best_id;
+  assign winner_second_distance = bank0_wins ? pair0_second_distance : pair1_second_distance;
+  assign loser_best_distance = bank0_wins ? pair1_best_distance : pair0_best_distance;
+
+  // Combine the pair and fetch its tag
+  assign select_slot = pair_slot;
+  assign combine_fire = pair_valid & (~combined_valid | record_push);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      combined_valid <= 1'b0;
+    end else if (combine_fire) begin
       combined_valid <= 1'b1;
     end else if (record_push) begin
       combined_valid <= 1'b0;
@@ -110,8 +155,9 @@ module lsh_select #(
   end
 
   always_ff @(posedge clk) begin
-    if (pair_fire) begin
-      combined_slot <= result0_slot;
+    if (combine_fire) begin
+      combined_slot <= pair_slot;
+      combined_tag <= select_tag;
       combined_best_distance <= winner_best_distance;
       combined_best_id <= winner_best_id;
       if (loser_best_distance < winner_second_distance) begin
@@ -119,7 +165,7 @@ module lsh_select #(
       end else begin
         combined_second_distance <= winner_second_distance;
       end
-      combined_truncated <= result0_truncated | result1_truncated;
+      combined_truncated <= pair_truncated;
     end
   end
 
@@ -133,8 +179,7 @@ module lsh_select #(
   assign accepted = found & (scaled_best < scaled_second);
 
   // Form the record
-  assign select_slot = combined_slot;
-  assign new_record = {select_tag, combined_best_id, combined_best_distance,
+  assign new_record = {combined_tag, combined_best_id, combined_best_distance,
                        combined_second_distance, accepted, combined_truncated};
 
   // Shift the record queue
@@ -177,16 +222,9 @@ module lsh_select #(
   assign match_record = record_entry[0];
 
   // Free the request store slot
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      query_done <= 1'b0;
-      query_done_slot <= '0;
-    end else begin
-      query_done <= record_push;
-      if (record_push) begin
-        query_done_slot <= combined_slot;
-      end
-    end
-  end
+  // Signal the push itself rather than a registered copy, so the extra pair
+  // stage does not hold the slot a cycle longer. Both come one gate after flops.
+  assign query_done = record_push;
+  assign query_done_slot = combined_slot;
 
 endmodule
