@@ -50,7 +50,6 @@ module lsh_request_store #(
   logic [COUNT_W-1:0] used_q;
   logic [COUNT_W-1:0] unmerged_q;
   logic [COUNT_W-1:0] used_next;
-  logic [COUNT_W-1:0] unmerged_arrived;
   logic               release_head;
   logic [DEPTH-1:0]   entry_write;
   logic [DEPTH-1:0]   entry_done;
@@ -117,7 +116,6 @@ module lsh_request_store #(
 
   // Move the write, merge and free pointers
   assign used_next = used_q + COUNT_W'(write) - COUNT_W'(release_head);
-  assign unmerged_arrived = unmerged_q + COUNT_W'(write);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -139,11 +137,7 @@ module lsh_request_store #(
         free_ptr_q <= step(free_ptr_q);
       end
       used_q <= used_next;
-      case (merge_advance)
-        2'd0: unmerged_q <= unmerged_arrived;
-        2'd1: unmerged_q <= unmerged_arrived - COUNT_W'(1);
-        default: unmerged_q <= unmerged_arrived - COUNT_W'(2);
-      endcase
+      unmerged_q <= unmerged_q + COUNT_W'(write) - COUNT_W'(merge_advance);
     end
   end
 

@@ -86,3 +86,60 @@ The report of the run, slow corner, setup::
 
 Recovery to the seen map from the synchronized reset misses by 0.32 ns through
 its fan-out tree, which the clock tree stage will have to buffer.
+
+Second placement: queue heads in flops
+--------------------------------------
+
+Sources f723da5 changed four units. In a synthesis of the front end alone,
+with wire-load estimates, keeping each queue's two oldest entries in flops and
+preparing the next values ahead of the read count shortened the merge loop by
+about 2.4 ns. Placed, it did the opposite::
+
+    timing: slow setup WNS -13.520 ns, TNS -6889.338 ns
+    g_stream[2].u_cand_queue.u_fifo.out_data1[7]$_DFF_PN0_/D    8.22   21.74  -13.52 (VIOLATED)
+
+The read pointer now selects among all prepared head values, and across the
+band that selection became buffer trees with slews above 2 ns. The queue and
+the request store changes were taken out again. The selection's extra stage and
+the register file's decode stayed.
+
+Third placement: selection and register file only
+-------------------------------------------------
+
+With the queue and store changes taken out, the selection's new stage removed
+its path family (-5.15 ns to -0.11 ns), and the register file's decode moved
+its worst path from -3.27 ns to -2.82 ns. The merge loop came out 1.8 ns worse
+than in the first placement with the same merge RTL, because the band's cells
+were placed differently::
+
+    timing: slow setup WNS -7.089 ns, TNS -4322.763 ns
+    u_request_store.unmerged_q[2]$_DFF_PN0_/D    8.21   15.30   -7.09 (VIOLATED)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Path family, worst slack in ns
+     - First (3410cb5)
+     - Second (f723da5)
+     - Third
+   * - merge loop into the request store
+     - -5.30
+     - -13.52 (queue heads)
+     - -7.09
+   * - selection combine
+     - -5.15
+     - not read
+     - -0.11
+   * - store read port into the distance units
+     - -4.57
+     - not read
+     - -5.01
+   * - register file
+     - -3.27
+     - not read
+     - -2.82
+
+The merge loop is now the one family that decides the top's timing. Its fix
+needs a stage between the queue heads and the store's advance, which changes
+the merge's cycle-by-cycle behaviour and needs its own review and bench runs.

@@ -82,3 +82,13 @@ read.
      - n/a
      - n/a
      - 820,825
+   * - `Top placement, third <exedra_lsh_trial.rst>`_
+     - top
+     - THIRD
+     - placement
+     - -7.089
+     - -4,323
+     - -0.355 / -0.153
+     - n/a
+     - n/a
+     - see record
