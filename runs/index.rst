@@ -84,7 +84,7 @@ read.
      - 820,825
    * - `Top placement, third <exedra_lsh_trial.rst>`_
      - top
-     - THIRD
+     - 9b50995
      - placement
      - -7.089
      - -4,323
