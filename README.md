@@ -9,7 +9,7 @@ units. Each partition holds two SRAMs, so the block has 16.
 
 ![Placed top](doc/images/exedra_lsh_placed.png)
 
-The top after placement (run *Top placement*, commit 3410cb5): the four
+The top after placement (run *Top placement, third*, commit 9b50995): the four
 partitions around the central band, the store column as four facing pairs of
 macros, and the top's own cells in the strips and the band.
 
@@ -28,16 +28,16 @@ signed off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner, 5% OCV | slack >= 0 at 8.695 ns | partition +0.004 ns after global route; top -5.30 ns after placement, ideal clock, before setup repair | *Partition at depth 3* (7f31652); *Top placement* (3410cb5) |
+| Setup, slow corner, 5% OCV | slack >= 0 at 8.695 ns | partition +0.004 ns after global route; top -7.09 ns after placement, ideal clock, before setup repair | *Partition at depth 3* (7f31652); *Top placement, third* (9b50995) |
 | Hold, slow and fast corners | slack >= 0 | partition +0.051 / +0.012 ns after global route; top not repaired yet | same |
 | Size | about 71,000 cells | 73,287 logic cells at `QUERY_DEPTH` 3 (8,569 a partition, 39,011 top) | *Trial synthesis* (7f31652) |
 | Partition starting utilization | 52% | 52.4% from synthesis, 55.2% with scan flops and ties | *Partition at depth 3* |
-| Outline | 1.6:1, never grows | 3,398.88 x 2,124.36 um (1.600), not frozen | *Top placement* |
-| Plain channel between partitions | at most 60 um | 40 um as set in the flow; own check not built | *Top placement* |
-| Query accepted to first candidate at the merge | at most 8 cycles | 7 cycles idle and in the workload | `make latency` (34b5082) |
-| Query interval, sustained workload | at most 8 cycles | 8.002 (open, see below) | bench `+test=workload +seed=1` (5e743b3) |
-| Testbench | every run passes | 11 of 11 runs, 15 of 15 bench items | `signoff --only bench` (5e743b3) |
-| Mutants | 26 of 30, 14 of 20 | top 26 of 30 and 19 of 20; partition passes | `signoff --only mutants` (5e743b3) |
+| Outline | 1.6:1, never grows | 3,398.88 x 2,124.36 um (1.600), not frozen | *Top placement, third* |
+| Plain channel between partitions | at most 60 um | 40 um as set in the flow; own check not built | *Top placement, third* |
+| Query accepted to first candidate at the merge | at most 8 cycles | 7 cycles idle and in the workload | `make latency` (9b50995) |
+| Query interval, sustained workload | at most 8 cycles | 8.002 (open, see below) | bench `+test=workload +seed=1` (9b50995) |
+| Testbench | every run passes | 11 of 11 runs, 15 of 15 bench items | `signoff --only bench` (9b50995) |
+| Mutants | 26 of 30, 14 of 20 | top 26 of 30 and 19 of 20 (9b50995); partition passes (7f31652) | `signoff --only mutants` |
 | Partition routing | no violation | detailed route ends with 0 violations, GDS written | partition flow to `6_final` (7f31652) |
 | Insertion delay, skew | 5.1 ns, 0.7 ns | not measured | |
 | Static IR drop | 1.0% partition, 2.0% top | not measured | |
@@ -45,10 +45,10 @@ signed off.
 
 ## What is open
 
-- The top misses timing after placement by up to 5.3 ns. The worst paths
+- The top misses timing after placement by up to 7.1 ns. The worst paths
   are the merge's control loop (queue pointers to the request store's
-  advance), the selection's combine, the request store's read port to the
-  distance units and the register file's address decode (*Top placement*).
+  advance, -7.09 ns), the request store's read port to the distance units
+  (-5.01 ns) and the register file (-2.82 ns) (*Top placement, third*).
 - The query interval reads 8.002 cycles against a bound of 8.0. The merge runs
   exactly 8 cycles a query at 16 candidates, so the figure sits on the bound
   and the ends of the measuring window move it by a cycle. It stands in
