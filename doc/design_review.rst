@@ -51,9 +51,9 @@ plusargs.
      - serious
      - The 8-cycle bound applies to a query that finds no earlier request
        waiting in a buffer. At the stated rate every query meets it.
-     - not yet built: the own latency check at the merge input registers.
-       ``+test=workload`` gives 27 cycles from acceptance to the record on an
-       idle pipeline
+     - ``make latency`` (own check at the merge input registers): 7 cycles on
+       an idle pipeline and in a workload of one query in 8 cycles with one
+       insert in four requests
    * - 4
      - The two distance units work on different queries in the same cycle,
        and one shared best and second-best accumulator mixes a candidate of
