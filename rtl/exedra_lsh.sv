@@ -36,6 +36,8 @@ module exedra_lsh (
   localparam int SLOT_W = $clog2(STORE_DEPTH);
 
   logic                   core_rst_n;
+  logic [3:0]             table_release_q;
+  logic [3:0]             table_rst_n;
   logic                   apb_clk;
   logic                   apb_reset_in_n;
   logic                   apb_rst_n;
@@ -118,7 +120,7 @@ module exedra_lsh (
   logic [1:0][SLOT_W-1:0] count_slot;
   logic [1:0]             count_truncated;
 
-  logic [1:0][SLOT_W-1:0] store_rd_slot;
+  logic [1:0][(1<<SLOT_W)-1:0] store_rd_select;
   logic [1:0][255:0]      store_rd_desc;
   logic [SLOT_W-1:0]      select_slot;
   logic [15:0]            select_tag;
@@ -142,6 +144,20 @@ module exedra_lsh (
     .test_mode (test_mode),
     .rst_n_out (core_rst_n)
   );
+
+  // Release each partition from a flop of its own
+  // The partitions lie up to 2 mm from the synchronizer, so the release is retimed next to each
+  // partition's pin and reaches it one cycle after the top's own logic. Assertion stays
+  // asynchronous, and test mode bypasses the flops as it does the synchronizer.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      table_release_q <= '0;
+    end else begin
+      table_release_q <= '1;
+    end
+  end
+
+  assign table_rst_n = test_mode ? {4{core_rst_n}} : table_release_q;
 
   // Clock the APB domain from the core clock in test mode
   test_clock_mux u_test_clock_mux (
@@ -278,7 +294,7 @@ module exedra_lsh (
     .merge_next_id     (merge_next_id),
     .merge_next_slot   (merge_next_slot),
     .merge_advance     (merge_advance),
-    .store_rd_slot     (store_rd_slot),
+    .store_rd_select   (store_rd_select),
     .store_rd_desc     (store_rd_desc),
     .select_slot       (select_slot),
     .select_tag        (select_tag),
@@ -291,7 +307,7 @@ module exedra_lsh (
   // Hash-table partitions
   lsh_table u_table0 (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (table_rst_n[0]),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
     .scan_in         (scan_in[3:0]),
@@ -319,7 +335,7 @@ module exedra_lsh (
 
   lsh_table u_table1 (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (table_rst_n[1]),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
     .scan_in         (scan_in[7:4]),
@@ -347,7 +363,7 @@ module exedra_lsh (
 
   lsh_table u_table2 (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (table_rst_n[2]),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
     .scan_in         (scan_in[11:8]),
@@ -375,7 +391,7 @@ module exedra_lsh (
 
   lsh_table u_table3 (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (table_rst_n[3]),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
     .scan_in         (scan_in[15:12]),
@@ -486,7 +502,7 @@ module exedra_lsh (
     .count_value            (count_value[0]),
     .count_slot             (count_slot[0]),
     .count_truncated        (count_truncated[0]),
-    .store_rd_slot          (store_rd_slot[0]),
+    .store_rd_select        (store_rd_select[0]),
     .store_rd_desc          (store_rd_desc[0]),
     .insert_done            (insert_done[0]),
     .insert_done_slot       (insert_done_slot[0]),
@@ -516,7 +532,7 @@ module exedra_lsh (
     .count_value            (count_value[1]),
     .count_slot             (count_slot[1]),
     .count_truncated        (count_truncated[1]),
-    .store_rd_slot          (store_rd_slot[1]),
+    .store_rd_select        (store_rd_select[1]),
     .store_rd_desc          (store_rd_desc[1]),
     .insert_done            (insert_done[1]),
     .insert_done_slot       (insert_done_slot[1]),

@@ -22,8 +22,8 @@ module lsh_distance_unit #(
   input  logic [SLOT_W-1:0] count_slot,
   input  logic              count_truncated,
 
-  // Request store read port
-  output logic [SLOT_W-1:0] store_rd_slot,
+  // Request store read port, one select line a slot
+  output logic [(1<<SLOT_W)-1:0] store_rd_select,
   input  logic [255:0]      store_rd_desc,
 
   // Insert completion
@@ -50,6 +50,7 @@ module lsh_distance_unit #(
   logic [8:0]          issue_row;
   logic [9:0]          issue_id;
   logic [SLOT_W-1:0]   issue_slot;
+  logic [SLOTS-1:0]    issue_select;
 
   logic [3:0][63:0]    read_word;
 
@@ -119,11 +120,13 @@ module lsh_distance_unit #(
       issue_row <= bank_row;
       issue_id <= bank_id;
       issue_slot <= bank_slot;
+      issue_select <= SLOTS'(1) << bank_slot;
     end
   end
 
   // Fetch the insert's or the query's descriptor
-  assign store_rd_slot = issue_slot;
+  // The slot goes out decoded, so that the store's read multiplexer starts from flops.
+  assign store_rd_select = issue_select;
 
   // Access the bank
   sram_512x64 u_ram0 (

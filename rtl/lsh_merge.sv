@@ -254,12 +254,10 @@ module lsh_merge #(
   end
 
   // Clear on a query's first pair and set both IDs
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      seen_q <= '0;
-    end else begin
-      seen_q <= (seen_q & {1024{~token_first_q}}) | seen_set;
-    end
+  // The map has no reset. Every query's first pair masks it, and the first query after reset has
+  // one, so a value left from before the reset is never read.
+  always_ff @(posedge clk) begin
+    seen_q <= (seen_q & {1024{~token_first_q}}) | seen_set;
   end
 
   // Register the unique IDs

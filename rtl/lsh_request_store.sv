@@ -26,7 +26,7 @@ module lsh_request_store #(
   output logic [SLOT_W-1:0]        merge_next_slot,
   input  logic [1:0]               merge_advance,
 
-  input  logic [1:0][SLOT_W-1:0]   store_rd_slot,
+  input  logic [1:0][(1<<SLOT_W)-1:0] store_rd_select,
   output logic [1:0][255:0]        store_rd_desc,
   input  logic [SLOT_W-1:0]        select_slot,
   output logic [15:0]              select_tag,
@@ -158,9 +158,23 @@ module lsh_request_store #(
   assign merge_next_id = tag_entry[merge_next_ptr][9:0];
   assign merge_next_slot = merge_next_ptr;
 
-  // Read the descriptors and the tag
-  assign store_rd_desc[0] = desc_entry[store_rd_slot[0]];
-  assign store_rd_desc[1] = desc_entry[store_rd_slot[1]];
+  // Read the descriptors by their select lines
+  for (genvar b = 0; b < 2; b++) begin : g_read
+    logic [255:0] desc;
+
+    always_comb begin
+      desc = '0;
+      for (int e = 0; e < DEPTH; e++) begin
+        if (store_rd_select[b][e]) begin
+          desc = desc | desc_entry[e];
+        end
+      end
+    end
+
+    assign store_rd_desc[b] = desc;
+  end
+
+  // Read the tag for the record
   assign select_tag = tag_entry[select_slot];
 
 endmodule
