@@ -51,7 +51,7 @@ foreach line [split [read $file] \n] {
     }
 }
 close $file
-foreach {name target} {CORE_UTILIZATION 52 MIN_ROUTING_LAYER Metal2 MAX_ROUTING_LAYER Metal5} {
+foreach {name target} {MIN_ROUTING_LAYER Metal2 MAX_ROUTING_LAYER Metal5} {
     if {![dict exists $settings $name] || [dict get $settings $name] ne $target} {
         fail "setting $name is not $target"
     } else {
@@ -78,6 +78,16 @@ if {abs($utilization - 52.0) > 1.0} {
     fail "starting utilization [format %.1f $utilization]%, target 52%"
 } else {
     pass "starting utilization [format %.1f $utilization]% of [format %.0f $core_area] um2"
+}
+
+# Check that the outline is a whole number of tracks
+# A mirrored copy keeps its pins on the top's tracks only then.
+foreach {side length pitch} [list width [$die dx] 480 height [$die dy] 420] {
+    if {$length % ($pitch * $dbu / 1000) != 0} {
+        fail "die $side [microns $length] um is not a multiple of [expr {$pitch / 1000.0}] um"
+    } else {
+        pass "die $side [microns $length] um is a multiple of [expr {$pitch / 1000.0}] um"
+    }
 }
 
 # Check the memories' places and orientations

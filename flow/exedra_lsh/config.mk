@@ -53,7 +53,7 @@ export IO_CONSTRAINTS = $(EXEDRA_LSH_FLOW)/pins.tcl
 export LOAD_ADDITIONAL_FILES = 0
 export MAKE_TRACKS = $(PROJECT_ROOT)/flow/lsh_table/tracks.tcl
 export FASTROUTE_TCL = $(EXEDRA_LSH_FLOW)/route_layers.tcl
-export CENTRAL_BAND_HEIGHT = 240
+export CENTRAL_BAND_HEIGHT = 320
 export WEST_STRIP_WIDTH = 120
 export PARTITION_CHANNEL_WIDTH = 40
 export STORE_STRIP_WIDTH = 200
@@ -79,8 +79,12 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export PRE_DETAIL_PLACE_TCL = $(EXEDRA_LSH_FLOW)/clear_macros.tcl
 
 # Clock tree
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# The tree balances the levels of its gated branches. Without that, the store entries' and the
+# distance units' gated registers were clocked so far apart that hold repair put 2,959 delay cells
+# on the store's read paths, which then missed setup by 0.8 ns. The arguments repeat the cluster
+# size of 8, which IHP's fanout limit of 8 needs, and the buffer distance.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
+  -distance_between_buffers 100 -balance_levels
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(EXEDRA_LSH_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05

@@ -2,11 +2,11 @@
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# Reserve capacity on the crowded lower layers
-# Metal2 carries most pin access and the store macros' pins, so the global router leaves it two
-# thirds free, which keeps detailed routing short.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.50
+# Reserve capacity on the lower layers
+# The partitions' reductions (0.65 and 0.5) left the central band short of tracks, since every
+# east-west net of the top runs there, so Metal2 and Metal3 keep 0.3 here.
+set_global_routing_layer_adjustment Metal2 0.30
+set_global_routing_layer_adjustment Metal3 0.30
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 set_global_routing_layer_adjustment TopMetal1 0.15

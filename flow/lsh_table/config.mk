@@ -39,9 +39,12 @@ export ABC_CLOCK_PERIOD_IN_PS = 8695
 export REMOVE_ABC_BUFFERS = 1
 
 # Floorplan
-export CORE_UTILIZATION = 52
-export CORE_ASPECT_RATIO = 1
-export CORE_MARGIN = 4
+# The outline comes from 52% of the synthesized area on a square core (914.0 um at 52.4%), snapped
+# so that the die is a whole number of Metal2 and Metal4 tracks (0.48 um) wide and of Metal3 and
+# Metal5 tracks (0.42 um) high. The mirrored copies at the top then keep every pin on a track.
+# The core is a whole number of sites and rows.
+export DIE_AREA = 0 0 922.08 922.32
+export CORE_AREA = 4.32 3.78 917.76 918.54
 export MAKE_TRACKS = $(LSH_TABLE_FLOW)/tracks.tcl
 export FASTROUTE_TCL = $(LSH_TABLE_FLOW)/route_layers.tcl
 export POST_FLOORPLAN_TCL = $(LSH_TABLE_FLOW)/floorplan.tcl
@@ -68,8 +71,10 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export POST_DETAIL_PLACE_TCL = $(LSH_TABLE_FLOW)/supplies.tcl
 
 # Clock tree
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# The tree balances the levels of its gated branches, as at the top. The arguments repeat the
+# cluster size of 8, which IHP's fanout limit of 8 needs, and the buffer distance.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
+  -distance_between_buffers 100 -balance_levels
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LSH_TABLE_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05

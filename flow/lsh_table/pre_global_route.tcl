@@ -31,10 +31,13 @@ proc pin_side {iterm pool_middle passage_left} {
     return [expr {$y >= $pool_middle ? "above" : "below"}]
 }
 
-# Buffer every net whose driver and loads lie on opposite sides
+# Buffer every signal net whose driver and loads lie on opposite sides
+# Clock nets are left to the router. A buffer on a finished tree delayed one branch by 0.33 ns and
+# took the partition's skew to 0.68 ns, while the few clock nets that cross route around the pool
+# without overflow.
 set count 0
 foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+    if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial]} {
         continue
     }
     set driver_side ""
@@ -73,8 +76,7 @@ foreach net [$block getNets] {
     }
     set x [expr {($passage_left + $passage_right) / 2.0 / $dbu}]
     set y [expr {($pool_bottom + ($pool_top - $pool_bottom) * (($count * 37) % 100) / 100.0) / $dbu}]
-    set cell [expr {[$net getSigType] eq "CLOCK" ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
-    insert_buffer -buffer_cell $cell -load_pins $loads -location [list $x $y] \
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -location [list $x $y] \
         -buffer_name passage_buffer_$count -net_name passage_net_$count
     incr count
 }
