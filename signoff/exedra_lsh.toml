@@ -2,10 +2,15 @@
 include = "signoff/exedra_lsh.limits.toml"
 design = "designs/exedra_lsh.json"
 
+# Flow results of the top and the partition; give -D to judge other runs
+[vars]
+results = "build/orfs/exedra_lsh/results/ihp-sg13g2/exedra_lsh/base"
+partition = "build/orfs/lsh_table/results/ihp-sg13g2/lsh_table/base"
+
 [files]
-synth = "build/orfs/exedra_lsh/results/ihp-sg13g2/exedra_lsh/base/1_2_yosys.v"
-odb = "build/orfs/exedra_lsh/results/ihp-sg13g2/exedra_lsh/base/6_final.odb"
-gds = "build/orfs/exedra_lsh/results/ihp-sg13g2/exedra_lsh/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -13,9 +18,9 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 # Hash-table partition, hardened once and placed four times
 [[macro]]
 name = "lsh_table"
-lef = "build/orfs/lsh_table/results/ihp-sg13g2/lsh_table/base/lsh_table.lef"
-gds = "build/orfs/lsh_table/results/ihp-sg13g2/lsh_table/base/6_final.gds"
-lib = { slow = "build/orfs/lsh_table/results/ihp-sg13g2/lsh_table/base/lsh_table_slow.lib", typical = "build/orfs/lsh_table/results/ihp-sg13g2/lsh_table/base/lsh_table_typ.lib", fast = "build/orfs/lsh_table/results/ihp-sg13g2/lsh_table/base/lsh_table_fast.lib" }
+lef = "$partition/lsh_table.lef"
+gds = "$partition/6_final.gds"
+lib = { slow = "$partition/lsh_table_slow.lib", typical = "$partition/lsh_table_typ.lib", fast = "$partition/lsh_table_fast.lib" }
 
 # Modes
 [[mode]]

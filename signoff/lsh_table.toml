@@ -2,10 +2,14 @@
 include = "signoff/lsh_table.limits.toml"
 design = "designs/lsh_table.json"
 
+# Flow results; give -D results=FOLDER to judge another run
+[vars]
+results = "build/orfs/lsh_table/results/ihp-sg13g2/lsh_table/base"
+
 [files]
-synth = "build/orfs/lsh_table/results/ihp-sg13g2/lsh_table/base/1_2_yosys.v"
-odb = "build/orfs/lsh_table/results/ihp-sg13g2/lsh_table/base/6_final.odb"
-gds = "build/orfs/lsh_table/results/ihp-sg13g2/lsh_table/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -44,6 +48,12 @@ load_ff = 50.0
 [[timing.macro_pin]]
 name = ["u_bucket_ram.u_macro/A_DOUT", "u_pool_ram.u_macro/A_DOUT"]
 reason = "the kit's Liberty states the read data load limit as 6.4e-14 in picofarads, which no load meets; the SDC holds these pins to 64 fF"
+
+# Test mode
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition's reset comes from the top's synchronizer, which already bypasses itself in test mode, and the partition has no clock of its own to multiplex"
 
 # Scan
 [[inserted]]

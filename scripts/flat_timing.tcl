@@ -1,0 +1,217 @@
+# Flat timing across both levels
+
+set failures 0
+
+# Stop on an input that cannot be read
+proc stop {message} {
+    puts "flat_timing: FAIL $message"
+    puts "FLAT TIMING FAIL"
+    exit 1
+}
+
+# Read a setting from the environment, which must be set when no default is given
+proc setting {name args} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    if {[llength $args] == 0} {
+        stop "$name is not set"
+    }
+    return [lindex $args 0]
+}
+
+# Read a file that must exist
+proc read_input {command file args} {
+    if {![file readable $file]} {
+        stop "no file $file"
+    }
+    if {[catch {$command {*}$args $file} message]} {
+        stop "cannot read $file: $message"
+    }
+}
+
+# Tell whether a driver named in the annotation report has a load
+proc has_loads {name} {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+        set port [get_ports -quiet $name]
+        if {$port eq ""} {
+            return 1
+        }
+        set pin [sta::get_port_pin $port]
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+        return 0
+    }
+    foreach other [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        if {[get_full_name $other] ne $name} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Print the worst endpoints of one check, one line each
+proc worst_endpoints {check side count} {
+    global label
+    set paths [find_timing_paths -path_delay $side -group_path_count $count -endpoint_path_count 1 \
+        -unique_paths_to_endpoint -sort_by_slack]
+    if {[llength $paths] == 0} {
+        stop "no $check path to report"
+    }
+    set ranked {}
+    foreach path $paths {
+        lappend ranked [list [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+    }
+    set rank 0
+    foreach entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$count - 1}]] {
+        incr rank
+        puts [format "flat_timing: %s %s path %d slack %.3f ns at %s" $label $check $rank {*}$entry]
+    }
+}
+
+set corner [setting FLAT_CORNER]
+set mode [setting SIGNOFF_MODE]
+set top [setting FLAT_TOP]
+set label "$corner $mode"
+puts "flat_timing: $top, $corner corner, $mode mode"
+
+# Read the corner's libraries
+foreach lib [setting FLAT_LIBS] {
+    puts "flat_timing: reading $lib"
+    read_input read_liberty $lib
+}
+
+# Read both levels' netlists and link them through the hierarchy
+set top_netlist [setting FLAT_TOP_NETLIST]
+puts "flat_timing: reading $top_netlist"
+read_input read_verilog $top_netlist
+set partition [setting FLAT_PARTITION lsh_table]
+set partition_netlist [setting FLAT_PARTITION_NETLIST ""]
+if {$partition_netlist ne ""} {
+    puts "flat_timing: reading $partition_netlist"
+    read_input read_verilog $partition_netlist
+}
+if {[catch {link_design -no_black_boxes $top} linked] || $linked != 1} {
+    stop "cannot link $top from its netlists"
+}
+
+# Find the partition's placed copies
+set copies {}
+foreach cell [get_cells -quiet -hierarchical -filter "ref_name == $partition"] {
+    lappend copies [get_full_name $cell]
+}
+if {$partition_netlist ne "" && [llength $copies] == 0} {
+    stop "$top holds no instance of $partition"
+}
+if {[llength $copies] > 0} {
+    puts "flat_timing: [llength $copies] copies of $partition linked from its netlist: $copies"
+}
+
+# Read the parasitics of the top and of every copy
+set top_spef [setting FLAT_TOP_SPEF]
+set top_kind [setting FLAT_TOP_PARASITICS extracted]
+puts "flat_timing: reading $top_kind parasitics of $top from $top_spef"
+read_input read_spef $top_spef
+if {[llength $copies] > 0} {
+    set partition_spef [setting FLAT_PARTITION_SPEF]
+    foreach copy $copies {
+        puts "flat_timing: reading extracted parasitics of $copy from $partition_spef"
+        read_input read_spef $partition_spef -path $copy
+    }
+}
+
+# Check that every driver with a load is annotated in full
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [split [sta::redirect_string_end] \n]
+set section ""
+set unannotated {}
+set partial {}
+set expected {}
+foreach line $annotation {
+    if {[regexp {^Found (\d+) unannotated drivers} $line -> count]} {
+        set section unannotated
+        dict set expected unannotated $count
+    } elseif {[regexp {^Found (\d+) partially unannotated drivers} $line -> count]} {
+        set section partial
+        dict set expected partial $count
+    } elseif {[regexp {^ (\S.*)$} $line -> name]} {
+        lappend $section [string trim $name]
+    }
+}
+if {[dict size $expected] != 2 || [llength $unannotated] != [dict get $expected unannotated] ||
+    [llength $partial] != [dict get $expected partial]} {
+    stop "cannot read the parasitic annotation report"
+}
+if {[llength $partial] > 0} {
+    stop "[llength $partial] nets are only partly annotated, first [lindex $partial 0]"
+}
+set missing 0
+foreach name $unannotated {
+    if {[has_loads $name]} {
+        incr missing
+        if {$missing <= 5} {
+            puts "flat_timing: no parasitics on the net of $name"
+        }
+    }
+}
+if {$missing > 0} {
+    stop "$missing loaded nets have no parasitics"
+}
+puts "flat_timing: every loaded net annotated ([llength $unannotated] drivers without a load left out)"
+
+# Decide between propagated and ideal clocks
+# A net that drives more than 8 register clock pins has not been through clock tree synthesis,
+# because the kit's Liberty holds clock nets to a fanout of 8 as well.
+set largest 0
+set net_sinks {}
+foreach pin [all_registers -clock_pins] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} {
+        dict incr net_sinks [get_full_name $net]
+    }
+}
+dict for {net count} $net_sinks {
+    set largest [expr {max($largest, $count)}]
+}
+set tree_built [expr {$largest <= 8}]
+if {$tree_built} {
+    set ::clock_tree_built 1
+    puts "flat_timing: clock trees built, clocks propagated"
+} else {
+    puts "flat_timing: no clock tree in $top ($largest register clock pins on one net), so the clocks are ideal at both levels"
+}
+
+# Read the constraints of the mode
+set sdc [setting FLAT_SDC]
+if {[catch {read_sdc $sdc} message]} {
+    stop "cannot read $sdc: $message"
+}
+if {$tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Report slack by check
+foreach {check side} {setup max hold min} {
+    set worst [sta::worst_slack -$side]
+    set total [sta::total_negative_slack -$side]
+    if {abs($worst) > 1e6} {
+        stop "no constrained $check path"
+    }
+    set verdict pass
+    if {$worst < 0} {
+        set verdict FAIL
+        incr failures
+    }
+    puts [format "flat_timing: %s %s WNS %.3f ns TNS %.3f ns %s" $label $check $worst $total $verdict]
+}
+worst_endpoints setup max 10
+worst_endpoints hold min 10
+
+if {$failures > 0} {
+    puts "FLAT TIMING FAIL"
+    exit 1
+}
+puts "FLAT TIMING PASS"

@@ -1,0 +1,16 @@
+# Partitions with u_table3 left out
+
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN exedra_lsh ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 3398880 2124360 ) ;
+
+COMPONENTS 3 ;
+- u_table0 lsh_table + FIXED ( 137760 18900 ) FS ;
+- u_table1 lsh_table + FIXED ( 137760 1183440 ) N ;
+- u_table2 lsh_table + FIXED ( 1099740 18900 ) S ;
+END COMPONENTS
+
+END DESIGN

@@ -1,0 +1,17 @@
+# Partitions with u_table2 moved west over u_table0
+
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN exedra_lsh ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 3398880 2124360 ) ;
+
+COMPONENTS 4 ;
+- u_table0 lsh_table + FIXED ( 137760 18900 ) FS ;
+- u_table1 lsh_table + FIXED ( 137760 1183440 ) N ;
+- u_table2 lsh_table + FIXED ( 1000000 18900 ) S ;
+- u_table3 lsh_table + FIXED ( 1099740 1183440 ) FN ;
+END COMPONENTS
+
+END DESIGN

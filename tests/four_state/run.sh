@@ -1,0 +1,70 @@
+#!/usr/bin/env bash
+# Four-state reset check of the top RTL
+set -uo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+cd "$root"
+
+# Fail with a reason
+stop() {
+    echo "four_state: $1"
+    echo "FOUR_STATE FAIL"
+    exit 1
+}
+
+# Read the options: --work DIR, and --swap FILE=COPY to simulate a copy in place of an RTL file
+work=$root/build/four_state
+swaps=()
+while [ $# -gt 0 ]; do
+    case $1 in
+        --work) work=$2; shift 2 ;;
+        --swap) swaps+=("$2"); shift 2 ;;
+        *) stop "unknown argument $1" ;;
+    esac
+done
+
+# Collect the RTL, with any swapped file replaced
+sources=(rtl/*.sv)
+for swap in "${swaps[@]}"; do
+    original=${swap%%=*}
+    copy=${swap#*=}
+    [ -f "$copy" ] || stop "missing $copy"
+    found=0
+    for i in "${!sources[@]}"; do
+        if [ "${sources[$i]}" = "$original" ]; then
+            sources[$i]=$copy
+            found=1
+        fi
+    done
+    [ $found -eq 1 ] || stop "$original is not an RTL file"
+    echo "four_state: simulating $copy in place of $original"
+done
+
+# Find the kit's memory model, read in place
+[ -n "${PDK_ROOT:-}" ] || stop "PDK_ROOT is not set"
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+sources+=(tb/cells/sg13g2_cells.sv "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
+          "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" tests/four_state/four_state_tb.sv)
+for file in "${sources[@]}"; do
+    [ -f "$file" ] || stop "missing $file"
+done
+mkdir -p "$work" || stop "cannot create $work"
+
+# Compile with Icarus
+echo "four_state: compiling in $work"
+iverilog -g2012 -DFUNCTIONAL -s four_state_tb -o "$work/four_state.vvp" "${sources[@]}" >"$work/build.log" 2>&1
+status=$?
+if [ $status -ne 0 ]; then
+    grep -v 'sorry: constant selects' "$work/build.log" | tail -n 20
+    stop "compile failed with status $status, see $work/build.log"
+fi
+
+# Run and judge the printed verdict
+start=$(date +%s)
+timeout 120 vvp -n "$work/four_state.vvp" 2>&1 | tee "$work/run.log"
+status=${PIPESTATUS[0]}
+echo "four_state: ran in $(( $(date +%s) - start )) s"
+[ $status -eq 0 ] || stop "simulation ended with status $status"
+grep -q '^FOUR_STATE FAIL' "$work/run.log" && exit 1
+[ "$(grep -c '^FOUR_STATE PASS$' "$work/run.log")" -eq 1 ] || stop "no verdict in $work/run.log"
+exit 0

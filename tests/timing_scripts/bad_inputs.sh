@@ -1,0 +1,50 @@
+# Bad inputs of the timing scripts, sourced by selftest.sh
+
+# Clock tree report
+bad_input "the placed top, which has no clock tree" clock_tree_report "no clock tree" \
+    CLOCK_TREE_DATABASE="$TOP_RESULTS/3_place.odb" CLOCK_TREE_SPEF= \
+    CLOCK_TREE_SDC="$root/constraints/exedra_lsh.sdc" \
+    CLOCK_TREE_LIBS="$SLOW_LIBS $PARTITION_VIEWS/lsh_table_slow.lib"
+
+bad_input "the memory view left out of the corner" clock_tree_report \
+    "no Liberty view of RM_IHPSG13_1P_512x64_c2_bm_bist" \
+    CLOCK_TREE_LIBS="${SLOW_LIBS%% *}"
+
+# Turn the longest internal clock path of the partition view into a second shortest one
+sed 's/max_clock_tree_path/min_clock_tree_path/' "$PARTITION_VIEWS/lsh_table_slow.lib" \
+    >"$work/lsh_table_slow_short.lib"
+grep -q max_clock_tree_path "$work/lsh_table_slow_short.lib" && stop "the view still has a longest clock path"
+bad_input "a partition view without its longest clock path" clock_tree_report "no max_clock_tree_path" \
+    CLOCK_TREE_DATABASE="$TOP_RESULTS/3_place.odb" CLOCK_TREE_SPEF= \
+    CLOCK_TREE_SDC="$root/constraints/exedra_lsh.sdc" \
+    CLOCK_TREE_LIBS="$SLOW_LIBS $work/lsh_table_slow_short.lib"
+
+bad_input "a mode that the constraints do not know" clock_tree_report "unknown mode capture" \
+    SIGNOFF_MODE=capture
+
+# Capture hold
+bad_input "the partition view missing at the fast corner" capture_hold "no Liberty file" \
+    CAPTURE_LIBS="$FAST_LIBS $work/missing/lsh_table_fast.lib"
+
+# Clock shift at the functional period
+sed 's/set clock_period 40.0/set clock_period 8.695/' "$root/constraints/exedra_lsh.sdc" \
+    >"$work/exedra_lsh_fast_shift.sdc"
+grep -q 'clock_period 40' "$work/exedra_lsh_fast_shift.sdc" && stop "the shift period is still 40 ns"
+bad_input "shift constraints at the functional period" capture_hold "capture clocks clk at 40 ns" \
+    CAPTURE_SDC="$work/exedra_lsh_fast_shift.sdc"
+
+bad_input "a test clock multiplexer that is not there" capture_hold "no test clock multiplexer" \
+    CAPTURE_TEST_CLOCK_MUX=u_test_clock_mux.u_missing
+
+# Flat timing
+bad_input "the flow's netlist, which lacks the antenna diodes" flat_timing "only partly annotated" \
+    FLAT_TOP_NETLIST="$PARTITION_RESULTS/6_final.v"
+
+bad_input "the top netlist without the partition netlist" flat_timing "cannot link exedra_lsh" \
+    FLAT_TOP=exedra_lsh FLAT_TOP_NETLIST="$work/top.v" FLAT_TOP_SPEF="$work/top_placement.spef" \
+    FLAT_SDC="$root/constraints/exedra_lsh.sdc"
+
+bad_input "the partition parasitics missing" flat_timing "no file .*missing.spef" \
+    FLAT_TOP=exedra_lsh FLAT_TOP_NETLIST="$work/top.v" FLAT_TOP_SPEF="$work/top_placement.spef" \
+    FLAT_PARTITION_NETLIST="$work/partition.v" FLAT_PARTITION_SPEF="$work/missing.spef" \
+    FLAT_SDC="$root/constraints/exedra_lsh.sdc"
