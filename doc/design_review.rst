@@ -7,7 +7,10 @@ it and were given only the requirements and the plan. They worked concrete
 cases through it, recomputed its budgets, and reported only faults that they
 could show with a failing case. Rows 1 to 19 are the findings of that review.
 Rows 20 to 24 come from a second review of the same kind, made on the revised
-plan. Row 25 was found in the RTL and changed the partition's ports. Every later change to the architecture gets the same review. No
+plan. Row 25 was found in the RTL and changed the partition's ports. Rows 26
+to 29 were found in the top's first runs through the clock tree and global
+routing, and changed the floorplan, the reset distribution and the partition's
+outline. Every later change to the architecture gets the same review. No
 requirement was eased.
 
 A serious fault breaks a requirement or loses data. A minor fault is a gap in
@@ -235,3 +238,46 @@ plusargs.
      - no bench run reaches it: an insert is filed within a few cycles and
        an APB transfer takes longer, so a mutant of ``stat_idle`` survives
        the bench; covered by the reasoning above only
+   * - 26
+     - The central band at 240 um cannot carry the top's east-west nets. At
+       the band's middle about 950 nets cross (the request to the far
+       partition pair, the descriptor on its way to the request store, and
+       the bit positions for the east partitions), against about 885
+       horizontal Metal3 and Metal5 tracks. A global route of the placed top
+       still had 2,309 overflows after 15 of its 30 extra iterations, half of
+       them in the band between x = 800 and 1,200 um and the rest on tracks
+       over the partitions, which have none.
+     - serious
+     - The band is 320 um high, which gives about 1,180 tracks after the
+       router's reductions, and the top's Metal2 and Metal3 reductions are
+       0.3 in place of the partition's 0.65 and 0.5. The outline follows from
+       the new band height.
+     - the top's global route (see the runs record)
+   * - 27
+     - The core reset leaves one synchronizer and reaches the four partitions'
+       ``rst_n`` pins up to 2 mm away. After the clock tree the path misses
+       the partition's input budget by 0.81 ns (``u_table3/rst_n``).
+     - serious
+     - Each partition gets a release flop of its own beside its pins, so it
+       leaves reset one cycle after the top's logic. Test mode bypasses the
+       flops.
+     - the top's clock tree run; ``+test=core_reset`` passes
+   * - 28
+     - The bound on ``rst_n`` and ``presetn`` (one period, clock latency left
+       out) is measured from an input delay that counts from the registers'
+       mean clock arrival, so after the tree the bound misses by the whole
+       insertion delay (-0.44 ns at the core synchronizer).
+     - minor
+     - The bound adds the mean clock arrival back.
+     - the top's clock tree run
+   * - 29
+     - The partition outline (922.02 um square) is not a whole number of
+       tracks, so the pins of the mirrored copies lie 0.42 um off the top's
+       Metal2 and Metal4 tracks.
+     - minor
+     - The outline is 922.08 x 922.32 um. A fixed pin order with the request
+       at the channel end was tried as well, to shorten the broadcast nets,
+       and was taken out again: it crowded the request buffer into the
+       passage beside the pool, and the routed partition missed setup by
+       2.88 ns through walker nets that crossed the pool twice.
+     - the partition's floorplan check

@@ -379,7 +379,11 @@ the request, and starts no new request until it sees the acknowledge low. A
 later transfer cannot complete against a stale acknowledge.
 
 Each domain's reset is asserted asynchronously and released through its own
-synchronizer. The partitions receive the core's synchronized reset. While the
+synchronizer. Each partition receives the core's synchronized reset through a
+release flop of its own, placed next to its pins, so that the release meets the
+partition's input budget across the die. A partition therefore leaves reset one
+``clk`` cycle after the top's logic, and assertion stays asynchronous. In test
+mode the release flops are bypassed like the synchronizer. While the
 core is in reset, as seen through a synchronized copy of its reset state in the
 ``pclk`` domain, an APB transfer completes at once with ``pslverr`` and no
 effect. No port accepts a transfer while the logic behind it is in reset, and
@@ -478,26 +482,31 @@ from the planned cells and the kit's cell areas.
    * - total
      - 534,771
 
-At 52% this needs 1,028,000 um², so the partition is planned as a square of
-about 1,015 x 1,015 um (estimate). The partition is measured after its first
-placement, and the outline is then fixed.
+At 52% this needs 1,028,000 um², so the partition was planned as a square of
+about 1,015 x 1,015 um (estimate). Synthesis at ``QUERY_DEPTH`` 3 measured
+8,569 logic cells and 52.4% of a 914 um square core, so the partition is a
+922.08 x 922.32 um die around a core of 913.44 x 914.76 um, snapped to the
+tracks, which starts at 52.0%.
 
 Outline
 -------
 
 The die is a 1.6:1 rectangle, fixed at RTL freeze from the measured partition,
 and it never grows. Its height is twice the partition's height, plus the
-central band and the power ring's margin of 17.5 um on each side. Its width is
-1.6 times its height. With the estimated partition:
+central band and the power ring's margin of 17.5 um on each side, with the core
+rounded up to whole rows (3.78 um). Its width is 1.6 times its height, rounded
+to whole sites (0.48 um). With the measured partition of 922.08 x 922.32 um and
+a band of 320 um:
 
-* height = 2 x 1,015 + 240 + 2 x 17.5 = 2,305 um
-* width = 1.6 x 2,305 = 3,688 um
+* core height = 573 rows = 2,165.94 um (2 x 922.32 + 320 = 2,164.64 um)
+* height = 2,165.94 + 2 x 18.90 = 2,203.74 um (the margin rounded up to five rows)
+* width = 1.6 x 2,203.74 = 3,526.08 um
+* area = 7.771 mm²
 
-The columns across the width must fit inside it. They need
-17.5 + 120 (west strip) + 2 x 1,015 (partitions) + 60 (channel) + 200 (store
-strip) + 825 (store column) + 200 (east strip) + 17.5 = 3,470 um, which leaves
-218 um to widen the strips. The die is therefore about 3,690 x 2,305 um
-(estimate) until the partition is measured.
+The columns across the width need 17.76 + 120 (west strip) + 2 x 922.08
+(partitions) + 40 (plain channel) + 200 (store strip) + 824.48 (store column)
++ 17.76 = 3,064.16 um, which leaves 461.92 um for the east strip. This
+outline holds until RTL freeze, when it is fixed.
 
 
 Floorplan
@@ -520,7 +529,7 @@ store column follows, and the match pins leave on the east edge.
    * - Partitions, a 2 x 2 block
      - ``u_table0`` to ``u_table3``, placed as in the next table. The plain
        channel between the two columns is at most 60 um wide.
-   * - Central band, about 240 um high
+   * - Central band, 320 um high
      - between the partition rows. Broadcast register, candidate queues,
        merge and seen map, register file. The only east-west route for the
        query, APB and store nets.
@@ -536,9 +545,9 @@ store column follows, and the match pins leave on the east edge.
 The 275 query pins, placed 0.84 um apart on Metal3 and Metal5, take about
 231 um of the west edge and fit within the band's height. The store
 column is one macro width plus a 20 um halo on each side
-(784.48 + 2 x 20 = 825 um). Its four pairs take 1,531 um of the 2,270 um
-between the ring margins, which leaves about 145 um for each pair's channel
-after the halos.
+(784.48 + 2 x 20 = 825 um). Its four pairs take 1,531 um of the core's
+2,166 um height. Each pair's channel is 98.28 um between the macros, and the
+gap between the two banks is 162.10 um.
 
 Partition placement
 -------------------
@@ -577,19 +586,27 @@ middle, next to the broadcast register and the candidate queues. The walker
 and the ingress band exchange only about 60 signals, which pass beside the
 pool.
 
-A partition has 386 pins. Placed 0.96 um apart on Metal2 and Metal4, they
-take about 370 um of the edge. A partition's signals route on Metal1 to
+A partition has 386 pins besides ``clk``. Placed 0.96 um apart on Metal2 and
+Metal4, they take about 370 um of the edge, and the pin placer orders them
+within the cluster. The clock pin sits in the middle of the cluster. The die
+is 922.08 x 922.32 um, a whole number of Metal2 and Metal4 tracks (0.48 um)
+wide and of Metal3 and Metal5 tracks (0.42 um) high, so that every mirrored
+copy keeps its pins on the top's tracks. A partition's signals route on Metal1 to
 Metal5. The top's signals route on Metal1 to TopMetal1 outside the
 partitions.
 
 Central band
 ------------
 
-The band holds about 155,000 um² of cells before hold repair (estimate),
-about 31% of its area between the west strip and the store strip. About 385
-nets cross it from west to east (estimate). At a pitch of 0.42 um, Metal3 and
-Metal5 each offer about 570 horizontal tracks across 240 um. The crossing
-nets take about half of the tracks that remain after power and vias.
+The band is the only east-west route of the top, because the partitions take
+Metal1 to Metal5 over their whole area and TopMetal1 runs north-south. At its
+middle, next to the four pin clusters, about 950 nets cross it: the request
+from the broadcast register to the far pair of partitions, the descriptor and
+tag on their way to the request store, and the bit positions of the east
+partitions. At a pitch of 0.42 um, Metal3 and Metal5 each offer about 760
+horizontal tracks across 320 um, about 1,180 after the global router's
+reductions (0.3 on Metal3 and 0.15 on Metal5). A band of 240 um offered about
+885, and the top's global route overflowed there.
 
 
 Clocking
@@ -645,6 +662,13 @@ fixed before the partition is hardened. They are plan figures, to be confirmed
 by the clock tree runs and measured by the project's own insertion-delay
 script at every corner.
 
+Every clock path is limited to a slew of 0.5 ns at every corner and in every
+mode (``set_max_transition -clock_path`` in both levels' constraints). Sign-off
+holds clock pins to 150 ps at the typical corner, and the slow corner runs
+about twice as slow, so the limit leaves room for the tree's inner nets. The
+project's own script reads the slew at every pin of the tree on the final
+layout and fails where one is over.
+
 
 Power
 =====
@@ -654,7 +678,7 @@ SRAMs, and its supply pins are on TopMetal1. The top's grid uses TopMetal1 and
 TopMetal2, with TopMetal2 for power alone and a macro grid of Metal5 straps
 over the store. TopMetal2 is joined to each partition's TopMetal1 pins. The
 ring margin of 17.5 um holds a VDD ring and a VSS ring on TopMetal1 and
-TopMetal2, each 5 um wide and 5 um apart, 2.5 um from the die edge.
+TopMetal2, each 4 um wide and 5 um apart, starting 2 um outside the core.
 
 Wherever TopMetal2 lines wider than 5 um run side by side for more than 50 um,
 they must be at least 5 um apart (the kit's TM2.bR). This holds for straps and
