@@ -31,6 +31,33 @@ sdc = ["constraints/exedra_lsh.sdc"]
 name = "shift"
 sdc = ["constraints/exedra_lsh.sdc"]
 
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_slave.reg_req", "u_reg_file.reg_ack"]
+reason = "request and acknowledge of the four-phase APB handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.stage2_q"]
+reason = "the core's reset state, synchronized into the APB domain so that a transfer during core reset completes at once with an error"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "each reset asserts asynchronously and is released through its own domain's reset synchronizer; test mode bypasses the synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_slave.reg_addr", "u_apb_slave.reg_wdata", "u_apb_slave.reg_write"]
+reason = "held from before the request rises until the acknowledge falls, and captured by the core on its synchronized request's rise"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_file.reg_rdata", "u_reg_file.reg_error"]
+reason = "loaded before the acknowledge rises and held until the next request, and taken by the APB side on its synchronized acknowledge"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }

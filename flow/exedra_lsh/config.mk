@@ -44,6 +44,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 8695
 export REMOVE_ABC_BUFFERS = 1
 
 # Floorplan
+export PRE_FLOORPLAN_TCL = $(EXEDRA_LSH_FLOW)/scan_replace.tcl
 # The floorplan script sets the die from the partition's size, so the utilization given here only
 # satisfies the flow's need for a starting outline.
 export CORE_UTILIZATION = 10
@@ -76,6 +77,9 @@ export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 0
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+# The pins are placed with the floorplan, so the flow skips its placement without pins, and the
+# scan chains are stitched after global placement instead.
+export POST_GLOBAL_PLACE_TCL = $(EXEDRA_LSH_FLOW)/scan_chains.tcl
 export PRE_DETAIL_PLACE_TCL = $(EXEDRA_LSH_FLOW)/clear_macros.tcl
 
 # Clock tree

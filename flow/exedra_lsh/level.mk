@@ -1,7 +1,7 @@
 # Top level
 
-EXEDRA_LSH_HOOKS := $(addprefix flow/exedra_lsh/, floorplan.tcl pins.tcl rows.tcl power_grid.tcl \
-  route_layers.tcl clear_macros.tcl post_cts.tcl) flow/lsh_table/tracks.tcl
+EXEDRA_LSH_HOOKS := $(addprefix flow/exedra_lsh/, scan_replace.tcl floorplan.tcl pins.tcl rows.tcl \
+  power_grid.tcl route_layers.tcl clear_macros.tcl scan_chains.tcl post_cts.tcl) flow/lsh_table/tracks.tcl
 EXEDRA_LSH_SOURCES := \
   $(wildcard rtl/*.sv) \
   constraints/exedra_lsh.sdc \
@@ -31,7 +31,8 @@ EXEDRA_LSH_FLOW = cd $(EXEDRA_LSH_WORK) && taskset -c $(EXEDRA_LSH_CPUS) $(MAKE)
 
 .PHONY: exedra_lsh-sources exedra_lsh-netlist exedra_lsh-synth exedra_lsh-floorplan \
   exedra_lsh-global-place exedra_lsh-place exedra_lsh-cts exedra_lsh-grt exedra_lsh-route \
-  exedra_lsh-final exedra_lsh-clean exedra_lsh-early exedra_lsh-timing exedra_lsh-image
+  exedra_lsh-final exedra_lsh-clean exedra_lsh-early exedra_lsh-timing exedra_lsh-image \
+  exedra_lsh-check-scan
 
 # A changed setting or partition abstract restarts the flow at synthesis, since the database keeps
 # the abstract from then on, and a changed hook restarts it at the floorplan.
@@ -110,3 +111,8 @@ exedra_lsh-image:
 	  EXEDRA_LSH_IMAGE=$(EXEDRA_LSH_WORK)/exedra_lsh_$(EXEDRA_LSH_STAGE).png \
 	  taskset -c $(EXEDRA_LSH_CPUS) openroad -gui -no_init -no_splash \
 	  $(PROJECT_ROOT)/flow/exedra_lsh/save_image.tcl
+
+# Scan chains of a finished stage
+exedra_lsh-check-scan:
+	EXEDRA_LSH_DATABASE=$(EXEDRA_LSH_RESULTS)/$(EXEDRA_LSH_STAGE).odb \
+	  openroad -no_init -no_splash -exit $(PROJECT_ROOT)/scripts/check_scan_chains.tcl
