@@ -11,6 +11,39 @@ estimate_parasitics -placement
 # Repair setup and hold
 repair_timing_helper
 
+# Take out chains of rebuffers and repair again
+# The repair can string dozens of single-load rebuffer cells one after another on a path and then
+# stop there, which cost the merge 3.5 ns. Every rebuffer whose only load is another rebuffer, or
+# whose driver is one, goes, and the paths are repaired afresh.
+set chained {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set others {}
+        foreach other [$net getITerms] {
+            if {[$other getInst] ne $inst} {
+                lappend others $other
+            }
+        }
+        if {[llength $others] == 1 && [string match rebuffer* [[[lindex $others 0] getInst] getName]]} {
+            lappend chained [$inst getName]
+            break
+        }
+    }
+}
+puts "post_cts: [llength $chained] chained rebuffers"
+if {[llength $chained] > 0} {
+    remove_buffers {*}$chained
+    estimate_parasitics -placement
+    repair_timing_helper
+}
+
 # Legalize the repair buffers
 detailed_placement
 check_placement -verbose
