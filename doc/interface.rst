@@ -601,7 +601,10 @@ Resets
 ======
 
 Each reset is asserted asynchronously and released through its own
-synchronizer. Each must stay asserted for at least its minimum length.
+synchronizer. Each must stay asserted for at least its minimum length. The
+partitions are released one ``clk`` cycle after the rest of the core domain,
+which no port can observe, because ``query_ready`` stays low until the tables
+are cleared.
 
 .. list-table::
    :header-rows: 1

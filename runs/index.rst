@@ -92,3 +92,53 @@ read.
      - n/a
      - n/a
      - see record
+   * - `Top through the clock tree <exedra_lsh_clock_tree.rst>`_, first tree
+     - top
+     - 9b50995
+     - clock tree
+     - -0.814
+     - -124.9
+     - +0.064 / +0.006
+     - n/a
+     - n/a
+     - see record
+   * - `Top through the clock tree <exedra_lsh_clock_tree.rst>`_, first global route
+     - top
+     - 9b50995
+     - global route (stopped)
+     - n/a
+     - n/a
+     - n/a
+     - 2,309 at iteration 15
+     - n/a
+     - see record
+   * - `Top through the clock tree <exedra_lsh_clock_tree.rst>`_, balanced levels
+     - top
+     - 8b2158d without scan
+     - clock tree
+     - -0.468
+     - -2.25
+     - +0.019 / +0.027
+     - n/a
+     - n/a
+     - see record
+   * - `Top through the clock tree <exedra_lsh_clock_tree.rst>`_, with scan
+     - top
+     - a8cd5df
+     - clock tree
+     - -0.150
+     - -0.39
+     - +0.048 / +0.030
+     - n/a
+     - n/a
+     - see record
+   * - `Partition routed <lsh_table_routed.rst>`_
+     - partition
+     - 8b2158d
+     - routed, sign-off
+     - -0.741
+     - -5.28
+     - -0.111 / -0.047
+     - 0
+     - 0 (router)
+     - see record

@@ -1,0 +1,117 @@
+Top through the clock tree
+==========================
+
+The third top placement (9b50995) missed setup by 7.09 ns, with an ideal clock
+and before any setup repair. These runs took the top through repair, the clock
+tree and a first global route, found what the placed figure hid, and fixed it
+in the RTL, the constraints, the floorplan and the tree settings. Slack is at
+the slow corner from the project's timing report (``make exedra_lsh-timing``)
+with propagated clocks once the tree is built.
+
+Repair at placement
+-------------------
+
+Setup repair alone, run on the placed database of 9b50995, took the worst slack
+from -7.09 to -1.70 ns with 308 resized cells, and the merge loop from -7.09 to
+-0.83 ns::
+
+    0* |   0 |   0 |  0 | ... |   -7.089 | ... | u_request_store.unmerged_q\[2\]$_DFF_PN0_/D
+ final |  13 | 308 | 23 | ... |   -1.698 | ... | u_table3/scan_en
+
+Most of the placed miss therefore came from the small cells that the
+area-minded synthesis maps to, driving long wires through chains of ``buf_1``
+fan-out buffers, and not from logic depth. The worst paths left were ``scan_en``
+into the partitions, which exist only in the flow's own view.
+
+First clock tree and global route
+---------------------------------
+
+The same sources with the flow's ``scan_en`` exception, through the clock tree
+and its repair:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 15 30
+
+   * - Path family
+     - Slack, ns
+     - Cause
+   * - store read port into ``access_query``
+     - -0.81
+     - two hold delay cells of about 1 ns each on the path, among 1,812
+       that hold repair added between gated branches of the tree
+   * - synchronized reset into ``u_table3/rst_n``
+     - -0.81
+     - one synchronizer for four partitions up to 2 mm away
+   * - recovery into the seen map
+     - -0.58
+     - 1,024 reset loads behind a test-mode multiplexer
+   * - ``rst_n`` into the synchronizer
+     - -0.44
+     - the bound left out the clock latency that the input delay counts from
+
+A global route of that database (Metal2 and Metal3 reductions 0.3) had 9,213
+overflows after 5 extra iterations, 6,851 after 10 and 2,309 after 15, and was
+stopped at 19. Half of the overflow lay in the central band between x = 800
+and 1,200 um, where the four pin clusters meet, and the rest on tracks over the
+partitions, which have none. An earlier route with the partition's reductions
+(0.65 and 0.5) overflowed by 105,559.
+
+Fixes
+-----
+
+* Each partition is released from reset by a flop of its own beside its pins
+  (design review row 27), and the seen map has no reset, since a query's
+  first pair masks it.
+* The distance units send the store a decoded slot.
+* The reset bounds add back the mean clock arrival (review row 28). Setup from
+  ``scan_in`` and to ``scan_out`` is left out of ``func`` and of the flow's view,
+  with its reason, since sign-off times the chains in shift.
+* The central band is 320 um (review row 26), and the die grows to
+  3,526.08 x 2,203.74 um at 1.6:1.
+* The tree is built with balanced levels (``-balance_levels``).
+* Chains of single-load rebuffer cells that the repair strings on a path are
+  taken out after the first repair, and the paths are repaired again.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Run
+     - Setup WNS, ns
+     - Setup TNS, ns
+     - Hold slow / fast, ns
+     - Hold cells
+   * - first tree (9b50995 with the ``scan_en`` exception)
+     - -0.814
+     - -124.9
+     - +0.064 / +0.006
+     - 1,812
+   * - reset, seen map, decoded slot, bounds, band of 320 um
+     - -0.802
+     - -8.15
+     - +0.019 / +0.027
+     - 2,959
+   * - the same with balanced levels
+     - -0.468
+     - -2.25
+     - +0.019 / +0.027
+     - 8
+   * - with scan chains stitched (88e019b)
+     - -0.633
+     - -2.80
+     - +0.048 / +0.030
+     - 2,228
+
+With scan in, the worst path runs from a candidate queue's read pointer into the
+merge's ``token_id0_q`` through a chain of about 30 ``rebuffer`` cells of
+``buf_1`` (3.5 ns), which the first repair left. The mean clock arrival at the
+top's registers is about 5.0 ns, against the specification's target of 4.3 ns
+for every sink; the scripted trunk is not built yet, and the stock tree is
+used.
+
+The partition views that these top runs read were written from the
+globally routed partition (trial views), not from its routed layout.
