@@ -35,7 +35,8 @@ EXEDRA_LSH_FLOW = cd $(EXEDRA_LSH_WORK) && taskset -c $(EXEDRA_LSH_CPUS) $(MAKE)
   exedra_lsh-check-scan
 
 # A changed setting or partition abstract restarts the flow at synthesis, since the database keeps
-# the abstract from then on, and a changed hook restarts it at the floorplan.
+# the abstract from then on, and a changed hook restarts it at the floorplan. Only the files'
+# content counts, so a moved or copied work folder does not restart.
 exedra_lsh-sources: $(LSH_TABLE_MEMORY_LIBS)
 	@mkdir -p $(EXEDRA_LSH_COPY) $(EXEDRA_LSH_RESULTS)
 	@for file in $(EXEDRA_LSH_SOURCES); do \
@@ -45,10 +46,10 @@ exedra_lsh-sources: $(LSH_TABLE_MEMORY_LIBS)
 	@for file in $(EXEDRA_LSH_COPY)/rtl/*.sv; do \
 	  test -f rtl/$$(basename $$file) || { echo "exedra_lsh: removed $$file"; rm $$file; }; \
 	done
-	@cd $(EXEDRA_LSH_RESULTS) && sha1sum $(EXEDRA_LSH_COPY)/flow/exedra_lsh/config.mk \
+	@cd $(EXEDRA_LSH_RESULTS) && cat $(EXEDRA_LSH_COPY)/flow/exedra_lsh/config.mk \
 	  $(EXEDRA_LSH_COPY)/flow/exedra_lsh/synth_canonicalize.tcl \
-	  $(wildcard $(abspath $(LSH_TABLE_VIEWS))/lsh_table.lef) > settings.sha1.new
-	@cd $(EXEDRA_LSH_RESULTS) && sha1sum $(addprefix $(EXEDRA_LSH_COPY)/,$(EXEDRA_LSH_HOOKS)) > hooks.sha1.new
+	  $(wildcard $(abspath $(LSH_TABLE_VIEWS))/lsh_table.lef) | sha1sum > settings.sha1.new
+	@cd $(EXEDRA_LSH_RESULTS) && cat $(addprefix $(EXEDRA_LSH_COPY)/,$(EXEDRA_LSH_HOOKS)) | sha1sum > hooks.sha1.new
 	@cd $(EXEDRA_LSH_RESULTS) && if ! cmp -s settings.sha1 settings.sha1.new; then \
 	  echo "exedra_lsh: settings changed, flow restarts at synthesis"; rm -f [1-6]_*; \
 	elif ! cmp -s hooks.sha1 hooks.sha1.new; then \

@@ -59,8 +59,8 @@ lsh_table-sources: $(LSH_TABLE_MEMORY_LIBS)
 	  test -f $$file || { echo "lsh_table: missing $$file"; exit 1; }; \
 	  cmp -s $$file $(LSH_TABLE_COPY)/$$file || install -D -m 644 $$file $(LSH_TABLE_COPY)/$$file; \
 	done
-	@cd $(LSH_TABLE_RESULTS) && sha1sum $(LSH_TABLE_COPY)/flow/lsh_table/config.mk > settings.sha1.new
-	@cd $(LSH_TABLE_RESULTS) && sha1sum $(addprefix $(LSH_TABLE_COPY)/,$(LSH_TABLE_HOOKS)) > hooks.sha1.new
+	@cd $(LSH_TABLE_RESULTS) && cat $(LSH_TABLE_COPY)/flow/lsh_table/config.mk | sha1sum > settings.sha1.new
+	@cd $(LSH_TABLE_RESULTS) && cat $(addprefix $(LSH_TABLE_COPY)/,$(LSH_TABLE_HOOKS)) | sha1sum > hooks.sha1.new
 	@cd $(LSH_TABLE_RESULTS) && if ! cmp -s settings.sha1 settings.sha1.new; then \
 	  echo "lsh_table: settings changed, flow restarts at synthesis"; rm -f [1-6]_*; \
 	elif ! cmp -s hooks.sha1 hooks.sha1.new; then \
@@ -136,3 +136,33 @@ lsh_table-trial-views: lsh_table-grt
 
 lsh_table-early: lsh_table-place
 	signoff run signoff/lsh_table.toml --early $(LSH_TABLE_RESULTS)/3_place.odb
+
+# Post-route repair of the routed partition, as the flow variant eco
+# The variant goes on through the flow's own final report and GDS, and gets its own views.
+LSH_TABLE_ECO_RESULTS := $(LSH_TABLE_WORK)/results/ihp-sg13g2/lsh_table/eco
+LSH_TABLE_ECO_ROUNDS ?= 3
+LSH_TABLE_ECO_SETUP_MARGIN ?= 0.1
+LSH_TABLE_ECO_HOLD_MARGIN ?= 0.05
+LSH_TABLE_ECO_FLOW = cd $(LSH_TABLE_WORK) && taskset -c $(LSH_TABLE_CPUS) $(MAKE) -j1 --no-print-directory \
+  -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(LSH_TABLE_COPY)/flow/lsh_table/config.mk \
+  WORK_HOME=$(LSH_TABLE_WORK) \
+  FLOW_VARIANT=eco \
+  NUM_CORES=$(NUM_CORES)
+
+.PHONY: lsh_table-eco
+lsh_table-eco: lsh_table-final
+	rm -rf $(foreach folder,results logs reports objects,$(LSH_TABLE_WORK)/$(folder)/ihp-sg13g2/lsh_table/eco)
+	$(LSH_TABLE_ECO_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/lsh_table/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  LSH_TABLE_ECO_SOURCE=$(LSH_TABLE_RESULTS)/6_final.odb \
+	  LSH_TABLE_SDC=$(PROJECT_ROOT)/constraints/lsh_table.sdc \
+	  LSH_TABLE_SLOW_LIBS="$(LSH_TABLE_CORNER_LIBS_slow)" LSH_TABLE_FAST_LIBS="$(LSH_TABLE_CORNER_LIBS_fast)" \
+	  LSH_TABLE_ECO_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules \
+	  LSH_TABLE_ECO_ROUNDS=$(LSH_TABLE_ECO_ROUNDS) \
+	  LSH_TABLE_ECO_SETUP_MARGIN=$(LSH_TABLE_ECO_SETUP_MARGIN) LSH_TABLE_ECO_HOLD_MARGIN=$(LSH_TABLE_ECO_HOLD_MARGIN)
+	$(LSH_TABLE_ECO_FLOW) do-6_report do-gds
+	cp $(LSH_TABLE_RESULTS)/1_2_yosys.v $(LSH_TABLE_ECO_RESULTS)/1_2_yosys.v
+	$(foreach corner,slow typ fast,cd $(LSH_TABLE_WORK) && LSH_TABLE_RESULTS=$(LSH_TABLE_ECO_RESULTS) \
+	  LSH_TABLE_SDC=$(PROJECT_ROOT)/constraints/lsh_table.sdc LSH_TABLE_CORNER=$(corner) LSH_TABLE_VIEWS=1 \
+	  LSH_TABLE_LIBS="$(LSH_TABLE_CORNER_LIBS_$(corner))" taskset -c $(LSH_TABLE_CPUS) \
+	  openroad -no_init -no_splash -exit $(PROJECT_ROOT)/flow/lsh_table/views.tcl &&) true
