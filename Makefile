@@ -38,7 +38,7 @@ test: signoff-lock-design-bench latency four-state four-state-selftest checks-se
 # Whole sign-off of both levels, from routed layouts, and the project's own checks
 # The top is built only once the partition's views exist, since its flow reads them. Every step
 # runs even when an earlier one fails, and the target fails if any did.
-signoff: lsh_table-views
+signoff: lsh_table-eco
 	$(MAKE) exedra_lsh-final
 	@failed=""; \
 	for step in "signoff run signoff/lsh_table.toml --out build/signoff/lsh_table" \

@@ -201,7 +201,10 @@ plusargs.
        at the ``query_ready`` register and 4.3 ns at the farthest sink, and
        split between trunk and partition before hardening. These outputs
        come straight from flops.
-     - not yet run: own insertion-delay script and sign-off timing
+     - ``make clock-tree-report`` on the top after its stock tree (a8cd5df):
+       the ``query_ready`` register at 4.79 ns and the latest sink at 5.84 ns
+       at the slow corner, so the case still fails; the scripted trunk is not
+       built (pending ``clock_insertion``)
    * - 22
      - A reset of one domain clears handshake data that the other domain is
        about to capture.
@@ -219,7 +222,9 @@ plusargs.
      - The project's own timing scripts add a capture analysis
        (``test_mode`` = 1, ``scan_en`` = 0, ``clk`` at 40 ns), with hold
        repair on those paths at both corners.
-     - not yet built: own capture timing script
+     - ``make capture-hold`` on the placed top with ideal clocks: every
+       APB-to-core and core-to-APB path holds (+0.106 ns at the fast corner);
+       not yet run with the clock tree (pending ``capture_hold``)
    * - 24
      - A clear command followed by the enable empties the tables under
        queries already accepted.
@@ -235,9 +240,13 @@ plusargs.
      - Each partition reports ``stat_idle`` from a flop, which falls on the
        edge that hands it a request, and the engine is idle only when all
        four report idle.
-     - no bench run reaches it: an insert is filed within a few cycles and
-       an APB transfer takes longer, so a mutant of ``stat_idle`` survives
-       the bench; covered by the reasoning above only
+     - ``+test=pool_full`` reads STATUS at swept delays as each table takes
+       its last pool entry, and an idle engine must already show every pool
+       full bit; it catches the mutant that ignores a busy walker in
+       ``stat_idle``. A write landing under an insert cannot be reached at
+       the ports, because a write that needs an idle engine comes at least
+       19 cycles after the disable and the partitions finish their last
+       insert at most 3 cycles after the top.
    * - 26
      - The central band at 240 um cannot carry the top's east-west nets. At
        the band's middle about 950 nets cross (the request to the far

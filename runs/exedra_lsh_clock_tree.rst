@@ -115,3 +115,72 @@ used.
 
 The partition views that these top runs read were written from the
 globally routed partition (trial views), not from its routed layout.
+
+Global route with the taller band
+---------------------------------
+
+The route was judged by its overflow after every five extra iterations
+(the flow's congestion reports), split by where the overflowed tiles lie.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 12 12 12 12
+
+   * - Run
+     - 5
+     - 10
+     - 15
+     - 20
+     - 25
+     - 30
+   * - band of 320 um, no scan, partition pins in a fixed order
+     - 532
+     - 379
+     - 222
+     - 151
+     - 15
+     - 1
+   * - with scan (a8cd5df), the placer's pin order
+     - 33,013
+     - 10,064
+     - 25,805
+     - stopped
+     -
+     -
+   * - the same with Metal3 at 0.15, Metal5 and TopMetal1 at 0
+     - 33,013
+     - 10,064
+     - see below
+     -
+     -
+     -
+   * - with scan, partition pins in a fixed order
+     - 17,085
+     - 10,534
+     - 25,674
+     - see below
+     -
+     -
+   * - with scan, pins in a second fixed order
+     - 35,011
+     - 22,197
+     - 26,144
+     - 26,039
+     - 26,042
+     - stopped
+
+The runs marked "see below" went on through the flow's repair and a second
+global route, whose overflow stayed between 5,043 and 6,665 (reductions
+changed) and between 7,283 and 10,588 (fixed pin order) from its 5th to its
+25th extra iteration, when they were stopped.
+
+Without scan the top routes. With the top's scan chains stitched, about three
+quarters of the overflow lies in tiles just inside the partitions next to
+their pin clusters, where no track is free, and the rest in the band between
+x = 900 and 1,250 um. The nets there are the bit positions, the request and the
+ingress descriptor, not scan nets, and changing the layer reductions left the
+figures unchanged to the last digit, since those tiles have no capacity to
+reduce. The cause is not found yet. The candidates are the scan flops' larger
+area in the band, which pushes the pin-cluster nets' buffers and registers
+apart, and the hold buffers that the shift paths add (2,228). The top is not
+routed.

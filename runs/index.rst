@@ -142,3 +142,23 @@ read.
      - 0
      - 0 (router)
      - see record
+   * - `Partition post-route repair <lsh_table_eco.rst>`_
+     - partition
+     - 2d2fd54
+     - routed, sign-off
+     - +0.038
+     - 0
+     - +0.133 / +0.040
+     - 0
+     - 0
+     - see record
+   * - `Surviving mutants <mutants.rst>`_
+     - both
+     - this landing
+     - RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

@@ -5,7 +5,7 @@ design = "designs/exedra_lsh.json"
 # Flow results of the top and the partition; give -D to judge other runs
 [vars]
 results = "build/orfs/exedra_lsh/results/ihp-sg13g2/exedra_lsh/base"
-partition = "build/orfs/lsh_table/results/ihp-sg13g2/lsh_table/base"
+partition = "build/orfs/lsh_table/results/ihp-sg13g2/lsh_table/eco"
 
 [files]
 synth = "$results/1_2_yosys.v"

@@ -2,9 +2,9 @@
 include = "signoff/lsh_table.limits.toml"
 design = "designs/lsh_table.json"
 
-# Flow results; give -D results=FOLDER to judge another run
+# Flow results after the post-route repair; give -D results=FOLDER to judge another run
 [vars]
-results = "build/orfs/lsh_table/results/ihp-sg13g2/lsh_table/base"
+results = "build/orfs/lsh_table/results/ihp-sg13g2/lsh_table/eco"
 
 [files]
 synth = "$results/1_2_yosys.v"

@@ -802,6 +802,40 @@
     check_quiet();
   endtask
 
+  // Pool flags of the model, bit t for table t
+  function automatic logic [3:0] model_pool_flags();
+    logic [3:0] flags;
+    for (int t = 0; t < TABLES; t++) flags[t] = model.pool_full(t);
+    return flags;
+  endfunction
+
+  // Read STATUS just after a burst whose last insert takes the last pool entry of table t.
+  // A partition files its last insert a few cycles after the top has finished with it, so a
+  // STATUS that already shows idle must also show that pool full.
+  task automatic status_at_last_entry(input keys_t keys_fill, input int t, input int lead, input int delay);
+    keys_t keys;
+    logic [31:0] status;
+    int accepted_before;
+
+    // Fill fresh buckets, then the full bucket of table t alone
+    for (int i = 0; i < lead; i++) begin
+      for (int u = 0; u < TABLES; u++) keys[u] = keys_fill[u] + 9'(1 + 20 * t + i);
+      send_insert(random_below(MAP_IDS), desc_with_keys(random_desc(), keys));
+    end
+    for (int u = 0; u < TABLES; u++) keys[u] = keys_fill[u] + 9'(100 + t);
+    keys[t] = keys_fill[t];
+    send_insert(random_below(MAP_IDS), desc_with_keys(random_desc(), keys));
+    wait_sent();
+    clock_cycles(delay);
+
+    // Compare only when no request arrived during the read
+    accepted_before = accepted_requests;
+    reg_read(ADDR_STATUS, status);
+    if (status[1] && accepted_requests == accepted_before && status[7:4] !== model_pool_flags())
+      fail($sformatf("STATUS %03h shows idle before the pool of table %0d is full", status, t));
+    drain();
+  endtask
+
   // Pool exhaustion and chain limits
   task automatic test_pool_full();
     logic [7:0] positions[TABLES][KEY_BITS];
@@ -859,6 +893,24 @@
     for (int i = 0; i < 10; i++) send_insert(i, model.with_key(random_desc(), 0, key_fill));
     send_query(model.with_key(random_desc(), 0, key_fill));
     drain();
+    check_quiet();
+
+    // Sweep the STATUS read across each table's last pool allocation, over two fills
+    for (int fill = 0; fill < 2; fill++) begin
+      keys_t keys_fill;
+      $display("BENCH pool_full: fill %0d, STATUS read as each table takes its last pool entry", fill);
+      go_idle();
+      write_reg(ADDR_CTRL, 32'h3);
+      keys_fill = random_keys();
+      for (int i = 0; i < 4 + 4 * (POOL_ENTRIES - 1); i++)
+        send_insert(random_below(MAP_IDS), desc_with_keys(random_desc(), keys_fill));
+      drain();
+      for (int t = 0; t < TABLES; t++) begin
+        if (fill == 0) status_at_last_entry(keys_fill, t, 2 + 3 * t, t);
+        else status_at_last_entry(keys_fill, t, 1 + 4 * t, 1 + t);
+      end
+      if (model_pool_flags() != 4'hF) fail("scenario left a pool short of full");
+    end
     check_quiet();
 
     // Four tables on one key drop together, so DROP_COUNT takes four counts in one cycle

@@ -14,9 +14,9 @@ EXEDRA_LSH_WORK := $(BUILD)/orfs/exedra_lsh
 EXEDRA_LSH_COPY := $(EXEDRA_LSH_WORK)/source
 EXEDRA_LSH_RESULTS := $(EXEDRA_LSH_WORK)/results/ihp-sg13g2/exedra_lsh/base
 
-# Partition views from the partition's own flow
+# Partition views from the partition's own flow, after its post-route repair
 # Give another folder with the same file names to floorplan the top against a provisional abstract.
-LSH_TABLE_VIEWS ?= $(BUILD)/orfs/lsh_table/results/ihp-sg13g2/lsh_table/base
+LSH_TABLE_VIEWS ?= $(BUILD)/orfs/lsh_table/results/ihp-sg13g2/lsh_table/eco
 
 # The flow runs on a copy of its sources, as at the partition, so that a touched file does not
 # restart a finished stage.

@@ -18,8 +18,8 @@ checks-selftest:
 checks-selftest-layout: $(LSH_TABLE_MEMORY_LIBS)
 	CHECKS_WORK=$(CHECKS_WORK) CHECKS_THREADS=$(CHECKS_THREADS) PYTHON_EXE=$(PYTHON_EXE) \
 	  CHECKS_TOP_DATABASE=$(CHANNELS_DATABASE) \
-	  CHECKS_PARTITION_DATABASE=$(LSH_TABLE_RESULTS)/6_final.odb \
-	  CHECKS_PARTITION_SPEF=$(LSH_TABLE_RESULTS)/6_final.spef \
+	  CHECKS_PARTITION_DATABASE=$(LSH_TABLE_ECO_RESULTS)/6_final.odb \
+	  CHECKS_PARTITION_SPEF=$(LSH_TABLE_ECO_RESULTS)/6_final.spef \
 	  CHECKS_PARTITION_LIBS="$(LSH_TABLE_CORNER_LIBS_slow)" \
 	  tests/checks/run.sh layout
 
@@ -46,7 +46,7 @@ CLOCK_SLEW_CORNERS ?= slow typ fast
 CLOCK_SLEW_MODES ?= func shift
 CLOCK_SLEW_LIMIT ?=
 clock_slew_libs = $(LSH_TABLE_CORNER_LIBS_$(1)) \
-  $(if $(filter exedra_lsh,$(CLOCK_SLEW_LEVEL)),$(LSH_TABLE_RESULTS)/lsh_table_$(1).lib)
+  $(if $(filter exedra_lsh,$(CLOCK_SLEW_LEVEL)),$(LSH_TABLE_ECO_RESULTS)/lsh_table_$(1).lib)
 
 # The partition's SDC leaves out its clock driver when LSH_TABLE_VIEWS is set, so it is unset.
 check-clock-slew: $(LSH_TABLE_MEMORY_LIBS)

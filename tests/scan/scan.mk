@@ -1,7 +1,7 @@
 # Scan shift simulation
 
 SCAN_LEVEL ?= lsh_table
-SCAN_PARTITION_NETLIST := $(or $(BUILD),build)/orfs/lsh_table/results/ihp-sg13g2/lsh_table/base/6_final.v
+SCAN_PARTITION_NETLIST := $(or $(BUILD),build)/orfs/lsh_table/results/ihp-sg13g2/lsh_table/eco/6_final.v
 SCAN_TOP_NETLIST := $(or $(BUILD),build)/orfs/exedra_lsh/results/ihp-sg13g2/exedra_lsh/base/6_final.v
 
 # The top's netlist needs the partition's beside it

@@ -25,8 +25,8 @@ timing_verdict = if [ -n "$$failed" ]; then echo "$(1): FAIL in$$failed"; exit 1
 # Give a database after clock tree synthesis. Leave CLOCK_TREE_SPEF empty to estimate the wires
 # from placement. For the top, set CLOCK_TREE_DESIGN = exedra_lsh.
 CLOCK_TREE_DESIGN ?= lsh_table
-CLOCK_TREE_DATABASE ?= $(LSH_TABLE_RESULTS)/6_final.odb
-CLOCK_TREE_SPEF ?= $(LSH_TABLE_RESULTS)/6_final.spef
+CLOCK_TREE_DATABASE ?= $(LSH_TABLE_ECO_RESULTS)/6_final.odb
+CLOCK_TREE_SPEF ?= $(LSH_TABLE_ECO_RESULTS)/6_final.spef
 CLOCK_TREE_CORNERS ?= slow typ fast
 CLOCK_TREE_MODES ?= func shift
 
@@ -71,8 +71,8 @@ capture-hold: $(LSH_TABLE_MEMORY_LIBS)
 FLAT_TOP ?= exedra_lsh
 FLAT_TOP_DATABASE ?= $(EXEDRA_LSH_RESULTS)/3_place.odb
 FLAT_TOP_SPEF ?=
-FLAT_PARTITION_DATABASE ?= $(LSH_TABLE_RESULTS)/6_final.odb
-FLAT_PARTITION_SPEF ?= $(LSH_TABLE_RESULTS)/6_final.spef
+FLAT_PARTITION_DATABASE ?= $(LSH_TABLE_ECO_RESULTS)/6_final.odb
+FLAT_PARTITION_SPEF ?= $(LSH_TABLE_ECO_RESULTS)/6_final.spef
 FLAT_CORNERS ?= slow fast
 FLAT_MODES ?= func shift
 FLAT_WORK = $(TIMING_SCRIPTS_WORK)/flat_$(FLAT_TOP)
@@ -105,7 +105,7 @@ flat-timing: $(LSH_TABLE_MEMORY_LIBS)
 # Each script on bad inputs, where it must fail with the expected message
 timing-scripts-selftest: $(LSH_TABLE_MEMORY_LIBS)
 	@SELFTEST_WORK=$(TIMING_SCRIPTS_WORK)/selftest SELFTEST_CPUS=$(TIMING_SCRIPTS_CPUS) \
-	  PARTITION_RESULTS=$(abspath $(LSH_TABLE_RESULTS)) TOP_RESULTS=$(abspath $(EXEDRA_LSH_RESULTS)) \
+	  PARTITION_RESULTS=$(abspath $(LSH_TABLE_ECO_RESULTS)) TOP_RESULTS=$(abspath $(EXEDRA_LSH_RESULTS)) \
 	  PARTITION_VIEWS=$(abspath $(LSH_TABLE_VIEWS)) PLATFORM_DIR=$(TIMING_SCRIPTS_PLATFORM) \
 	  SLOW_LIBS="$(LSH_TABLE_CORNER_LIBS_slow)" FAST_LIBS="$(LSH_TABLE_CORNER_LIBS_fast)" \
 	  tests/timing_scripts/selftest.sh
