@@ -105,8 +105,23 @@ Results
      - -2.80
      - +0.048 / +0.030
      - 2,228
+   * - with the rebuffer chains taken out (a8cd5df)
+     - -0.150
+     - -0.39
+     - +0.048 / +0.030
+     - 2,228
 
-With scan in, the worst path runs from a candidate queue's read pointer into the
+The worst endpoints of the last run (a8cd5df), slow corner, after the tree::
+
+    timing: slow setup WNS -0.150 ns, TNS -0.386 ns
+    timing: slow hold WNS 0.048 ns, TNS 0.000 ns
+    u_distance1.access_query[144]$_DFF_P_/D              12.83   12.98   -0.15 (VIOLATED)
+    u_merge.token_id1_q[6]$_DFF_PN0_/D                   12.43   12.50   -0.06 (VIOLATED)
+    u_request_store.unmerged_q[2]$_DFF_PN0_/D            12.61   12.67   -0.06 (VIOLATED)
+    u_request_store.g_entry[6].u_gate.u_cell/GATE        11.31   11.34   -0.03 (VIOLATED)
+
+Before the rebuffer chains were taken out, the run with scan in read -0.633 ns,
+and its worst path ran from a candidate queue's read pointer into the
 merge's ``token_id0_q`` through a chain of about 30 ``rebuffer`` cells of
 ``buf_1`` (3.5 ns), which the first repair left. The mean clock arrival at the
 top's registers is about 5.0 ns, against the specification's target of 4.3 ns
