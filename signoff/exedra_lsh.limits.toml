@@ -1,7 +1,8 @@
 # Exedra-LSH top level: limits from the specification
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 30000
+# Planned size corrected from the trial synthesis at QUERY_DEPTH 3 (about 39,000 cells); twice that
+cells = 78000
 
 [limits]
 ir_drop_pct = 2.0
@@ -87,3 +88,8 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_query_interval_cycles"
 max = 8.0
+
+# Outline, 1.6:1, fixed at RTL freeze: 3,526.08 x 2,203.74 um
+[[goal]]
+figure = "die_area_um2"
+max = 7770564

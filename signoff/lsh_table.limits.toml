@@ -1,7 +1,8 @@
 # Hash-table partition: limits from the specification
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 28000
+# Planned size corrected from the trial synthesis at QUERY_DEPTH 3 (about 8,600 cells); twice that
+cells = 17200
 
 [limits]
 ir_drop_pct = 1.0
@@ -25,3 +26,8 @@ uncertainty_ns = [0.05, 0.26]
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.05, 0.26]
+
+# Partition outline, fixed at RTL freeze from the 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 850453
