@@ -13,7 +13,11 @@ foreach lib $::env(${level}_FAST_LIBS) {
     read_liberty -corner fast $lib
 }
 read_db $results/$stage.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
+if {[info exists ::env(${level}_LAYER_RC)]} {
+    source $::env(${level}_LAYER_RC)
+} else {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+}
 
 # Estimate wires
 if {[string match {[56]_*} $stage]} {

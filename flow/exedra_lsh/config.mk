@@ -66,6 +66,15 @@ export TAPCELL_TCL = $(EXEDRA_LSH_FLOW)/rows.tcl
 # Power grid
 export PDN_TCL = $(EXEDRA_LSH_FLOW)/power_grid.tcl
 
+# Repair margins
+# Long nets leave the repair of placement and global route with margin, so that extraction finds
+# them inside the limits.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
+# Wire parasitics for every stage's estimates
+export LAYER_PARASITICS_FILE = $(EXEDRA_LSH_FLOW)/layer_rc.tcl
+
 # Placement
 # Routability-driven placement is off because its estimate counts every net that spans a
 # partition as demand on the partition's blocked layers, and so inflates cells everywhere.
@@ -83,6 +92,9 @@ export POST_GLOBAL_PLACE_TCL = $(EXEDRA_LSH_FLOW)/scan_chains.tcl
 export PRE_DETAIL_PLACE_TCL = $(EXEDRA_LSH_FLOW)/clear_macros.tcl
 
 # Clock tree
+# The trunk is built by script ahead of the tree, which then builds only the leaf trees below its
+# taps.
+export PRE_CTS_TCL = $(EXEDRA_LSH_FLOW)/clock_trunk.tcl
 # The arguments repeat the cluster size of 8, which IHP's fanout limit of 8 needs, and the buffer
 # distance.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \

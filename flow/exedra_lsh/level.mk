@@ -1,7 +1,7 @@
 # Top level
 
 EXEDRA_LSH_HOOKS := $(addprefix flow/exedra_lsh/, scan_replace.tcl floorplan.tcl pins.tcl rows.tcl \
-  power_grid.tcl route_layers.tcl clear_macros.tcl scan_chains.tcl post_cts.tcl partition_diodes.tcl) \
+  power_grid.tcl route_layers.tcl clear_macros.tcl scan_chains.tcl clock_trunk.tcl post_cts.tcl partition_diodes.tcl layer_rc.tcl) \
   flow/lsh_table/tracks.tcl flow/lsh_table/supplies.tcl
 EXEDRA_LSH_SOURCES := \
   $(wildcard rtl/*.sv) \
@@ -96,6 +96,7 @@ exedra_lsh-early: exedra_lsh-netlist
 EXEDRA_LSH_STAGE ?= 3_place
 EXEDRA_LSH_REPORT_ENV = TIMING_LEVEL=EXEDRA_LSH EXEDRA_LSH_RESULTS=$(EXEDRA_LSH_RESULTS) EXEDRA_LSH_STAGE=$(EXEDRA_LSH_STAGE) \
   EXEDRA_LSH_SDC=$(PROJECT_ROOT)/constraints/exedra_lsh.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+  EXEDRA_LSH_LAYER_RC=$(PROJECT_ROOT)/flow/exedra_lsh/layer_rc.tcl \
   EXEDRA_LSH_SLOW_LIBS="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $(word 1,$(LSH_TABLE_MEMORY_LIBS)) $(abspath $(LSH_TABLE_VIEWS))/lsh_table_slow.lib" \
   EXEDRA_LSH_FAST_LIBS="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
