@@ -734,50 +734,99 @@ keep about 3.6 ns of the 4.535 ns left after the input delay.
 Partition
 ---------
 
-The partition's budgets are derived from the floorplan. Partition inputs land
-in flops at the pin edge (the request buffer, with only the entry's write
-enable ahead of its clock gate), and partition outputs leave straight from
-flops at the pin edge. On the top side, the broadcast register, the candidate
-queues and the register file sit in the central band next to the four pin
-clusters, and every wire between the levels is short. The top side of each
-path must also absorb the skew between the levels (up to 0.7 ns) and the
-derate on the clock paths that the levels do not share (about 0.1 ns).
+The partition's budgets are derived from the floorplan. The arriving request
+lands in the request buffer's entry flops at the pin edge, with only the
+entry's write enable ahead of its clock gate, and every ``cfg_`` input is
+registered on arrival. Every output leaves from a flop, the candidate beat and
+``req_ready`` from registers at the pin edge. On the top side, the broadcast
+register, the candidate queues and the register file sit in the central band
+next to the four pin clusters, and every wire between the levels is short.
+
+A budget is counted from the mean clock arrival at the partition's port
+registers, as sign-off counts it. Every group has the same budget.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 16 40 8 18 18
 
-   * - Budget, ``func`` mode
-     - Value
-   * - input delay, all inputs but ``clk``
-     - 3.0 ns maximum, 0.0 ns minimum
-   * - output delay, all outputs
-     - 3.0 ns maximum, 0.0 ns minimum
-   * - input driver and output load
-     - ``sg13g2_buf_2``, 50 fF
-   * - clock driver
-     - ``sg13g2_buf_8``
-   * - ``shift`` mode, every port
-     - 10 ns of 40 ns
+   * - Group
+     - Ports
+     - Dir
+     - ``func``, max / min
+     - ``shift``, max / min
+   * - ``req_``
+     - ``req_valid``, ``req_desc``, ``req_id``, ``req_insert``
+     - in
+     - 3.0 / 0.0 ns
+     - 10.0 / 0.0 ns
+   * - ``cand_``
+     - ``cand_valid``, ``cand_id0``, ``cand_id1``, ``cand_count``,
+       ``cand_last``, ``cand_truncated``
+     - out
+     - 3.0 / 0.0 ns
+     - 10.0 / 0.0 ns
+   * - ready
+     - ``req_ready``
+     - out
+     - 3.0 / 0.0 ns
+     - 10.0 / 0.0 ns
+   * - ready
+     - ``cand_ready``
+     - in
+     - 3.0 / 0.0 ns
+     - 10.0 / 0.0 ns
+   * - ``cfg_``
+     - ``cfg_bitpos``, ``cfg_chain_limit``, ``cfg_clear``
+     - in
+     - 3.0 / 0.0 ns
+     - 10.0 / 0.0 ns
+   * - ``stat_``
+     - ``stat_pool_full``, ``stat_drop``, ``stat_clearing``, ``stat_idle``
+     - out
+     - 3.0 / 0.0 ns
+     - 10.0 / 0.0 ns
+   * - scan
+     - ``scan_en``, ``test_mode``, ``scan_in``
+     - in
+     - 3.0 / 0.0 ns
+     - 10.0 / 0.0 ns
+   * - scan
+     - ``scan_out``
+     - out
+     - 3.0 / 0.0 ns
+     - 10.0 / 0.0 ns
+   * - reset
+     - ``rst_n``
+     - in
+     - 3.0 / 0.0 ns
+     - 10.0 / 0.0 ns
+
+Inputs are driven by ``sg13g2_buf_2``, outputs drive 50 fF, and ``clk`` is
+driven by ``sg13g2_buf_8``. ``test_mode`` is held by case analysis in both
+modes and is not read inside the partition.
 
 Each level therefore has a fixed share of the 8.695 - 0.26 = 8.435 ns, and
-the partition keeps 5.435 ns. The wire estimates below use the flow's signal
-wire resistance and capacitance raised by 10% for the slow corner, and the
-slow-corner Liberty with the 5% derate.
+the partition keeps 5.435 ns. The top side of each path must also absorb the
+skew between the levels (up to 0.7 ns) and the derate on the clock paths that
+the levels do not share (about 0.1 ns). The estimates below use the flow's
+signal wire resistance and capacitance raised by 10% for the slow corner, and
+the slow-corner Liberty with the 5% derate. The ``cand_ready`` and ``rst_n``
+rows take the ``cfg_`` row's figure for a flop and its wire, because their
+paths have the same form.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 36 36
+   :widths: 20 42 38
 
    * - Path
-     - Top side, of 3.0 ns
-     - Partition side, of 5.435 ns
+     - Top side, of 3.0 ns (estimate)
+     - Partition side, of 5.435 ns (estimate)
    * - ``req_`` from the broadcast register
      - flop and driver into about 1,200 um of tree 0.54, ``req_valid`` gate
        0.2, skew and derate 0.8. About 1.5 ns, 1.5 ns spare.
-     - input buffer and 300 um to four entry flops 0.54, setup 0.35,
+     - input buffer and 300 um to the entry flops 0.54, setup 0.35,
        write-enable logic 0.4. About 1.3 ns, 4.1 ns spare.
-   * - ``cand_`` to the candidate queue
+   * - ``cand_`` to the candidate queues
      - 250 um of wire 0.15, setup 0.3, skew and derate 0.8. About 1.25 ns,
        1.75 ns spare.
      - flop, output buffer and 100 um 0.45. About 5.0 ns spare.
@@ -785,18 +834,42 @@ slow-corner Liberty with the 5% derate.
      - wire 0.15, mask and load logic 0.8, fan-out 0.5, setup 0.3, skew and
        derate 0.8. About 2.55 ns, 0.45 ns spare.
      - flop and output buffer 0.45
+   * - ``cand_ready`` from a candidate queue's ready flop
+     - flop and wire 0.6, skew and derate 0.8. About 1.4 ns, 1.6 ns spare.
+     - input buffer into the load enables of the output register and its
+       skid entry. The ready returned to the walker is a flop, so
+       ``cand_ready`` goes no further.
    * - ``cfg_`` from the register file
-     - flop and wire 0.6, skew and derate 0.8. About 1.4 ns.
-     - buffer tree 0.5, multiplexer tree 1.4, wire to the SRAM address
-       0.4. About 2.3 ns, 3.1 ns spare.
+     - flop and wire 0.6, skew and derate 0.8. About 1.4 ns, 1.6 ns spare.
+     - input buffer and wire to the configuration flops. The key
+       multiplexers (buffer tree 0.5, multiplexer tree 1.4, wire to the SRAM
+       address 0.4) start from those flops.
+   * - ``stat_`` to the register file
+     - wire 0.15, setup 0.3, skew and derate 0.8, which leaves about 1.75 ns
+       for the register file's logic
+     - flop and output buffer 0.45
+   * - scan
+     - in ``shift``, the top's own scan ports (10 ns of 40 ns) and the wire
+       between the south edge and the pin cluster, through buffers only. In
+       ``func``, ``scan_en`` is held at 0 and ``scan_in`` is static.
+     - ``scan_in`` into the first flop of a chain, ``scan_out`` from the
+       last, ``scan_en`` to every scan flop and clock gate
+   * - ``rst_n`` from the partition's release flop
+     - flop and wire 0.6, skew and derate 0.8. About 1.4 ns, 1.6 ns spare. In
+       test mode ``rst_n`` comes from the top's ``rst_n`` port instead,
+       bounded to one ``clk`` period.
+     - reset tree to every flop with an asynchronous reset, timed as
+       recovery and removal
 
 ``req_ready`` feeds the tightest path. At the top it must pass at most four
-gates before the load of the broadcast register. A ``stat_`` output that feeds
-more logic at the top, such as the drop counter, is registered first. Hold
-across the boundary is repaired at the top, on its side of each net, from the
-flat timing of both levels. Each partition must meet these budgets alone, and
-its port registers stay close to their mean clock arrival because they sit at
-the pin edge next to the clock pin.
+gates before the load of the broadcast register. The ``stat_`` outputs enter
+the register file's logic without a register of their own (the drop counter's
+adder, the clear tracking and the idle term of the write rules), so only the
+flat timing of both levels covers those paths. Hold across the boundary is
+repaired at the top, on its side of each net, from the flat timing of both
+levels. Each partition must meet these budgets alone, and its port registers
+stay close to their mean clock arrival because they sit at the pin edge next
+to the clock pin.
 
 
 Margins
