@@ -114,7 +114,8 @@ minutes, most of it in hold repair: at global-route parasitics 1,728 endpoints
 missed hold by up to 1.227 ns, and 5 were left at -0.468 ns when setup
 allowed no more delay. Detailed routing took 2 hours 24 minutes on 8 threads,
 with three rounds of antenna repair (77, 7 and 1 violations), and ended with
-no violations. The flow's own report reads 0.70% static drop on VDD.
+no violations. The flow's own report reads 0.70% static drop on VDD and
+0.81% on VSS.
 
 .. list-table::
    :header-rows: 1
@@ -142,7 +143,20 @@ The project's clock tree script on the routed top (``make clock-tree-report``
 on 6_final.odb and its SPEF) reads, at the slow corner in func, 5.272 ns at
 ``u_distance0.access_query[151]`` and 2.905 ns for the earliest partition
 register, which gives 2.367 ns of skew. In shift the APB flops are clocked at
-8.520 ns through the test clock multiplexer.
+8.520 ns through the test clock multiplexer. Its lines for ``clk`` in func at
+the three corners::
+
+    clock_tree_report: slow func clk latest 5.272 ns at u_distance0.access_query[151]$_DFF_P_/CLK
+    clock_tree_report: slow func clk earliest 2.905 ns at u_table0/clk
+    clock_tree_report: slow func clk trunk_ns 2.290 <= 3.300 pass (specification, clocking)
+    clock_tree_report: slow func clk query_ready_register_ns 3.849 <= 3.600 FAIL (specification, clocking)
+    clock_tree_report: typ func clk latest 3.646 ns at u_distance0.access_query[151]$_DFF_P_/CLK
+    clock_tree_report: typ func clk earliest 2.045 ns at u_table0/clk
+    clock_tree_report: fast func clk latest 2.688 ns at u_distance0.access_query[151]$_DFF_P_/CLK
+    clock_tree_report: fast func clk earliest 1.557 ns at u_table0/clk
+
+The partition's sinks are read through its timing view, whose clock paths
+run from 0.895 to 1.406 ns at the slow corner before the derate.
 
 A placement of each clock gate beside its registers before the tree was tried
 as well, on a copy of the same placed top. The tree then read 5.281 ns and
@@ -205,6 +219,18 @@ stage (ccf2a0d), both modes, took 81 minutes, most of it in DRC::
     fail hold/shift/slow_1p08V_125C: -4.4475 ns (at least 0), pwdata[3] to u_apb_slave.reg_wdata[3]$_DFFE_PP_/D; 103 of 19235 endpoints miss, by 324.9 ns in all
     fail port_skew/shift/slow_1p08V_125C/clk: 4.3818 ns (at most 1.2), u_apb_slave.reg_addr[4]$_DFFE_PP_/CLK at 8.285, mean 3.903; 80 of 572 port registers over
     SIGNOFF FAIL exedra_lsh (not signed off): 24 passed; failed: crossings, slack, clocks, electrical, levels, record; open: goals; not applicable: frozen, rebuilt, faults
+
+The run's report gives the clocks check's items for the port registers at
+the other corners, each the register farthest from the mean clock arrival::
+
+    fail port_skew/func/slow_1p08V_125C/clk: 0.74924 ns (at most 0.5), u_ingress.ingress_desc[80]$_DFF_P_/CLK at 3.111, mean 3.86; 267 of 464 port registers over
+    pass port_skew/func/typ_1p20V_25C/clk: 0.41784 ns (at most 0.5), u_ingress.ingress_desc[183]$_DFF_P_/CLK at 2.099, mean 2.517; 0 of 464 port registers over
+    pass port_skew/func/fast_1p32V_m40C/clk: 0.27208 ns (at most 0.5), u_ingress.ingress_desc[6]$_DFF_P_/CLK at 1.497, mean 1.769; 0 of 464 port registers over
+    pass port_skew/func/slow_1p08V_125C/pclk: 0.12129 ns (at most 0.6), u_apb_slave.reg_addr[4]$_DFFE_PP_/CLK at 1.091, mean 0.9699; 0 of 80 port registers over
+    pass port_skew/func/typ_1p20V_25C/pclk: 0.095388 ns (at most 0.6), u_apb_slave.reg_addr[4]$_DFFE_PP_/CLK at 0.7109, mean 0.6155; 0 of 80 port registers over
+    pass port_skew/func/fast_1p32V_m40C/pclk: 0.077383 ns (at most 0.6), u_apb_slave.reg_addr[4]$_DFFE_PP_/CLK at 0.4975, mean 0.4202; 0 of 80 port registers over
+    fail port_skew/shift/typ_1p20V_25C/clk: 2.8726 ns (at most 1.2), u_apb_slave.reg_addr[4]$_DFFE_PP_/CLK at 5.418, mean 2.545; 80 of 572 port registers over
+    fail port_skew/shift/fast_1p32V_m40C/clk: 2.0591 ns (at most 1.2), u_apb_slave.reg_addr[4]$_DFFE_PP_/CLK at 3.849, mean 1.79; 80 of 572 port registers over
 
 The run gives 38,438 logic cells at the top and 72,714 over both levels, a
 static drop of 0.13% and 158.9 mW on the bench's workload. DRC reads the
