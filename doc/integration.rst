@@ -1,0 +1,494 @@
+=============================
+Exedra-LSH integration notes
+=============================
+
+Exedra-LSH is a hard block that matches 256-bit binary descriptors against a
+map of 1,024 stored descriptors. You place it as one macro of 3,526.08 x
+2,203.74 um (7.771 mm²). Inside it, one hash-table partition (``lsh_table``)
+is placed four times around the top (``exedra_lsh``), which holds the merge,
+the descriptor store of eight SRAMs and the two distance units. The block
+contains 16 SRAMs (``RM_IHPSG13_1P_512x64_c2_bm_bist``) and runs at 115 MHz in
+IHP SG13G2. What the ports do is given in the Exedra-LSH interface document.
+
+The partition is signed off. The top is routed to GDS but is not signed off,
+and every top figure below comes from that routed layout (commit ccf2a0d,
+run *Top routed*) before its repair stage. The section Open items lists what
+still fails.
+
+
+Block at chip level
+===================
+
+Signals inside the block use Metal1 to TopMetal1, and TopMetal2 carries the
+block's power grid. Chip signals must not cross the block, because every
+layer up to TopMetal2 is in use over it. Data flow from west to east, so the
+extractor belongs on the west side and the pose solver on the east side.
+
+All pins sit on three edges. Positions are measured from the block's
+south-west corner, and the pins alternate between the two layers given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 34 22
+
+   * - Pins
+     - Edge
+     - Position
+     - Layers
+   * - query stream: ``query_valid``, ``query_insert``, ``query_tag``,
+       ``query_desc``, ``query_ready`` (275 pins)
+     - west
+     - y = 1,044.12 to 1,159.62 um, at the height of the central band
+     - Metal3, Metal5, 0.42 um apart
+   * - match stream: ``match_ready``, ``match_valid``, ``match_record``
+       (48 pins)
+     - east
+     - y = 1,092.00 to 1,112.16 um
+     - Metal3, Metal5, 0.42 um apart
+   * - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``pclk``, ``presetn``,
+       APB, ``scan_in``, ``scan_out`` (151 pins, in this order)
+     - south
+     - x = 21.60 to 94.08 um, next to the south-west corner, with ``clk``
+       first at x = 21.60 um
+     - Metal4, Metal2, 0.48 um apart
+
+The positions come from the pin placement of the routed top. The pin plan
+document gives every pin of the block in its section Top, and every pin of
+each placed partition in its section Placed copies.
+
+The four partitions are placed as follows. The central band between the two
+rows holds the broadcast register and the merge, and the store column lies
+east of the partitions at x = 2,241.60 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Instance
+     - Position
+     - Orientation
+     - Lower-left corner, um
+   * - ``u_table1``
+     - north-west
+     - R0
+     - (137.76, 1,262.52)
+   * - ``u_table3``
+     - north-east
+     - MY
+     - (1,099.68, 1,262.52)
+   * - ``u_table0``
+     - south-west
+     - MX
+     - (137.76, 18.90)
+   * - ``u_table2``
+     - south-east
+     - R180
+     - (1,099.68, 18.90)
+
+
+Power
+=====
+
+You connect the chip's supply to the block's VDD and VSS on TopMetal2. The
+block has a ring of VDD and VSS on TopMetal1 and TopMetal2 in its 17.5 um
+margin, each line 4 um wide with 5 um between the two, starting 2 um outside
+the core. TopMetal2 straps 4 um wide run east-west across the whole block at a
+pitch of 50.4 um. Outside the partitions, TopMetal1 straps 3 um wide run
+north-south at the same pitch, and Metal1 rails feed the cells.
+
+Over each partition, TopMetal1 belongs to the partition's own grid, whose
+straps (2.2 um at 37.8 um) carry its supply pins. The top's TopMetal2 straps
+join them where they cross, and the top routes no signal on TopMetal1 there.
+Over the store, a macro grid of Metal5 straps (2.0 um at 15.12 um) joins each
+macro's Metal4 supply pins to TopMetal1.
+
+No TopMetal2 line of the block is wider than 5 um, so the kit's wide-line rule
+(TM2.bR) does not apply inside it (``make check-topmetal2`` on the assembled
+GDS passes, ccf2a0d). If your chip ring or straps beside the block's ring are
+wider than 5 um and run alongside it for more than 50 um, you must keep them
+5 um from it.
+
+The static drop limit of 3% per rail is shared between the levels, because
+their drops add. Your chip grid's own drop up to the block's pins comes on top
+of these figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 22 34
+
+   * - Level
+     - Limit, each rail
+     - Measured
+     - Run
+   * - partition
+     - 1.0% (12 mV)
+     - 0.07%
+     - sign-off in *Partition routed and signed off* (8b2158d)
+   * - top
+     - 2.0% (24 mV)
+     - 0.13%
+     - whole top sign-off run in *Top routed* (ccf2a0d)
+   * - top, flow's own report
+     - 2.0% (24 mV)
+     - 0.70% VDD, 0.81% VSS
+     - final report of the routed top in *Top routed* (ccf2a0d)
+
+
+Clock
+=====
+
+The core clock enters at ``clk`` in the south-west corner, where the package
+places the clock pad. Sign-off assumes an ``sg13g2_buf_8`` driving each clock
+pin. The APB clock ``pclk`` enters four pins further east and is asynchronous
+to ``clk``.
+
+Latency at the port registers
+-----------------------------
+
+Every top port budget is counted from the mean clock arrival at the registers
+on the port paths. Your neighbours' clocks must therefore be balanced to that
+latency: the extractor's flops that drive the query stream and the pose
+solver's flops that take the match stream must see the clock edge this long
+after it reaches the block's ``clk`` pin, and the APB master's flops this long
+after it reaches ``pclk``. The figures come from the whole sign-off run of the
+routed top (ccf2a0d), which is not signed off, so they will change when the
+top's clock tree is rebuilt. The top's Liberty views from ``make handoff``
+are written from the same routed top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Clock arrival after the pin, ns
+     - Slow
+     - Typical
+     - Fast
+   * - ``clk`` in ``func``, mean over 464 port registers
+     - 3.86
+     - 2.52
+     - 1.77
+   * - ``clk`` in ``func``, port register farthest from the mean
+     - 3.111
+     - 2.099
+     - 1.497
+   * - ``pclk`` in ``func``, mean over 80 port registers
+     - 0.97
+     - 0.62
+     - 0.42
+   * - ``pclk`` in ``func``, port register farthest from the mean
+     - 1.091
+     - 0.711
+     - 0.498
+   * - ``clk`` in ``shift``, mean over 572 port registers
+     - 3.90
+     - 2.55
+     - 1.79
+   * - ``clk`` in ``shift``, port register farthest from the mean (an APB
+       flop)
+     - 8.285
+     - 5.418
+     - 3.849
+
+Every port register lies within the farthest register's distance of the mean.
+At the slow corner in ``func`` the port registers of ``clk`` therefore see the
+edge between 3.111 ns (an ingress register) and at most 4.609 ns, and the
+``query_ready`` register sees it at 3.849 ns (``make clock-tree-report`` on the
+routed top, ccf2a0d). Sign-off holds a port register within 0.5 ns of the
+mean in ``func`` (0.6 ns for ``pclk``) and 1.2 ns in ``shift``, so the slow
+corner in ``func`` and every corner in ``shift`` miss. In ``shift`` the APB
+flops are clocked through the test clock multiplexer, late against every
+other register.
+
+Insertion delay
+---------------
+
+The specification limits the insertion delay from the ``clk`` pin to any flop
+or SRAM clock pin to 5.1 ns and the skew across both levels to 0.7 ns. The
+project's own targets for the split between trunk and partition are given in
+the Exedra-LSH specification, section Clocking. The figures below read the
+partition through its timing view, so the sinks inside the partitions are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - ``clk`` in ``func``, ns
+     - Slow
+     - Typical
+     - Fast
+   * - latest sink (``u_distance0.access_query[151]``)
+     - 5.272
+     - 3.646
+     - 2.688
+   * - earliest sink (a register in ``u_table0``, estimate)
+     - 2.905
+     - 2.045
+     - 1.557
+   * - skew across both levels (estimate)
+     - 2.367
+     - 1.601
+     - 1.131
+   * - latest partition ``clk`` pin
+     - 2.290
+     -
+     -
+
+All figures come from ``make clock-tree-report`` on the routed top (ccf2a0d),
+quoted in *Top routed*. In ``shift`` the APB flops are reached at 8.520 ns at
+the slow corner. The partition alone reads 1.584 ns of insertion delay and
+0.537 ns of skew from its ``clk`` pin at the slow corner
+(``make clock-tree-report`` on the repaired partition, 2d2fd54).
+
+
+Resets
+======
+
+The block has two resets, ``rst_n`` for the core domain and all four
+partitions, and ``presetn`` for the APB slave. Each is asserted
+asynchronously and released through its own synchronizer. No order is
+required between them, and either can be asserted alone. Both clocks must run
+while a reset is asserted, because each minimum length covers cycles of both
+clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - Reset
+     - Minimum length
+     - After the release
+   * - ``rst_n``
+     - 80 ns (8 ``clk`` and 4 ``pclk`` cycles)
+     - The partitions leave reset one ``clk`` cycle after the top's logic and
+       clear their tables in 512 cycles. APB transfers complete with
+       ``pslverr`` until the APB side sees the core out of reset, at most
+       2 ``clk`` plus 3 ``pclk`` cycles after the release. ``query_ready``
+       stays low until the clear has finished and you set the enable.
+   * - ``presetn``
+     - 80 ns (4 ``pclk`` and 4 ``clk`` cycles)
+     - ``pready`` stays low until the slave is out of reset and any earlier
+       acknowledge has fallen.
+
+A normal start asserts both resets, holds them for 80 ns with both clocks
+running, releases them, programs the registers and sets CTRL.enable. What each
+reset does alone, in each phase of an APB transfer, is given in the Exedra-LSH
+interface document, section Resets.
+
+
+Test mode and scan
+==================
+
+``test_mode`` is 1 throughout scan test and 0 in functional use. In test
+mode the APB flops are clocked from ``clk`` through the test clock
+multiplexer, every asynchronous reset comes straight from ``rst_n``
+(``presetn`` and the synchronizers are bypassed), and ``pclk`` clocks
+nothing. You therefore hold ``rst_n`` high
+during shift and capture. Both resets must be asserted across the fall of
+``test_mode``, because the scan unload leaves every register at a random
+value, including those of the APB crossing.
+
+``scan_en`` selects shift in every scan flop and opens every clock gate. It
+is 0 in functional use. The shift clock is ``clk`` at 25 MHz (40 ns), with
+10 ns of the period outside the block on every port. Capture also runs on
+``clk``, with ``test_mode`` = 1 and ``scan_en`` = 0, and the project's own
+timing scripts check its hold at 40 ns.
+
+The block has 32 chains, stitched by location, none longer than 600 flops
+and none ending on the first stage of a synchronizer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - ``scan_in`` and ``scan_out`` bits
+     - Chain
+     - Flops
+   * - 4k + j (k, j = 0 to 3)
+     - chain j of ``u_table``\ k
+     - 335 or 336
+   * - 16 to 30
+     - the top's core flops
+     - 567 or 568
+   * - 31
+     - the APB flops
+     - 87
+
+Every chain shifts intact in the routed top's netlist (``make scan-shift
+SCAN_LEVEL=exedra_lsh``, ccf2a0d). Its capture check fails on one chain,
+listed under Open items.
+
+
+Timing views and corners
+========================
+
+The block is timed in two modes, ``func`` (``test_mode`` = 0, ``scan_en`` = 0)
+and ``shift`` (``test_mode`` = 1, ``scan_en`` = 1), with 5% on-chip variation
+on cells and nets, 0.26 ns of setup uncertainty and 0.05 ns of hold
+uncertainty on every clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 34 30
+
+   * - Corner
+     - Standard cells
+     - SRAM Liberty in the PDK
+     - Checked
+   * - slow
+     - 1.08 V, 125 C
+     - ``slow_1p08V_125C``
+     - setup and hold, flow and sign-off
+   * - typical
+     - 1.20 V, 25 C
+     - ``typ_1p20V_25C``
+     - sign-off, clock-pin slew
+   * - fast
+     - 1.32 V, -40 C
+     - ``fast_1p32V_m55C`` (1.32 V, -55 C)
+     - hold, flow and sign-off
+
+The PDK has an SRAM view at each corner, so no figure rests on a typical-only
+SRAM model. Note that the fast SRAM view is characterized at -55 C against
+the cells' -40 C. The flows of both levels run at the slow and fast corners,
+and the partition's timing views and sign-off add the typical corner. The
+flows read copies of the SRAM views whose ``A_DOUT`` load limit is restated
+as 64 fF, because the PDK's figure is given in farads in a library whose unit
+is the picofarad.
+
+The top reads each partition through its abstract and timing views. Top
+figures that include paths or sinks inside a partition (the top's setup and
+hold from sign-off, its insertion delay and skew) are therefore estimates.
+Flat timing reads both levels' netlists and extracted parasitics and is not
+an estimate. The partition's own figures come from its full layout.
+
+
+Port budgets
+============
+
+The budgets at the block's ports, and the partition's port budgets with the
+top-side paths from which they are derived, are given in the Exedra-LSH
+specification, section Port budgets.
+
+Each partition meets its budgets alone. A whole sign-off run of the repaired
+partition on the frozen sources (326127d) ends in SIGNOFF PASS, with +0.038 ns
+of setup slack at the slow corner and +0.040 ns of hold slack at the fast
+corner (run *Partition post-route repair*). The top's side of each budget is
+checked only by flat timing, which still fails.
+
+Flat timing of both levels, with the partition's netlist and extracted
+parasitics in each of the four placed instances (``make flat-timing`` on the
+routed top and partition, ccf2a0d), gives these results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Flat timing
+     - Setup, ns
+     - Hold, ns
+   * - ``func``, slow
+     - -3.640
+     - -0.292
+   * - ``func``, fast
+     -
+     - -0.129
+   * - ``shift``, slow
+     -
+     - -4.567, at the APB data inputs
+   * - ``shift``, fast
+     -
+     - -2.222, at the APB data inputs
+
+
+Hand-off views
+==============
+
+``make handoff`` builds every view from a clean checkout and writes it under
+``build/handoff``, with a MANIFEST that gives each view's size, the commit and
+the flow run that made it. The partition's views come from its routed and
+repaired layout. The top's views come from the routed top before its repair
+stage, which is not signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Level
+     - View
+     - Corners or modes
+   * - partition
+     - GDS
+     -
+   * - partition
+     - LEF abstract
+     -
+   * - partition
+     - Liberty with the ``clk`` pin's insertion delay
+     - slow, typical, fast
+   * - partition
+     - Verilog netlist
+     -
+   * - partition
+     - SPEF
+     - slow, typical, fast
+   * - partition
+     - SDC with the port budgets
+     - ``func``, ``shift``
+   * - top
+     - top GDS, with the partitions and store macros as references
+     -
+   * - top
+     - assembled GDS, with one ``lsh_table`` definition referenced four times
+     -
+   * - top
+     - LEF abstract
+     -
+   * - top
+     - Liberty with the clock latency at the port registers
+     - slow, typical, fast
+   * - top
+     - Verilog netlist
+     -
+   * - top
+     - SPEF
+     - slow, typical, fast
+   * - top
+     - SDC
+     - ``func``, ``shift``
+
+
+Open items
+==========
+
+The top is not signed off. These misses stand, each on the routed top before
+its repair stage (ccf2a0d) unless another run is named.
+
+* Setup misses by 4.377 ns at the slow corner on 1,599 endpoints, from the
+  distance units' store selects through the store's read multiplexer into
+  ``access_query``. 247 pins break the slew limit and 131 the capacitance
+  limit. The first round of the top's repair stage took setup to -2.638 ns
+  and met hold in ``func``, but that layout has not been through sign-off.
+* Hold misses by 0.220 ns in ``func`` at a store macro's address pins. In
+  ``shift`` it misses by 4.448 ns at the APB data inputs, because the APB
+  flops are clocked about 8.3 ns after the ``clk`` pin.
+* The insertion delay is 5.272 ns and the skew 2.367 ns at the slow corner,
+  against 5.1 ns and 0.7 ns. The scripted trunk from the south-west corner is
+  not in the flow.
+* The port registers' clock arrival misses sign-off's spread limit at the
+  slow corner in ``func`` (0.749 ns) and in ``shift`` (4.382 ns), as given
+  under Clock.
+* Four clock pins exceed the clock-path slew limit of 0.5 ns at the slow and
+  typical corners, up to 1.052 ns, and six distance unit registers see
+  240 ps of clock-pin slew at the typical corner against 150 ps.
+* Hold in scan capture misses by 4.273 ns at the slow corner and 2.128 ns at
+  the fast corner on all 34 paths from core to APB flops.
+* Flat timing misses as given under Port budgets.
+* The scan capture check finds no changed flop in chain 8 (``u_table2``'s
+  first chain) after two capture cycles, although the chain shifts intact.
+  The cause has not been analysed.
+* The sustained query interval reads 8.002 cycles against 8 in the bench's
+  workload run, because the merge runs exactly 8 cycles a query at
+  16 candidates.
+* The partition's own insertion delay (1.584 ns) is over the specification's
+  partition share of 1.0 ns, although it meets the 5.1 ns and 0.7 ns limits.

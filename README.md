@@ -131,5 +131,5 @@ their inputs changes.
 | `signoff/` | `signoff` configuration, the locked limits and the open items (`pending`) |
 | `designs/` | the design descriptions that `signoff` reads |
 | `scripts/` | the project's own checks |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, integration notes, design review |
 | `runs/` | the runs table and a record of each deciding run |
