@@ -147,7 +147,7 @@ Latency at the port registers
 
 Every top port budget is counted from the mean clock arrival at the registers
 on the port paths. Your neighbours' clocks must therefore be balanced to that
-latency: the extractor's flops that drive the query stream and the pose
+latency. The extractor's flops that drive the query stream and the pose
 solver's flops that take the match stream must see the clock edge this long
 after it reaches the block's ``clk`` pin, and the APB master's flops this long
 after it reaches ``pclk``. The figures come from the whole sign-off run of the
@@ -189,8 +189,8 @@ are written from the same routed top.
      - 5.418
      - 3.849
 
-Every port register lies within the farthest register's distance of the mean.
-At the slow corner in ``func`` the port registers of ``clk`` therefore see the
+No port register lies farther from the mean than the one in the table. At the
+slow corner in ``func`` the port registers of ``clk`` therefore see the
 edge between 3.111 ns (an ingress register) and at most 4.609 ns, and the
 ``query_ready`` register sees it at 3.849 ns (``make clock-tree-report`` on the
 routed top, ccf2a0d). Sign-off holds a port register within 0.5 ns of the
@@ -283,10 +283,10 @@ Test mode and scan
 mode the APB flops are clocked from ``clk`` through the test clock
 multiplexer, every asynchronous reset comes straight from ``rst_n``
 (``presetn`` and the synchronizers are bypassed), and ``pclk`` clocks
-nothing. You therefore hold ``rst_n`` high
-during shift and capture. Both resets must be asserted across the fall of
-``test_mode``, because the scan unload leaves every register at a random
-value, including those of the APB crossing.
+nothing. You therefore hold ``rst_n`` high during shift and capture. Both
+resets must be asserted across the fall of ``test_mode``, because the scan
+unload leaves every register at a random value, including those of the APB
+crossing.
 
 ``scan_en`` selects shift in every scan flop and opens every clock gate. It
 is 0 in functional use. The shift clock is ``clk`` at 25 MHz (40 ns), with
@@ -378,7 +378,8 @@ checked only by flat timing, which still fails.
 
 Flat timing of both levels, with the partition's netlist and extracted
 parasitics in each of the four placed instances (``make flat-timing`` on the
-routed top and partition, ccf2a0d), gives these results.
+routed top and partition, ccf2a0d, quoted in *Top routed*), gives these
+results.
 
 .. list-table::
    :header-rows: 1
@@ -391,13 +392,13 @@ routed top and partition, ccf2a0d), gives these results.
      - -3.640
      - -0.292
    * - ``func``, fast
-     -
+     - +2.865
      - -0.129
    * - ``shift``, slow
-     -
+     - +19.546
      - -4.567, at the APB data inputs
    * - ``shift``, fast
-     -
+     - +25.758
      - -2.222, at the APB data inputs
 
 

@@ -241,6 +241,27 @@ unconstrained. The ``static`` entry added for it was checked by
 levels check failed because the partition's own whole run predates the RTL
 change of this record. Each remaining miss stands in the pending list.
 
+Flat timing
+-----------
+
+``make flat-timing`` on the routed top before its repair stage and the
+repaired partition (ccf2a0d) reads the partition's netlist and extracted
+parasitics into each of the four instances::
+
+    flat_timing: slow func setup WNS -3.640 ns TNS -518.530 ns FAIL
+    flat_timing: slow func hold WNS -0.292 ns TNS -1.956 ns FAIL
+    flat_timing: fast func setup WNS 2.865 ns TNS 0.000 ns pass
+    flat_timing: fast func hold WNS -0.129 ns TNS -1.040 ns FAIL
+    flat_timing: slow shift setup WNS 19.546 ns TNS 0.000 ns pass
+    flat_timing: slow shift hold WNS -4.567 ns TNS -334.847 ns FAIL
+    flat_timing: fast shift setup WNS 25.758 ns TNS 0.000 ns pass
+    flat_timing: fast shift hold WNS -2.222 ns TNS -166.724 ns FAIL
+
+The worst setup paths end in the distance units' ``access_query`` registers
+and most of the worst hold paths at the store macros' address and data pins,
+as in the top's own sign-off. In ``shift`` hold misses at the APB slave's
+write data registers.
+
 Post-route repair
 -----------------
 
