@@ -342,7 +342,7 @@ uncertainty on every clock.
    * - typical
      - 1.20 V, 25 C
      - ``typ_1p20V_25C``
-     - sign-off, clock-pin slew
+     - setup and hold in sign-off, clock-pin slew
    * - fast
      - 1.32 V, -40 C
      - ``fast_1p32V_m55C`` (1.32 V, -55 C)
@@ -374,7 +374,8 @@ Each partition meets its budgets alone. A whole sign-off run of the repaired
 partition on the frozen sources (326127d) ends in SIGNOFF PASS, with +0.038 ns
 of setup slack at the slow corner and +0.040 ns of hold slack at the fast
 corner (run *Partition post-route repair*). The top's side of each budget is
-checked only by flat timing, which still fails.
+checked by the top's own timing, through the partition's timing view, and by
+flat timing. Both still fail.
 
 Flat timing of both levels, with the partition's netlist and extracted
 parasitics in each of the four placed instances (``make flat-timing`` on the

@@ -856,20 +856,21 @@ paths have the same form.
        last, ``scan_en`` to every scan flop and clock gate
    * - ``rst_n`` from the partition's release flop
      - flop and wire 0.6, skew and derate 0.8. About 1.4 ns, 1.6 ns spare. In
-       test mode ``rst_n`` comes from the top's ``rst_n`` port instead,
-       bounded to one ``clk`` period.
+       test mode ``rst_n`` comes from the top's ``rst_n`` port instead, under
+       the top's reset bound.
      - reset tree to every flop with an asynchronous reset, timed as
        recovery and removal
 
 ``req_ready`` feeds the tightest path. At the top it must pass at most four
 gates before the load of the broadcast register. The ``stat_`` outputs enter
 the register file's logic without a register of their own (the drop counter's
-adder, the clear tracking and the idle term of the write rules), so only the
-flat timing of both levels covers those paths. Hold across the boundary is
-repaired at the top, on its side of each net, from the flat timing of both
-levels. Each partition must meet these budgets alone, and its port registers
-stay close to their mean clock arrival because they sit at the pin edge next
-to the clock pin.
+adder, the clear tracking and the idle term of the write rules). That logic
+has no estimate of its own, and the top's timing and the flat timing of both
+levels check those paths whole. Hold across the boundary is repaired at the
+top, on its side of each net, from the flat timing of both levels. Each
+partition must meet these budgets alone, and its port registers stay close to
+their mean clock arrival because they sit at the pin edge next to the clock
+pin.
 
 
 Margins
