@@ -21,8 +21,9 @@ Block at chip level
 
 Signals inside the block use Metal1 to TopMetal1, and TopMetal2 carries the
 block's power grid. Chip signals must not cross the block, because every
-layer up to TopMetal2 is in use over it. Data flow from west to east, so the
-extractor belongs on the west side and the pose solver on the east side.
+layer up to TopMetal2 is in use over it. Data flow from west to east. The
+extractor therefore belongs on the west side and the pose solver on the east
+side.
 
 All pins sit on three edges. Positions are measured from the block's
 south-west corner, and the pins alternate between the two layers given.
@@ -102,15 +103,15 @@ join them where they cross, and the top routes no signal on TopMetal1 there.
 Over the store, a macro grid of Metal5 straps (2.0 um at 15.12 um) joins each
 macro's Metal4 supply pins to TopMetal1.
 
-No TopMetal2 line of the block is wider than 5 um, so the kit's wide-line rule
-(TM2.bR) does not apply inside it (``make check-topmetal2`` on the assembled
+Because no TopMetal2 line of the block is wider than 5 um, the kit's wide-line
+rule (TM2.bR) does not apply inside it (``make check-topmetal2`` on the assembled
 GDS passes, ccf2a0d). If your chip ring or straps beside the block's ring are
 wider than 5 um and run alongside it for more than 50 um, you must keep them
 5 um from it.
 
 The static drop limit of 3% per rail is shared between the levels, because
-their drops add. Your chip grid's own drop up to the block's pins comes on top
-of these figures.
+their drops add. The drop in your chip grid up to the block's pins comes on
+top of these figures.
 
 .. list-table::
    :header-rows: 1
@@ -128,7 +129,7 @@ of these figures.
      - 2.0% (24 mV)
      - 0.13%
      - whole top sign-off run in *Top routed* (ccf2a0d)
-   * - top, flow's own report
+   * - top, flow report
      - 2.0% (24 mV)
      - 0.70% VDD, 0.81% VSS
      - final report of the routed top in *Top routed* (ccf2a0d)
@@ -194,8 +195,8 @@ slow corner in ``func`` the port registers of ``clk`` therefore see the
 edge between 3.111 ns (an ingress register) and at most 4.609 ns, and the
 ``query_ready`` register sees it at 3.849 ns (``make clock-tree-report`` on the
 routed top, ccf2a0d). Sign-off holds a port register within 0.5 ns of the
-mean in ``func`` (0.6 ns for ``pclk``) and 1.2 ns in ``shift``, so the slow
-corner in ``func`` and every corner in ``shift`` miss. In ``shift`` the APB
+mean in ``func`` (0.6 ns for ``pclk``) and 1.2 ns in ``shift``. The slow
+corner in ``func`` and every corner in ``shift`` miss that limit. In ``shift`` the APB
 flops are clocked through the test clock multiplexer, late against every
 other register.
 
@@ -204,10 +205,10 @@ Insertion delay
 
 The specification limits the insertion delay from the ``clk`` pin to any flop
 or SRAM clock pin to 5.1 ns and the skew across both levels to 0.7 ns. The
-project's own targets for the split between trunk and partition are given in
-the Exedra-LSH specification, section Clocking. The figures below read the
-partition through its timing view, so the sinks inside the partitions are
-estimates.
+targets for the split between trunk and partition are given in the
+Exedra-LSH specification, section Clocking. The figures below read the
+partition through its timing view, which makes the sinks inside the
+partitions estimates.
 
 .. list-table::
    :header-rows: 1
@@ -360,7 +361,7 @@ The top reads each partition through its abstract and timing views. Top
 figures that include paths or sinks inside a partition (the top's setup and
 hold from sign-off, its insertion delay and skew) are therefore estimates.
 Flat timing reads both levels' netlists and extracted parasitics and is not
-an estimate. The partition's own figures come from its full layout.
+an estimate. The partition's figures come from its full layout.
 
 
 Port budgets
@@ -374,7 +375,7 @@ Each partition meets its budgets alone. A whole sign-off run of the repaired
 partition on the frozen sources (326127d) ends in SIGNOFF PASS, with +0.038 ns
 of setup slack at the slow corner and +0.040 ns of hold slack at the fast
 corner (run *Partition post-route repair*). The top's side of each budget is
-checked by the top's own timing, through the partition's timing view, and by
+checked by the top's timing, through the partition's timing view, and by
 flat timing. Both still fail.
 
 Flat timing of both levels, with the partition's netlist and extracted
@@ -492,5 +493,5 @@ its repair stage (ccf2a0d) unless another run is named.
 * The sustained query interval reads 8.002 cycles against 8 in the bench's
   workload run, because the merge runs exactly 8 cycles a query at
   16 candidates.
-* The partition's own insertion delay (1.584 ns) is over the specification's
+* The partition's insertion delay (1.584 ns) is over the specification's
   partition share of 1.0 ns, although it meets the 5.1 ns and 0.7 ns limits.
