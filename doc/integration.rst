@@ -103,9 +103,9 @@ join them where they cross, and the top routes no signal on TopMetal1 there.
 Over the store, a macro grid of Metal5 straps (2.0 um at 15.12 um) joins each
 macro's Metal4 supply pins to TopMetal1.
 
-Because no TopMetal2 line of the block is wider than 5 um, the kit's wide-line
-rule (TM2.bR) does not apply inside it (``make check-topmetal2`` on the assembled
-GDS passes, ccf2a0d). If your chip ring or straps beside the block's ring are
+Because no TopMetal2 line of the block is wider than 5 um, the kit's
+wide-line rule (TM2.bR) does not apply inside it (``make check-topmetal2`` on
+the assembled GDS passes, ccf2a0d). If your chip ring or straps beside the block's ring are
 wider than 5 um and run alongside it for more than 50 um, you must keep them
 5 um from it.
 
@@ -196,9 +196,9 @@ edge between 3.111 ns (an ingress register) and at most 4.609 ns, and the
 ``query_ready`` register sees it at 3.849 ns (``make clock-tree-report`` on the
 routed top, ccf2a0d). Sign-off holds a port register within 0.5 ns of the
 mean in ``func`` (0.6 ns for ``pclk``) and 1.2 ns in ``shift``. The slow
-corner in ``func`` and every corner in ``shift`` miss that limit. In ``shift`` the APB
-flops are clocked through the test clock multiplexer, late against every
-other register.
+corner in ``func`` and every corner in ``shift`` miss that limit. In ``shift``
+the APB flops are clocked through the test clock multiplexer, late against
+every other register.
 
 Insertion delay
 ---------------
