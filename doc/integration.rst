@@ -105,9 +105,9 @@ macro's Metal4 supply pins to TopMetal1.
 
 Because no TopMetal2 line of the block is wider than 5 um, the kit's
 wide-line rule (TM2.bR) does not apply inside it (``make check-topmetal2`` on
-the assembled GDS passes, ccf2a0d). If your chip ring or straps beside the block's ring are
-wider than 5 um and run alongside it for more than 50 um, you must keep them
-5 um from it.
+the assembled GDS passes, ccf2a0d). If your chip ring or straps beside the
+block's ring are wider than 5 um and run alongside it for more than 50 um, you
+must keep them 5 um from it.
 
 The static drop limit of 3% per rail is shared between the levels, because
 their drops add. The drop in your chip grid up to the block's pins comes on
