@@ -18,6 +18,7 @@ include tests/four_state/four_state.mk
 include tests/scan/scan.mk
 include tests/checks/checks.mk
 include tests/timing_scripts/timing_scripts.mk
+include flow/handoff.mk
 
 # Placed partition, as CI runs it
 ci-place: lsh_table-check-placed

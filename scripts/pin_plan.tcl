@@ -1,0 +1,329 @@
+# Pin plan of both levels
+
+# Read both routed layouts
+proc read_level {path} {
+    set db [odb::dbDatabase_create]
+    odb::read_db $db $path
+    return $db
+}
+set partition_db [read_level $::env(PIN_PLAN_PARTITION)]
+set top_db [read_level $::env(PIN_PLAN_TOP)]
+set partition [[$partition_db getChip] getBlock]
+set top [[$top_db getChip] getBlock]
+set dbu [$top_db getDbuPerMicron]
+puts "pin_plan: read [$partition getName] and [$top getName]"
+
+proc um {value} {
+    return [format %.2f [expr {$value / double($::dbu)}]]
+}
+
+# Sort ports into interfaces
+set top_groups {
+    "Query stream" {query_valid query_desc query_tag query_insert query_ready}
+    "Match stream" {match_valid match_record match_ready}
+    "Clocks and resets" {clk rst_n pclk presetn}
+    "APB" {psel penable pwrite paddr pwdata prdata pready pslverr}
+    "Test and scan" {test_mode scan_en scan_in scan_out}
+}
+set partition_groups {
+    "Clock, reset and scan" {clk rst_n scan_en test_mode scan_in scan_out}
+    "Request" {req_valid req_desc req_id req_insert req_ready}
+    "Candidates" {cand_valid cand_id0 cand_id1 cand_count cand_last cand_truncated cand_ready}
+    "Configuration" {cfg_bitpos cfg_chain_limit cfg_clear}
+    "Status" {stat_pool_full stat_drop stat_clearing stat_idle}
+}
+
+proc port_group {groups port} {
+    foreach {group ports} $groups {
+        if {$port in $ports} {
+            return $group
+        }
+    }
+    error "pin_plan: port $port belongs to no interface"
+}
+
+proc port_name {bit} {
+    if {[regexp {^(.*)\[\d+\]$} $bit -> name]} {
+        return $name
+    }
+    return $bit
+}
+
+# Find the edge of a box on a die
+proc box_edge {box die} {
+    if {[lindex $box 0] <= [$die xMin]} {
+        return west
+    } elseif {[lindex $box 2] >= [$die xMax]} {
+        return east
+    } elseif {[lindex $box 1] <= [$die yMin]} {
+        return south
+    } elseif {[lindex $box 3] >= [$die yMax]} {
+        return north
+    }
+    return inside
+}
+
+# Collect each signal pin's box, layers and direction
+proc signal_pins {block} {
+    set pins [dict create]
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set layers {}
+        set box {}
+        foreach bpin [$bterm getBPins] {
+            foreach shape [$bpin getBoxes] {
+                lappend layers [[$shape getTechLayer] getName]
+                set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            }
+        }
+        if {$box eq ""} {
+            error "pin_plan: [$bterm getName] of [$block getName] is not placed"
+        }
+        dict set pins [$bterm getName] [list $box [lsort -unique $layers] [dict get {INPUT in OUTPUT out INOUT inout} [$bterm getIoType]]]
+    }
+    return $pins
+}
+
+proc centre {box axis} {
+    if {$axis eq "x"} {
+        return [expr {([lindex $box 0] + [lindex $box 2]) / 2}]
+    }
+    return [expr {([lindex $box 1] + [lindex $box 3]) / 2}]
+}
+
+# Merge the bits of each port into one row with the span of their positions
+proc port_rows {pins die groups} {
+    set rows [dict create]
+    dict for {bit pin} $pins {
+        lassign $pin box layers direction
+        set edge [box_edge $box $die]
+        set axis [expr {$edge in {west east} ? "y" : "x"}]
+        set position [centre $box $axis]
+        set key [list [port_name $bit] $edge]
+        if {[dict exists $rows $key]} {
+            lassign [dict get $rows $key] group port_direction port_layers width low high
+            set port_layers [lsort -unique [concat $port_layers $layers]]
+            dict set rows $key [list $group $port_direction $port_layers [incr width] \
+                [expr {min($low, $position)}] [expr {max($high, $position)}]]
+        } else {
+            dict set rows $key [list [port_group $groups [port_name $bit]] $direction $layers 1 $position $position]
+        }
+    }
+    return $rows
+}
+
+proc span {low high} {
+    if {$low == $high} {
+        return [um $low]
+    }
+    return "[um $low] to [um $high]"
+}
+
+proc table_header {file columns widths} {
+    puts $file ".. list-table::"
+    puts $file "   :header-rows: 1"
+    puts $file "   :widths: $widths"
+    puts $file ""
+    table_row $file $columns
+}
+
+proc table_row {file cells} {
+    set marker "   * -"
+    foreach cell $cells {
+        if {$cell eq ""} {
+            puts $file $marker
+        } else {
+            puts $file "$marker $cell"
+        }
+        set marker "     -"
+    }
+}
+
+# Order rows by interface, then by position along the edge
+proc ordered_keys {rows groups} {
+    set order {}
+    set index 0
+    foreach {group ports} $groups {
+        dict set order $group [incr index]
+    }
+    set keyed {}
+    dict for {key row} $rows {
+        lappend keyed [list [dict get $order [lindex $row 0]] [lindex $row 4] $key]
+    }
+    return [lmap entry [lsort -index 0 -integer [lsort -index 1 -integer $keyed]] {lindex $entry 2}]
+}
+
+set output [open $::env(PIN_PLAN_OUTPUT) w]
+puts $output ".. Generated by \"make pin-plan\" from the routed layouts of both levels. Do not edit"
+puts $output "   it by hand: change scripts/pin_plan.tcl or the pin scripts and generate it again."
+puts $output ""
+puts $output "========"
+puts $output "Pin plan"
+puts $output "========"
+puts $output ""
+puts $output "This pin plan is read from the routed layouts of both levels by ``make pin-plan``."
+puts $output "Positions are in um from the lower-left corner of the level's die, at the centre of"
+puts $output "each pin. A bus has one row, with its number of bits and the span of their positions."
+puts $output ""
+
+# Write the top's pins
+set top_die [$top getDieArea]
+set top_pins [signal_pins $top]
+set top_rows [port_rows $top_pins $top_die $top_groups]
+puts $output ""
+puts $output "Top"
+puts $output "==="
+puts $output ""
+puts $output "The die of ``[$top getName]`` is [um [$top_die dx]] x [um [$top_die dy]] um. The query"
+puts $output "stream sits on the west edge and the match stream on the east edge, both at the"
+puts $output "central band's height. Clocks, resets, APB and scan sit on the south edge next to"
+puts $output "the south-west corner. A position is y on the west and east edges and x on the south"
+puts $output "edge."
+puts $output ""
+table_header $output {Interface Port Dir Bits Edge Layers Position} "16 18 6 6 8 16 30"
+foreach key [ordered_keys $top_rows $top_groups] {
+    lassign [dict get $top_rows $key] group direction layers width low high
+    table_row $output [list $group "``[lindex $key 0]``" $direction $width [lindex $key 1] [join $layers ", "] [span $low $high]]
+}
+puts "pin_plan: [dict size $top_pins] top pins in [dict size $top_rows] rows"
+
+# Write the partition's own pins in R0
+set partition_die [$partition getDieArea]
+set partition_pins [signal_pins $partition]
+set partition_rows [port_rows $partition_pins $partition_die $partition_groups]
+puts $output ""
+puts $output ""
+puts $output "Partition"
+puts $output "========="
+puts $output ""
+puts $output "The die of ``[$partition getName]`` is [um [$partition_die dx]] x [um [$partition_die dy]] um."
+puts $output "Every pin sits in one cluster on the bottom edge, with ``clk`` in its middle. The"
+puts $output "table gives the cluster in R0, as the partition's own layout holds it, with x"
+puts $output "positions along the bottom edge."
+puts $output ""
+table_header $output {Interface Port Dir Bits Edge Layers Position} "16 18 6 6 8 16 30"
+foreach key [ordered_keys $partition_rows $partition_groups] {
+    lassign [dict get $partition_rows $key] group direction layers width low high
+    table_row $output [list $group "``[lindex $key 0]``" $direction $width [lindex $key 1] [join $layers ", "] [span $low $high]]
+}
+puts "pin_plan: [dict size $partition_pins] partition pins in [dict size $partition_rows] rows"
+
+# Place the partition's pins at each copy and check them against the partition's own layout
+# A copy's pin is found from the R0 pin by the copy's orientation inside its placed box, and the
+# pin that the top's abstract holds must sit exactly there.
+proc placed_box {box orientation placed} {
+    lassign $box x0 y0 x1 y1
+    lassign $placed left bottom right top
+    switch $orientation {
+        R0 { return [list [expr {$left + $x0}] [expr {$bottom + $y0}] [expr {$left + $x1}] [expr {$bottom + $y1}]] }
+        MX { return [list [expr {$left + $x0}] [expr {$top - $y1}] [expr {$left + $x1}] [expr {$top - $y0}]] }
+        MY { return [list [expr {$right - $x1}] [expr {$bottom + $y0}] [expr {$right - $x0}] [expr {$bottom + $y1}]] }
+        R180 { return [list [expr {$right - $x1}] [expr {$top - $y1}] [expr {$right - $x0}] [expr {$top - $y0}]] }
+    }
+    error "pin_plan: orientation $orientation is not planned"
+}
+
+set copies {}
+foreach instance [$top getInsts] {
+    if {[[$instance getMaster] getName] eq [$partition getName]} {
+        lappend copies [list [$instance getName] $instance]
+    }
+}
+set copies [lsort -index 0 $copies]
+set mismatches 0
+set copy_rows {}
+foreach entry $copies {
+    lassign $entry name instance
+    set orientation [$instance getOrient]
+    set bbox [$instance getBBox]
+    set placed [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
+    set pins [dict create]
+    foreach iterm [$instance getITerms] {
+        set bit [[$iterm getMTerm] getName]
+        if {![dict exists $partition_pins $bit]} {
+            continue
+        }
+        lassign [dict get $partition_pins $bit] box layers direction
+        set expected [placed_box $box $orientation $placed]
+        set found [$iterm getBBox]
+        set found [list [$found xMin] [$found yMin] [$found xMax] [$found yMax]]
+        if {$found ne $expected} {
+            puts "pin_plan: $name/$bit at $found, expected $expected"
+            incr mismatches
+        }
+        dict set pins $bit [list $found $layers $direction]
+    }
+    if {[dict size $pins] != [dict size $partition_pins]} {
+        error "pin_plan: $name has [dict size $pins] of [dict size $partition_pins] partition pins"
+    }
+
+    # Find the cluster's edge and its span on the copy's own box
+    set xs {}
+    set ys {}
+    dict for {bit pin} $pins {
+        lappend xs [centre [lindex $pin 0] x]
+        lappend ys [centre [lindex $pin 0] y]
+    }
+    set cluster_y [lsort -integer -unique $ys]
+    if {[lindex $cluster_y 0] < ([$bbox yMin] + [$bbox yMax]) / 2} {
+        set edge "bottom, y = [um [$bbox yMin]]"
+    } else {
+        set edge "top, y = [um [$bbox yMax]]"
+    }
+    set clock [centre [lindex [dict get $pins clk] 0] x]
+    dict set copy_rows $name [list $orientation $placed $edge [tcl::mathfunc::min {*}$xs] \
+        [tcl::mathfunc::max {*}$xs] $clock $pins]
+}
+if {$mismatches} {
+    error "pin_plan: $mismatches partition pins in the top differ from the partition's own layout"
+}
+puts "pin_plan: [llength $copies] partition copies match the partition's own pins"
+
+# Write the copies at the top
+puts $output ""
+puts $output "Placed copies"
+puts $output "-------------"
+puts $output ""
+puts $output "The partition is placed four times at the top. Each copy's cluster faces the"
+puts $output "central band. Positions are in the top's coordinates, and each copy's pins are"
+puts $output "checked against the partition's own layout when this page is generated."
+puts $output ""
+table_header $output {Instance Orientation "Placed box" "Cluster edge" "Cluster x" "``clk`` x"} "12 12 30 18 18 10"
+foreach entry $copies {
+    set name [lindex $entry 0]
+    lassign [dict get $copy_rows $name] orientation placed edge low high clock
+    lassign $placed left bottom right top_edge
+    table_row $output [list "``$name``" $orientation "([um $left], [um $bottom]) to ([um $right], [um $top_edge])" \
+        $edge [span $low $high] [um $clock]]
+}
+
+# Write each port's span at every copy
+puts $output ""
+puts $output "The x span of each partition port at each copy follows. A mirror in y (MY, R180)"
+puts $output "reverses the cluster's order along the edge."
+puts $output ""
+set columns {Port Bits}
+foreach entry $copies {
+    set name [lindex $entry 0]
+    lappend columns "``$name`` [lindex [dict get $copy_rows $name] 0]"
+}
+table_header $output $columns "16 6 [join [lrepeat [llength $copies] [expr {78 / [llength $copies]}]]]"
+foreach key [ordered_keys $partition_rows $partition_groups] {
+    set port [lindex $key 0]
+    set cells [list "``$port``" [lindex [dict get $partition_rows $key] 3]]
+    foreach entry $copies {
+        set pins [lindex [dict get $copy_rows [lindex $entry 0]] 6]
+        set xs {}
+        dict for {bit pin} $pins {
+            if {[port_name $bit] eq $port} {
+                lappend xs [centre [lindex $pin 0] x]
+            }
+        }
+        lappend cells [span [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]]
+    }
+    table_row $output $cells
+}
+close $output
+puts "pin_plan: wrote $::env(PIN_PLAN_OUTPUT)"
