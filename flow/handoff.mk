@@ -28,7 +28,7 @@ HANDOFF_TOP_VIEWS := $(addprefix exedra_lsh/, exedra_lsh.gds exedra_lsh_top.gds 
   $(foreach mode,$(HANDOFF_MODES),exedra_lsh_$(mode).sdc) clock_latency.txt)
 
 .PHONY: handoff handoff-levels handoff-partition handoff-top handoff-top-views handoff-constraints \
-  pin-plan pin-plan-check
+  handoff-readback pin-plan pin-plan-check
 
 # Every view of both levels, the pin plan check and the manifest
 handoff: handoff-levels
@@ -36,6 +36,7 @@ handoff: handoff-levels
 	$(MAKE) handoff-top
 	$(MAKE) handoff-top-views
 	$(MAKE) handoff-constraints
+	$(MAKE) handoff-readback
 	$(MAKE) pin-plan-check
 	scripts/handoff_manifest.sh $(HANDOFF) --run=$(HANDOFF_PARTITION) $(HANDOFF_PARTITION_VIEWS) \
 	  --run=$(HANDOFF_TOP) $(HANDOFF_TOP_VIEWS)
@@ -49,23 +50,25 @@ else
 	@echo "handoff: reading $(HANDOFF_PARTITION) and $(HANDOFF_TOP) as they stand"
 endif
 
-# Copy the partition's layout, netlist and views, and scale its parasitics per corner
+# Copy the partition's layout and views, write its netlist and scale its parasitics per corner
 handoff-partition:
 	@mkdir -p $(HANDOFF)/lsh_table
 	cp $(HANDOFF_PARTITION)/6_final.gds $(HANDOFF)/lsh_table/lsh_table.gds
-	cp $(HANDOFF_PARTITION)/6_final.v $(HANDOFF)/lsh_table/lsh_table.v
+	HANDOFF_DATABASE=$(HANDOFF_PARTITION)/6_final.odb HANDOFF_OUTPUT=$(HANDOFF)/lsh_table/lsh_table.v \
+	  $(HANDOFF_OPENROAD) -exit scripts/handoff_netlist.tcl
 	cp $(HANDOFF_PARTITION)/lsh_table.lef $(addprefix $(HANDOFF_PARTITION)/lsh_table_,$(addsuffix .lib,$(HANDOFF_CORNERS))) \
 	  $(HANDOFF)/lsh_table/
 	$(foreach corner,$(HANDOFF_CORNERS),sed 's/^\*C_UNIT 1 PF$$/*C_UNIT $(HANDOFF_SCALE_$(corner)) PF/' \
 	  $(HANDOFF_PARTITION)/6_final.spef > $(HANDOFF)/lsh_table/lsh_table_$(corner).spef && \
 	  grep -q '^\*C_UNIT $(HANDOFF_SCALE_$(corner)) PF$$' $(HANDOFF)/lsh_table/lsh_table_$(corner).spef &&) true
 
-# Copy the top's layout and netlist, write its own GDS and check the assembled one
+# Copy the top's layout, write its netlist and its own GDS, and check the assembled GDS
 # The top's own GDS keeps the partitions and the store macros as empty cells of their names.
 handoff-top:
 	@mkdir -p $(HANDOFF)/exedra_lsh
 	cp $(HANDOFF_TOP)/6_final.gds $(HANDOFF)/exedra_lsh/exedra_lsh.gds
-	cp $(HANDOFF_TOP)/6_final.v $(HANDOFF)/exedra_lsh/exedra_lsh.v
+	HANDOFF_DATABASE=$(HANDOFF_TOP)/6_final.odb HANDOFF_OUTPUT=$(HANDOFF)/exedra_lsh/exedra_lsh.v \
+	  $(HANDOFF_OPENROAD) -exit scripts/handoff_netlist.tcl
 	$(foreach corner,$(HANDOFF_CORNERS),sed 's/^\*C_UNIT 1 PF$$/*C_UNIT $(HANDOFF_SCALE_$(corner)) PF/' \
 	  $(HANDOFF_TOP)/6_final.spef > $(HANDOFF)/exedra_lsh/exedra_lsh_$(corner).spef && \
 	  grep -q '^\*C_UNIT $(HANDOFF_SCALE_$(corner)) PF$$' $(HANDOFF)/exedra_lsh/exedra_lsh_$(corner).spef &&) true
@@ -103,6 +106,20 @@ handoff-constraints: $(LSH_TABLE_MEMORY_LIBS)
 	  HANDOFF_SPEF=$(HANDOFF)/exedra_lsh/exedra_lsh_slow.spef HANDOFF_SDC=$(PROJECT_ROOT)/constraints/exedra_lsh.sdc \
 	  HANDOFF_OUTPUT=$(HANDOFF)/exedra_lsh/exedra_lsh_$(mode).sdc \
 	  $(HANDOFF_OPENROAD) -exit $(PROJECT_ROOT)/scripts/handoff_sdc.tcl &&) true
+
+# Read each level back from its netlist, Liberty, SPEF and SDC at the slow corner, in every mode
+# The check fails on a name that one view gives and another lacks.
+HANDOFF_STA = taskset -c $(HANDOFF_CPUS) sta -no_init -no_splash -threads $(NUM_CORES) -exit
+
+handoff-readback: $(LSH_TABLE_MEMORY_LIBS)
+	$(foreach mode,$(HANDOFF_MODES),HANDOFF_MODE=$(mode) HANDOFF_DESIGN=lsh_table \
+	  HANDOFF_LIBS="$(LSH_TABLE_CORNER_LIBS_slow)" HANDOFF_NETLIST=$(HANDOFF)/lsh_table/lsh_table.v \
+	  HANDOFF_SPEF=$(HANDOFF)/lsh_table/lsh_table_slow.spef HANDOFF_SDC=$(HANDOFF)/lsh_table/lsh_table_$(mode).sdc \
+	  $(HANDOFF_STA) scripts/handoff_readback.tcl &&) true
+	$(foreach mode,$(HANDOFF_MODES),HANDOFF_MODE=$(mode) HANDOFF_DESIGN=exedra_lsh \
+	  HANDOFF_LIBS="$(LSH_TABLE_CORNER_LIBS_slow) $(HANDOFF)/lsh_table/lsh_table_slow.lib" \
+	  HANDOFF_NETLIST=$(HANDOFF)/exedra_lsh/exedra_lsh.v HANDOFF_SPEF=$(HANDOFF)/exedra_lsh/exedra_lsh_slow.spef \
+	  HANDOFF_SDC=$(HANDOFF)/exedra_lsh/exedra_lsh_$(mode).sdc $(HANDOFF_STA) scripts/handoff_readback.tcl &&) true
 
 # Pin plan of both levels, generated from their routed layouts
 pin-plan:
