@@ -30,8 +30,9 @@ HANDOFF_TOP_VIEWS := $(addprefix exedra_lsh/, exedra_lsh.gds exedra_lsh_top.gds 
 .PHONY: handoff handoff-levels handoff-partition handoff-top handoff-top-views handoff-constraints \
   handoff-readback pin-plan pin-plan-check
 
-# Every view of both levels, the pin plan check and the manifest
+# Every view of both levels, their checks and the manifest, written afresh
 handoff: handoff-levels
+	rm -rf $(HANDOFF)
 	$(MAKE) handoff-partition
 	$(MAKE) handoff-top
 	$(MAKE) handoff-top-views

@@ -1,6 +1,5 @@
 #!/usr/bin/env bash
 # Hand-off manifest
-# Usage: handoff_manifest.sh FOLDER --run=RESULTS VIEW... [--run=RESULTS VIEW...]
 set -euo pipefail
 
 folder=$1

@@ -142,6 +142,7 @@ exedra_lsh-eco: exedra_lsh-final
 	$(EXEDRA_LSH_ECO_FLOW) do-6_report do-gds
 	cp $(EXEDRA_LSH_RESULTS)/1_2_yosys.v $(EXEDRA_LSH_ECO_RESULTS)/1_2_yosys.v
 
-# Top GDS with empty partition cells, beside the assembled GDS that the flow writes
+# Top GDS with empty partition and store macro cells, beside the assembled GDS that the flow writes
 exedra_lsh-top-gds: exedra_lsh-final
-	$(PYTHON_EXE) scripts/top_gds.py $(EXEDRA_LSH_RESULTS)/6_final.gds $(EXEDRA_LSH_RESULTS)/exedra_lsh_top.gds lsh_table
+	$(PYTHON_EXE) scripts/top_gds.py $(EXEDRA_LSH_RESULTS)/6_final.gds $(EXEDRA_LSH_RESULTS)/exedra_lsh_top.gds \
+	  lsh_table RM_IHPSG13_1P_512x64_c2_bm_bist

@@ -111,7 +111,9 @@ which is the project's sign-off.
 | `make latency` | the latency check at the merge input registers |
 | `make lsh_table-place`, `-cts`, `-grt`, `-route`, `-final`, `-eco` | the partition flow up to a stage, and its post-route repair |
 | `make exedra_lsh-place`, `-cts`, `-grt`, `-route`, `-final`, `-eco` | the top flow up to a stage, and its post-route repair |
-| `make exedra_lsh-top-gds` | the top's GDS with empty partition cells, beside the assembled GDS (`6_final.gds`) |
+| `make exedra_lsh-top-gds` | the top's GDS with empty partition and store macro cells, beside the assembled GDS (`6_final.gds`) |
+| `make handoff` | the hand-off views of both levels in `build/handoff/`, listed with their sizes, commit and run in `MANIFEST`: GDS (the top's own and the assembled one), LEF abstracts, Liberty and SPEF at the slow, typical and fast corners, netlists and SDC for `func` and `shift`. It rebuilds this checkout's routed levels first, or reads the results folders given as `HANDOFF_PARTITION=` and `HANDOFF_TOP=` as they stand |
+| `make pin-plan` | regenerates the pin plan (`doc/pin_plan.rst`) from both routed layouts. `make pin-plan-check`, which `make handoff` runs, fails when the committed one differs |
 | `make model` | the Murphi models of the walker pipeline and the APB handshake (outside CI) |
 | `make signoff` | every level to GDS, a whole `signoff` run of each, and the project's own checks: scan shift, scan chains, TopMetal2 spacing, channels, clock-path slew, insertion delay and skew, capture-mode hold, flat timing and latency |
 | `make scan-shift`, `four-state`, `check-channels`, `check-clock-slew`, `clock-tree-report`, `capture-hold`, `flat-timing` | one of the project's own checks, with its inputs as make variables |
@@ -131,5 +133,5 @@ their inputs changes.
 | `signoff/` | `signoff` configuration, the locked limits and the open items (`pending`) |
 | `designs/` | the design descriptions that `signoff` reads |
 | `scripts/` | the project's own checks |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, pin plan |
 | `runs/` | the runs table and a record of each deciding run |
