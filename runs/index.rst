@@ -172,6 +172,16 @@ read.
      - 0
      - 0 (router)
      - see record
+   * - `Hand-off views <handoff_views.rst>`_
+     - both
+     - 4880ac1 on ccf2a0d
+     - hand-off views
+     - -4.377
+     - n/a
+     - -0.220 / n/a
+     - n/a
+     - n/a
+     - n/a
    * - `Surviving mutants <mutants.rst>`_
      - both
      - e980471

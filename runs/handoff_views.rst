@@ -1,0 +1,97 @@
+Hand-off views
+==============
+
+``make handoff`` read the partition after its post-route repair (flow
+variant ``eco``) and the routed top (``base``, sources ccf2a0d) as they stood,
+with the scripts of commit 4880ac1::
+
+    make handoff HANDOFF_PARTITION=<partition results>/eco HANDOFF_TOP=<top results>/base
+
+It wrote the 24 views that ``build/handoff/MANIFEST`` lists in 7.5 minutes on
+four threads. The assembled GDS holds one ``lsh_table`` cell, referenced four
+times by ``exedra_lsh``, whose own shapes and instances match the partition's
+GDS. The committed pin plan matched both layouts.
+
+Cause
+-----
+
+The first read-back of the partition's views found extracted nodes that named
+no pin::
+
+    Warning 1648: lsh_table_slow.spef line 521419, instance ANTENNA_175:A not found.
+    handoff_readback: 879 names not found, 38 partly annotated drivers
+
+The flow writes its netlist (``6_final.v``) without the cells that it counts as
+physical only, and the antenna diodes are among them. Extraction keeps the
+diodes' pins, so the SPEF did not match the netlist, and a timer that read
+both lost part of the wire behind 38 partition drivers and 168 top drivers.
+
+Fix
+---
+
+The hand-off netlist is written from the final database and leaves out only
+the cells without signal pins (the fill cells). It keeps the partition's 187
+diodes and the top's 2,517. ``make handoff`` then reads each level back from
+its hand-off netlist, Liberty, slow-corner SPEF and SDC in both modes, and
+fails on any name that one view gives and another lacks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 16 16 16 16
+
+   * - Level
+     - Netlist
+     - Names not found
+     - Partly annotated drivers
+     - Setup, slow ``func``, ns
+     - Hold, slow ``func``, ns
+   * - partition
+     - flow's ``6_final.v``
+     - 879
+     - 38
+     - +0.084
+     - +0.130
+   * - partition
+     - hand-off
+     - 0
+     - 0
+     - +0.038
+     - +0.133
+   * - top
+     - flow's ``6_final.v``
+     - 14,094
+     - 168
+     - -4.351
+     - -0.220
+   * - top
+     - hand-off
+     - 0
+     - 0
+     - -4.377
+     - -0.220
+
+With the hand-off netlists both levels read the same worst slack as their
+sign-off runs (partition +0.038 and +0.133 ns, top -4.377 and -0.220 ns). The
+top in ``shift`` reads -4.447 ns of hold against sign-off's -4.448 ns.
+
+Estimates and what was not checked
+----------------------------------
+
+* The kit's extraction rules are nominal. The slow and fast SPEF scale every
+  capacitance by 1.12 and 0.88 through the file's unit, and resistance is not
+  scaled.
+* The partition's Liberty views come from its repair stage, which reads the
+  nominal SPEF at every corner. Written from the scaled slow SPEF instead, the
+  slow view's arcs move by up to +0.27 ns (mean +0.004 ns) and its latest
+  clock path from 1.406 to 1.441 ns. The top's views read each corner's own
+  SPEF.
+* The top's Liberty times the partitions through their Liberty views, and its
+  arcs come from a layout that misses setup and hold.
+* The store macro's fast view is at -55 C and the standard cells' at -40 C.
+* The assembled GDS holds every kit cell's shapes twice, because the merge
+  adds them from each GDS that it reads. Identical shapes overlap, and the
+  top's sign-off DRC and LVS, with the partitions and store macros as black
+  boxes, passed on this file.
+* The top's own GDS, with empty partition and store macro cells, was not run
+  through DRC or LVS. The rebuild from a clean checkout, which runs the whole
+  flow of both levels, was not run.
