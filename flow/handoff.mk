@@ -1,22 +1,13 @@
 # Hand-off views
 
-# Both levels' results are this checkout's own unless given. Given results are read as they stand,
-# and only results of this checkout are rebuilt first.
+# When neither level's results are given, both are this checkout's own and are rebuilt first.
+# Given results are read as they stand.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_PARTITION ?= $(LSH_TABLE_ECO_RESULTS)
 HANDOFF_TOP ?= $(EXEDRA_LSH_RESULTS)
 HANDOFF_REBUILD := $(if $(and $(filter $(LSH_TABLE_ECO_RESULTS),$(HANDOFF_PARTITION)),$(filter $(EXEDRA_LSH_RESULTS),$(HANDOFF_TOP))),yes)
 HANDOFF_CPUS ?= 0-7
 HANDOFF_OPENROAD = taskset -c $(HANDOFF_CPUS) openroad -no_init -no_splash -threads $(NUM_CORES)
-HANDOFF_STORE := RM_IHPSG13_1P_512x64_c2_bm_bist
-PIN_PLAN_PARTITION ?= $(HANDOFF_PARTITION)/6_final.odb
-PIN_PLAN_TOP ?= $(HANDOFF_TOP)/6_final.odb
-
-# The kit's extraction rules are nominal. The slow and fast SPEF scale their capacitance by 1.12
-# and 0.88, the factors that sign-off applies, through the file's capacitance unit.
-HANDOFF_SCALE_slow := 1.12
-HANDOFF_SCALE_typ := 1
-HANDOFF_SCALE_fast := 0.88
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
 
@@ -51,6 +42,12 @@ else
 	@echo "handoff: reading $(HANDOFF_PARTITION) and $(HANDOFF_TOP) as they stand"
 endif
 
+# The kit's extraction rules are nominal. The slow and fast SPEF scale their capacitance by 1.12
+# and 0.88, the factors that sign-off applies, through the file's capacitance unit.
+HANDOFF_SCALE_slow := 1.12
+HANDOFF_SCALE_typ := 1
+HANDOFF_SCALE_fast := 0.88
+
 # Copy the partition's layout and views, write its netlist and scale its parasitics per corner
 handoff-partition:
 	@mkdir -p $(HANDOFF)/lsh_table
@@ -65,6 +62,8 @@ handoff-partition:
 
 # Copy the top's layout, write its netlist and its own GDS, and check the assembled GDS
 # The top's own GDS keeps the partitions and the store macros as empty cells of their names.
+HANDOFF_STORE := RM_IHPSG13_1P_512x64_c2_bm_bist
+
 handoff-top:
 	@mkdir -p $(HANDOFF)/exedra_lsh
 	cp $(HANDOFF_TOP)/6_final.gds $(HANDOFF)/exedra_lsh/exedra_lsh.gds
@@ -123,6 +122,9 @@ handoff-readback: $(LSH_TABLE_MEMORY_LIBS)
 	  HANDOFF_SDC=$(HANDOFF)/exedra_lsh/exedra_lsh_$(mode).sdc $(HANDOFF_STA) scripts/handoff_readback.tcl &&) true
 
 # Pin plan of both levels, generated from their routed layouts
+PIN_PLAN_PARTITION ?= $(HANDOFF_PARTITION)/6_final.odb
+PIN_PLAN_TOP ?= $(HANDOFF_TOP)/6_final.odb
+
 pin-plan:
 	PIN_PLAN_PARTITION=$(PIN_PLAN_PARTITION) PIN_PLAN_TOP=$(PIN_PLAN_TOP) PIN_PLAN_OUTPUT=$(PROJECT_ROOT)/doc/pin_plan.rst \
 	  $(HANDOFF_OPENROAD) -exit scripts/pin_plan.tcl
