@@ -14,8 +14,9 @@ read_sdc $::env(HANDOFF_SDC)
 report_parasitic_annotation
 set report [sta::redirect_string_end]
 set missing [regexp -all -line {not found} $report]
-set partial 0
-regexp {Found (\d+) partially unannotated drivers} $report -> partial
+if {![regexp {Found (\d+) partially unannotated drivers} $report -> partial]} {
+    error "handoff_readback: no annotation count in the report"
+}
 puts "handoff_readback: $missing names not found, $partial partly annotated drivers"
 
 # Report the worst slack that the views give
