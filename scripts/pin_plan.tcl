@@ -301,8 +301,8 @@ foreach entry $copies {
 
 # Write each port's span at every copy
 puts $output ""
-puts $output "The x span of each partition port at each copy follows. A mirror in y (MY, R180)"
-puts $output "reverses the cluster's order along the edge."
+puts $output "The x span of each partition port at each copy follows. In a copy that is mirrored"
+puts $output "about the y axis (MY) or turned (R180), the cluster's order along the edge is reversed."
 puts $output ""
 set columns {Port Bits}
 foreach entry $copies {
