@@ -3,11 +3,11 @@ Hand-off views
 
 ``make handoff`` read the partition after its post-route repair (flow
 variant ``eco``) and the routed top (``base``, sources ccf2a0d) as they stood,
-with the scripts of commit 4880ac1::
+with the scripts of commit 4147d8c::
 
     make handoff HANDOFF_PARTITION=<partition results>/eco HANDOFF_TOP=<top results>/base
 
-It wrote the 24 views that ``build/handoff/MANIFEST`` lists in 7.5 minutes on
+It wrote the 24 views that ``build/handoff/MANIFEST`` lists in 7 minutes on
 four threads. The assembled GDS holds one ``lsh_table`` cell, referenced four
 times by ``exedra_lsh``, whose own shapes and instances match the partition's
 GDS. The committed pin plan matched both layouts.

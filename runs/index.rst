@@ -174,7 +174,7 @@ read.
      - see record
    * - `Hand-off views <handoff_views.rst>`_
      - both
-     - 4880ac1 on ccf2a0d
+     - 4147d8c on ccf2a0d
      - hand-off views
      - -4.377
      - n/a
