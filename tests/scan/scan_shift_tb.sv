@@ -13,6 +13,7 @@ module scan_shift_tb;
   localparam int SEARCH = 1200;
   localparam int PATTERN = 2 * SEARCH;
   localparam int SHIFTS = PATTERN + SEARCH;
+  localparam int CAPTURES = 8;
   localparam real PERIOD_NS = 40.0;
 
   // Scan controls, held in shift mode
@@ -136,7 +137,12 @@ module scan_shift_tb;
   initial begin
     logic [CHAINS-1:0] ignored;
     int broken = 0;
-    int changed [CHAINS];
+    int changed [CHAINS][CAPTURES];
+    int captured [CHAINS];
+    int total;
+    string counts;
+    bit own_load;
+    bit neighbour_load;
     int wrong;
 
     // Flush every chain with zeros
@@ -149,7 +155,7 @@ module scan_shift_tb;
     make_pattern();
     shift_pattern();
     for (int j = 0; j < CHAINS; j++) begin
-      changed[j] = 0;
+      captured[j] = 0;
       length[j] = -1;
       for (int t = 0; t <= SEARCH && length[j] < 0; t++) begin
         if (seen[t][j] === 1'b1) length[j] = t;
@@ -170,9 +176,11 @@ module scan_shift_tb;
       end
     end
 
-    // Capture twice, from a load and from its complement
-    // A flop whose D does not depend on its own state then changes in exactly one of the two.
-    for (int capture = 0; capture < 2; capture++) begin
+    // Capture from fresh random loads
+    // At the top every partition input comes from a scan flop, and a flop that copies another changes
+    // only where their loads differ. A chain with few such flops can go unchanged in one or two
+    // captures, so eight are run, each from its own load.
+    for (int capture = 0; capture < CAPTURES; capture++) begin
       for (int t = 0; t < SHIFTS; t++) loaded[t] = sent[t];
       $display("scan: capture cycle %0d with scan_en low", capture + 1);
       scan_en = 0;
@@ -183,16 +191,20 @@ module scan_shift_tb;
       scan_en = 1;
 
       // Unload the capture while the next load goes in
-      if (capture == 0) begin
-        for (int t = 0; t < SHIFTS; t++) sent[t] = ~loaded[t];
-      end else begin
-        make_pattern();
-      end
+      make_pattern();
       shift_pattern();
+
+      // Count changed flops, and those whose new value a shift would not give
+      // The flop at unload position u was loaded with bit SHIFTS - length + u, and in a shift it
+      // takes the next one, so a flop whose scan enable is stuck high is never counted as captured.
       for (int j = 0; j < CHAINS; j++) begin
         if (length[j] > 0) begin
+          changed[j][capture] = 0;
           for (int u = 0; u < length[j]; u++) begin
-            if (seen[u][j] !== loaded[SHIFTS - length[j] + u][j]) changed[j]++;
+            own_load = loaded[SHIFTS - length[j] + u][j];
+            neighbour_load = (u + 1 < length[j]) ? loaded[SHIFTS - length[j] + u + 1][j] : own_load;
+            if (seen[u][j] !== own_load) changed[j][capture]++;
+            if (seen[u][j] !== own_load && seen[u][j] !== neighbour_load) captured[j]++;
           end
           wrong = mismatches(j);
           if (wrong != 0) fail($sformatf("chain %0d corrupted %0d of %0d bits after capture %0d", j, wrong, PATTERN, capture + 1));
@@ -203,8 +215,16 @@ module scan_shift_tb;
     // Expect every chain to have taken some functional value
     for (int j = 0; j < CHAINS; j++) begin
       if (length[j] > 0) begin
-        $display("SCAN chain %0d captures changed %0d of 2 x %0d flops", j, changed[j], length[j]);
-        if (changed[j] == 0) fail($sformatf("chain %0d: neither capture cycle changed a flop", j));
+        total = 0;
+        counts = "";
+        for (int capture = 0; capture < CAPTURES; capture++) begin
+          total += changed[j][capture];
+          counts = {counts, $sformatf(" %0d", changed[j][capture])};
+        end
+        $display("SCAN chain %0d captures changed%s of %0d flops, %0d times to a value that no shift gives", j,
+                 counts, length[j], captured[j]);
+        if (total == 0) fail($sformatf("chain %0d: no capture cycle changed a flop", j));
+        else if (captured[j] == 0) fail($sformatf("chain %0d: every flop that changed took its neighbour's load, as in a shift", j));
       end
     end
 
