@@ -182,3 +182,13 @@ read.
      - n/a
      - n/a
      - n/a
+   * - `Top scan capture <exedra_lsh_scan_capture.rst>`_
+     - both
+     - ccf2a0d
+     - routed, scan simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

@@ -58,7 +58,7 @@ from `signoff` are signed off; top figures are not.
 | Scan chains in the layout | by location, at most 600, APB apart, none ending on a synchronizer | routed top passes, and four broken copies fail | `tests/scan_chains/run.sh` on the routed top (ccf2a0d) |
 | Static IR drop | 1.0% partition, 2.0% top | partition 0.07%; top 0.13% | whole top `signoff` run (ccf2a0d) |
 | TopMetal2 spacing | 5 um beside wide lines | top passes (no TopMetal2 line is wider than 5 um) | `make check-topmetal2` on the assembled GDS (ccf2a0d) |
-| Scan shift | every chain shifts | 32 chains shift intact in the routed top's netlist: 4 x 4 partition chains of 335 or 336, 15 top chains of 567 or 568, the APB chain of 87; the capture check fails on one chain (below) | `make scan-shift SCAN_LEVEL=exedra_lsh` on the routed top (ccf2a0d) |
+| Scan shift | every chain shifts | 32 chains shift intact in the routed top's netlist: 4 x 4 partition chains of 335 or 336, 15 top chains of 567 or 568, the APB chain of 87; every chain captures in eight capture cycles, at least 16 times to a value that no shift gives | `make scan-shift SCAN_LEVEL=exedra_lsh` on the routed top (netlists of ccf2a0d, test of da8b14d); *Top scan capture* |
 | Unknown control outputs after reset | none | none (four-state simulation) | `make four-state` in CI (ccf2a0d) |
 | Flat timing, four contexts | slack >= 0 | slow func setup -3.640 ns, hold -0.292 ns; fast func hold -0.129 ns; shift hold -4.567 ns at the APB data inputs | `make flat-timing` on the routed top and partition (ccf2a0d) |
 
@@ -82,9 +82,6 @@ from `signoff` are signed off; top figures are not.
   endpoints, 166 slew and 86 capacitance misses (*Top routed*). The whole
   `signoff` run is of the top before this stage, and `make signoff` still
   signs off that layout.
-- The top scan shift simulation's capture check finds no changed flop in
-  one partition copy's first chain (`u_table2`, chain 8) after two capture
-  cycles; every chain shifts intact. The cause is not analysed.
 - The query interval reads 8.002 cycles against a bound of 8.0. The merge runs
   exactly 8 cycles a query at 16 candidates, so the figure sits on the bound
   and the ends of the measuring window move it by a cycle.
