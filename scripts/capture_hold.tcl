@@ -1,24 +1,8 @@
 # Scan capture hold
 
-set failures 0
-
-# Stop on an input that cannot be read
-proc stop {message} {
-    puts "capture_hold: FAIL $message"
-    puts "CAPTURE HOLD FAIL"
-    exit 1
-}
-
-# Read a setting from the environment, which must be set when no default is given
-proc setting {name args} {
-    if {[info exists ::env($name)] && $::env($name) ne ""} {
-        return $::env($name)
-    }
-    if {[llength $args] == 0} {
-        stop "$name is not set"
-    }
-    return [lindex $args 0]
-}
+set check_name capture_hold
+set check_verdict "CAPTURE HOLD"
+source [file join [file dirname [info script]] load_level.tcl]
 
 # Find the register clock pins behind a clock pin, through the cells of the clock network
 proc clock_sinks {start} {
@@ -76,96 +60,20 @@ proc hold_paths {title count args} {
 
 set database [setting CAPTURE_DATABASE]
 set corner [setting CAPTURE_CORNER]
-set libs [setting CAPTURE_LIBS]
 puts "capture_hold: $database, $corner corner"
 
-# Read the corner's libraries
-foreach lib $libs {
-    if {![file readable $lib]} {
-        stop "no Liberty file $lib"
-    }
-    puts "capture_hold: reading $lib"
-    if {[catch {read_liberty $lib} message]} {
-        stop "cannot read $lib: $message"
-    }
-}
-
-# Read the database
-if {![file readable $database]} {
-    stop "no database $database"
-}
-if {[catch {read_db $database} message]} {
-    stop "cannot read $database: $message"
-}
-set block [ord::get_db_block]
-
-# Check that every cell with signal pins has a view at this corner
-set masters {}
-foreach inst [$block getInsts] {
-    dict set masters [[$inst getMaster] getName] [$inst getMaster]
-}
-dict for {name master} $masters {
-    set signal 0
-    foreach mterm [$master getMTerms] {
-        if {[$mterm getSigType] ni {POWER GROUND}} {
-            set signal 1
-        }
-    }
-    if {$signal && [llength [get_lib_cells -quiet $name]] == 0} {
-        stop "no Liberty view of $name at the $corner corner"
-    }
-}
-
-# Read or estimate the parasitics
-set spef [setting CAPTURE_SPEF ""]
-if {$spef ne ""} {
-    if {![file readable $spef]} {
-        stop "no parasitics file $spef"
-    }
-    puts "capture_hold: reading extracted parasitics $spef"
-    if {[catch {read_spef $spef} message]} {
-        stop "cannot read $spef: $message"
-    }
-} else {
-    puts "capture_hold: no parasitics file, wires estimated from placement"
-    source [setting PLATFORM_DIR]/setRC.tcl
-    estimate_parasitics -placement
-}
-
-# Decide between propagated and ideal clocks
-# A net that drives more than 8 register clock pins has not been through clock tree synthesis,
-# because the kit's Liberty holds clock nets to a fanout of 8 as well.
-set largest 0
-set net_sinks {}
-foreach pin [all_registers -clock_pins] {
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net ne ""} {
-        dict incr net_sinks [get_full_name $net]
-    }
-}
-dict for {net count} $net_sinks {
-    set largest [expr {max($largest, $count)}]
-}
-set tree_built [expr {$largest <= 8}]
-if {$tree_built} {
-    set ::clock_tree_built 1
-    puts "capture_hold: clock tree built, clocks propagated"
-} else {
-    puts "capture_hold: no clock tree in $database ($largest register clock pins on one net), so the clocks are ideal and these figures leave out clock skew"
-}
+# Read the level at this corner
+read_libraries [setting CAPTURE_LIBS]
+read_database $database
+check_views $corner
+read_parasitics [setting CAPTURE_SPEF ""]
 
 # Read the shift constraints
 # Capture is the shift mode with scan_en low. The shift mode holds test_mode high, clocks clk at
 # 40 ns and creates no pclk. The APB flops then run on clk through the test clock multiplexer, and
 # every reset comes straight from rst_n.
-set sdc [setting CAPTURE_SDC]
 set ::env(SIGNOFF_MODE) shift
-if {[catch {read_sdc $sdc} message]} {
-    stop "cannot read $sdc: $message"
-}
-if {$tree_built} {
-    set_propagated_clock [all_clocks]
-}
+read_constraints [setting CAPTURE_SDC] [clock_tree_built]
 
 # Hold scan_en low for capture
 unset_case_analysis [get_ports scan_en]
@@ -229,6 +137,7 @@ puts [format "capture_hold: %s hold WNS %.3f ns, TNS %.3f ns" $corner $worst $to
 set everywhere [hold_paths "on every path" 10]
 set leaving [hold_paths "from the APB flops to the core" 5 -from $apb_cells -to $core_cells]
 set entering [hold_paths "from the core to the APB flops" 5 -from $core_cells -to $apb_cells]
+set failures 0
 foreach count [list $everywhere $leaving $entering] {
     if {$count != 0} {
         incr failures

@@ -1,24 +1,9 @@
 # Clock insertion delay and skew
 
+set check_name clock_tree_report
+set check_verdict "CLOCK TREE"
+source [file join [file dirname [info script]] load_level.tcl]
 set failures 0
-
-# Stop on an input that cannot be read
-proc stop {message} {
-    puts "clock_tree_report: FAIL $message"
-    puts "CLOCK TREE FAIL"
-    exit 1
-}
-
-# Read a setting from the environment, which must be set when no default is given
-proc setting {name args} {
-    if {[info exists ::env($name)] && $::env($name) ne ""} {
-        return $::env($name)
-    }
-    if {[llength $args] == 0} {
-        stop "$name is not set"
-    }
-    return [lindex $args 0]
-}
 
 # Print one figure against its bound and count a miss
 proc judge {figure value relation bound source} {
@@ -70,47 +55,10 @@ set libs [setting CLOCK_TREE_LIBS]
 set label "$corner $mode"
 puts "clock_tree_report: $database, $corner corner, $mode mode"
 
-# Read the corner's libraries
-foreach lib $libs {
-    if {![file readable $lib]} {
-        stop "no Liberty file $lib"
-    }
-    puts "clock_tree_report: reading $lib"
-    if {[catch {read_liberty $lib} message]} {
-        stop "cannot read $lib: $message"
-    }
-}
-
-# Read the database
-if {![file readable $database]} {
-    stop "no database $database"
-}
-if {[catch {read_db $database} message]} {
-    stop "cannot read $database: $message"
-}
-set block [ord::get_db_block]
-set design [$block getName]
-
-# Check that every cell with signal pins has a view at this corner
-set macros {}
-set masters {}
-foreach inst [$block getInsts] {
-    dict set masters [[$inst getMaster] getName] [$inst getMaster]
-}
-dict for {name master} $masters {
-    if {[$master isBlock]} {
-        lappend macros $name
-    }
-    set signal 0
-    foreach mterm [$master getMTerms] {
-        if {[$mterm getSigType] ni {POWER GROUND}} {
-            set signal 1
-        }
-    }
-    if {$signal && [llength [get_lib_cells -quiet $name]] == 0} {
-        stop "no Liberty view of $name at the $corner corner"
-    }
-}
+# Read the level at this corner
+read_libraries $libs
+set design [[read_database $database] getName]
+set macros [check_views $corner]
 
 # Find the blocks' internal clock latency
 # Scale the views' clock tree paths by the late derate of the constraints, because the views are
@@ -129,54 +77,17 @@ foreach pin $registers {
     }
 }
 
-# Read or estimate the parasitics
-set spef [setting CLOCK_TREE_SPEF ""]
-if {$spef ne ""} {
-    if {![file readable $spef]} {
-        stop "no parasitics file $spef"
-    }
-    puts "clock_tree_report: reading extracted parasitics $spef"
-    if {[catch {read_spef $spef} message]} {
-        stop "cannot read $spef: $message"
-    }
-    sta::redirect_string_begin
-    report_parasitic_annotation
-    set annotation [sta::redirect_string_end]
-    if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-        stop "cannot read the parasitic annotation report"
-    }
-    if {$partial > 0} {
-        stop "$partial nets are only partly covered by $spef"
-    }
-} else {
-    puts "clock_tree_report: no parasitics file, wires estimated from placement"
-    source [setting PLATFORM_DIR]/setRC.tcl
-    estimate_parasitics -placement
+# Read the parasitics
+read_parasitics [setting CLOCK_TREE_SPEF ""]
+
+# Check that a tree is built
+if {![clock_tree_built]} {
+    stop "no clock tree to measure in $database"
 }
 
 # Read the constraints with the tree built
-set ::clock_tree_built 1
 set sdc [setting CLOCK_TREE_SDC]
-if {[catch {read_sdc $sdc} message]} {
-    stop "cannot read $sdc: $message"
-}
-set_propagated_clock [all_clocks]
-
-# Check that a tree is built
-# A net that drives more than 8 register clock pins has not been through clock tree synthesis,
-# because the kit's Liberty holds clock nets to a fanout of 8 as well.
-set net_sinks {}
-foreach pin $registers {
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net ne ""} {
-        dict incr net_sinks [get_full_name $net]
-    }
-}
-dict for {net count} $net_sinks {
-    if {$count > 8} {
-        stop "no clock tree: net $net drives $count register clock pins"
-    }
-}
+read_constraints $sdc 1
 
 # Collect every sink's late arrival by clock
 set clocks {}

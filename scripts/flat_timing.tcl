@@ -1,34 +1,8 @@
 # Flat timing across both levels
 
-set failures 0
-
-# Stop on an input that cannot be read
-proc stop {message} {
-    puts "flat_timing: FAIL $message"
-    puts "FLAT TIMING FAIL"
-    exit 1
-}
-
-# Read a setting from the environment, which must be set when no default is given
-proc setting {name args} {
-    if {[info exists ::env($name)] && $::env($name) ne ""} {
-        return $::env($name)
-    }
-    if {[llength $args] == 0} {
-        stop "$name is not set"
-    }
-    return [lindex $args 0]
-}
-
-# Read a file that must exist
-proc read_input {command file args} {
-    if {![file readable $file]} {
-        stop "no file $file"
-    }
-    if {[catch {$command {*}$args $file} message]} {
-        stop "cannot read $file: $message"
-    }
-}
+set check_name flat_timing
+set check_verdict "FLAT TIMING"
+source [file join [file dirname [info script]] load_level.tcl]
 
 # Tell whether a driver named in the annotation report has a load
 proc has_loads {name} {
@@ -78,20 +52,14 @@ set label "$corner $mode"
 puts "flat_timing: $top, $corner corner, $mode mode"
 
 # Read the corner's libraries
-foreach lib [setting FLAT_LIBS] {
-    puts "flat_timing: reading $lib"
-    read_input read_liberty $lib
-}
+read_libraries [setting FLAT_LIBS]
 
 # Read both levels' netlists and link them through the hierarchy
-set top_netlist [setting FLAT_TOP_NETLIST]
-puts "flat_timing: reading $top_netlist"
-read_input read_verilog $top_netlist
+read_input netlist [setting FLAT_TOP_NETLIST] read_verilog
 set partition [setting FLAT_PARTITION lsh_table]
 set partition_netlist [setting FLAT_PARTITION_NETLIST ""]
 if {$partition_netlist ne ""} {
-    puts "flat_timing: reading $partition_netlist"
-    read_input read_verilog $partition_netlist
+    read_input netlist $partition_netlist read_verilog
 }
 if {[catch {link_design -no_black_boxes $top} linked] || $linked != 1} {
     stop "cannot link $top from its netlists"
@@ -110,15 +78,12 @@ if {[llength $copies] > 0} {
 }
 
 # Read the parasitics of the top and of every copy
-set top_spef [setting FLAT_TOP_SPEF]
 set top_kind [setting FLAT_TOP_PARASITICS extracted]
-puts "flat_timing: reading $top_kind parasitics of $top from $top_spef"
-read_input read_spef $top_spef
+read_input "$top_kind parasitics of $top" [setting FLAT_TOP_SPEF] read_spef
 if {[llength $copies] > 0} {
     set partition_spef [setting FLAT_PARTITION_SPEF]
     foreach copy $copies {
-        puts "flat_timing: reading extracted parasitics of $copy from $partition_spef"
-        read_input read_spef $partition_spef -path $copy
+        read_input "parasitics of $copy" $partition_spef [list read_spef -path $copy]
     }
 }
 
@@ -162,38 +127,11 @@ if {$missing > 0} {
 }
 puts "flat_timing: every loaded net annotated ([llength $unannotated] drivers without a load left out)"
 
-# Decide between propagated and ideal clocks
-# A net that drives more than 8 register clock pins has not been through clock tree synthesis,
-# because the kit's Liberty holds clock nets to a fanout of 8 as well.
-set largest 0
-set net_sinks {}
-foreach pin [all_registers -clock_pins] {
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net ne ""} {
-        dict incr net_sinks [get_full_name $net]
-    }
-}
-dict for {net count} $net_sinks {
-    set largest [expr {max($largest, $count)}]
-}
-set tree_built [expr {$largest <= 8}]
-if {$tree_built} {
-    set ::clock_tree_built 1
-    puts "flat_timing: clock trees built, clocks propagated"
-} else {
-    puts "flat_timing: no clock tree in $top ($largest register clock pins on one net), so the clocks are ideal at both levels"
-}
-
 # Read the constraints of the mode
-set sdc [setting FLAT_SDC]
-if {[catch {read_sdc $sdc} message]} {
-    stop "cannot read $sdc: $message"
-}
-if {$tree_built} {
-    set_propagated_clock [all_clocks]
-}
+read_constraints [setting FLAT_SDC] [clock_tree_built]
 
 # Report slack by check
+set failures 0
 foreach {check side} {setup max hold min} {
     set worst [sta::worst_slack -$side]
     set total [sta::total_negative_slack -$side]

@@ -23,7 +23,7 @@ bad_input "a mode that the constraints do not know" clock_tree_report "unknown m
     SIGNOFF_MODE=capture
 
 # Capture hold
-bad_input "the partition view missing at the fast corner" capture_hold "no Liberty file" \
+bad_input "the partition view missing at the fast corner" capture_hold "missing Liberty file" \
     CAPTURE_LIBS="$FAST_LIBS $work/missing/lsh_table_fast.lib"
 
 # Clock shift at the functional period
@@ -44,7 +44,7 @@ bad_input "the top netlist without the partition netlist" flat_timing "cannot li
     FLAT_TOP=exedra_lsh FLAT_TOP_NETLIST="$work/top.v" FLAT_TOP_SPEF="$work/top_placement.spef" \
     FLAT_SDC="$root/constraints/exedra_lsh.sdc"
 
-bad_input "the partition parasitics missing" flat_timing "no file .*missing.spef" \
+bad_input "the partition parasitics missing" flat_timing "missing parasitics of .*missing.spef" \
     FLAT_TOP=exedra_lsh FLAT_TOP_NETLIST="$work/top.v" FLAT_TOP_SPEF="$work/top_placement.spef" \
     FLAT_PARTITION_NETLIST="$work/partition.v" FLAT_PARTITION_SPEF="$work/missing.spef" \
     FLAT_SDC="$root/constraints/exedra_lsh.sdc"
