@@ -1,35 +1,15 @@
 # Plain channel check between the partitions
 
-proc stop {message} {
-    puts "check_channels: $message"
-    puts "CHANNELS FAIL"
-    exit 1
-}
-
-proc say {message} {
-    puts "check_channels: $message"
-}
+set check_name check_channels
+set check_verdict CHANNELS
+source [file join [file dirname [info script]] load_level.tcl]
 
 proc microns {value} {
     format %.2f [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
 # Read the top
-if {![info exists ::env(CHANNELS_DATABASE)] || $::env(CHANNELS_DATABASE) eq ""} {
-    stop "CHANNELS_DATABASE is not set"
-}
-set database $::env(CHANNELS_DATABASE)
-if {![file isfile $database]} {
-    stop "missing database $database"
-}
-say "reading $database"
-if {[catch {read_db $database} message]} {
-    stop "cannot read $database: $message"
-}
-set block [ord::get_db_block]
-if {$block eq "NULL"} {
-    stop "$database holds no design"
-}
+set block [read_database [setting CHANNELS_DATABASE]]
 set dbu [$block getDbUnitsPerMicron]
 
 # Find the four partitions

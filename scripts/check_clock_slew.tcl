@@ -1,90 +1,32 @@
 # Clock-path slew check
 
-proc stop {message} {
-    puts "check_clock_slew: $message"
-    puts "CLOCK SLEW FAIL"
-    exit 1
-}
-
-proc say {message} {
-    puts "check_clock_slew: $message"
-}
+set check_name check_clock_slew
+set check_verdict "CLOCK SLEW"
+source [file join [file dirname [info script]] load_level.tcl]
 
 # Read the settings
-foreach name {CLOCK_SLEW_DATABASE CLOCK_SLEW_SDC CLOCK_SLEW_LIBS CLOCK_SLEW_CORNER SIGNOFF_MODE} {
-    if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
-        stop "$name is not set"
-    }
-}
-set corner $::env(CLOCK_SLEW_CORNER)
-set mode $::env(SIGNOFF_MODE)
+set database [setting CLOCK_SLEW_DATABASE]
+set sdc_files [setting CLOCK_SLEW_SDC]
+set libs [setting CLOCK_SLEW_LIBS]
+set corner [setting CLOCK_SLEW_CORNER]
+set mode [setting SIGNOFF_MODE]
 if {$mode ni {func shift}} {
     stop "mode $mode is neither func nor shift"
 }
-set tightened ""
-if {[info exists ::env(CLOCK_SLEW_LIMIT)] && $::env(CLOCK_SLEW_LIMIT) ne ""} {
-    set tightened $::env(CLOCK_SLEW_LIMIT)
-    if {![string is double -strict $tightened] || $tightened <= 0} {
-        stop "CLOCK_SLEW_LIMIT '$tightened' is not a positive number of ns"
-    }
+set tightened [setting CLOCK_SLEW_LIMIT ""]
+if {$tightened ne "" && (![string is double -strict $tightened] || $tightened <= 0)} {
+    stop "CLOCK_SLEW_LIMIT '$tightened' is not a positive number of ns"
 }
 say "corner $corner, mode $mode"
 
-# Read the corner's libraries and the database
-foreach lib $::env(CLOCK_SLEW_LIBS) {
-    if {![file isfile $lib]} {
-        stop "missing library $lib"
-    }
-    say "reading $lib"
-    if {[catch {read_liberty $lib} message]} {
-        stop "cannot read $lib: $message"
-    }
-}
-set database $::env(CLOCK_SLEW_DATABASE)
-if {![file isfile $database]} {
-    stop "missing database $database"
-}
-say "reading $database"
-if {[catch {read_db $database} message]} {
-    stop "cannot read $database: $message"
-}
-
-# Annotate the wires
-# Without extracted parasitics the wires are estimated from placement, which only suits a
-# database between clock tree synthesis and routing.
-set spef ""
-if {[info exists ::env(CLOCK_SLEW_SPEF)]} {
-    set spef [string trim $::env(CLOCK_SLEW_SPEF)]
-}
-if {$spef ne ""} {
-    if {![file isfile $spef]} {
-        stop "missing parasitics $spef"
-    }
-    say "reading $spef"
-    if {[catch {read_spef $spef} message]} {
-        stop "cannot read $spef: $message"
-    }
-} else {
-    if {![info exists ::env(PLATFORM_DIR)] || ![file isfile $::env(PLATFORM_DIR)/setRC.tcl]} {
-        stop "no parasitics given and no PLATFORM_DIR/setRC.tcl to estimate them"
-    }
-    source $::env(PLATFORM_DIR)/setRC.tcl
-    estimate_parasitics -placement
-    say "no parasitics given, wires estimated from placement"
-}
+# Read the level at this corner
+read_libraries $libs
+read_database $database
+set spef [string trim [setting CLOCK_SLEW_SPEF ""]]
+read_parasitics $spef
 
 # Read the constraints with the tree built
-set ::clock_tree_built 1
-foreach sdc $::env(CLOCK_SLEW_SDC) {
-    if {![file isfile $sdc]} {
-        stop "missing constraints $sdc"
-    }
-    say "reading $sdc"
-    if {[catch {read_sdc $sdc} message]} {
-        stop "cannot read $sdc: $message"
-    }
-}
-set_propagated_clock [all_clocks]
+read_constraints $sdc_files 1
 
 # Collect the transition limits as the timer holds them
 # The SDC is written back out, so that limits set in sourced files or loops are seen too.
