@@ -22,6 +22,13 @@ bad_input "a partition view without its longest clock path" clock_tree_report "n
 bad_input "a mode that the constraints do not know" clock_tree_report "unknown mode capture" \
     SIGNOFF_MODE=capture
 
+# Cut the resistors of the first net out of the partition's parasitics
+awk '/^\*D_NET/ {net++} /^\*RES/ && net == 1 {cut = 1; print; next} /^\*END/ {cut = 0} !cut' \
+    "$PARTITION_RESULTS/6_final.spef" >"$work/lsh_table_cut.spef"
+cmp -s "$PARTITION_RESULTS/6_final.spef" "$work/lsh_table_cut.spef" && stop "no resistor was cut from the parasitics"
+bad_input "parasitics with one net left unconnected" clock_tree_report "only partly covered" \
+    CLOCK_TREE_SPEF="$work/lsh_table_cut.spef"
+
 # Capture hold
 bad_input "the partition view missing at the fast corner" capture_hold "missing Liberty file" \
     CAPTURE_LIBS="$FAST_LIBS $work/missing/lsh_table_fast.lib"
