@@ -22,8 +22,15 @@ bad_input "a partition view without its longest clock path" clock_tree_report "n
 bad_input "a mode that the constraints do not know" clock_tree_report "unknown mode capture" \
     SIGNOFF_MODE=capture
 
+# Cut the resistors of the first net out of the partition's parasitics
+awk '/^\*D_NET/ {net++} /^\*RES/ && net == 1 {cut = 1; print; next} /^\*END/ {cut = 0} !cut' \
+    "$PARTITION_RESULTS/6_final.spef" >"$work/lsh_table_cut.spef"
+cmp -s "$PARTITION_RESULTS/6_final.spef" "$work/lsh_table_cut.spef" && stop "no resistor was cut from the parasitics"
+bad_input "parasitics with one net left unconnected" clock_tree_report "only partly covered" \
+    CLOCK_TREE_SPEF="$work/lsh_table_cut.spef"
+
 # Capture hold
-bad_input "the partition view missing at the fast corner" capture_hold "no Liberty file" \
+bad_input "the partition view missing at the fast corner" capture_hold "missing Liberty file" \
     CAPTURE_LIBS="$FAST_LIBS $work/missing/lsh_table_fast.lib"
 
 # Clock shift at the functional period
@@ -44,7 +51,7 @@ bad_input "the top netlist without the partition netlist" flat_timing "cannot li
     FLAT_TOP=exedra_lsh FLAT_TOP_NETLIST="$work/top.v" FLAT_TOP_SPEF="$work/top_placement.spef" \
     FLAT_SDC="$root/constraints/exedra_lsh.sdc"
 
-bad_input "the partition parasitics missing" flat_timing "no file .*missing.spef" \
+bad_input "the partition parasitics missing" flat_timing "missing parasitics of .*missing.spef" \
     FLAT_TOP=exedra_lsh FLAT_TOP_NETLIST="$work/top.v" FLAT_TOP_SPEF="$work/top_placement.spef" \
     FLAT_PARTITION_NETLIST="$work/partition.v" FLAT_PARTITION_SPEF="$work/missing.spef" \
     FLAT_SDC="$root/constraints/exedra_lsh.sdc"
