@@ -15,6 +15,7 @@ include flow/lsh_table/level.mk
 -include flow/exedra_lsh/level.mk
 include tests/latency/latency.mk
 include tests/four_state/four_state.mk
+include tests/rate/rate.mk
 include tests/scan/scan.mk
 include tests/checks/checks.mk
 include tests/timing_scripts/timing_scripts.mk
