@@ -61,6 +61,7 @@
     ],
     "plusargs": [
       "+test=workload +seed=1",
+      "+test=rate +seed=12",
       "+test=ordering +seed=2",
       "+test=bank_skew +seed=3",
       "+test=ratio +seed=4",

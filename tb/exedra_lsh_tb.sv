@@ -822,6 +822,7 @@ module exedra_lsh_tb;
     power_up();
     case (test_name)
       "workload": test_workload();
+      "rate": test_rate();
       "ordering": test_ordering();
       "bank_skew": test_bank_skew();
       "ratio": test_ratio();

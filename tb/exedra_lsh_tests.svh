@@ -166,6 +166,80 @@
     check_quiet();
   endtask
 
+  // Merge-bound stream whose bank load moves to the end of each query
+  // Every query meets 15 candidates with one repeat, seven unique in each bank and no link, so the merge
+  // is the busiest unit. The first half of the stream pairs an even ID with an odd one in each merge
+  // cycle. The second half sends the even IDs last, so each query's last read waits in bank 0's queue
+  // and its record, and with it the store slot that admits a later query, comes later after the merge.
+  task automatic test_rate();
+    int layout[2][TABLES][4] = '{
+      '{'{0, 1, 2, 3}, '{4, 5, 6, 7}, '{8, 9, 10, 11}, '{0, 12, 13, -1}},
+      '{'{101, 103, 105, 107}, '{109, 111, 113, 100}, '{102, 104, 106, 108}, '{101, 110, 112, -1}}
+    };
+    keys_t query_keys[2];
+    logic [255:0] queries[2];
+    bit filed[int];
+    real interval;
+
+    enable_engine();
+    query_keys[0] = random_keys();
+    query_keys[1] = random_keys();
+    for (int t = 0; t < TABLES; t++)
+      if (query_keys[1][t] == query_keys[0][t]) query_keys[1][t] = ~query_keys[0][t];
+
+    // File each ID in the tables that list it, in list order
+    $display("BENCH rate: filing two queries' candidates, 15 each");
+    for (int q = 0; q < 2; q++)
+      for (int t = 0; t < TABLES; t++)
+        for (int s = 0; s < 4; s++) begin
+          int id;
+          keys_t keys;
+          id = layout[q][t][s];
+          if (id < 0 || filed.exists(id)) continue;
+          for (int u = 0; u < TABLES; u++) begin
+            keys[u] = 9'(query_keys[0][u] + 9'd64 + 9'(id));
+            while (keys[u] == query_keys[0][u] || keys[u] == query_keys[1][u]) keys[u] = keys[u] + 9'd1;
+            foreach (layout[q][u][i])
+              if (layout[q][u][i] == id) keys[u] = query_keys[q][u];
+          end
+          send_insert(id, desc_with_keys(random_desc(), keys));
+          filed[id] = 1;
+        end
+    drain();
+
+    // Check the load that each query puts on the merge and the banks
+    for (int q = 0; q < 2; q++) begin
+      int total;
+      int bank0;
+      int bank1;
+      int longest;
+      queries[q] = desc_with_keys(random_desc(), query_keys[q]);
+      model.query_load(queries[q], total, bank0, bank1, longest);
+      if (total != 15 || bank0 != 7 || bank1 != 7 || longest != 0)
+        fail($sformatf("query %0d meets %0d candidates, %0d and %0d unique in the banks, %0d links", q, total,
+                       bank0, bank1, longest));
+    end
+
+    // Stream 48 of each back to back and measure all but the first 12
+    $display("BENCH rate: 48 queries with the banks alternating, then 48 with bank 0 last");
+    measure_skip = 12;
+    measure_count = 0;
+    measuring = 1;
+    for (int q = 0; q < 2; q++)
+      repeat (48) send_query(flip_free_bits(queries[q], random_below(40)));
+    wait_sent();
+    measuring = 0;
+    if (measure_count < 2) begin
+      fail("rate measured too few queries");
+    end else begin
+      interval = real'(measure_last_cycle - measure_first_cycle) / real'(measure_count - 1);
+      $display("BENCH rate: mean interval %0.3f cycles over %0d queries, cycles %0d to %0d", interval,
+               measure_count, measure_first_cycle, measure_last_cycle);
+      if (interval > 8.0) fail($sformatf("mean interval %0.3f cycles, above 8", interval));
+    end
+    check_quiet();
+  endtask
+
   // Requests meeting on one bucket
   task automatic ordering_cases(input int base);
     keys_t keys;
