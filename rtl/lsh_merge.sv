@@ -67,12 +67,21 @@ module lsh_merge #(
   logic [3:0]        stream_end_truncated;
   logic              query_end;
   logic              query_truncated;
+  logic [3:0]        next_ok;
+  logic [3:0]        next_pick;
+  logic [9:0]        next_id;
+  logic              next_last;
+  logic              next_truncated;
+  logic              overlap;
   logic              bank_room;
   logic              query_step;
   logic              insert_step;
   logic              insert_follows;
 
   logic              token_first_q;
+  logic              token_clear_q;
+  logic              token_keep0_q;
+  logic              token_overlap_q;
   logic              token_valid0_q;
   logic              token_valid1_q;
   logic [9:0]        token_id0_q;
@@ -83,6 +92,7 @@ module lsh_merge #(
   logic              token_end_q;
   logic              token_truncated_q;
   logic [SLOT_W-1:0] token_slot_q;
+  logic [SLOT_W-1:0] token_slot1_q;
 
   logic [1023:0]     seen_q;
   logic [1023:0]     seen_set;
@@ -103,6 +113,8 @@ module lsh_merge #(
   logic              unique_end_q;
   logic              unique_truncated_q;
   logic [SLOT_W-1:0] unique_slot_q;
+  logic [SLOT_W-1:0] unique_slot1_q;
+  logic              unique_overlap_q;
 
   logic [1:0][9:0]               bank_reads_q;
   logic [1:0][BANK_LEVEL_W-1:0]  bank_level;
@@ -164,6 +176,23 @@ module lsh_merge #(
   assign query_end = &(stream_done_q | stream_end);
   assign query_truncated = truncated_q | (|stream_end_truncated);
 
+  // Find the next query's first ID in a stream that finished earlier
+  always_comb begin
+    next_pick = '0;
+    next_id = '0;
+    next_last = 1'b0;
+    next_truncated = 1'b0;
+    for (int k = 3; k >= 0; k--) begin
+      next_ok[k] = stream_done_q[k] & head_valid[k] & ~head_empty[k];
+      if (next_ok[k]) begin
+        next_pick = 4'(1) << k;
+        next_id = head_id[k];
+        next_last = head_last[k];
+        next_truncated = head_truncated[k];
+      end
+    end
+  end
+
   // Issue only when both bank queues can absorb everything in flight
   assign bank_room = (bank_level[0] <= BANK_LEVEL_W'(BANK_ISSUE_LEVEL))
                    & (bank_level[1] <= BANK_LEVEL_W'(BANK_ISSUE_LEVEL));
@@ -176,10 +205,15 @@ module lsh_merge #(
   assign insert_follows = query_step & query_end & merge_next_valid & merge_next_insert;
   assign merge_advance = insert_follows ? 2'd2 : {1'b0, (query_step & query_end) | insert_step};
 
+  // Start the next query in the second pick of a last step that left it free
+  // Without this the merge needs 8 cycles for 15 candidates as for 16, and has no slack at the
+  // rate bound.
+  assign overlap = query_step & query_end & ~pick1_valid & merge_next_valid & ~merge_next_insert & (|next_ok);
+
   // Pop what each stream gave
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      take_count[k] = query_step ? (pick_count[k] | {1'b0, marker[k]}) : 2'd0;
+      take_count[k] = query_step ? (pick_count[k] | {1'b0, marker[k] | (overlap & next_pick[k])}) : 2'd0;
     end
   end
 
@@ -190,10 +224,10 @@ module lsh_merge #(
       first_pending_q <= 1'b1;
       truncated_q <= 1'b0;
     end else if (query_step) begin
-      first_pending_q <= query_end;
+      first_pending_q <= query_end & ~overlap;
       if (query_end) begin
-        stream_done_q <= '0;
-        truncated_q <= 1'b0;
+        stream_done_q <= {4{overlap & next_last}} & next_pick;
+        truncated_q <= overlap & next_last & next_truncated;
       end else begin
         stream_done_q <= stream_done_q | stream_end;
         truncated_q <= query_truncated;
@@ -205,6 +239,9 @@ module lsh_merge #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       token_first_q <= 1'b0;
+      token_clear_q <= 1'b0;
+      token_keep0_q <= 1'b0;
+      token_overlap_q <= 1'b0;
       token_valid0_q <= 1'b0;
       token_valid1_q <= 1'b0;
       token_id0_q <= '0;
@@ -215,31 +252,37 @@ module lsh_merge #(
       token_end_q <= 1'b0;
       token_truncated_q <= 1'b0;
       token_slot_q <= '0;
+      token_slot1_q <= '0;
     end else begin
       token_first_q <= query_step & first_pending_q;
+      token_clear_q <= query_step & (first_pending_q | overlap);
+      token_keep0_q <= query_step & pick0_valid & ~overlap;
+      token_overlap_q <= overlap;
       token_valid0_q <= query_step & pick0_valid;
-      token_valid1_q <= query_step & pick1_valid;
+      token_valid1_q <= query_step & (pick1_valid | overlap);
       token_id0_q <= pick0_id;
-      token_id1_q <= pick1_id;
+      token_id1_q <= overlap ? next_id : pick1_id;
       token_write_q <= insert_step | insert_follows;
       token_write_id_q <= insert_step ? merge_id : merge_next_id;
       token_write_slot_q <= insert_step ? merge_slot : merge_next_slot;
       token_end_q <= query_step & query_end;
       token_truncated_q <= query_truncated;
       token_slot_q <= merge_slot;
+      token_slot1_q <= overlap ? merge_next_slot : merge_slot;
     end
   end
 
   // Check both IDs against the map and each other
-  // The first pair of a query sees an empty map, so the previous query's bits never suppress it.
+  // The first pair of a query sees an empty map, so the previous query's bits never suppress it. A
+  // second ID that starts the next query is also first, and is never compared with the first ID.
   assign duplicate0 = ~token_first_q & seen_q[token_id0_q];
-  assign duplicate1 = (~token_first_q & seen_q[token_id1_q])
-                    | (token_valid0_q & (token_id0_q == token_id1_q));
+  assign duplicate1 = (~token_clear_q & seen_q[token_id1_q])
+                    | (token_keep0_q & (token_id0_q == token_id1_q));
 
   // Decode both IDs in two halves
   always_comb begin
     for (int j = 0; j < 32; j++) begin
-      set0_high[j] = token_valid0_q & (token_id0_q[9:5] == 5'(j));
+      set0_high[j] = token_keep0_q & (token_id0_q[9:5] == 5'(j));
       set0_low[j] = token_id0_q[4:0] == 5'(j);
       set1_high[j] = token_valid1_q & (token_id1_q[9:5] == 5'(j));
       set1_low[j] = token_id1_q[4:0] == 5'(j);
@@ -255,9 +298,10 @@ module lsh_merge #(
 
   // Clear on a query's first pair and set both IDs
   // The map has no reset. Every query's first pair masks it, and the first query after reset has
-  // one, so a value left from before the reset is never read.
+  // one, so a value left from before the reset is never read. When the second ID starts the next
+  // query, the map keeps that ID alone.
   always_ff @(posedge clk) begin
-    seen_q <= (seen_q & {1024{~token_first_q}}) | seen_set;
+    seen_q <= (seen_q & {1024{~token_clear_q}}) | seen_set;
   end
 
   // Register the unique IDs
@@ -273,6 +317,8 @@ module lsh_merge #(
       unique_end_q <= 1'b0;
       unique_truncated_q <= 1'b0;
       unique_slot_q <= '0;
+      unique_slot1_q <= '0;
+      unique_overlap_q <= 1'b0;
     end else begin
       unique0_q <= token_valid0_q & ~duplicate0;
       unique1_q <= token_valid1_q & ~duplicate1;
@@ -284,6 +330,8 @@ module lsh_merge #(
       unique_end_q <= token_end_q;
       unique_truncated_q <= token_truncated_q;
       unique_slot_q <= token_slot_q;
+      unique_slot1_q <= token_slot1_q;
+      unique_overlap_q <= token_overlap_q;
     end
   end
 
@@ -307,18 +355,18 @@ module lsh_merge #(
     assign write = unique_write_q & (unique_write_id_q[0] == 1'(b));
     assign push_count = 2'(front) + 2'(back) + 2'(write);
     assign front_entry = {1'b0, unique_id0_q, unique_slot_q};
-    assign back_entry = {1'b0, unique_id1_q, unique_slot_q};
+    assign back_entry = {1'b0, unique_id1_q, unique_slot1_q};
     assign write_entry = {1'b1, unique_write_id_q, unique_write_slot_q};
 
-    // Count this query's reads per bank
-    assign reads_total = bank_reads_q[b] + 10'(front) + 10'(back);
+    // Count this query's reads per bank, and start the next query's count with a second ID of its own
+    assign reads_total = bank_reads_q[b] + 10'(front) + 10'(back & ~unique_overlap_q);
     assign count_entry = {reads_total, unique_slot_q, unique_truncated_q};
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         bank_reads_q[b] <= '0;
       end else begin
-        bank_reads_q[b] <= unique_end_q ? 10'd0 : reads_total;
+        bank_reads_q[b] <= unique_end_q ? 10'(back & unique_overlap_q) : reads_total;
       end
     end
 

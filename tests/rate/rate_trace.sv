@@ -123,6 +123,13 @@ module rate_trace;
           for (int b = 0; b < 2; b++) slot_query[slot].level_at_end[b] = int'(exedra_lsh_tb.dut.u_merge.bank_level[b]);
           if (slot_query[slot].merge_steps > 8) long_merges++;
         end
+
+        // Count a step that also starts the next query for both
+        if (exedra_lsh_tb.dut.u_merge.overlap) begin
+          slot = int'(exedra_lsh_tb.dut.u_merge.merge_next_slot);
+          slot_query[slot].merge_start = cycle;
+          slot_query[slot].merge_steps = 1;
+        end
       end else if (exedra_lsh_tb.dut.u_merge.insert_step) begin
         merge_insert_cycles++;
       end else if (!exedra_lsh_tb.dut.u_merge.merge_valid) begin
