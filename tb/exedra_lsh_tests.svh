@@ -490,6 +490,15 @@
         send_insert(256 * group + n, desc_with_keys(random_desc(), keys));
       end
       drain();
+
+      // Send each query alone, then all back to back
+      // Alone, the merge meets each ID first in its first pick slot. Back to back, each query starts in
+      // the last merge cycle of the one before, so the merge meets the ID first in its second pick slot.
+      for (int n = 0; n < 256; n++) begin
+        send_query(flip_free_bits(model.store[256 * group + n], 1 + random_below(6)));
+        wait_sent();
+        clock_cycles(6);
+      end
       for (int n = 0; n < 256; n++) send_query(flip_free_bits(model.store[256 * group + n], 1 + random_below(6)));
       drain();
     end
