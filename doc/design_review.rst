@@ -10,8 +10,9 @@ Rows 20 to 24 come from a second review of the same kind, made on the revised
 plan. Row 25 was found in the RTL and changed the partition's ports. Rows 26
 to 29 were found in the top's first runs through the clock tree and global
 routing, and changed the floorplan, the reset distribution and the partition's
-outline. Every later change to the architecture gets the same review. No
-requirement was eased.
+outline. Row 31 was found after RTL freeze in the bench's rate figure and
+changed the top's merge. Every later change to the architecture gets the same
+review. No requirement was eased.
 
 A serious fault breaks a requirement or loses data. A minor fault is a gap in
 the plan with a local fix. Every fix below is part of the Exedra-LSH
@@ -305,3 +306,23 @@ plusargs.
        global route ends with no overflow after 5 extra iterations.
      - the top's global route (see the runs record); the bench and
        ``make latency`` pass
+   * - 31
+     - In the workload's full-load phases the merge takes exactly 8 cycles
+       for every query, for 15 candidates as for 16, and is busy in every
+       cycle of the measuring window. Each acceptance waits for a store slot,
+       which a query frees when its record is pushed, and that comes later
+       when its last reads wait in the bank queues. The mean interval
+       then reads 8 plus the difference of those waits at the window's ends:
+       8.002 at seed 1 (the query admitting the window's last one waited a
+       cycle longer in bank 1's queue than the one admitting its first), and
+       7.997 to 8.003 over seeds 1 to 10.
+     - serious
+     - A query's last merge cycle also takes the next query's first ID when
+       its second pick is free, the next request is a query and a queue that
+       finished earlier holds that ID. The ID reads the seen map as clear,
+       the map keeps it alone, and it counts toward the next query. The
+       change is in ``lsh_merge`` alone, so the partition is unchanged.
+     - ``+test=rate`` (merge at its limit, bank load moved to the end of each
+       query halfway through) reads 8.024 before the change and 7.530 after;
+       ``+test=workload`` reads 7.743 to 7.784 over seeds 1 to 10;
+       ``make rate-trace`` shows the merge's cycles for each query

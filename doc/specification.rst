@@ -130,15 +130,26 @@ query gives at least one beat from each partition, which tells the top when a
 partition has finished with it. Inserts give no beat.
 
 The merge takes up to two IDs a cycle from the heads of the four candidate
-queues, in any combination, and finishes one query before it starts the next.
-Each queue is deep enough to hold the next query's beats while the current
-query is merged. Both IDs are checked and set in a 1,024-bit seen map in the
-same cycle and are also compared with each other. In a query's first merge
-cycle the map reads as clear, and the clear of the previous query's bits takes
-effect in that cycle. No cycle is lost, and an ID of the previous query is
-not dropped from the next. A unique ID goes to the queue of bank ``id[0]``.
-When a query has been merged, the number of unique IDs each bank received
-(which can be 0) goes into that bank's count queue.
+queues, in any combination, and merges every ID of one query before any ID of
+the next. Each queue is deep enough to hold the next query's beats while the
+current query is merged. Both IDs are checked and set in a 1,024-bit seen map
+in the same cycle and are also compared with each other. In a query's first
+merge cycle the map reads as clear, and the clear of the previous query's bits
+takes effect in that cycle. No cycle is lost, and an ID of the previous query
+is not dropped from the next. A unique ID goes to the queue of bank ``id[0]``,
+tagged with its query's request store slot. When a query has been merged, the
+number of unique IDs each bank received (which can be 0) goes into that
+bank's count queue.
+
+A query's last merge cycle also takes the next query's first ID when three
+conditions hold: the last cycle takes only one ID of its own, the next request
+in the store is a query, and a queue that finished the current query in an
+earlier cycle already holds an ID of the next one (the lowest such queue is
+taken). That ID is the next query's first and reads the map as clear. It is
+not compared with the other ID of the cycle, the map afterwards holds it
+alone, and it counts toward the next query's bank count. This is needed for
+the rate, because without it a query of 15 candidates takes as many merge
+cycles as one of 16.
 
 Inserts pass the broadcast stage at once. The merge follows the request
 store's order, and when it reaches an insert it queues a write of the insert's
@@ -202,6 +213,20 @@ cycle) and so is each distance unit (eight reads). The workload run of the
 testbench mixes one insert into every four requests and prints
 ``FIGURE query_interval_cycles N``, the mean number of cycles between accepted
 queries in the steady state. The top's sign-off holds this figure to at most 8.
+
+Once the request store is full, a query is accepted one cycle after a store
+slot is freed, and a slot is freed only when the oldest request in the store
+is complete. A query is complete when its record is pushed, which happens
+later when its last reads wait in the bank queues. A stream in which every query has
+exactly 16 candidates keeps the merge at exactly 8 cycles a query, and its
+mean interval over a window then differs from 8 by the difference of those
+waits at the window's two ends, divided by the number of intervals. The
+workload's heavy phases draw 15 or 16 candidates a query, and the queries with
+15 share their last merge cycle with the next query, so the merge keeps slack
+and the figure stays below 8. ``+test=rate`` sends queries of 15 candidates,
+for which the merge is the busiest unit, moves the bank load to the end of
+each query halfway through the stream, and requires a mean of at most 8
+cycles.
 
 
 Partition tables

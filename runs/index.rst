@@ -182,3 +182,13 @@ read.
      - n/a
      - n/a
      - n/a
+   * - `Query interval at the rate bound <query_interval.rst>`_
+     - top
+     - 88e9771, a64f012
+     - RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

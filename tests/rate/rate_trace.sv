@@ -25,6 +25,7 @@ module rate_trace;
     longint merge_start;
     longint merge_end;
     int     merge_steps;
+    int     merge_shared;
     int     reads[2];
     longint first_read[2];
     longint last_read[2];
@@ -59,8 +60,9 @@ module rate_trace;
   function automatic string query_text(query_t q);
     string released;
     released = q.admitted_number < 0 ? "an insert" : $sformatf("query %0d", q.admitted_number);
-    return {$sformatf("query %0d tag %04h accept %0d after release %0d of %s merge %0d-%0d steps %0d ",
-                      q.number, q.tag, q.accept, q.admitted_by, released, q.merge_start, q.merge_end, q.merge_steps),
+    return {$sformatf("query %0d tag %04h accept %0d after release %0d of %s merge %0d-%0d steps %0d shared %0d ",
+                      q.number, q.tag, q.accept, q.admitted_by, released, q.merge_start, q.merge_end, q.merge_steps,
+                      q.merge_shared),
             $sformatf("bank0 %0d reads %0d-%0d level %0d bank1 %0d reads %0d-%0d level %0d done %0d",
                       q.reads[0], q.first_read[0], q.last_read[0], q.level_at_end[0],
                       q.reads[1], q.first_read[1], q.last_read[1], q.level_at_end[1], q.done)};
@@ -121,14 +123,15 @@ module rate_trace;
         if (exedra_lsh_tb.dut.u_merge.query_end) begin
           slot_query[slot].merge_end = cycle;
           for (int b = 0; b < 2; b++) slot_query[slot].level_at_end[b] = int'(exedra_lsh_tb.dut.u_merge.bank_level[b]);
-          if (slot_query[slot].merge_steps > 8) long_merges++;
         end
 
-        // Count a step that also starts the next query for both
+        // Count a step that also starts the next query for both, as half a step each
         if (exedra_lsh_tb.dut.u_merge.overlap) begin
+          slot_query[slot].merge_shared++;
           slot = int'(exedra_lsh_tb.dut.u_merge.merge_next_slot);
           slot_query[slot].merge_start = cycle;
           slot_query[slot].merge_steps = 1;
+          slot_query[slot].merge_shared = 1;
         end
       end else if (exedra_lsh_tb.dut.u_merge.insert_step) begin
         merge_insert_cycles++;
@@ -156,6 +159,7 @@ module rate_trace;
         int slot;
         slot = int'(exedra_lsh_tb.dut.query_done_slot);
         slot_query[slot].done = cycle;
+        if (2 * slot_query[slot].merge_steps - slot_query[slot].merge_shared > 16) long_merges++;
         $display("RATE %s", query_text(slot_query[slot]));
       end
 
@@ -184,7 +188,7 @@ module rate_trace;
       $display("RATE window %0d: %0d queries over %0d cycles, first query %0d accepted at %0d, last query %0d accepted at %0d",
                window_number, window_count, window_last - window_first, window_first_query, window_first,
                window_last_query, window_last);
-      $display("RATE window %0d: merge on a query %0d cycles, on an insert %0d, idle with no request %0d, with no bank room %0d, with no candidate %0d; %0d queries merged in more than 8 cycles",
+      $display("RATE window %0d: merge on a query %0d cycles, on an insert %0d, idle with no request %0d, with no bank room %0d, with no candidate %0d; %0d queries completed in it took more than 8 merge cycles, a shared cycle counting half",
                window_number, snapshot_last[0] - snapshot_first[0], snapshot_last[1] - snapshot_first[1],
                snapshot_last[2] - snapshot_first[2], snapshot_last[3] - snapshot_first[3],
                snapshot_last[4] - snapshot_first[4], snapshot_last[5] - snapshot_first[5]);

@@ -1,0 +1,74 @@
+Query interval at the rate bound
+================================
+
+The workload's ``FIGURE query_interval_cycles`` read 8.002 at seed 1 on the
+frozen RTL, and 7.997 to 8.003 over seeds 1 to 10, against the
+specification's bound of 8. The pacing trace (``make rate-trace``, sources
+a175dba with the frozen RTL) follows every query through acceptance, the
+merge, the bank queues and its record. In the full-load phase at seed 1 the
+merge worked on a query in every cycle of the window and took exactly 8
+cycles for each of its 634 queries, for 15 candidates as for 16:
+
+.. code-block:: text
+
+   RATE window 2: 576 queries over 4601 cycles, first query 1357 accepted at 10222, last query 1932 accepted at 14823
+   RATE window 2: merge on a query 4601 cycles, on an insert 0, idle with no request 0, with no bank room 0, with no candidate 0; 0 queries merged in more than 8 cycles
+
+No query took a ninth merge cycle. The request store was full, so each query
+was accepted one cycle after a store slot was freed, and the slot was freed
+one cycle after the record of the oldest query in the store was pushed. The
+first and last queries of the window were admitted by queries 1349 and 1924,
+whose merges lie exactly 4,600 cycles apart:
+
+.. code-block:: text
+
+   RATE query 1349 tag 4816 accept 10157 after release 10156 of query 1341 merge 10200-10207 steps 8 bank0 6 reads 10204-10209 level 1 bank1 8 reads 10203-10211 level 1 done 10220
+   RATE query 1924 tag 6ed6 accept 14758 after release 14757 of query 1916 merge 14800-14807 steps 8 bank0 6 reads 14804-14809 level 3 bank1 7 reads 14806-14812 level 1 done 14821
+
+Query 1924's last read left bank 1's queue 5 cycles after its last merge
+cycle, one cycle later than query 1349's, because its seven bank-1 reads came
+late in its merge and ran back to back (14806 to 14812). Its record, and so
+the slot, came one cycle later, and the window spans 4,601 cycles for 575
+intervals. With the merge at its limit, the figure
+is 8 plus that difference at the window's two ends divided by the number of
+intervals, and the random bank load moves it either way.
+
+The cause is that the merge had no slack. A query with an odd number of
+candidates left the second pick of its last merge cycle empty. The fix lets
+that cycle take the next query's first ID (design review row 31). The change
+is confined to ``lsh_merge``. ``+test=rate`` repeats the case on purpose: 48
+queries that pair an even and an odd ID in every merge cycle, then 48 whose
+even IDs come last, so that the records of the second kind come 2 cycles
+later after the merge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Run
+     - Frozen RTL (88e9771)
+     - With the fix (a64f012)
+   * - ``+test=rate +seed=12``, mean interval
+     - 8.024, fails
+     - 7.530
+   * - ``+test=workload +seed=1``, ``query_interval_cycles``
+     - 8.002
+     - 7.762
+   * - ``+test=workload``, seeds 1 to 10
+     - 7.997 to 8.003
+     - 7.743 to 7.784
+   * - full-load phase at seed 1 (``query_interval_full_cycles``)
+     - 8.002
+     - 7.685
+
+The frozen-RTL figures for the rate test and seed 1 come from ``signoff run
+signoff/exedra_lsh.toml --only bench``, and those for seeds 2 to 10 from a
+Verilator build of the same bench. The figures with the fix come from the
+bench built by ``make rate-trace`` for every seed, and agree with the
+``signoff`` bench at seed 1 and for the rate test.
+
+A stream in which every query has exactly 16 candidates still keeps the merge
+at 8 cycles a query, and its figure again depends on the window's ends. The
+bench's workload draws 15 or 16 candidates in its heavy phases and has no such
+stream. The top's netlists and layout predate the change, so neither the
+gate-level bench nor the top's equivalence has run with it.

@@ -19,7 +19,10 @@ APB and scan pins sit on the south edge at the south-west corner.
 The RTL is frozen at commit ccf2a0d, and the outline is fixed at 3,526.08 x
 2,203.74 um (7.771 mm², 1.600:1), derived from the measured partition, the
 320 um central band and the power ring's margin (see the specification,
-*Outline*).
+*Outline*). One change came after the freeze: the top's merge now starts the
+next query in a query's last merge cycle when its second pick is free (design
+review row 31). It is confined to `lsh_merge`, so the partition's RTL and
+layout are unchanged, but the routed top and its netlists predate it.
 
 Both levels are routed to GDS at full size at 115 MHz, with scan at both
 levels. The partition is signed off: a whole `signoff` run in both modes on
@@ -46,11 +49,11 @@ from `signoff` are signed off; top figures are not.
 | Partition starting utilization | 52% | 52.0% on the snapped core of 913.44 x 914.76 um | `make lsh_table-check-floorplan` (8b2158d) |
 | Outline | 1.6:1, never grows | 3,526.08 x 2,203.74 um (1.600), fixed | *Top through the clock tree* |
 | Plain channel between partitions | at most 60 um | 39.84 um | `make check-channels` (a8cd5df) |
-| Query accepted to first candidate at the merge | at most 8 cycles | 7 cycles idle and in the workload | `make latency` in CI (ccf2a0d) |
-| Query interval, sustained workload | at most 8 cycles | 8.002 (open, see below) | bench `+test=workload +seed=1` in CI (ccf2a0d) |
-| Testbench | every run passes | 11 of 11 runs, 15 of 15 bench items, on the RTL and the top's netlists | `signoff --only bench`, `gatesim` (ccf2a0d) |
-| Coverage | 90% of lines and branches | top 100% and 99.1%, partition 100% and 100% | `signoff --only coverage` (ccf2a0d) |
-| Mutants | 85% of 30, 70% of 20 | top 27 of 30 and 19 of 20; partition 27 of 30 and 19 of 20; every survivor argued in *Surviving mutants* | `signoff --only mutants` (ccf2a0d) |
+| Query accepted to first candidate at the merge | at most 8 cycles | 7 cycles idle and in the workload | `make latency` in CI (a64f012) |
+| Query interval, sustained workload | at most 8 cycles | 7.762 at seed 1, 7.743 to 7.784 over seeds 1 to 10 (8.002 before row 31) | bench `+test=workload` on the RTL (a64f012) |
+| Testbench | every run passes | 12 of 12 runs, 16 of 16 bench items, on the RTL; 11 of 11 runs on the top's netlists of the frozen RTL | `signoff --only bench` (a64f012); `gatesim` (ccf2a0d) |
+| Coverage | 90% of lines and branches | top 100% and 99.1%, partition 100% and 100% | `signoff --only coverage` (a64f012) |
+| Mutants | 85% of 30, 70% of 20 | top 27 of 30 and 19 of 20; partition 27 of 30 and 19 of 20; every survivor argued in *Surviving mutants* | `signoff --only mutants` (a64f012) |
 | Layout | DRC, LVS, antennas clean | partition DRC 0, LVS and antennas pass; top DRC, LVS, antennas and routing pass with the partitions and store macros as black boxes | *Partition post-route repair*; whole top `signoff` run (ccf2a0d) |
 | Insertion delay, skew | 5.1 ns, 0.7 ns | top 5.272 ns and 2.367 ns across both levels at the slow corner in func, routed; 8.520 ns at the APB flops in shift; partition alone 1.58 ns and 0.54 ns | `make clock-tree-report` on the routed top (ccf2a0d) |
 | Clock-pin slew | 150 ps at typical (sign-off) | partition passes | *Partition post-route repair* (2d2fd54) |
@@ -85,9 +88,14 @@ from `signoff` are signed off; top figures are not.
 - The top scan shift simulation's capture check finds no changed flop in
   one partition copy's first chain (`u_table2`, chain 8) after two capture
   cycles; every chain shifts intact. The cause is not analysed.
-- The query interval reads 8.002 cycles against a bound of 8.0. The merge runs
-  exactly 8 cycles a query at 16 candidates, so the figure sits on the bound
-  and the ends of the measuring window move it by a cycle.
+- The top's netlists and layout predate the merge change of design review
+  row 31, so the figures above from the routed top, its gate-level bench and
+  its equivalence are of the frozen RTL. The top must be synthesized and
+  routed again with the change.
+- A stream in which every query has exactly 16 candidates still keeps the
+  merge at exactly 8 cycles a query, so its mean interval can read a few
+  thousandths over 8 (see the specification, *Sustained rate*). The
+  workload's heavy phases draw 15 or 16 candidates.
 - `signoff`'s `record` check needs a row in `runs/signoff.csv` from a whole
   run with `--record`, which is written once a level passes; the top has none.
 - The whole top run failed its `levels` check because the partition's own
@@ -95,7 +103,9 @@ from `signoff` are signed off; top figures are not.
   design description also lists changed), and its `crossings` check on
   `scan_in` into the partitions, whose `static` entry was added afterwards
   (`signoff --only crossings` on the same layout then passes). The
-  partition's whole run on the frozen sources has since passed.
+  partition's whole run on the frozen sources has since passed, but the merge
+  change of row 31 touches files that the partition's bench reads, so that
+  run must be repeated (with no new layout).
 - Every open item stands in `signoff/pending` with its figure.
 
 ## Using the repository
@@ -109,6 +119,7 @@ which is the project's sign-off.
 |---|---|
 | `make test` | the landing checks: `signoff` lock, design, bench, mutants and coverage on both levels, the latency check, the four-state reset check, the self-test of the layout checks, the partition through placement with its placement and floorplan checks, and `signoff --early` on both levels |
 | `make latency` | the latency check at the merge input registers |
+| `make rate-trace` | a bench run (`RATE_ARGS`, the workload at seed 1 by default) with each query's acceptance, merge cycles, bank reads and record, and the merge's busy cycles in each measuring window |
 | `make lsh_table-place`, `-cts`, `-grt`, `-route`, `-final`, `-eco` | the partition flow up to a stage, and its post-route repair |
 | `make exedra_lsh-place`, `-cts`, `-grt`, `-route`, `-final`, `-eco` | the top flow up to a stage, and its post-route repair |
 | `make exedra_lsh-top-gds` | the top's GDS with empty partition cells, beside the assembled GDS (`6_final.gds`) |
