@@ -16,10 +16,11 @@ set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 2.31E-04
 set_layer_rc -layer TopMetal1 -resistance 1.28E-05 -capacitance 1.43E-04
 
 # Set the wire figures used before global routing
-# Signal wires take the fitted mean over all routed length, and clock wires are raised by the
-# same ratio to the platform's figures.
+# Signal wires take the fitted mean over all routed length. Clock wires take Metal5's figures,
+# because the long clock nets are the trunk's, which routes on Metal5 and TopMetal1, and the
+# platform's 2.49 ohm/um, which is near Metal2's, is over three times Metal5's.
 set_wire_rc -signal -resistance 2.07259E-03 -capacitance 2.10E-04
-set_wire_rc -clock -resistance 2.48603E-03 -capacitance 1.76E-04
+set_wire_rc -clock -resistance 6.84051E-04 -capacitance 2.31E-04
 
 # Set the cut resistances
 foreach via {Via1 Via2 Via3 Via4} {

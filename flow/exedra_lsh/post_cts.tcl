@@ -11,7 +11,7 @@ estimate_parasitics -placement
 # Balance the taps of the trunk
 # Each tap's sinks are found by walking its tree down to clock pins, and a partition's clock pin
 # counts with the partition's mean latency from its view. Pad buffers in front of every tap then
-# bring its mean sink arrival to that of the latest tap. Two passes take up the load that the
+# bring its mean sink arrival to that of the latest tap. Further passes take up the load that the
 # first pass's pads add to the trunk.
 set block [ord::get_db_block]
 set pad_master [[ord::get_db] findMaster sg13g2_buf_2]
@@ -55,7 +55,7 @@ proc tap_arrival {driver} {
             continue
         }
         set inst [$iterm getInst]
-        if {[[$inst getMaster] isBlock]} {
+        if {[[$inst getMaster] getName] eq "lsh_table"} {
             set arrival [expr {$arrival + $::partition_latency}]
         }
         if {[string match u_apb_slave.* [$inst getName]]} {
@@ -77,7 +77,7 @@ proc block_inst {name} {
     return [[ord::get_db_block] findInst $name]
 }
 
-foreach pass {1 2} {
+foreach pass {1 2 3} {
     estimate_parasitics -placement
     set arrivals [dict create]
     foreach tap $::clock_taps {
@@ -128,36 +128,44 @@ repair_timing_helper
 
 # Take out chains of rebuffers and repair again
 # The repair can string dozens of single-load rebuffer cells one after another on a path and then
-# stop there, which cost the merge 3.5 ns. Every rebuffer whose only load is another rebuffer, or
-# whose driver is one, goes, and the paths are repaired afresh.
-set chained {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match rebuffer* [$inst getName]]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+# stop there, which cost the merge 3.5 ns, and a second full repair strung a new chain of 26 on
+# the merge's loop. Every rebuffer whose only load is another rebuffer, or whose driver is one,
+# goes. Setup is then repaired without new buffers, and hold on its own.
+proc chained_rebuffers {} {
+    set chained {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match rebuffer* [$inst getName]]} {
             continue
         }
-        set others {}
-        foreach other [$net getITerms] {
-            if {[$other getInst] ne $inst} {
-                lappend others $other
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set others {}
+            foreach other [$net getITerms] {
+                if {[$other getInst] ne $inst} {
+                    lappend others $other
+                }
+            }
+            if {[llength $others] == 1 && [string match rebuffer* [[[lindex $others 0] getInst] getName]]} {
+                lappend chained [$inst getName]
+                break
             }
         }
-        if {[llength $others] == 1 && [string match rebuffer* [[[lindex $others 0] getInst] getName]]} {
-            lappend chained [$inst getName]
-            break
-        }
     }
+    return $chained
 }
+
+set chained [chained_rebuffers]
 puts "post_cts: [llength $chained] chained rebuffers"
 if {[llength $chained] > 0} {
     remove_buffers {*}$chained
     estimate_parasitics -placement
-    repair_timing_helper
+    repair_timing -setup -skip_buffering -setup_margin 0 -repair_tns 100 -verbose
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 }
+puts "post_cts: [llength [chained_rebuffers]] chained rebuffers left"
 
 # Legalize the repair buffers
 detailed_placement
