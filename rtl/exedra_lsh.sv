@@ -79,15 +79,6 @@ module exedra_lsh (
   logic                   store_room;
   logic                   store_room_next;
   logic                   store_empty;
-  logic                   merge_valid;
-  logic                   merge_insert;
-  logic [9:0]             merge_id;
-  logic [SLOT_W-1:0]      merge_slot;
-  logic                   merge_next_valid;
-  logic                   merge_next_insert;
-  logic [9:0]             merge_next_id;
-  logic [SLOT_W-1:0]      merge_next_slot;
-  logic [1:0]             merge_advance;
 
   logic [3:0]             cand_valid;
   logic [3:0][9:0]        cand_id0;
@@ -281,19 +272,9 @@ module exedra_lsh (
     .write             (move),
     .write_desc        (req_desc),
     .write_tag         (ingress_tag),
-    .write_insert      (ingress_insert),
     .room              (store_room),
     .room_next         (store_room_next),
     .empty             (store_empty),
-    .merge_valid       (merge_valid),
-    .merge_insert      (merge_insert),
-    .merge_id          (merge_id),
-    .merge_slot        (merge_slot),
-    .merge_next_valid  (merge_next_valid),
-    .merge_next_insert (merge_next_insert),
-    .merge_next_id     (merge_next_id),
-    .merge_next_slot   (merge_next_slot),
-    .merge_advance     (merge_advance),
     .store_rd_select   (store_rd_select),
     .store_rd_desc     (store_rd_desc),
     .select_slot       (select_slot),
@@ -462,15 +443,9 @@ module exedra_lsh (
     .second_last       (second_last),
     .second_truncated  (second_truncated),
     .take_count        (take_count),
-    .merge_valid       (merge_valid),
-    .merge_insert      (merge_insert),
-    .merge_id          (merge_id),
-    .merge_slot        (merge_slot),
-    .merge_next_valid  (merge_next_valid),
-    .merge_next_insert (merge_next_insert),
-    .merge_next_id     (merge_next_id),
-    .merge_next_slot   (merge_next_slot),
-    .merge_advance     (merge_advance),
+    .request_write     (move),
+    .request_insert    (req_insert),
+    .request_id        (req_id),
     .bank_valid        (bank_valid),
     .bank_ready        (bank_ready),
     .bank_write        (bank_write),

@@ -19,15 +19,9 @@ module lsh_merge #(
   input  logic [3:0]             second_truncated,
   output logic [3:0][1:0]        take_count,
 
-  input  logic                   merge_valid,
-  input  logic                   merge_insert,
-  input  logic [9:0]             merge_id,
-  input  logic [SLOT_W-1:0]      merge_slot,
-  input  logic                   merge_next_valid,
-  input  logic                   merge_next_insert,
-  input  logic [9:0]             merge_next_id,
-  input  logic [SLOT_W-1:0]      merge_next_slot,
-  output logic [1:0]             merge_advance,
+  input  logic                   request_write,
+  input  logic                   request_insert,
+  input  logic [9:0]             request_id,
 
   output logic [1:0]             bank_valid,
   input  logic [1:0]             bank_ready,
@@ -50,6 +44,22 @@ module lsh_merge #(
 
   // Two tokens in flight plus the one being issued may each push three entries.
   localparam int BANK_ISSUE_LEVEL = BANK_DEPTH - 9;
+
+  logic                   request_write_q;
+  logic [STORE_DEPTH-1:0] kind_q;
+  logic [9:0]             request_id_q [STORE_DEPTH];
+  logic [SLOT_W-1:0]      request_ptr_q;
+  logic [SLOT_W-1:0]      merge_ptr_q;
+  logic [SLOT_W:0]        unmerged_q;
+  logic                   merge_valid;
+  logic                   merge_insert;
+  logic [9:0]             merge_id;
+  logic [SLOT_W-1:0]      merge_slot;
+  logic                   merge_next_valid;
+  logic                   merge_next_insert;
+  logic [9:0]             merge_next_id;
+  logic [SLOT_W-1:0]      merge_next_slot;
+  logic [1:0]             merge_advance;
 
   logic [3:0]        stream_done_q;
   logic              first_pending_q;
@@ -119,6 +129,45 @@ module lsh_merge #(
   logic [1:0][9:0]               bank_reads_q;
   logic [1:0][BANK_LEVEL_W-1:0]  bank_level;
   logic [1:0][COUNT_LEVEL_W-1:0] count_level;
+
+  // Step a store slot around the ring
+  function automatic logic [SLOT_W-1:0] step(input logic [SLOT_W-1:0] slot);
+    return (slot == SLOT_W'(STORE_DEPTH - 1)) ? '0 : slot + 1'b1;
+  endfunction
+
+  // Copy each request's kind and map ID by store slot
+  // The copy is written from the broadcast register one cycle after the store's own entry, and
+  // the merge reads its order from it, so that no path of the merge's loop reaches the store.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_write_q <= 1'b0;
+      request_ptr_q <= '0;
+      kind_q <= '0;
+    end else begin
+      request_write_q <= request_write;
+      if (request_write_q) begin
+        request_ptr_q <= step(request_ptr_q);
+        kind_q[request_ptr_q] <= request_insert;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request_write_q) begin
+      request_id_q[request_ptr_q] <= request_id;
+    end
+  end
+
+  // Show the request to merge and the one after it
+  assign merge_valid = unmerged_q != '0;
+  assign merge_insert = kind_q[merge_ptr_q];
+  assign merge_id = request_id_q[merge_ptr_q];
+  assign merge_slot = merge_ptr_q;
+
+  assign merge_next_slot = step(merge_ptr_q);
+  assign merge_next_valid = unmerged_q > (SLOT_W + 1)'(1);
+  assign merge_next_insert = kind_q[merge_next_slot];
+  assign merge_next_id = request_id_q[merge_next_slot];
 
   // Find what each stream offers to the current query
   always_comb begin
@@ -204,6 +253,21 @@ module lsh_merge #(
   // earlier read and ahead of every later one.
   assign insert_follows = query_step & query_end & merge_next_valid & merge_next_insert;
   assign merge_advance = insert_follows ? 2'd2 : {1'b0, (query_step & query_end) | insert_step};
+
+  // Move past merged requests
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      merge_ptr_q <= '0;
+      unmerged_q <= '0;
+    end else begin
+      if (merge_advance == 2'd1) begin
+        merge_ptr_q <= merge_next_slot;
+      end else if (merge_advance == 2'd2) begin
+        merge_ptr_q <= step(merge_next_slot);
+      end
+      unmerged_q <= unmerged_q + (SLOT_W + 1)'(request_write_q) - (SLOT_W + 1)'(merge_advance);
+    end
+  end
 
   // Start the next query in the second pick of a last step that left it free
   // Without this the merge needs 8 cycles for 15 candidates as for 16, and has no slack at the

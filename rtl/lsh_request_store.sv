@@ -11,20 +11,9 @@ module lsh_request_store #(
   input  logic                     write,
   input  logic [255:0]             write_desc,
   input  logic [15:0]              write_tag,
-  input  logic                     write_insert,
   output logic                     room,
   output logic                     room_next,
   output logic                     empty,
-
-  output logic                     merge_valid,
-  output logic                     merge_insert,
-  output logic [9:0]               merge_id,
-  output logic [SLOT_W-1:0]        merge_slot,
-  output logic                     merge_next_valid,
-  output logic                     merge_next_insert,
-  output logic [9:0]               merge_next_id,
-  output logic [SLOT_W-1:0]        merge_next_slot,
-  input  logic [1:0]               merge_advance,
 
   input  logic [1:0][(1<<SLOT_W)-1:0] store_rd_select,
   output logic [1:0][255:0]        store_rd_desc,
@@ -41,14 +30,10 @@ module lsh_request_store #(
 
   logic [255:0]       desc_entry [DEPTH];
   logic [15:0]        tag_entry [DEPTH];
-  logic [DEPTH-1:0]   insert_q;
   logic [DEPTH-1:0]   done_q;
   logic [SLOT_W-1:0]  write_ptr_q;
-  logic [SLOT_W-1:0]  merge_ptr_q;
-  logic [SLOT_W-1:0]  merge_next_ptr;
   logic [SLOT_W-1:0]  free_ptr_q;
   logic [COUNT_W-1:0] used_q;
-  logic [COUNT_W-1:0] unmerged_q;
   logic [COUNT_W-1:0] used_next;
   logic               release_head;
   logic [DEPTH-1:0]   entry_write;
@@ -125,16 +110,12 @@ module lsh_request_store #(
   // Free the oldest entry once it is done
   assign release_head = done_q[free_ptr_q];
 
-  // Keep kind and completion per entry
+  // Keep completion per entry
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      insert_q <= '0;
       done_q <= '0;
     end else begin
       for (int e = 0; e < DEPTH; e++) begin
-        if (entry_write[e]) begin
-          insert_q[e] <= write_insert;
-        end
         if (release_head && free_ptr_q == SLOT_W'(e)) begin
           done_q[e] <= 1'b0;
         end else if (entry_done[e]) begin
@@ -144,49 +125,29 @@ module lsh_request_store #(
     end
   end
 
-  // Move the write, merge and free pointers
+  // Move the write and free pointers
   assign used_next = used_q + COUNT_W'(write) - COUNT_W'(release_head);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_ptr_q <= '0;
-      merge_ptr_q <= '0;
       free_ptr_q <= '0;
       used_q <= '0;
-      unmerged_q <= '0;
     end else begin
       if (write) begin
         write_ptr_q <= step(write_ptr_q);
-      end
-      if (merge_advance == 2'd1) begin
-        merge_ptr_q <= merge_next_ptr;
-      end else if (merge_advance == 2'd2) begin
-        merge_ptr_q <= step(merge_next_ptr);
       end
       if (release_head) begin
         free_ptr_q <= step(free_ptr_q);
       end
       used_q <= used_next;
-      unmerged_q <= unmerged_q + COUNT_W'(write) - COUNT_W'(merge_advance);
     end
   end
 
-  // Report room and the merge position
+  // Report room
   assign room = used_q != COUNT_W'(DEPTH);
   assign room_next = used_next != COUNT_W'(DEPTH);
   assign empty = used_q == '0;
-
-  assign merge_valid = unmerged_q != '0;
-  assign merge_insert = insert_q[merge_ptr_q];
-  assign merge_id = tag_entry[merge_ptr_q][9:0];
-  assign merge_slot = merge_ptr_q;
-
-  // Show the request after it
-  assign merge_next_ptr = step(merge_ptr_q);
-  assign merge_next_valid = unmerged_q > COUNT_W'(1);
-  assign merge_next_insert = insert_q[merge_next_ptr];
-  assign merge_next_id = tag_entry[merge_next_ptr][9:0];
-  assign merge_next_slot = merge_next_ptr;
 
   // Read the descriptors by their select lines
   for (genvar b = 0; b < 2; b++) begin : g_read

@@ -76,14 +76,14 @@ module latency_tb;
   );
 
   // Beats written into each stream's merge input queue
-  // The queue's FIFO loads its entry registers exactly when in_count is nonzero.
+  // The queue loads its entry or head registers exactly when arrive_count is nonzero.
   logic [3:0] beat_written;
   logic [3:0] beat_last;
 
-  assign beat_written[0] = dut.g_stream[0].u_cand_queue.u_fifo.in_count != 2'd0;
-  assign beat_written[1] = dut.g_stream[1].u_cand_queue.u_fifo.in_count != 2'd0;
-  assign beat_written[2] = dut.g_stream[2].u_cand_queue.u_fifo.in_count != 2'd0;
-  assign beat_written[3] = dut.g_stream[3].u_cand_queue.u_fifo.in_count != 2'd0;
+  assign beat_written[0] = dut.g_stream[0].u_cand_queue.arrive_count != 2'd0;
+  assign beat_written[1] = dut.g_stream[1].u_cand_queue.arrive_count != 2'd0;
+  assign beat_written[2] = dut.g_stream[2].u_cand_queue.arrive_count != 2'd0;
+  assign beat_written[3] = dut.g_stream[3].u_cand_queue.arrive_count != 2'd0;
   assign beat_last[0] = dut.g_stream[0].u_cand_queue.cand_last;
   assign beat_last[1] = dut.g_stream[1].u_cand_queue.cand_last;
   assign beat_last[2] = dut.g_stream[2].u_cand_queue.cand_last;
