@@ -112,7 +112,7 @@ module four_state_tb;
       check(16, "result_ready", dut.result_ready);
       check(17, "ingress_valid", dut.ingress_valid);
       check(18, "broadcast_busy", dut.broadcast_busy);
-      check(19, "merge_valid", dut.merge_valid);
+      check(19, "merge_valid", dut.u_merge.merge_valid);
       check(20, "insert_done", dut.insert_done);
       check(21, "query_done", dut.query_done);
       check(22, "cfg_clear", dut.cfg_clear);
