@@ -72,6 +72,12 @@ module lsh_merge #(
   logic              pick1_valid;
   logic [9:0]        pick0_id;
   logic [9:0]        pick1_id;
+  logic [3:0]        none_before;
+  logic [3:0]        one_before;
+  logic [3:0]        take_one;
+  logic [3:0]        take_two;
+  logic [3:0]        first_pick;
+  logic [3:0]        second_pick;
   logic [3:0][1:0]   pick_count;
   logic [3:0]        stream_end;
   logic [3:0]        stream_end_truncated;
@@ -178,46 +184,50 @@ module lsh_merge #(
     end
   end
 
-  // Pick up to two IDs, lowest stream first
+  // Count what the lower streams offer, up to two
+  // Every pick is a flat sum of products of these counts, not a chain through the streams, because
+  // the picks sit at the start of the merge's single-cycle loop.
   always_comb begin
-    pick0_valid = 1'b0;
-    pick1_valid = 1'b0;
-    pick0_id = '0;
-    pick1_id = '0;
     for (int k = 0; k < 4; k++) begin
-      pick_count[k] = 2'd0;
-      if (head_ok[k] && !pick1_valid) begin
-        if (!pick0_valid) begin
-          pick0_valid = 1'b1;
-          pick0_id = head_id[k];
-          pick_count[k] = 2'd1;
-          if (second_ok[k]) begin
-            pick1_valid = 1'b1;
-            pick1_id = second_id[k];
-            pick_count[k] = 2'd2;
-          end
-        end else begin
-          pick1_valid = 1'b1;
-          pick1_id = head_id[k];
-          pick_count[k] = 2'd1;
-        end
+      none_before[k] = 1'b1;
+      one_before[k] = 1'b0;
+      for (int j = 0; j < k; j++) begin
+        one_before[k] = (one_before[k] & ~head_ok[j]) | (none_before[k] & head_ok[j] & ~second_ok[j]);
+        none_before[k] = none_before[k] & ~head_ok[j];
       end
     end
   end
 
+  // Pick up to two IDs, lowest stream first
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      take_one[k] = head_ok[k] & ((none_before[k] & ~second_ok[k]) | one_before[k]);
+      take_two[k] = second_ok[k] & none_before[k];
+      pick_count[k] = {take_two[k], take_one[k]};
+      first_pick[k] = head_ok[k] & none_before[k];
+      second_pick[k] = head_ok[k] & one_before[k];
+    end
+  end
+
+  always_comb begin
+    pick0_id = '0;
+    pick1_id = '0;
+    for (int k = 0; k < 4; k++) begin
+      pick0_id = pick0_id | ({10{first_pick[k]}} & head_id[k]);
+      pick1_id = pick1_id | ({10{take_two[k]}} & second_id[k]) | ({10{second_pick[k]}} & head_id[k]);
+    end
+  end
+
+  assign pick0_valid = |head_ok;
+  assign pick1_valid = |(take_two | second_pick);
+
   // Detect streams that finish the query this cycle
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      stream_end[k] = marker[k];
-      stream_end_truncated[k] = marker[k] & head_truncated[k];
-      if (pick_count[k] == 2'd1) begin
-        stream_end[k] = head_last[k];
-        stream_end_truncated[k] = head_last[k] & head_truncated[k];
-      end
-      if (pick_count[k] == 2'd2) begin
-        stream_end[k] = second_last[k];
-        stream_end_truncated[k] = second_last[k] & second_truncated[k];
-      end
+      stream_end[k] = marker[k] | (take_one[k] & head_last[k]) | (take_two[k] & second_last[k]);
+      stream_end_truncated[k] = (marker[k] & head_truncated[k])
+                              | (take_one[k] & head_last[k] & head_truncated[k])
+                              | (take_two[k] & second_last[k] & second_truncated[k]);
     end
   end
 
@@ -225,20 +235,22 @@ module lsh_merge #(
   assign query_end = &(stream_done_q | stream_end);
   assign query_truncated = truncated_q | (|stream_end_truncated);
 
-  // Find the next query's first ID in a stream that finished earlier
+  // Find the next query's first ID in the lowest stream that finished earlier
   always_comb begin
-    next_pick = '0;
     next_id = '0;
     next_last = 1'b0;
     next_truncated = 1'b0;
-    for (int k = 3; k >= 0; k--) begin
+    for (int k = 0; k < 4; k++) begin
       next_ok[k] = stream_done_q[k] & head_valid[k] & ~head_empty[k];
-      if (next_ok[k]) begin
-        next_pick = 4'(1) << k;
-        next_id = head_id[k];
-        next_last = head_last[k];
-        next_truncated = head_truncated[k];
+    end
+    for (int k = 0; k < 4; k++) begin
+      next_pick[k] = next_ok[k];
+      for (int j = 0; j < k; j++) begin
+        next_pick[k] = next_pick[k] & ~next_ok[j];
       end
+      next_id = next_id | ({10{next_pick[k]}} & head_id[k]);
+      next_last = next_last | (next_pick[k] & head_last[k]);
+      next_truncated = next_truncated | (next_pick[k] & head_truncated[k]);
     end
   end
 
@@ -275,9 +287,15 @@ module lsh_merge #(
   assign overlap = query_step & query_end & ~pick1_valid & merge_next_valid & ~merge_next_insert & (|next_ok);
 
   // Pop what each stream gave
+  // A stream that has finished the query can only give the next query's first ID, so its pop waits
+  // for the overlap alone and every other pop is free of the query's end.
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      take_count[k] = query_step ? (pick_count[k] | {1'b0, marker[k] | (overlap & next_pick[k])}) : 2'd0;
+      if (stream_done_q[k]) begin
+        take_count[k] = {1'b0, overlap & next_pick[k]};
+      end else begin
+        take_count[k] = query_step ? (pick_count[k] | {1'b0, marker[k]}) : 2'd0;
+      end
     end
   end
 
