@@ -65,11 +65,13 @@ sit behind wrappers. The kit cell or macro inside a wrapper is named
    * - ``lsh_broadcast``
      - broadcast register and the mask of partitions that have taken it
    * - ``lsh_request_store``
-     - the last ``QUERY_DEPTH + 4`` requests in order (descriptor, tag, kind)
+     - the last ``QUERY_DEPTH + 4`` requests in order (descriptor, tag)
    * - ``lsh_cand_queue``
-     - merge input queue, one per partition
+     - merge input queue, one per partition, with its two oldest entries in
+       registers
    * - ``lsh_merge``
-     - merge, seen map, bank queues and per-bank count queues
+     - merge, the kind and map ID of each request in the store, seen map,
+       bank queues and per-bank count queues
    * - ``lsh_distance_unit``
      - one store bank: four macros, write path, read, XOR, count, partial
        result
@@ -108,10 +110,12 @@ partitions' pin clusters meet. The broadcast register holds the request until
 every partition has taken it, and drives the four partitions over short wires.
 The move into the broadcast register also writes the request into the request
 store, which keeps every request, insert or query, in order until it is
-complete. The store takes the tag and kind with the move and the descriptor
-one cycle later from the broadcast register, so that the descriptor crosses
-the middle of the central band only once. The first read of a descriptor comes
-at least two cycles after it is written (an insert into an idle engine).
+complete. The store takes the tag with the move and the descriptor one cycle
+later from the broadcast register, so that the descriptor crosses the middle
+of the central band only once. The merge keeps its own copy of each request's
+kind and map ID under the same store slot, written from the broadcast register
+in that same cycle. The first read of a descriptor comes at least three cycles
+after it is written (an insert into an idle engine).
 
 Inside a partition the request is written, whole, into the request buffer at
 the pin edge, and the arriving wires end in flops. The walker takes one request
@@ -141,6 +145,15 @@ tagged with its query's request store slot. When a query has been merged, the
 number of unique IDs each bank received (which can be 0) goes into that
 bank's count queue.
 
+Each candidate queue holds its two oldest entries in registers, next to the
+merge. The merge decides its picks, the end of a query and the start of the
+next from these registers, its own state and its copy of the request order
+alone, and the decision pops the queues and moves its position in that copy
+in the same cycle. This single-cycle loop therefore stays inside the central
+band and never reaches the request store in the store strip. A beat that
+arrives at an empty queue goes straight into the registers, so it can be
+merged in the cycle after it arrives, as from any other queue entry.
+
 A query's last merge cycle also takes the next query's first ID when three
 conditions hold: the last cycle takes only one ID of its own, the next request
 in the store is a query, and a queue that finished the current query in an
@@ -151,8 +164,8 @@ alone, and it counts toward the next query's bank count. This is needed for
 the rate, because without it a query of 15 candidates takes as many merge
 cycles as one of 16.
 
-Inserts pass the broadcast stage at once. The merge follows the request
-store's order, and when it reaches an insert it queues a write of the insert's
+Inserts pass the broadcast stage at once. The merge follows the order of its
+copy of the request store, and when it reaches an insert it queues a write of the insert's
 descriptor for bank ``id[0]``, behind the reads of every earlier query. An
 insert that directly follows a query is queued in that query's last merge
 cycle, after its reads, so it costs the merge no cycle. Any other insert takes
