@@ -90,6 +90,7 @@ module lsh_merge #(
   logic              next_truncated;
   logic              overlap;
   logic              bank_room;
+  logic [1:0]        bank_room_next;
   logic              query_step;
   logic              insert_step;
   logic              insert_follows;
@@ -134,6 +135,7 @@ module lsh_merge #(
 
   logic [1:0][9:0]               bank_reads_q;
   logic [1:0][BANK_LEVEL_W-1:0]  bank_level;
+  logic [1:0]                    bank_pop;
   logic [1:0][COUNT_LEVEL_W-1:0] count_level;
 
   // Step a store slot around the ring
@@ -255,8 +257,17 @@ module lsh_merge #(
   end
 
   // Issue only when both bank queues can absorb everything in flight
-  assign bank_room = (bank_level[0] <= BANK_LEVEL_W'(BANK_ISSUE_LEVEL))
-                   & (bank_level[1] <= BANK_LEVEL_W'(BANK_ISSUE_LEVEL));
+  // The room is registered from each bank queue's next level, so it is exactly the room at the
+  // current level. The bank queues lie towards the store column, and their level would otherwise
+  // cross the band inside the merge's loop.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_room <= 1'b1;
+    end else begin
+      bank_room <= &bank_room_next;
+    end
+  end
+
   assign query_step = merge_valid & ~merge_insert & bank_room & (pick0_valid | (|marker));
   assign insert_step = merge_valid & merge_insert & bank_room;
 
@@ -423,6 +434,7 @@ module lsh_merge #(
     logic                     back;
     logic                     write;
     logic [1:0]               push_count;
+    logic [BANK_LEVEL_W-1:0]  level_next;
     logic [BANK_ENTRY_W-1:0]  front_entry;
     logic [BANK_ENTRY_W-1:0]  back_entry;
     logic [BANK_ENTRY_W-1:0]  write_entry;
@@ -463,13 +475,18 @@ module lsh_merge #(
       .in_data0  (front ? front_entry : (back ? back_entry : write_entry)),
       .in_data1  ((front & back) ? back_entry : write_entry),
       .in_data2  (write_entry),
-      .out_count ({1'b0, bank_valid[b] & bank_ready[b]}),
+      .out_count ({1'b0, bank_pop[b]}),
       .out_data0 (head_entry),
       .out_data1 (),
       .level     (bank_level[b])
     );
 
     assign bank_valid[b] = bank_level[b] != '0;
+    assign bank_pop[b] = bank_valid[b] & bank_ready[b];
+
+    // Find the room for the next cycle
+    assign level_next = bank_level[b] + BANK_LEVEL_W'(push_count) - BANK_LEVEL_W'(bank_pop[b]);
+    assign bank_room_next[b] = level_next <= BANK_LEVEL_W'(BANK_ISSUE_LEVEL);
     assign bank_write[b] = head_entry[BANK_ENTRY_W-1];
     assign bank_id[b] = head_entry[SLOT_W +: 10];
     assign bank_row[b] = head_entry[SLOT_W + 1 +: 9];
