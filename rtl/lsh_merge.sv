@@ -88,9 +88,12 @@ module lsh_merge #(
   logic [9:0]        next_id;
   logic              next_last;
   logic              next_truncated;
+  logic              single_offer;
+  logic              single_end;
   logic              overlap;
   logic              bank_room;
   logic [1:0]        bank_room_next;
+  logic              step_ready;
   logic              query_step;
   logic              insert_step;
   logic              insert_follows;
@@ -268,7 +271,8 @@ module lsh_merge #(
     end
   end
 
-  assign query_step = merge_valid & ~merge_insert & bank_room & (pick0_valid | (|marker));
+  assign step_ready = merge_valid & ~merge_insert & bank_room;
+  assign query_step = step_ready & (pick0_valid | (|marker));
   assign insert_step = merge_valid & merge_insert & bank_room;
 
   // Finish an insert that directly follows a query in the query's last step
@@ -294,8 +298,20 @@ module lsh_merge #(
 
   // Start the next query in the second pick of a last step that left it free
   // Without this the merge needs 8 cycles for 15 candidates as for 16, and has no slack at the
-  // rate bound.
-  assign overlap = query_step & query_end & ~pick1_valid & merge_next_valid & ~merge_next_insert & (|next_ok);
+  // rate bound. The second pick is free exactly when at most one open stream offers an ID and it
+  // offers its head alone. The query then ends when every open stream shows a marker or a last
+  // head, which is found without the picks, so the pop of a finished stream stays short.
+  always_comb begin
+    single_offer = ~|second_ok;
+    for (int k = 0; k < 4; k++) begin
+      for (int j = 0; j < k; j++) begin
+        single_offer = single_offer & ~(head_ok[k] & head_ok[j]);
+      end
+    end
+  end
+
+  assign single_end = &(stream_done_q | marker | (head_ok & head_last));
+  assign overlap = query_step & single_offer & single_end & merge_next_valid & ~merge_next_insert & (|next_ok);
 
   // Pop what each stream gave
   // A stream that has finished the query can only give the next query's first ID, so its pop waits
@@ -305,7 +321,7 @@ module lsh_merge #(
       if (stream_done_q[k]) begin
         take_count[k] = {1'b0, overlap & next_pick[k]};
       end else begin
-        take_count[k] = query_step ? (pick_count[k] | {1'b0, marker[k]}) : 2'd0;
+        take_count[k] = step_ready ? (pick_count[k] | {1'b0, marker[k]}) : 2'd0;
       end
     end
   end

@@ -63,3 +63,22 @@ the ports except the APB reset one, for the reasons below.
 
 The sweep's kill depends on a window of one to three cycles, which a change to
 the merge or the partitions could move.
+
+With the merge queues' head registers (design review row 32), the top's run
+on sources 1d94d37 scored 27 of 30 and 18 of 20. The survivors of the first
+set are the walker's clear address, ``slice_valid`` and the APB reset
+synchronizer above. In control logic the register file's load condition
+survives as above, and one new mutant survives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Mutant
+     - Why no port can tell it apart
+   * - ``arrive_count == 2'd2`` stuck at 1 in the entry write (candidate
+       queue)
+     - The extra write lands one place beyond the newest entry, which the
+       next arrival overwrites before the heads reach it. When the queue is
+       full, that place holds a copy of an entry already in the head
+       registers, and the ring is never read there again.
