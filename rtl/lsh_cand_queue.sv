@@ -33,7 +33,8 @@ module lsh_cand_queue #(
 
   logic [ENTRY_W-1:0] entry_q [DEPTH];
   logic [PTR_W-1:0]   write_ptr_q;
-  logic [PTR_W-1:0]   read_ptr_q;
+  logic [PTR_W-1:0]   third_ptr_q;
+  logic [PTR_W-1:0]   fourth_ptr_q;
   logic [LEVEL_W-1:0] level_q;
   logic               ready_q;
   logic [ENTRY_W-1:0] head_q;
@@ -82,12 +83,14 @@ module lsh_cand_queue #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_ptr_q <= '0;
-      read_ptr_q <= '0;
+      third_ptr_q <= PTR_W'(2);
+      fourth_ptr_q <= PTR_W'(3);
       level_q <= '0;
       ready_q <= 1'b0;
     end else begin
       write_ptr_q <= write_ptr_q + PTR_W'(arrive_count);
-      read_ptr_q <= read_ptr_q + PTR_W'(take_count);
+      third_ptr_q <= third_ptr_q + PTR_W'(take_count);
+      fourth_ptr_q <= fourth_ptr_q + PTR_W'(take_count);
       level_q <= level_q + LEVEL_W'(arrive_count) - LEVEL_W'(take_count);
       ready_q <= level_after_arrival <= (LEVEL_W + 1)'(DEPTH - 2);
     end
@@ -96,15 +99,17 @@ module lsh_cand_queue #(
   assign cand_ready = ready_q;
 
   // Find the four oldest entries as they stand after this cycle's arrival
-  // The two oldest are already in the head registers. A place beyond the stored level takes the
-  // arriving entry instead, so a beat into an empty queue reaches the heads in one cycle.
+  // The two oldest are already in the head registers, and the ring is read at the third and fourth
+  // places through pointers of their own, which keeps an adder and half the fan-out off each read.
+  // A place beyond the stored level takes the arriving entry instead, so a beat into an empty queue
+  // reaches the heads in one cycle.
   always_comb begin
     ahead[0] = (level_q == '0) ? arrive_first : head_q;
     ahead[1] = (level_q == '0) ? arrive_second : (level_q == LEVEL_W'(1)) ? arrive_first : second_q;
     ahead[2] = (level_q == LEVEL_W'(1)) ? arrive_second : (level_q == LEVEL_W'(2)) ? arrive_first
-             : entry_q[read_ptr_q + PTR_W'(2)];
+             : entry_q[third_ptr_q];
     ahead[3] = (level_q == LEVEL_W'(2)) ? arrive_second : (level_q == LEVEL_W'(3)) ? arrive_first
-             : entry_q[read_ptr_q + PTR_W'(3)];
+             : entry_q[fourth_ptr_q];
   end
 
   // Load the two oldest entries that remain after the merge's take

@@ -64,8 +64,8 @@ the ports except the APB reset one, for the reasons below.
 The sweep's kill depends on a window of one to three cycles, which a change to
 the merge or the partitions could move.
 
-With the merge queues' head registers (design review row 32), the top's run
-on sources 1d94d37 scored 27 of 30 and 18 of 20. The survivors of the first
+With the merge queues' head registers (design review row 32), the top's runs
+on sources 1d94d37 and 9b92e71 scored 27 of 30 and 18 of 20. The survivors of the first
 set are the walker's clear address, ``slice_valid`` and the APB reset
 synchronizer above. In control logic the register file's load condition
 survives as above, and one new mutant survives:
