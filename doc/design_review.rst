@@ -11,7 +11,8 @@ plan. Row 25 was found in the RTL and changed the partition's ports. Rows 26
 to 29 were found in the top's first runs through the clock tree and global
 routing, and changed the floorplan, the reset distribution and the partition's
 outline. Row 31 was found after RTL freeze in the bench's rate figure and
-changed the top's merge. Every later change to the architecture gets the same
+changed the top's merge. Row 32 was found in the top's clock tree timing after
+that change and changed the merge, its input queues and the request store. Every later change to the architecture gets the same
 review. No requirement was eased.
 
 A serious fault breaks a requirement or loses data. A minor fault is a gap in
@@ -326,3 +327,26 @@ plusargs.
        query halfway through) reads 8.024 before the change and 7.530 after;
        ``+test=workload`` reads 7.743 to 7.784 over seeds 1 to 10;
        ``make rate-trace`` shows the merge's cycles for each query
+   * - 32
+     - With the change of row 31, the top's clock tree run misses setup by
+       1.786 ns in the merge's single-cycle loop. The loop starts at a
+       candidate queue's read pointer, reads the queue, chains the picks
+       through the four streams, waits for the end of the query before the
+       overlap pops a finished stream, and reaches the request store about
+       1 mm away for the current request's kind and its advance. Its data
+       path is about 8.9 ns deep at the slow corner.
+     - serious
+     - Each candidate queue holds its two oldest entries in registers. The
+       merge keeps its own copy of each request's kind and map ID by store
+       slot, written from the broadcast register, and its own position in
+       it. The picks are flat over the streams, the overlap is found from
+       per-stream flags, and the bank room is registered from the bank
+       queues' next level. The merge takes the same IDs in the same cycles,
+       and an insert into an idle engine is merged one cycle later. After the
+       clock tree's repair the loop's endpoints are within 0.01 ns of zero,
+       with no margin of their own, and the worst path lies outside the
+       merge.
+     - the top's clock tree run (-0.099 ns, from -1.786 ns, see the runs
+       record); every bench run,
+       ``make latency`` (7 cycles), ``+test=rate`` (7.530) and
+       ``+test=workload`` (7.743 to 7.784 over seeds 1 to 10) unchanged

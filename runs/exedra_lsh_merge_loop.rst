@@ -43,6 +43,9 @@ queues only:
   the current request and the bank room.
 * The bank room is registered from the bank queues' next level, which gives
   the same value without the wire from the bank queues.
+* Each queue reads its ring through two pointers of its own, at the third and
+  fourth places, and the kind and presence of the current and next request
+  are registered for the position after the advance.
 
 The merge takes the same IDs in the same cycles as before, so every bench
 figure is unchanged. An insert into an idle engine is merged one cycle later,
@@ -67,7 +70,7 @@ replaces, so they rank a change only roughly.
      - Worst endpoint at the clock tree
    * - 14c42f3 (row 31)
      - not run
-     - -1.786 / -58.4
+     - -1.786 / -58.436
      - ``g_stream[3].u_cand_queue.u_fifo.level[3]``
    * - d5b835e (head registers, own request order)
      - -13.317
@@ -79,12 +82,20 @@ replaces, so they rank a change only roughly.
      - n/a
    * - 1d94d37 (bank room registered)
      - -9.280
-     - -1.277 / -74.0
+     - -1.277 / -73.951
      - ``g_stream[1].u_cand_queue.head_q[1]``
    * - 9b92e71 (overlap from flags)
-     - PLACE_9B
-     - CTS_9B
-     - END_9B
+     - -3.680
+     - -0.525 / -1.421
+     - ``u_merge.unique1_q`` (seen map read); loop -0.09
+   * - f9b8501 (own ring pointers for the third and fourth places)
+     - -5.631
+     - -0.099 / -0.228
+     - ``u_distance0.access_query[73]``; loop -0.01
+   * - 146f1b1 (kind and presence of the current request registered)
+     - VIEWS_PLACE
+     - VIEWS_CTS
+     - VIEWS_END
 
 At 1d94d37 the worst path runs from stream 0's ``head_valid`` to stream 1's
 head register. Its logic is short, but about 2.4 ns of it lies in three long
@@ -95,8 +106,22 @@ wires and one weak gate driving 141 fF::
     wire8534/X (sg13g2_buf_16)     0.212 pF   0.161 ns  11.355
 
 The four queues sit at their partitions' pin clusters, and the loop runs from
-one queue through the merge to another. With the logic shortened, the wire
-between the clusters sets the loop's delay.
+one queue through the merge to another. The overlap of 9b92e71 took the pick
+out of a finished stream's pop, and the worst path moved off the loop, to the
+seen map's read of the second ID::
+
+    u_merge.token_id1_q[2]$_DFF_PN0_/Q    5.475
+    _71183_/Y (sg13g2_nand4_1)  0.059 pF  1.217 ns  11.176
+    u_merge.unique1_q$_DFF_PN0_/D        12.722
+                                          -0.525   slack (VIOLATED)
+
+At f9b8501 the loop's worst path ran from a queue's read pointer through the
+ring's read into the head registers (-0.094 ns at 9b92e71), and the pointers
+of their own for the two places read brought every loop endpoint to within
+0.01 ns of zero after the repair. Note that the flow repairs setup only to a
+margin of zero, so a loop endpoint at about zero means that the repair closed
+it, not that it has slack of its own. The worst path left at f9b8501 is the
+store's read into a distance unit, outside the merge.
 
 What was not run
 ----------------

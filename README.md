@@ -19,10 +19,12 @@ APB and scan pins sit on the south edge at the south-west corner.
 The RTL is frozen at commit ccf2a0d, and the outline is fixed at 3,526.08 x
 2,203.74 um (7.771 mm², 1.600:1), derived from the measured partition, the
 320 um central band and the power ring's margin (see the specification,
-*Outline*). One change came after the freeze: the top's merge now starts the
-next query in a query's last merge cycle when its second pick is free (design
-review row 31). It is confined to `lsh_merge`, so the partition's RTL and
-layout are unchanged, but the routed top and its netlists predate it.
+*Outline*). Two changes came after the freeze, both in the top's merge. The
+merge starts the next query in a query's last merge cycle when its second pick
+is free (design review row 31), and its single-cycle loop was restructured for
+timing, with head registers in its input queues and its own copy of the
+request order (row 32). The partition's RTL and layout are unchanged, but the
+routed top and its netlists predate both.
 
 Both levels are routed to GDS at full size at 115 MHz, with scan at both
 levels. The partition is signed off: a whole `signoff` run in both modes on
@@ -51,9 +53,9 @@ from `signoff` are signed off; top figures are not.
 | Plain channel between partitions | at most 60 um | 39.84 um | `make check-channels` (a8cd5df) |
 | Query accepted to first candidate at the merge | at most 8 cycles | 7 cycles idle and in the workload | `make latency` in CI (a64f012) |
 | Query interval, sustained workload | at most 8 cycles | 7.762 at seed 1, 7.743 to 7.784 over seeds 1 to 10 (8.002 before row 31) | bench `+test=workload` on the RTL (a64f012) |
-| Testbench | every run passes | 12 of 12 runs, 16 of 16 bench items, on the RTL; 11 of 11 runs on the top's netlists of the frozen RTL | `signoff --only bench` (a64f012); `gatesim` (ccf2a0d) |
-| Coverage | 90% of lines and branches | top 100% and 99.1%, partition 100% and 100% | `signoff --only coverage` (a64f012) |
-| Mutants | 85% of 30, 70% of 20 | top 27 of 30 and 19 of 20; partition 27 of 30 and 19 of 20; every survivor argued in *Surviving mutants* | `signoff --only mutants` (a64f012) |
+| Testbench | every run passes | 12 of 12 runs, 16 of 16 bench items, on the RTL; 11 of 11 runs on the top's netlists of the frozen RTL | `signoff --only bench` (f9b8501); `gatesim` (ccf2a0d) |
+| Coverage | 90% of lines and branches | top 100% and 99.2%, partition 100% and 100% | `signoff --only coverage` (top f9b8501, partition 9b92e71) |
+| Mutants | 85% of 30, 70% of 20 | top 27 of 30 and 18 of 20; partition 27 of 30 and 19 of 20; every survivor argued in *Surviving mutants* | `signoff --only mutants` (top f9b8501, partition 9b92e71) |
 | Layout | DRC, LVS, antennas clean | partition DRC 0, LVS and antennas pass; top DRC, LVS, antennas and routing pass with the partitions and store macros as black boxes | *Partition post-route repair*; whole top `signoff` run (ccf2a0d) |
 | Insertion delay, skew | 5.1 ns, 0.7 ns | top 5.272 ns and 2.367 ns across both levels at the slow corner in func, routed; 8.520 ns at the APB flops in shift; partition alone 1.58 ns and 0.54 ns | `make clock-tree-report` on the routed top (ccf2a0d) |
 | Clock-pin slew | 150 ps at typical (sign-off) | partition passes | *Partition post-route repair* (2d2fd54) |
@@ -85,10 +87,15 @@ from `signoff` are signed off; top figures are not.
   endpoints, 166 slew and 86 capacitance misses (*Top routed*). The whole
   `signoff` run is of the top before this stage, and `make signoff` still
   signs off that layout.
-- The top's netlists and layout predate the merge change of design review
-  row 31, so the figures above from the routed top, its gate-level bench and
-  its equivalence are of the frozen RTL. The top must be synthesized and
-  routed again with the change.
+- The top's netlists and layout predate the merge changes of design review
+  rows 31 and 32, so the figures above from the routed top, its gate-level
+  bench and its equivalence are of the frozen RTL. The top must be
+  synthesized and routed again with the changes.
+- At the clock tree stage the top reads -0.099 ns of setup slack with the
+  merge's loop restructured (row 32), from -1.786 ns. The loop's endpoints are
+  repaired to within 0.01 ns of zero and keep no margin of their own, and the
+  worst path is the store's read into a distance unit (*Merge loop at the
+  clock tree*). The top has not been routed with this change.
 - A stream in which every query has exactly 16 candidates still keeps the
   merge at exactly 8 cycles a query, so its mean interval can read a few
   thousandths over 8 (see the specification, *Sustained rate*). The
