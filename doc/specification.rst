@@ -167,10 +167,9 @@ cycles as one of 16.
 Inserts pass the broadcast stage at once. The merge follows the order of its
 copy of the request store, and when it reaches an insert it queues a write of
 the insert's descriptor for bank ``id[0]``, behind the reads of every earlier
-query. An
-insert that directly follows a query is queued in that query's last merge
-cycle, after its reads, so it costs the merge no cycle. Any other insert takes
-a merge cycle of its own. Each bank works through its queue in order. An insert
+query. An insert that directly follows a query is queued in that query's last
+merge cycle, after its reads, so it costs the merge no cycle. Any other insert
+takes a merge cycle of its own. Each bank works through its queue in order. An insert
 therefore costs one bank cycle, and a query reads the descriptor that was
 current when it was accepted.
 
