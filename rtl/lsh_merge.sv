@@ -51,9 +51,6 @@ module lsh_merge #(
   logic [SLOT_W-1:0]      request_ptr_q;
   logic [SLOT_W-1:0]      merge_ptr_q;
   logic [SLOT_W:0]        unmerged_q;
-  logic [SLOT_W:0]        unmerged_next;
-  logic [SLOT_W-1:0]      ahead_slot [4];
-  logic [3:0]             ahead_kind;
   logic                   merge_valid;
   logic                   merge_insert;
   logic [9:0]             merge_id;
@@ -173,52 +170,15 @@ module lsh_merge #(
   end
 
   // Show the request to merge and the one after it
+  assign merge_valid = unmerged_q != '0;
+  assign merge_insert = kind_q[merge_ptr_q];
   assign merge_id = request_id_q[merge_ptr_q];
   assign merge_slot = merge_ptr_q;
 
   assign merge_next_slot = step(merge_ptr_q);
+  assign merge_next_valid = unmerged_q > (SLOT_W + 1)'(1);
+  assign merge_next_insert = kind_q[merge_next_slot];
   assign merge_next_id = request_id_q[merge_next_slot];
-
-  // Find the kinds of the next four requests with this cycle's copy written in
-  always_comb begin
-    ahead_slot[0] = merge_ptr_q;
-    for (int j = 1; j < 4; j++) begin
-      ahead_slot[j] = step(ahead_slot[j - 1]);
-    end
-    for (int j = 0; j < 4; j++) begin
-      ahead_kind[j] = (request_write_q && request_ptr_q == ahead_slot[j]) ? request_insert : kind_q[ahead_slot[j]];
-    end
-  end
-
-  // Register the kind and presence of both requests after this cycle's advance
-  // The merge's step then starts from flops, and only the advance selects among prepared values.
-  assign unmerged_next = unmerged_q + (SLOT_W + 1)'(request_write_q) - (SLOT_W + 1)'(merge_advance);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      merge_valid <= 1'b0;
-      merge_next_valid <= 1'b0;
-      merge_insert <= 1'b0;
-      merge_next_insert <= 1'b0;
-    end else begin
-      merge_valid <= unmerged_next != '0;
-      merge_next_valid <= unmerged_next > (SLOT_W + 1)'(1);
-      case (merge_advance)
-        2'd1: begin
-          merge_insert <= ahead_kind[1];
-          merge_next_insert <= ahead_kind[2];
-        end
-        2'd2: begin
-          merge_insert <= ahead_kind[2];
-          merge_next_insert <= ahead_kind[3];
-        end
-        default: begin
-          merge_insert <= ahead_kind[0];
-          merge_next_insert <= ahead_kind[1];
-        end
-      endcase
-    end
-  end
 
   // Find what each stream offers to the current query
   always_comb begin
@@ -332,7 +292,7 @@ module lsh_merge #(
       end else if (merge_advance == 2'd2) begin
         merge_ptr_q <= step(merge_next_slot);
       end
-      unmerged_q <= unmerged_next;
+      unmerged_q <= unmerged_q + (SLOT_W + 1)'(request_write_q) - (SLOT_W + 1)'(merge_advance);
     end
   end
 
