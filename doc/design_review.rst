@@ -344,8 +344,9 @@ plusargs.
        queues' next level. The merge takes the same IDs in the same cycles,
        and an insert into an idle engine is merged one cycle later. After the
        clock tree's repair the loop's endpoints are within 0.01 ns of zero,
-       with no margin of their own, and the worst path lies outside the
-       merge.
+       with no margin of their own, and another placement of the same loop
+       read -1.226 ns on the wires between two queues. The loop is not
+       closed with margin.
      - the top's clock tree run (-0.099 ns, from -1.786 ns, see the runs
        record); every bench run,
        ``make latency`` (7 cycles), ``+test=rate`` (7.530) and

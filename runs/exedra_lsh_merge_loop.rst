@@ -44,8 +44,7 @@ queues only:
 * The bank room is registered from the bank queues' next level, which gives
   the same value without the wire from the bank queues.
 * Each queue reads its ring through two pointers of its own, at the third and
-  fourth places, and the kind and presence of the current and next request
-  are registered for the position after the advance.
+  fourth places.
 
 The merge takes the same IDs in the same cycles as before, so every bench
 figure is unchanged. An insert into an idle engine is merged one cycle later,
@@ -92,10 +91,11 @@ replaces, so they rank a change only roughly.
      - -5.631
      - -0.099 / -0.228
      - ``u_distance0.access_query[73]``; loop -0.01
-   * - 146f1b1 (kind and presence of the current request registered)
-     - VIEWS_PLACE
-     - VIEWS_CTS
-     - VIEWS_END
+   * - 146f1b1 (kind and presence of the current request registered,
+       reverted)
+     - -4.875
+     - -1.226 / -84.611
+     - ``g_stream[2].u_cand_queue.head_q[5]``
 
 At 1d94d37 the worst path runs from stream 0's ``head_valid`` to stream 1's
 head register. Its logic is short, but about 2.4 ns of it lies in three long
@@ -122,6 +122,20 @@ of their own for the two places read brought every loop endpoint to within
 margin of zero, so a loop endpoint at about zero means that the repair closed
 it, not that it has slack of its own. The worst path left at f9b8501 is the
 store's read into a distance unit, outside the merge.
+
+146f1b1 also registered the kind and presence of the current and next
+request. Its run read -1.226 ns, on a path from stream 0's head register to
+stream 2's that the change does not touch. About 2.5 ns of that path are two
+small gates driving long wires, which the clock tree's repair left in place
+because it inserts no buffers::
+
+    _43141_/Y (sg13g2_nor3_2)     0.131 pF   1.523 ns   7.799
+    _43215_/Y (sg13g2_nand2_2)    0.223 pF   1.037 ns  10.469
+
+The change was reverted, so the sources are those of f9b8501. The spread of
+the last two runs shows that the loop has no margin at the clock tree. Its
+delay now depends on where the placer puts the merge between the four queues,
+which sit at their partitions' pin clusters.
 
 What was not run
 ----------------

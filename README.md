@@ -93,9 +93,11 @@ from `signoff` are signed off; top figures are not.
   synthesized and routed again with the changes.
 - At the clock tree stage the top reads -0.099 ns of setup slack with the
   merge's loop restructured (row 32), from -1.786 ns. The loop's endpoints are
-  repaired to within 0.01 ns of zero and keep no margin of their own, and the
-  worst path is the store's read into a distance unit (*Merge loop at the
-  clock tree*). The top has not been routed with this change.
+  repaired to within 0.01 ns of zero and keep no margin of their own. A run
+  with a change off the loop's worst path read -1.226 ns on the wires between
+  two queues, so the loop's delay still depends on the placement of the merge
+  between the four queues (*Merge loop at the clock tree*). The top has not
+  been routed with this change.
 - A stream in which every query has exactly 16 candidates still keeps the
   merge at exactly 8 cycles a query, so its mean interval can read a few
   thousandths over 8 (see the specification, *Sustained rate*). The
