@@ -126,8 +126,8 @@ store's read into a distance unit, outside the merge.
 146f1b1 also registered the kind and presence of the current and next
 request. Its run read -1.226 ns, on a path from stream 0's head register to
 stream 2's that the change does not touch. About 2.5 ns of that path are two
-small gates driving long wires, which the clock tree's repair left in place
-because it inserts no buffers::
+small gates driving long wires, which the clock tree's repair left in
+place::
 
     _43141_/Y (sg13g2_nor3_2)     0.131 pF   1.523 ns   7.799
     _43215_/Y (sg13g2_nand2_2)    0.223 pF   1.037 ns  10.469
@@ -136,6 +136,18 @@ The change was reverted, so the sources are those of f9b8501. The spread of
 the last two runs shows that the loop has no margin at the clock tree. Its
 delay now depends on where the placer puts the merge between the four queues,
 which sit at their partitions' pin clusters.
+
+Function
+--------
+
+On f9b8501 every bench run of the top passes, ``+test=rate`` reads 7.530 and
+``+test=workload`` reads 7.743 to 7.784 over seeds 1 to 10, the same as
+before. ``make latency`` reads 7 cycles idle and in the workload, and
+``make four-state`` and ``make rate-trace`` pass. ``signoff --only
+lock,design,bench,mutants,coverage`` passes on the top (mutants 27 of 30 and
+18 of 20, lines 100%, branches 99.2%) and on the partition, whose bench
+reads the top's files (on 9b92e71, with the same queue and merge logic
+except the ring pointers).
 
 What was not run
 ----------------

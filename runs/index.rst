@@ -214,7 +214,7 @@ read.
      - n/a
    * - `Merge loop at the clock tree <exedra_lsh_merge_loop.rst>`_
      - top
-     - 14c42f3, 1d94d37, 9b92e71, f9b8501
+     - 14c42f3 to f9b8501
      - clock tree
      - -0.099
      - -0.228
