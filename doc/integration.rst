@@ -487,11 +487,8 @@ its repair stage (ccf2a0d) unless another run is named.
 * Hold in scan capture misses by 4.273 ns at the slow corner and 2.128 ns at
   the fast corner on all 34 paths from core to APB flops.
 * Flat timing misses as given under Port budgets.
-* The scan capture check finds no changed flop in chain 8 (``u_table2``'s
-  first chain) after two capture cycles, although the chain shifts intact.
-  The cause has not been analysed.
-* The sustained query interval reads 8.002 cycles against 8 in the bench's
-  workload run, because the merge runs exactly 8 cycles a query at
-  16 candidates.
+* The sustained query interval reads 7.762 cycles in the testbench's workload
+  run, but a stream in which every query has exactly 16 candidates leaves the
+  merge no slack and read 8.036 (see the specification, *Sustained rate*).
 * The partition's insertion delay (1.584 ns) is over the specification's
   partition share of 1.0 ns, although it meets the 5.1 ns and 0.7 ns limits.

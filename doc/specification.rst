@@ -130,8 +130,8 @@ query gives at least one beat from each partition, which tells the top when a
 partition has finished with it. Inserts give no beat.
 
 The merge takes up to two IDs a cycle from the heads of the four candidate
-queues, in any combination, and merges every ID of one query before any ID of
-the next. Each queue is deep enough to hold the next query's beats while the
+queues, in any combination, and takes no ID of the next query before the
+current query's last merge cycle. Each queue is deep enough to hold the next query's beats while the
 current query is merged. Both IDs are checked and set in a 1,024-bit seen map
 in the same cycle and are also compared with each other. In a query's first
 merge cycle the map reads as clear, and the clear of the previous query's bits
@@ -142,7 +142,7 @@ number of unique IDs each bank received (which can be 0) goes into that
 bank's count queue.
 
 A query's last merge cycle also takes the next query's first ID when three
-conditions hold: the last cycle takes only one ID of its own, the next request
+conditions hold: the last cycle takes at most one ID of its own, the next request
 in the store is a query, and a queue that finished the current query in an
 earlier cycle already holds an ID of the next one (the lowest such queue is
 taken). That ID is the next query's first and reads the map as clear. It is
@@ -223,7 +223,9 @@ mean interval over a window then differs from 8 by the difference of those
 waits at the window's two ends, divided by the number of intervals. The
 workload's heavy phases draw 15 or 16 candidates a query, and the queries with
 15 share their last merge cycle with the next query, so the merge keeps slack
-and the figure stays below 8. ``+test=rate`` sends queries of 15 candidates,
+and the figure stays below 8. A stream of queries with exactly 16 candidates
+each leaves the merge no slack, and such a stream, run as a variant of
+``+test=rate`` outside the testbench's list, read 8.036 over 83 intervals. ``+test=rate`` sends queries of 15 candidates,
 for which the merge is the busiest unit, moves the bank load to the end of
 each query halfway through the stream, and requires a mean of at most 8
 cycles.

@@ -180,6 +180,15 @@
     logic [255:0] queries[2];
     bit filed[int];
     real interval;
+    int candidates = 15;
+
+    // Fill the last slot of stream 3 for the full load of 16 candidates
+    // The merge then has no slack, so this variant is run by make rate-full and not in the list.
+    void'($value$plusargs("rate_candidates=%d", candidates));
+    if (candidates == 16) begin
+      layout[0][3][3] = 14;
+      layout[1][3][3] = 114;
+    end
 
     enable_engine();
     query_keys[0] = random_keys();
@@ -188,7 +197,7 @@
       if (query_keys[1][t] == query_keys[0][t]) query_keys[1][t] = ~query_keys[0][t];
 
     // File each ID in the tables that list it, in list order
-    $display("BENCH rate: filing two queries' candidates, 15 each");
+    $display("BENCH rate: filing two queries' candidates, %0d each", candidates);
     for (int q = 0; q < 2; q++)
       for (int t = 0; t < TABLES; t++)
         for (int s = 0; s < 4; s++) begin
@@ -215,7 +224,7 @@
       int longest;
       queries[q] = desc_with_keys(random_desc(), query_keys[q]);
       model.query_load(queries[q], total, bank0, bank1, longest);
-      if (total != 15 || bank0 != 7 || bank1 != 7 || longest != 0)
+      if (total != candidates || bank0 != candidates - 8 || bank1 != 7 || longest != 0)
         fail($sformatf("query %0d meets %0d candidates, %0d and %0d unique in the banks, %0d links", q, total,
                        bank0, bank1, longest));
     end

@@ -116,6 +116,7 @@ which is the project's sign-off.
 |---|---|
 | `make test` | the landing checks: `signoff` lock, design, bench, mutants and coverage on both levels, the latency check, the four-state reset check, the self-test of the layout checks, the partition through placement with its placement and floorplan checks, and `signoff --early` on both levels |
 | `make latency` | the latency check at the merge input registers |
+| `make rate-full` | the rate test at 16 candidates a query, outside the bench's list; it fails today (see below) |
 | `make rate-trace` | a bench run (`RATE_ARGS`, the workload at seed 1 by default) with each query's acceptance, merge cycles, bank reads and record, and the merge's busy cycles in each measuring window |
 | `make lsh_table-place`, `-cts`, `-grt`, `-route`, `-final`, `-eco` | the partition flow up to a stage, and its post-route repair |
 | `make exedra_lsh-place`, `-cts`, `-grt`, `-route`, `-final`, `-eco` | the top flow up to a stage, and its post-route repair |
