@@ -6,7 +6,7 @@
 # hook). Pad buffers go in front of a clock gate or a tap to bring its mean sink arrival up to a
 # target, since a tree can only be slowed.
 set block [ord::get_db_block]
-set pad_master [[ord::get_db] findMaster sg13g2_buf_2]
+set ::clock_pad_master [[ord::get_db] findMaster sg13g2_buf_2]
 set pad_delay 0.115
 set taps {}
 foreach inst [$block getInsts] {
@@ -99,11 +99,11 @@ proc clock_pins {inst} {
 
 # Put pad buffers in front of a clock input
 proc add_pads {input count prefix} {
-    global block pad_master
+    set block [ord::get_db_block]
     lassign [$input getAvgXY] found x y
     for {set pad 0} {$pad < $count} {incr pad} {
         set name ${prefix}_$pad
-        set inst [odb::dbInst_create $block $pad_master $name]
+        set inst [odb::dbInst_create $block $::clock_pad_master $name]
         $inst setLocation $x $y
         $inst setPlacementStatus PLACED
         set net [odb::dbNet_create $block $name]
