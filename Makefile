@@ -45,6 +45,7 @@ signoff: lsh_table-eco
 	for step in "signoff run signoff/lsh_table.toml --out build/signoff/lsh_table" \
 	    "signoff run signoff/exedra_lsh.toml --out build/signoff/exedra_lsh" \
 	    "$(MAKE) scan-shift" "$(MAKE) scan-shift SCAN_LEVEL=exedra_lsh" "$(MAKE) scan-shift-selftest" \
+	    "$(MAKE) scan-exit" \
 	    "tests/scan_chains/run.sh $(EXEDRA_LSH_RESULTS)/6_final.odb" \
 	    "$(MAKE) check-topmetal2" "$(MAKE) check-channels" "$(MAKE) check-clock-slew" \
 	    "$(MAKE) check-clock-slew CLOCK_SLEW_LEVEL=exedra_lsh" "$(MAKE) checks-selftest-layout" \

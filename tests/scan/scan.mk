@@ -14,10 +14,17 @@ SCAN_WORK ?= $(or $(BUILD),build)/scan/$(SCAN_LEVEL)
 SCAN_ARGS = --level $(SCAN_LEVEL) --work $(SCAN_WORK) \
   $(foreach log,$(SCAN_LOG),--log $(log)) $(foreach log,$(SCAN_PARTITION_LOG),--partition-log $(log))
 
-.PHONY: scan-shift scan-shift-selftest
+# Leaving test mode, on the top's netlist
+SCAN_EXIT_WORK ?= $(or $(BUILD),build)/scan/exit
+SCAN_EXIT_SEEDS ?= 1 2 3 4 5 6 7 8 9 10
+
+.PHONY: scan-shift scan-shift-selftest scan-exit
 
 scan-shift:
 	tests/scan/run.sh $(SCAN_ARGS) $(SCAN_NETLIST)
 
 scan-shift-selftest:
 	SCAN_SELFTEST_WORK=$(or $(BUILD),build)/scan/selftest tests/scan/selftest.sh $(SCAN_PARTITION_NETLIST)
+
+scan-exit:
+	tests/scan/exit.sh --work $(SCAN_EXIT_WORK) --seeds "$(SCAN_EXIT_SEEDS)" $(SCAN_TOP_NETLIST) $(SCAN_PARTITION_NETLIST)
