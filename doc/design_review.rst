@@ -110,14 +110,29 @@ plusargs.
      - minor
      - They change only while the engine is disabled and idle and are timed
        as ordinary paths.
-     - ``+test=config`` (enable right after a change) passes; sign-off timing
-       with no exception on ``cfg_`` not yet run
+     - ``+test=config`` (enable right after a change) passes. The
+       partition's whole ``signoff run`` on the frozen sources (326127d, with
+       ``--record``) times its 76 ``cfg_`` inputs against the 3.0 ns input
+       budget in both modes at every corner, with setup slack of at least
+       3.995 ns (slow) and hold slack of at least 0.084 ns (fast). Its four
+       exceptions are the case analyses on ``scan_en`` and ``test_mode``, and
+       they except no endpoint. The top's whole run (ccf2a0d) times the 304
+       ``cfg_`` pins of the four partitions as ordinary ``clk`` paths (setup
+       +4.639 ns slow, hold +0.354 ns fast), and none of its exceptions
+       touches them.
    * - 11
      - Leaving test mode without a reset leaves scan values in the crossing
        registers, which can perform a write.
      - minor
      - Both resets must be asserted across the fall of ``test_mode``.
-     - not yet run: the own scan shift simulation is not built
+     - ``make scan-exit`` on the routed top (netlists of ccf2a0d, test of
+       1cd3a59) passes for seeds 1 to 200: after a random load of all 32
+       chains and both resets held 80 ns past the fall of ``test_mode``,
+       every register reads its reset value, no register file access runs
+       without a transfer, and a query, an insert and a query give the
+       expected records. With ``test_mode`` lowered and no reset, 78 of the
+       200 loads fail, and 34 ran a write that no transfer asked for (runs
+       record *Leaving test mode*).
    * - 12
      - With one candidate, a missing second distance of 511 makes the ratio
        test accept any distance once the ratio is 129 or more.

@@ -202,3 +202,13 @@ read.
      - n/a
      - n/a
      - n/a
+   * - `Leaving test mode <exedra_lsh_test_mode_exit.rst>`_
+     - top
+     - ccf2a0d, test 1cd3a59
+     - routed, netlist simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
