@@ -153,8 +153,9 @@ puts "clock_balance: $gate_pads pad buffers ahead of clock gates"
 # Bring every tap up to the latest one
 # Pads are stacked at their tap and spread by legalization, which added up to 0.6 ns to a tap with
 # twenty of them, so each pass measures after legalizing. Further passes take up what the earlier
-# passes' pads add.
-foreach pass {1 2 3 4} {
+# passes' pads add, towards the first pass's target: chasing the latest tap again in each pass
+# moved every tap about 0.1 ns later a pass.
+foreach pass {1 2 3} {
     detailed_placement
     estimate_parasitics -placement
     set arrivals [dict create]
@@ -165,8 +166,11 @@ foreach pass {1 2 3 4} {
             dict set arrivals [$tap getName] $arrival
         }
     }
-    set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
     set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
+    if {$pass == 1} {
+        set target $latest
+    }
     set pads 0
     foreach tap $taps {
         set name [$tap getName]
@@ -183,5 +187,5 @@ foreach pass {1 2 3 4} {
     puts "clock_balance: earliest taps [lrange $order 0 9]"
     puts "clock_balance: latest taps [lrange $order end-9 end]"
     puts [format "clock_balance: pass %d, tap sink arrivals %.3f to %.3f ns over %d taps, %d pad buffers" \
-        $pass $earliest $target [dict size $arrivals] $pads]
+        $pass $earliest $latest [dict size $arrivals] $pads]
 }
