@@ -157,15 +157,18 @@ plusargs.
      - serious
      - The outline is derived from the measured partition, the band and the
        ring margin, then set to 1.6:1.
-     - own floorplan check in CI on the partition; the top's outline at RTL
-       freeze, not yet run
+     - own floorplan check in CI on the partition; the top's outline is
+       fixed at RTL freeze and held by the goal on ``die_area_um2`` (whole
+       top ``signoff`` run in *Top routed*)
    * - 15
      - A central band 140 um high needs about 155,000 um² of cells (62%
        before repair) and carries about 385 through nets against about 450
        usable tracks.
      - serious
      - The band is about 240 um high, sized for half its usable tracks.
-     - global-route congestion report of the top, not yet run
+     - global-route congestion report of the top in *Top routed* (band of
+       320 um, 0 overflow) and *Top clock trunk and wire estimates* (0
+       overflow)
    * - 16
      - In shift mode the APB flops are clocked near the pad, about 3 ns
        ahead of the balanced core registers. This breaks the 0.7 ns skew
@@ -173,9 +176,13 @@ plusargs.
      - serious
      - The test multiplexer's ``clk`` input is a tap of the balanced tree,
        and the APB flops form a chain of their own.
-     - run, and not met: on the routed top the APB flops are clocked at
-       8.52 ns in ``shift`` (``make clock-tree-report``), while every chain,
-       the APB chain among them, shifts intact (``make scan-shift``)
+     - on the routed top of *Top routed* the APB flops were clocked at
+       8.52 ns in ``shift``, because the tree builder padded the
+       multiplexer's input. With the scripted trunk the input sits on a tap,
+       and ``make clock-tree-report`` reads the same 4.684 ns in ``shift`` as
+       in ``func`` after the tree (estimated wires, *Top clock trunk and wire
+       estimates*); not yet routed. Every chain shifts intact (``make
+       scan-shift``)
    * - 17
      - SRAM input hold (about 1.0 ns on data and 0.85 ns on address at the
        slow corner) and the broadcast fan-in need 1,200 to 2,400 delay
@@ -196,7 +203,9 @@ plusargs.
      - minor
      - The trunk is built by script on Metal5 and TopMetal1 at double width
        and spacing.
-     - not yet run: own insertion-delay script
+     - ``make clock-tree-report`` after the tree: stock tree 5.509 ns,
+       scripted trunk 4.684 ns at the slow corner (estimated wires, *Top
+       clock trunk and wire estimates*); the trunk is not yet routed
    * - 20
      - A query follows a link to a pool entry whose allocating insert has not
        yet written it. The pending bucket write is forwarded but the pool
@@ -220,8 +229,10 @@ plusargs.
        come straight from flops.
      - ``make clock-tree-report`` on the top after its stock tree (a8cd5df):
        the ``query_ready`` register at 4.79 ns and the latest sink at 5.84 ns
-       at the slow corner, so the case still fails; the scripted trunk is not
-       built (pending ``clock_insertion``)
+       at the slow corner, so the case still fails. With the scripted trunk
+       after the tree the register reads 4.492 ns and the latest sink
+       4.684 ns (estimated wires, *Top clock trunk and wire estimates*), so it
+       still fails (pending ``clock_insertion``)
    * - 22
      - A reset of one domain clears handshake data that the other domain is
        about to capture.
@@ -240,8 +251,10 @@ plusargs.
        (``test_mode`` = 1, ``scan_en`` = 0, ``clk`` at 40 ns), with hold
        repair on those paths at both corners.
      - ``make capture-hold`` on the placed top with ideal clocks: every
-       APB-to-core and core-to-APB path holds (+0.106 ns at the fast corner);
-       not yet run with the clock tree (pending ``capture_hold``)
+       APB-to-core and core-to-APB path holds (+0.106 ns at the fast corner).
+       On the routed top of *Top routed* core-to-APB hold missed by 4.273 ns,
+       because the APB flops were clocked late through the multiplexer
+       (pending ``capture_hold``); the scripted trunk is not yet routed
    * - 24
      - A clear command followed by the enable empties the tables under
        queries already accepted.
