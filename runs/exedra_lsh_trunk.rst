@@ -133,15 +133,15 @@ minutes against 45 for *Top routed*):
 
    * - ``exedra_lsh_trunk``, slow corner
      - Setup WNS, ns
-     - Hold WNS, ns
+     - Hold WNS slow / fast, ns
      - Overflow
    * - After the tree and its repair
      - -0.982
-     - +0.040
+     - +0.040 / +0.018
      - n/a
    * - After global route and its repair
      - -1.110
-     - -0.051
+     - -0.051 / -0.133
      - 0
 
 Setup now moves by 0.13 ns from the tree to global route, where *Top routed*

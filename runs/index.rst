@@ -222,3 +222,43 @@ read.
      - n/a
      - n/a
      - n/a
+   * - `Top clock trunk, stock tree with new estimates <exedra_lsh_trunk.rst>`_
+     - top
+     - 1aa7147, flow of f5c3bc1
+     - clock tree
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - see record
+   * - `Top clock trunk, trunk <exedra_lsh_trunk.rst>`_
+     - top
+     - 1aa7147, flow of 14c42f3
+     - clock tree
+     - -0.982
+     - -4.062
+     - +0.040 / +0.018
+     - n/a
+     - n/a
+     - see record
+   * - `Top clock trunk, trunk <exedra_lsh_trunk.rst>`_
+     - top
+     - 1aa7147, flow of 14c42f3
+     - global route
+     - -1.110
+     - -62.661
+     - -0.051 / -0.133
+     - 0
+     - n/a
+     - see record
+   * - `Top clock trunk, merge overlap <exedra_lsh_trunk.rst>`_
+     - top
+     - a2e8821, flow of 14c42f3
+     - clock tree
+     - -1.786
+     - -58.436
+     - +0.053 / +0.030
+     - n/a
+     - n/a
+     - see record
