@@ -694,6 +694,21 @@ fixed before the partition is hardened. They are plan figures, to be confirmed
 by the clock tree runs and measured by the project's own insertion-delay
 script at every corner.
 
+The hardened partition does not meet its share. Its own tree reaches its
+registers 0.90 to 1.41 ns after its ``clk`` pin at the slow corner without
+derate (its view), so its registers alone spread over 0.51 ns of the 0.7 ns
+skew limit. The top's tree is therefore balanced to the partition's mean
+latency (1.208 ns with the 5% derate), every top register is aimed at the
+partition pins' arrival plus that mean, and the latest sink is a partition's
+longest path. With the scripted trunk the placed top reads the
+``query_ready`` register at about 4.5 ns and the latest sink at about 4.7 ns
+(wires estimated from placement), so the pin-edge targets of 3.6 and 4.3 ns
+are not met, while the 5.1 ns limit is. The port budgets still hold under
+sign-off's reading, from the mean arrival at the port registers, which
+assumes that the neighbouring blocks' clocks are balanced to that latency at
+chip level. The integration notes and the top's Liberty view give that
+latency at each corner.
+
 Every clock path is limited to a slew of 0.5 ns at every corner and in every
 mode (``set_max_transition -clock_path`` in both levels' constraints). Sign-off
 holds clock pins to 150 ps at the typical corner, and the slow corner runs
