@@ -13,57 +13,11 @@ module four_state_tb;
   localparam int SIGNALS = 30;
 
   // Resets and data start unknown, handshakes idle
-  logic clk = 0;
-  logic rst_n;
-  logic pclk = 0;
-  logic presetn;
-  logic query_valid = 0;
-  logic [255:0] query_desc;
-  logic [15:0] query_tag;
-  logic query_insert;
-  logic query_ready;
-  logic match_valid;
-  logic [45:0] match_record;
-  logic match_ready = 1;
-  logic psel = 0;
-  logic penable = 0;
-  logic pwrite;
-  logic [11:0] paddr;
-  logic [31:0] pwdata;
-  logic [31:0] prdata;
-  logic pready;
-  logic pslverr;
-  logic scan_en = 0;
-  logic test_mode = 0;
-  logic [31:0] scan_in = '0;
-  logic [31:0] scan_out;
+  localparam logic RESET_START = 1'bx;
+  localparam logic DATA_START = 1'bx;
+  localparam logic TEST_MODE_START = 1'b0;
 
-  exedra_lsh dut (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .query_valid  (query_valid),
-    .query_desc   (query_desc),
-    .query_tag    (query_tag),
-    .query_insert (query_insert),
-    .query_ready  (query_ready),
-    .match_valid  (match_valid),
-    .match_record (match_record),
-    .match_ready  (match_ready),
-    .pclk         (pclk),
-    .presetn      (presetn),
-    .psel         (psel),
-    .penable      (penable),
-    .pwrite       (pwrite),
-    .paddr        (paddr),
-    .pwdata       (pwdata),
-    .prdata       (prdata),
-    .pready       (pready),
-    .pslverr      (pslverr),
-    .scan_en      (scan_en),
-    .test_mode    (test_mode),
-    .scan_in      (scan_in),
-    .scan_out     (scan_out)
-  );
+`include "exedra_lsh_dut.svh"
 
   always #(CLK_NS / 2) clk = ~clk;
   always #(PCLK_NS / 2) pclk = ~pclk;

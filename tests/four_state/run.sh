@@ -52,7 +52,8 @@ mkdir -p "$work" || stop "cannot create $work"
 
 # Compile with Icarus
 echo "four_state: compiling in $work"
-iverilog -g2012 -DFUNCTIONAL -s four_state_tb -o "$work/four_state.vvp" "${sources[@]}" >"$work/build.log" 2>&1
+iverilog -g2012 -DFUNCTIONAL -I tests/common -s four_state_tb -o "$work/four_state.vvp" "${sources[@]}" \
+    >"$work/build.log" 2>&1
 status=$?
 if [ $status -ne 0 ]; then
     grep -v 'sorry: constant selects' "$work/build.log" | tail -n 20

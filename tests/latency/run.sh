@@ -28,7 +28,7 @@ mkdir -p "$work" || stop "cannot create $work"
 echo "latency: building in $work"
 start=$(date +%s)
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY \
-    --top-module latency_tb +define+FUNCTIONAL -Irtl \
+    --top-module latency_tb +define+FUNCTIONAL -Irtl -Itests/common \
     --Mdir "$work/obj" -o latency_tb -j "$jobs" \
     "${sources[@]}" >"$work/build.log" 2>&1
 status=$?

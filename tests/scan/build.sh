@@ -61,7 +61,7 @@ echo "scan: building $top in $work"
 start=$(date +%s)
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
     --x-assign unique --x-initial unique \
-    --top-module "$top" +define+FUNCTIONAL "${defines[@]}" \
+    --top-module "$top" +define+FUNCTIONAL "${defines[@]}" -Itests/common \
     --Mdir "$work/obj" -o "$top" -j "$jobs" \
     "$cells" "${models[@]}" "${files[@]:1}" "${files[0]}" >"$work/build.log" 2>&1
 status=$?

@@ -27,59 +27,12 @@ module test_mode_exit_tb;
   localparam logic [31:0] STATUS_ENABLED_IDLE = 32'h0000_0003;
   localparam logic [8:0] DISTANCE_NONE = 9'd511;
 
-  logic clk = 0;
-  logic pclk = 0;
-  logic rst_n = 1;
-  logic presetn = 1;
-  logic scan_en = 1;
-  logic test_mode = 1;
-  logic [CHAINS-1:0] scan_in = '0;
-  logic [CHAINS-1:0] scan_out;
+  // Start in shift mode, resets released
+  localparam logic RESET_START = 1'b1;
+  localparam logic DATA_START = 1'b0;
+  localparam logic TEST_MODE_START = 1'b1;
 
-  logic query_valid = 0;
-  logic [255:0] query_desc = '0;
-  logic [15:0] query_tag = '0;
-  logic query_insert = 0;
-  logic query_ready;
-  logic match_valid;
-  logic [45:0] match_record;
-  logic match_ready = 1;
-
-  logic psel = 0;
-  logic penable = 0;
-  logic pwrite = 0;
-  logic [11:0] paddr = '0;
-  logic [31:0] pwdata = '0;
-  logic [31:0] prdata;
-  logic pready;
-  logic pslverr;
-
-  exedra_lsh dut (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .query_valid  (query_valid),
-    .query_desc   (query_desc),
-    .query_tag    (query_tag),
-    .query_insert (query_insert),
-    .query_ready  (query_ready),
-    .match_valid  (match_valid),
-    .match_record (match_record),
-    .match_ready  (match_ready),
-    .pclk         (pclk),
-    .presetn      (presetn),
-    .psel         (psel),
-    .penable      (penable),
-    .pwrite       (pwrite),
-    .paddr        (paddr),
-    .pwdata       (pwdata),
-    .prdata       (prdata),
-    .pready       (pready),
-    .pslverr      (pslverr),
-    .scan_en      (scan_en),
-    .test_mode    (test_mode),
-    .scan_in      (scan_in),
-    .scan_out     (scan_out)
-  );
+`include "exedra_lsh_dut.svh"
 
   int errors = 0;
   bit functional_clocks = 0;
