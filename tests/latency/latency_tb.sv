@@ -163,55 +163,25 @@ module latency_tb;
     end
   endfunction
 
-  // APB transfer with a bounded access phase
-  task automatic apb_access(input bit write, input logic [11:0] addr, input logic [31:0] data,
-                            output logic [31:0] rdata, output bit error);
-    int waited;
-    rdata = '0;
-    error = 1;
-    @(negedge pclk);
-    psel = 1;
-    penable = 0;
-    pwrite = write;
-    paddr = addr;
-    pwdata = data;
-    @(negedge pclk);
-    penable = 1;
-    waited = 0;
-    forever begin
-      @(posedge pclk);
-      if (pready) begin
-        rdata = prdata;
-        error = pslverr;
-        break;
-      end
-      waited++;
-      if (waited > 64) begin
-        fail($sformatf("APB transfer to %03h not complete after %0d pclk cycles", addr, waited));
-        break;
-      end
-    end
-    @(negedge pclk);
-    psel = 0;
-    penable = 0;
-  endtask
+`include "apb_transfer.svh"
 
   // Wait for the table clear, then set the enable
   task automatic enable_engine();
     logic [31:0] value;
     bit error;
+    bit done;
     int polls;
     polls = 0;
     do begin
-      apb_access(0, ADDR_STATUS, '0, value, error);
+      apb_transfer(0, ADDR_STATUS, '0, value, error, done);
       polls++;
     end while ((error || !value[1] || value[2]) && polls < 400);
     if (polls >= 400) fail($sformatf("engine not idle after the reset clear, STATUS %08h", value));
     $display("LATENCY table clear done after %0d status reads", polls);
 
-    apb_access(1, ADDR_CTRL, 32'h1, value, error);
+    apb_transfer(1, ADDR_CTRL, 32'h1, value, error, done);
     if (error) fail("CTRL write refused");
-    apb_access(0, ADDR_CTRL, '0, value, error);
+    apb_transfer(0, ADDR_CTRL, '0, value, error, done);
     if (error || !value[0]) fail($sformatf("CTRL reads %08h after the enable", value));
 
     polls = 0;

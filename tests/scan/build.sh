@@ -6,7 +6,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 
 usage() {
-    echo "usage: tests/scan/build.sh --top MODULE --work DIR [--define NAME]... BENCH NETLIST..."
+    echo "usage: tests/scan/build.sh --top MODULE --work DIR [--define NAME]... BENCH [PACKAGE]... NETLIST..."
 }
 
 # Fail with a reason
@@ -56,7 +56,7 @@ if grep -q '^module sg13g2_slgcp_1' "$cells"; then
     stop "yosys now models sg13g2_slgcp_1, so tests/scan/sg13g2_slgcp_1.sv would be read twice"
 fi
 
-# Build the bench, netlists after it
+# Build the bench last, after the packages and netlists that follow it on the command line
 echo "scan: building $top in $work"
 start=$(date +%s)
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \

@@ -34,7 +34,8 @@ done
 echo "exit: netlist ${netlists[*]}"
 
 # Build the bench
-tests/scan/build.sh --top test_mode_exit_tb --work "$work" tests/scan/test_mode_exit_tb.sv "${netlists[@]}" ||
+tests/scan/build.sh --top test_mode_exit_tb --work "$work" tests/scan/test_mode_exit_tb.sv model/lsh_model.sv \
+    "${netlists[@]}" ||
     stop "the bench did not build"
 
 # Run one case and set its verdict

@@ -4,28 +4,22 @@
 
 module test_mode_exit_tb;
 
+  import lsh_model_pkg::*;
+
   localparam int CHAINS = 32;
   localparam int LOAD_SHIFTS = 600;
   localparam real SHIFT_PERIOD_NS = 40.0;
   localparam real CLK_PERIOD_NS = 8.695;
   localparam real PCLK_PERIOD_NS = 20.0;
-  localparam int APB_WAIT = 64;
   localparam int STATUS_POLLS = 400;
   localparam int QUERY_WAIT = 2000;
   localparam int RECORD_WAIT = 300;
   localparam int ERRORS_SHOWN = 12;
   localparam real RESET_MINIMUM_NS = 80.0;
 
-  localparam logic [11:0] ADDR_CTRL = 12'h000;
-  localparam logic [11:0] ADDR_STATUS = 12'h004;
-  localparam logic [11:0] ADDR_RATIO = 12'h008;
-  localparam logic [11:0] ADDR_CHAIN_LIMIT = 12'h00C;
-  localparam logic [11:0] ADDR_DROP_COUNT = 12'h010;
-  localparam logic [11:0] ADDR_BITPOS = 12'h100;
   localparam logic [31:0] STATUS_CLEARING = 32'h0000_0006;
   localparam logic [31:0] STATUS_IDLE = 32'h0000_0002;
   localparam logic [31:0] STATUS_ENABLED_IDLE = 32'h0000_0003;
-  localparam logic [8:0] DISTANCE_NONE = 9'd511;
 
   // Start in shift mode, resets released
   localparam logic RESET_START = 1'b1;
@@ -107,37 +101,16 @@ module test_mode_exit_tb;
     clk = 0;
   endtask
 
-  // Run one APB transfer, giving up after APB_WAIT cycles of the access phase
-  task automatic transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
-                          output logic [31:0] read_data, output bit error, output bit done);
-    int cycles = 0;
-    @(negedge pclk);
-    before_transfers = 0;
-    psel = 1;
-    penable = 0;
-    pwrite = write;
-    paddr = address;
-    pwdata = data;
-    @(negedge pclk);
-    penable = 1;
-    while (!pready && cycles < APB_WAIT) begin
-      @(negedge pclk);
-      cycles++;
-    end
-    done = pready;
-    read_data = prdata;
-    error = pslverr;
-    @(negedge pclk);
-    psel = 0;
-    penable = 0;
-    if (!done) fail($sformatf("transfer to 0x%03x (write %0d) not answered in %0d pclk cycles", address, write, APB_WAIT));
-  endtask
+`include "apb_transfer.svh"
+
+  // Stop counting stray accesses once the first transfer starts
+  always @(posedge psel) before_transfers = 0;
 
   task automatic expect_read(input logic [11:0] address, input logic [31:0] expected, input string name);
     logic [31:0] value;
     bit error;
     bit done;
-    transfer(0, address, '0, value, error, done);
+    apb_transfer(0, address, '0, value, error, done);
     if (!done) return;
     if (error) fail($sformatf("read of %s ended with pslverr", name));
     else if (value !== expected) fail($sformatf("%s reads 0x%08x, expected 0x%08x", name, value, expected));
@@ -169,11 +142,6 @@ module test_mode_exit_tb;
       word[8*b +: 8] = 8'((64 * t + 7 * (4 * w + b)) % 256);
     end
     return word;
-  endfunction
-
-  function automatic logic [45:0] record(logic [15:0] tag, logic [9:0] id, logic [8:0] best, logic [8:0] second,
-                                         bit accepted);
-    return {tag, id, best, second, accepted, 1'b0};
   endfunction
 
   initial begin
@@ -241,7 +209,7 @@ module test_mode_exit_tb;
     value = '0;
     error = 1;
     while (polls < STATUS_POLLS && (error || value != STATUS_IDLE)) begin
-      transfer(0, ADDR_STATUS, '0, value, error, done);
+      apb_transfer(0, ADDR_STATUS, '0, value, error, done);
       polls++;
       if (!done) break;
       if (error && value !== '0) fail($sformatf("refused STATUS read gives prdata 0x%08x", value));
@@ -260,8 +228,8 @@ module test_mode_exit_tb;
 
     // Read every register at its reset value
     expect_read(ADDR_CTRL, 32'h0, "CTRL");
-    expect_read(ADDR_RATIO, 32'hCC, "RATIO");
-    expect_read(ADDR_CHAIN_LIMIT, 32'h2, "CHAIN_LIMIT");
+    expect_read(ADDR_RATIO, 32'(RATIO_RESET), "RATIO");
+    expect_read(ADDR_CHAIN_LIMIT, 32'(CHAIN_LIMIT_RESET), "CHAIN_LIMIT");
     expect_read(ADDR_DROP_COUNT, 32'h0, "DROP_COUNT");
     for (int t = 0; t < 4; t++) begin
       for (int w = 0; w < 3; w++) begin
@@ -271,7 +239,7 @@ module test_mode_exit_tb;
 
     // Enable the engine
     before_enable = 0;
-    transfer(1, ADDR_CTRL, 32'h1, value, error, done);
+    apb_transfer(1, ADDR_CTRL, 32'h1, value, error, done);
     if (done && error) fail("the enable write ended with pslverr");
     $display("exit: engine enabled at %0t", $realtime);
 
@@ -281,8 +249,8 @@ module test_mode_exit_tb;
     miss_tag = 16'($urandom());
     insert_tag = {6'($urandom()), id};
     hit_tag = 16'($urandom());
-    expected[0] = record(miss_tag, 10'd0, DISTANCE_NONE, DISTANCE_NONE, 1'b0);
-    expected[1] = record(hit_tag, id, 9'd0, DISTANCE_NONE, 1'b1);
+    expected[0] = make_record(miss_tag, 10'd0, NO_DISTANCE, NO_DISTANCE, 1'b0, 1'b0);
+    expected[1] = make_record(hit_tag, id, 0, NO_DISTANCE, 1'b1, 1'b0);
     before_queries = 0;
     $display("exit: query, insert of ID %0d, query of the same descriptor", id);
     send(desc, miss_tag, 0);
