@@ -2,15 +2,9 @@
 # Four-state reset check of the top RTL
 set -uo pipefail
 
-root=$(cd "$(dirname "$0")/../.." && pwd)
-cd "$root"
-
-# Fail with a reason
-stop() {
-    echo "four_state: $1"
-    echo "FOUR_STATE FAIL"
-    exit 1
-}
+bench_name=four_state
+verdict_word=FOUR_STATE
+source "$(dirname "$0")/../common/bench.sh"
 
 # Read the options: --work DIR, and --swap FILE=COPY to simulate a copy in place of an RTL file
 work=$root/build/four_state
@@ -40,15 +34,10 @@ for swap in "${swaps[@]}"; do
     echo "four_state: simulating $copy in place of $original"
 done
 
-# Find the kit's memory model, read in place
-[ -n "${PDK_ROOT:-}" ] || stop "PDK_ROOT is not set"
-sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-sources+=(tb/cells/sg13g2_cells.sv "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
-          "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" tests/four_state/four_state_tb.sv)
-for file in "${sources[@]}"; do
-    [ -f "$file" ] || stop "missing $file"
-done
-mkdir -p "$work" || stop "cannot create $work"
+# Add the cells, the kit's memory models and the bench
+find_memory_models
+sources+=(tb/cells/sg13g2_cells.sv "${memory_models[@]}" tests/four_state/four_state_tb.sv)
+check_sources
 
 # Compile with Icarus
 echo "four_state: compiling in $work"
@@ -65,7 +54,5 @@ start=$(date +%s)
 timeout 120 vvp -n "$work/four_state.vvp" 2>&1 | tee "$work/run.log"
 status=${PIPESTATUS[0]}
 echo "four_state: ran in $(( $(date +%s) - start )) s"
-[ $status -eq 0 ] || stop "simulation ended with status $status"
-grep -q '^FOUR_STATE FAIL' "$work/run.log" && exit 1
-[ "$(grep -c '^FOUR_STATE PASS$' "$work/run.log")" -eq 1 ] || stop "no verdict in $work/run.log"
+judge_run "$status" "$work/run.log"
 exit 0

@@ -2,18 +2,12 @@
 # Four-state check on a copy of the RTL with one control reset removed
 set -uo pipefail
 
-root=$(cd "$(dirname "$0")/../.." && pwd)
-cd "$root"
+bench_name="four_state selftest"
+verdict_word="FOUR_STATE SELFTEST"
+source "$(dirname "$0")/../common/bench.sh"
 work=${FOUR_STATE_SELFTEST_WORK:-$root/build/four_state/selftest}
 target=${FOUR_STATE_SELFTEST_FILE:-rtl/lsh_walker.sv}
 line=${FOUR_STATE_SELFTEST_LINE:-"clearing_q <= 1'b1;"}
-
-# Fail with a reason
-stop() {
-    echo "four_state selftest: $1"
-    echo "FOUR_STATE SELFTEST FAIL"
-    exit 1
-}
 
 [ -f "$target" ] || stop "missing $target"
 mkdir -p "$work" || stop "cannot create $work"

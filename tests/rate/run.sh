@@ -2,41 +2,18 @@
 # Query pacing trace of a bench run
 set -uo pipefail
 
-root=$(cd "$(dirname "$0")/../.." && pwd)
+bench_name=rate
+verdict_word=RATE
+source "$(dirname "$0")/../common/bench.sh"
 work=${RATE_WORK:-$root/build/rate}
 jobs=${RATE_JOBS:-4}
-cd "$root"
-
-# Fail with a reason
-stop() {
-    echo "rate: $1"
-    echo "RATE FAIL"
-    exit 1
-}
-
-# Find the kit's memory model, read in place
-[ -n "${PDK_ROOT:-}" ] || stop "PDK_ROOT is not set"
-sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-sources=(rtl/*.sv tb/cells/sg13g2_cells.sv model/lsh_model.sv tb/lsh_bench_pkg.sv tb/exedra_lsh_tb.sv
-         tests/rate/rate_trace.sv "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
-         "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v")
-for file in "${sources[@]}"; do
-    [ -f "$file" ] || stop "missing $file"
-done
-mkdir -p "$work" || stop "cannot create $work"
 
 # Build the bench with the trace beside it as a second top
-echo "rate: building in $work"
-start=$(date +%s)
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-MULTITOP \
-    +define+FUNCTIONAL -Irtl -Itb --Mdir "$work/obj" -o bench -j "$jobs" \
-    "${sources[@]}" >"$work/build.log" 2>&1
-status=$?
-if [ $status -ne 0 ] || [ ! -x "$work/obj/bench" ]; then
-    tail -n 20 "$work/build.log"
-    stop "build failed with status $status, see $work/build.log"
-fi
-echo "rate: built in $(( $(date +%s) - start )) s"
+find_memory_models
+sources=(rtl/*.sv tb/cells/sg13g2_cells.sv model/lsh_model.sv tb/lsh_bench_pkg.sv tb/exedra_lsh_tb.sv
+         tests/rate/rate_trace.sv "${memory_models[@]}")
+check_sources
+build_verilator bench -Wno-MULTITOP -Itb
 
 # Run one bench test, the workload by default
 [ $# -gt 0 ] || set -- +test=workload +seed=1

@@ -2,18 +2,12 @@
 # Leaving test mode on the top's netlist
 set -uo pipefail
 
-root=$(cd "$(dirname "$0")/../.." && pwd)
-cd "$root"
+bench_name=exit
+verdict_word="SCAN EXIT"
+source "$(dirname "$0")/../common/bench.sh"
 
 usage() {
     echo "usage: tests/scan/exit.sh [--work DIR] [--seeds \"N...\"] [NETLIST...]"
-}
-
-# Fail with a reason
-stop() {
-    echo "exit: $1"
-    echo "SCAN EXIT FAIL"
-    exit 1
 }
 
 # Read the options

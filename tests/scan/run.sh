@@ -2,19 +2,13 @@
 # Scan shift simulation of a netlist
 set -uo pipefail
 
-root=$(cd "$(dirname "$0")/../.." && pwd)
-cd "$root"
+bench_name=scan
+verdict_word="SCAN SHIFT"
+source "$(dirname "$0")/../common/bench.sh"
 
 usage() {
     echo "usage: tests/scan/run.sh [--level lsh_table|exedra_lsh] [--work DIR] [--log FILE]..."
     echo "                         [--partition-log FILE]... [--seed N] [NETLIST...]"
-}
-
-# Fail with a reason
-stop() {
-    echo "scan: $1"
-    echo "SCAN SHIFT FAIL"
-    exit 1
 }
 
 # Read the options

@@ -2,17 +2,11 @@
 # Scan shift run on a netlist with broken chains
 set -uo pipefail
 
-root=$(cd "$(dirname "$0")/../.." && pwd)
-cd "$root"
+bench_name="scan selftest"
+verdict_word="SCAN SELFTEST"
+source "$(dirname "$0")/../common/bench.sh"
 netlist=${1:-build/orfs/lsh_table/results/ihp-sg13g2/lsh_table/base/6_final.v}
 work=${SCAN_SELFTEST_WORK:-$root/build/scan/selftest}
-
-# Fail with a reason
-stop() {
-    echo "scan selftest: $1"
-    echo "SCAN SELFTEST FAIL"
-    exit 1
-}
 
 [ -f "$netlist" ] || stop "missing $netlist"
 mkdir -p "$work" || stop "cannot create $work"
