@@ -22,58 +22,12 @@ module latency_tb;
   int seed;
   real watchdog_us;
 
-  // Ports
-  logic clk = 0;
-  logic rst_n = 0;
-  logic query_valid = 0;
-  logic [255:0] query_desc = '0;
-  logic [15:0] query_tag = '0;
-  logic query_insert = 0;
-  logic query_ready;
-  logic match_valid;
-  logic [45:0] match_record;
-  logic match_ready = 1;
-  logic pclk = 0;
-  logic presetn = 0;
-  logic psel = 0;
-  logic penable = 0;
-  logic pwrite = 0;
-  logic [11:0] paddr = '0;
-  logic [31:0] pwdata = '0;
-  logic [31:0] prdata;
-  logic pready;
-  logic pslverr;
-  logic scan_en = 0;
-  logic test_mode = 0;
-  logic [31:0] scan_in = '0;
-  logic [31:0] scan_out;
+  // Ports, both resets asserted
+  localparam logic RESET_START = 1'b0;
+  localparam logic DATA_START = 1'b0;
+  localparam logic TEST_MODE_START = 1'b0;
 
-  exedra_lsh dut (
-    .clk(clk),
-    .rst_n(rst_n),
-    .query_valid(query_valid),
-    .query_desc(query_desc),
-    .query_tag(query_tag),
-    .query_insert(query_insert),
-    .query_ready(query_ready),
-    .match_valid(match_valid),
-    .match_record(match_record),
-    .match_ready(match_ready),
-    .pclk(pclk),
-    .presetn(presetn),
-    .psel(psel),
-    .penable(penable),
-    .pwrite(pwrite),
-    .paddr(paddr),
-    .pwdata(pwdata),
-    .prdata(prdata),
-    .pready(pready),
-    .pslverr(pslverr),
-    .scan_en(scan_en),
-    .test_mode(test_mode),
-    .scan_in(scan_in),
-    .scan_out(scan_out)
-  );
+`include "exedra_lsh_dut.svh"
 
   // Beats written into each stream's merge input queue
   // The queue's FIFO loads its entry registers exactly when in_count is nonzero.
@@ -209,55 +163,25 @@ module latency_tb;
     end
   endfunction
 
-  // APB transfer with a bounded access phase
-  task automatic apb_access(input bit write, input logic [11:0] addr, input logic [31:0] data,
-                            output logic [31:0] rdata, output bit error);
-    int waited;
-    rdata = '0;
-    error = 1;
-    @(negedge pclk);
-    psel = 1;
-    penable = 0;
-    pwrite = write;
-    paddr = addr;
-    pwdata = data;
-    @(negedge pclk);
-    penable = 1;
-    waited = 0;
-    forever begin
-      @(posedge pclk);
-      if (pready) begin
-        rdata = prdata;
-        error = pslverr;
-        break;
-      end
-      waited++;
-      if (waited > 64) begin
-        fail($sformatf("APB transfer to %03h not complete after %0d pclk cycles", addr, waited));
-        break;
-      end
-    end
-    @(negedge pclk);
-    psel = 0;
-    penable = 0;
-  endtask
+`include "apb_transfer.svh"
 
   // Wait for the table clear, then set the enable
   task automatic enable_engine();
     logic [31:0] value;
     bit error;
+    bit done;
     int polls;
     polls = 0;
     do begin
-      apb_access(0, ADDR_STATUS, '0, value, error);
+      apb_transfer(0, ADDR_STATUS, '0, value, error, done);
       polls++;
     end while ((error || !value[1] || value[2]) && polls < 400);
     if (polls >= 400) fail($sformatf("engine not idle after the reset clear, STATUS %08h", value));
     $display("LATENCY table clear done after %0d status reads", polls);
 
-    apb_access(1, ADDR_CTRL, 32'h1, value, error);
+    apb_transfer(1, ADDR_CTRL, 32'h1, value, error, done);
     if (error) fail("CTRL write refused");
-    apb_access(0, ADDR_CTRL, '0, value, error);
+    apb_transfer(0, ADDR_CTRL, '0, value, error, done);
     if (error || !value[0]) fail($sformatf("CTRL reads %08h after the enable", value));
 
     polls = 0;
