@@ -16,25 +16,34 @@ APB and scan pins sit on the south edge at the south-west corner.
 
 ## State
 
-The RTL is frozen at commit ccf2a0d, and the outline is fixed at 3,526.08 x
+The RTL was frozen at commit ccf2a0d, and the outline is fixed at 3,526.08 x
 2,203.74 um (7.771 mm², 1.600:1), derived from the measured partition, the
 320 um central band and the power ring's margin (see the specification,
 *Outline*). One change came after the freeze: the top's merge now starts the
 next query in a query's last merge cycle when its second pick is free (design
 review row 31). It is confined to `lsh_merge`, so the partition's RTL and
-layout are unchanged, but the routed top and its netlists predate it.
+layout are unchanged.
 
-Both levels are routed to GDS at full size at 115 MHz, with scan at both
-levels. The partition is signed off: a whole `signoff` run in both modes on
-the frozen sources (commit 326127d, with `--record`) ends in SIGNOFF PASS, and
-`runs/signoff.csv` records it (*Partition post-route repair*). The top is routed with no router violations and streamed to the
-assembled GDS with its four partitions and eight store macros. Its whole
-`signoff` run in both modes (before its repair stage) passes DRC, LVS,
-equivalence, the gate-level bench, routing, antennas and IR drop, and fails on
-setup and hold, slew and capacitance, clock skew, a crossing entry that was
-added afterwards, the partition's run predating the frozen RTL, and the
-missing record row, as listed below. The top is not signed off. Flat timing
-has run on the routed design.
+The partition is routed to GDS and signed off: a whole `signoff` run in both
+modes on the frozen sources (commit 326127d, with `--record`) ends in SIGNOFF
+PASS, and `runs/signoff.csv` records it (*Partition post-route repair*). The
+run was repeated on 1aa7147 with the corrected limits and passed again.
+
+The top was routed at ccf2a0d with the stock clock tree (*Top routed*). That
+layout passes DRC, LVS, equivalence, the gate-level bench, routing, antennas
+and IR drop in its whole `signoff` run, and fails on setup and hold, slew and
+capacitance and clock skew, so the top is not signed off. Its setup read
++0.007 ns at global route and -4.377 ns once extracted. The causes were found
+since (*Top clock trunk and wire estimates*): the platform's wire figures gave
+the long nets about 60% of their extracted load, and the stock tree clocked
+gated registers late, so that hold repair put 4.3 ns of delay cells on the
+worst path. The flow now estimates wires with a fit to the routed top's
+extraction and builds the clock trunk of the specification by script, with
+the leaf trees balanced after the tree. The current flow has taken the top
+through global routing with no overflow, but not through detailed routing:
+its setup still misses in the candidate merge's loop, and the top is routed
+only once setup at global route is within about 0.2 ns. The routed figures below are
+therefore of ccf2a0d.
 
 ## Targets and results
 
