@@ -134,8 +134,8 @@ query gives at least one beat from each partition, which tells the top when a
 partition has finished with it. Inserts give no beat.
 
 The merge takes up to two IDs a cycle from the heads of the four candidate
-queues, in any combination, and merges every ID of one query before any ID of
-the next. Each queue is deep enough to hold the next query's beats while the
+queues, in any combination, and takes no ID of the next query before the
+current query's last merge cycle. Each queue is deep enough to hold the next query's beats while the
 current query is merged. Both IDs are checked and set in a 1,024-bit seen map
 in the same cycle and are also compared with each other. In a query's first
 merge cycle the map reads as clear, and the clear of the previous query's bits
@@ -155,7 +155,7 @@ arrives at an empty queue goes straight into the registers, so it can be
 merged in the cycle after it arrives, as from any other queue entry.
 
 A query's last merge cycle also takes the next query's first ID when three
-conditions hold: the last cycle takes only one ID of its own, the next request
+conditions hold: the last cycle takes at most one ID of its own, the next request
 in the store is a query, and a queue that finished the current query in an
 earlier cycle already holds an ID of the next one (the lowest such queue is
 taken). That ID is the next query's first and reads the map as clear. It is
@@ -236,7 +236,9 @@ mean interval over a window then differs from 8 by the difference of those
 waits at the window's two ends, divided by the number of intervals. The
 workload's heavy phases draw 15 or 16 candidates a query, and the queries with
 15 share their last merge cycle with the next query, so the merge keeps slack
-and the figure stays below 8. ``+test=rate`` sends queries of 15 candidates,
+and the figure stays below 8. A stream of queries with exactly 16 candidates
+each leaves the merge no slack, and such a stream, run as a variant of
+``+test=rate`` outside the testbench's list, read 8.036 over 83 intervals. ``+test=rate`` sends queries of 15 candidates,
 for which the merge is the busiest unit, moves the bank load to the end of
 each query halfway through the stream, and requires a mean of at most 8
 cycles.
@@ -704,6 +706,21 @@ These are the project's targets for the split between trunk and partition,
 fixed before the partition is hardened. They are plan figures, to be confirmed
 by the clock tree runs and measured by the project's own insertion-delay
 script at every corner.
+
+The hardened partition does not meet its share. Its own tree reaches its
+registers 0.90 to 1.41 ns after its ``clk`` pin at the slow corner without
+derate (its view), so its registers alone spread over 0.51 ns of the 0.7 ns
+skew limit. The top's tree is therefore balanced to the partition's mean
+latency (1.208 ns with the 5% derate), every top register is aimed at the
+partition pins' arrival plus that mean, and the latest sink is a partition's
+longest path. With the scripted trunk the placed top reads the
+``query_ready`` register at about 4.5 ns and the latest sink at about 4.7 ns
+(wires estimated from placement), so the pin-edge targets of 3.6 and 4.3 ns
+are not met, while the 5.1 ns limit is. The port budgets still hold under
+sign-off's reading, from the mean arrival at the port registers, which
+assumes that the neighbouring blocks' clocks are balanced to that latency at
+chip level. The integration notes and the top's Liberty view give that
+latency at each corner.
 
 Every clock path is limited to a slew of 0.5 ns at every corner and in every
 mode (``set_max_transition -clock_path`` in both levels' constraints). Sign-off

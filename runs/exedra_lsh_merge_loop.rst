@@ -2,9 +2,9 @@ Merge loop at the clock tree
 ============================
 
 With the merge change of design review row 31, the top's clock tree run
-(sources 14c42f3, ``make exedra_lsh-cts`` and then
-``make exedra_lsh-timing EXEDRA_LSH_STAGE=4_cts``) missed setup by 1.786 ns at
-the slow corner. Every one of the worst paths lay in the merge's single-cycle
+(sources a2e8821 with the flow of 14c42f3, ``make exedra_lsh-cts`` and then
+``make exedra_lsh-timing EXEDRA_LSH_STAGE=4_cts``, *Top clock trunk*) missed
+setup by 1.786 ns at the slow corner. Every one of the worst paths lay in the merge's single-cycle
 loop. They started at a candidate queue's read pointer, ran through the
 queue's read multiplexer, the picks of the four streams, the end of the query
 and the overlap of row 31, and ended at the queues' level and read pointer, at
@@ -53,9 +53,9 @@ because the merge sees it from the broadcast register.
 Results
 -------
 
-Each run is ``make exedra_lsh-cts`` into its own work folder, then the stage
-report at ``4_cts`` (slow corner, propagated clocks, 5% derate, 0.26 ns
-uncertainty). Placement figures are before any setup repair, with ideal
+Every run uses the flow of 14c42f3. Each is ``make exedra_lsh-cts`` into its
+own work folder, then the stage report at ``4_cts`` (slow corner, propagated
+clocks, 5% derate, 0.26 ns uncertainty). Placement figures are before any setup repair, with ideal
 clocks, and are dominated by ``buf_1`` fan-out chains that the repair
 replaces, so they rank a change only roughly.
 
@@ -67,7 +67,7 @@ replaces, so they rank a change only roughly.
      - Placement WNS, ns
      - Clock tree WNS / TNS, ns
      - Worst endpoint at the clock tree
-   * - 14c42f3 (row 31)
+   * - a2e8821 (row 31)
      - not run
      - -1.786 / -58.436
      - ``g_stream[3].u_cand_queue.u_fifo.level[3]``
@@ -146,8 +146,7 @@ before. ``make latency`` reads 7 cycles idle and in the workload, and
 ``make four-state`` and ``make rate-trace`` pass. ``signoff --only
 lock,design,bench,mutants,coverage`` passes on the top (mutants 27 of 30 and
 18 of 20, lines 100%, branches 99.2%) and on the partition, whose bench
-reads the top's files (on 9b92e71, with the same queue and merge logic
-except the ring pointers).
+reads the top's files (mutants 27 of 30 and 19 of 20).
 
 What was not run
 ----------------

@@ -16,7 +16,7 @@ APB and scan pins sit on the south edge at the south-west corner.
 
 ## State
 
-The RTL is frozen at commit ccf2a0d, and the outline is fixed at 3,526.08 x
+The RTL was frozen at commit ccf2a0d, and the outline is fixed at 3,526.08 x
 2,203.74 um (7.771 mm², 1.600:1), derived from the measured partition, the
 320 um central band and the power ring's margin (see the specification,
 *Outline*). Two changes came after the freeze, both in the top's merge. The
@@ -26,17 +26,28 @@ timing, with head registers in its input queues and its own copy of the
 request order (row 32). The partition's RTL and layout are unchanged, but the
 routed top and its netlists predate both.
 
-Both levels are routed to GDS at full size at 115 MHz, with scan at both
-levels. The partition is signed off: a whole `signoff` run in both modes on
-the frozen sources (commit 326127d, with `--record`) ends in SIGNOFF PASS, and
-`runs/signoff.csv` records it (*Partition post-route repair*). The top is routed with no router violations and streamed to the
-assembled GDS with its four partitions and eight store macros. Its whole
-`signoff` run in both modes (before its repair stage) passes DRC, LVS,
-equivalence, the gate-level bench, routing, antennas and IR drop, and fails on
-setup and hold, slew and capacitance, clock skew, a crossing entry that was
-added afterwards, the partition's run predating the frozen RTL, and the
-missing record row, as listed below. The top is not signed off. Flat timing
-has run on the routed design.
+The partition is routed to GDS and signed off: a whole `signoff` run in both
+modes on the frozen sources (commit 326127d, with `--record`) ends in SIGNOFF
+PASS, and `runs/signoff.csv` records it (*Partition post-route repair*). The
+run was repeated on 1aa7147 with the corrected limits and passed again.
+
+The top was routed at ccf2a0d with the stock clock tree (*Top routed*). That
+layout passes DRC, LVS, equivalence, the gate-level bench, routing, antennas
+and IR drop in its whole `signoff` run, and fails on setup and hold, slew and
+capacitance and clock skew, so the top is not signed off. Its setup read
++0.007 ns at global route and -4.377 ns once extracted. The causes were found
+since (*Top clock trunk and wire estimates*): the platform's wire figures gave
+the long nets about 60% of their extracted load, and the stock tree clocked
+gated registers late, so that hold repair put 4.3 ns of delay cells on the
+worst path. The flow now estimates wires with a fit to the routed top's
+extraction and builds the clock trunk of the specification by script, with
+the leaf trees balanced after the tree. The current flow has taken the top
+through global routing with no overflow, but not through detailed routing:
+its setup missed in the candidate merge's loop, which the change of row 32
+brings to within 0.01 ns of zero at the clock tree (*Merge loop at the clock
+tree*), and the top is routed only once setup at global route is within about
+0.2 ns. The routed figures below are
+therefore of ccf2a0d.
 
 ## Targets and results
 
@@ -54,8 +65,8 @@ from `signoff` are signed off; top figures are not.
 | Query accepted to first candidate at the merge | at most 8 cycles | 7 cycles idle and in the workload | `make latency` in CI (a64f012) |
 | Query interval, sustained workload | at most 8 cycles | 7.762 at seed 1, 7.743 to 7.784 over seeds 1 to 10 (8.002 before row 31) | bench `+test=workload` on the RTL (a64f012) |
 | Testbench | every run passes | 12 of 12 runs, 16 of 16 bench items, on the RTL; 11 of 11 runs on the top's netlists of the frozen RTL | `signoff --only bench` (f9b8501); `gatesim` (ccf2a0d) |
-| Coverage | 90% of lines and branches | top 100% and 99.2%, partition 100% and 100% | `signoff --only coverage` (top f9b8501, partition 9b92e71) |
-| Mutants | 85% of 30, 70% of 20 | top 27 of 30 and 18 of 20; partition 27 of 30 and 19 of 20; every survivor argued in *Surviving mutants* | `signoff --only mutants` (top f9b8501, partition 9b92e71) |
+| Coverage | 90% of lines and branches | top 100% and 99.2%, partition 100% and 100% | `signoff --only coverage` (f9b8501) |
+| Mutants | 85% of 30, 70% of 20 | top 27 of 30 and 18 of 20; partition 27 of 30 and 19 of 20; every survivor argued in *Surviving mutants* | `signoff --only mutants` (f9b8501) |
 | Layout | DRC, LVS, antennas clean | partition DRC 0, LVS and antennas pass; top DRC, LVS, antennas and routing pass with the partitions and store macros as black boxes | *Partition post-route repair*; whole top `signoff` run (ccf2a0d) |
 | Insertion delay, skew | 5.1 ns, 0.7 ns | top 5.272 ns and 2.367 ns across both levels at the slow corner in func, routed; 8.520 ns at the APB flops in shift; partition alone 1.58 ns and 0.54 ns | `make clock-tree-report` on the routed top (ccf2a0d) |
 | Clock-pin slew | 150 ps at typical (sign-off) | partition passes | *Partition post-route repair* (2d2fd54) |
@@ -125,6 +136,7 @@ which is the project's sign-off.
 |---|---|
 | `make test` | the landing checks: `signoff` lock, design, bench, mutants and coverage on both levels, the latency check, the four-state reset check, the self-test of the layout checks, the partition through placement with its placement and floorplan checks, and `signoff --early` on both levels |
 | `make latency` | the latency check at the merge input registers |
+| `make rate-full` | the rate test at 16 candidates a query, outside the bench's list; it fails today (see below) |
 | `make rate-trace` | a bench run (`RATE_ARGS`, the workload at seed 1 by default) with each query's acceptance, merge cycles, bank reads and record, and the merge's busy cycles in each measuring window |
 | `make lsh_table-place`, `-cts`, `-grt`, `-route`, `-final`, `-eco` | the partition flow up to a stage, and its post-route repair |
 | `make exedra_lsh-place`, `-cts`, `-grt`, `-route`, `-final`, `-eco` | the top flow up to a stage, and its post-route repair |
@@ -132,8 +144,8 @@ which is the project's sign-off.
 | `make handoff` | the hand-off views of both levels in `build/handoff/`, listed with their sizes, commit and run in `MANIFEST`: GDS (the top's own and the assembled one), LEF abstracts, Liberty and SPEF at the slow, typical and fast corners, netlists and SDC for `func` and `shift`. It rebuilds this checkout's routed levels first, or reads the results folders given as `HANDOFF_PARTITION=` and `HANDOFF_TOP=` as they stand |
 | `make pin-plan` | regenerates the pin plan (`doc/pin_plan.rst`) from both routed layouts. `make pin-plan-check`, which `make handoff` runs, fails when the committed one differs |
 | `make model` | the Murphi models of the walker pipeline and the APB handshake (outside CI) |
-| `make signoff` | every level to GDS, a whole `signoff` run of each, and the project's own checks: scan shift, scan chains, TopMetal2 spacing, channels, clock-path slew, insertion delay and skew, capture-mode hold, flat timing and latency |
-| `make scan-shift`, `four-state`, `check-channels`, `check-clock-slew`, `clock-tree-report`, `capture-hold`, `flat-timing` | one of the project's own checks, with its inputs as make variables |
+| `make signoff` | every level to GDS, a whole `signoff` run of each, and the project's own checks: scan shift, leaving test mode after a scan load, scan chains, TopMetal2 spacing, channels, clock-path slew, insertion delay and skew, capture-mode hold, flat timing and latency |
+| `make scan-shift`, `scan-exit`, `four-state`, `check-channels`, `check-clock-slew`, `clock-tree-report`, `capture-hold`, `flat-timing` | one of the project's own checks, with its inputs as make variables |
 
 CI runs `.ci/run`, which calls `make test`. Results go to `build/`, which a
 fresh checkout creates. The flow's results are redone when the content of
