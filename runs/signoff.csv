@@ -1,12 +1,12 @@
 name,figure,value
-lsh_table,bench_query_interval_cycles,8.002
-lsh_table,bench_query_interval_full_cycles,8.002
-lsh_table,bench_query_interval_full_mixed_cycles,8
-lsh_table,bench_query_interval_light_cycles,4.683
-lsh_table,bench_query_interval_light_mixed_cycles,5.572
+lsh_table,bench_query_interval_cycles,7.762
+lsh_table,bench_query_interval_full_cycles,7.685
+lsh_table,bench_query_interval_full_mixed_cycles,7.762
+lsh_table,bench_query_interval_light_cycles,4.553
+lsh_table,bench_query_interval_light_mixed_cycles,5.526
 lsh_table,bench_record_latency_cycles,28
-lsh_table,bench_workload_from_ns,29749
-lsh_table,bench_workload_to_ns,174129
+lsh_table,bench_workload_from_ns,29671
+lsh_table,bench_workload_to_ns,170085
 lsh_table,cell_area_um2,198646
 lsh_table,core_area_um2,835578
 lsh_table,die_area_um2,850453
@@ -14,7 +14,7 @@ lsh_table,excepted_endpoints,0
 lsh_table,exceptions,4
 lsh_table,hold_slack_ns,0.040374
 lsh_table,period_ns,8.695
-lsh_table,power_mw,9.7382
+lsh_table,power_mw,9.83102
 lsh_table,setup_slack_ns,0.037651
 lsh_table,synth_cells,9584
 lsh_table,timed_endpoints,5868
