@@ -369,8 +369,12 @@ plusargs.
        slot, written from the broadcast register, and its own position in
        it. The picks are flat over the streams, the overlap is found from
        per-stream flags, and the bank room is registered from the bank
-       queues' next level. The merge takes the same IDs in the same cycles,
-       and an insert into an idle engine is merged one cycle later. After the
+       queues' next level. The merge takes the same IDs in the same cycles.
+       An insert into an idle engine, and an insert that moves into the store
+       in the cycle before the previous query's last merge cycle, is merged
+       one cycle later in a cycle of its own, which costs no rate (a
+       side-by-side run of both designs on every bench run found the same
+       takes, records and acceptance cycles). After the
        clock tree's repair the loop's endpoints are within 0.01 ns of zero,
        with no margin of their own, and another placement of the same loop
        read -1.226 ns on the wires between two queues. The loop is not

@@ -168,8 +168,12 @@ Inserts pass the broadcast stage at once. The merge follows the order of its
 copy of the request store, and when it reaches an insert it queues a write of
 the insert's descriptor for bank ``id[0]``, behind the reads of every earlier
 query. An insert that directly follows a query is queued in that query's last
-merge cycle, after its reads, so it costs the merge no cycle. Any other insert
-takes a merge cycle of its own. Each bank works through its queue in order. An insert
+merge cycle, after its reads, so it costs the merge no cycle. The merge sees a
+request one cycle after it moves into the store, so an insert that moves in
+the cycle before that last merge cycle (when it waited for a store slot) and
+any other insert take a merge cycle of their own. The next query moves after
+the insert and its first beat reaches the merge at least six cycles later, so
+that cycle costs no rate. Each bank works through its queue in order. An insert
 therefore costs one bank cycle, and a query reads the descriptor that was
 current when it was accepted.
 
