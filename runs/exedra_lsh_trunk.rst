@@ -164,16 +164,108 @@ at 3.58 ns plus its shortest. Tap padding after legalization was added to the
 flow from this trial, because pads stacked at a tap and spread by the
 detailed placer had made the padded taps up to 0.6 ns later than measured.
 
+Merge overlap and merge loop through global route
+-------------------------------------------------
+
+The balance was then run in the flow, with the clock gate pass and tap
+passes after legalization. On the merge overlap's sources (run
+``exedra_lsh_cand``, a2e8821, flow of 13b07cd) the tap passes chased the
+latest tap by about 0.1 ns a pass (4.308, 4.447, 4.548, 4.629 ns), so the
+target is now held at the first pass's. The run after that (``exedra_lsh_final``,
+sources of 983422b with the merge loop restructured, design review row 32)
+gave 208 gate copies, 73 taps, 36 gate pads and 830 tap pads::
+
+    clock_balance: 36 pad buffers ahead of clock gates
+    clock_balance: pass 1, tap sink arrivals 1.290 to 4.328 ns over 73 taps, 757 pad buffers
+    clock_balance: pass 2, tap sink arrivals 4.089 to 4.443 ns over 73 taps, 70 pad buffers
+    clock_balance: pass 3, tap sink arrivals 4.238 to 4.443 ns over 73 taps, 3 pad buffers
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 16 18
+
+   * - After the tree, ``make clock-tree-report``, estimated wires
+     - Insertion slow, ns
+     - Skew slow, ns
+     - Insertion / skew fast, ns
+     - ``query_ready`` register, slow
+   * - ``exedra_lsh_cand`` (a2e8821)
+     - 4.860
+     - 0.628
+     - 2.380 / 0.437
+     - 4.389
+   * - ``exedra_lsh_final`` (983422b)
+     - 4.563
+     - 0.638
+     - 2.255 / 0.410
+     - 4.186
+
+Both runs read the same in shift as in func, and the trunk to the partition
+pins took 3.087 ns in the last. The latest sink is ``u_table2``'s longest path
+and the earliest ``u_table0``'s shortest, so the skew is now the partition's
+own spread plus the spread of the four partition pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Slow corner, ``make exedra_lsh-timing``
+     - Setup WNS, ns
+     - Hold WNS slow / fast, ns
+     - Hold buffers
+   * - ``exedra_lsh_cand`` after the tree
+     - -1.477
+     - +0.044 / +0.038
+     - 730
+   * - ``exedra_lsh_cand`` after global route
+     - -4.139
+     - +0.073 / -0.186
+     - 849 more
+   * - ``exedra_lsh_final`` after the tree
+     - -0.046
+     - +0.054 / +0.016
+     - 506
+   * - ``exedra_lsh_final`` after global route
+     - -3.593
+     - -0.168 / -0.354
+     - 690 more
+
+Both global routes ended with no overflow (``exedra_lsh_final``: Metal2
+36.6%, Metal3 36.2%, Metal5 17.6%), in 23 minutes for the last. The merge loop
+is no longer the worst path. The global route stage's own setup repair ended
+at -0.025 ns, and its hold repair then inserted 690 buffers, after which the
+project's report reads -3.593 ns on the store macros' ``A_DIN`` and on
+``access_query``::
+
+     4    0.709    1.518    0.754    8.986 ^ fanout16273/X (sg13g2_buf_2)
+     4    0.076    0.498    3.774   12.760 ^ fanout16271/X (sg13g2_buf_1)
+     1    0.006    0.076    0.701   13.864 ^ hold20096/X (sg13g2_dlygate4sd3_1)
+     1    0.022    0.160    0.871   15.022 v hold18437/X (sg13g2_dlygate4sd3_1)
+     1    0.237    1.237    1.484   16.734 v hold20097/X (sg13g2_dlygate4sd3_1)
+                                    -3.593   slack (VIOLATED)
+
+The store select's fan-out net ends at a ``buf_2`` driving 709 fF, which the
+stage's design repair, run before the hold repair, does not revisit, and the
+hold cells for the macros' data inputs sit on the same paths. A design and
+setup repair after the hold repair, tried on a copy of ``exedra_lsh_cand``'s
+global route, took that run from -4.139 to -2.413 ns with the slew repair
+alone and then stopped on an incremental global route error (GRT-0228). It is
+not in the flow.
+
 What is open
 ------------
 
-* The merge loop misses setup by about 1.1 ns at global route (old RTL) and
-  1.8 ns after the tree with the merge overlap of design review row 31. It
-  needs a change of the merge's structure, which is not done here.
-* Skew across the levels is set by the partition's own tree (0.54 ns between
-  its shortest and longest path) and the four partition pins, and insertion
-  by the partition's pin plus its longest path. The specification's split
-  (3.3 ns trunk, 0.7 to 1.0 ns partition) is not met.
-* All clock figures here rest on wires estimated from placement with the
+* Setup after global route misses by 3.593 ns on the store's read and write
+  data paths, after the stage's hold repair and with a slew failure on the
+  store select's fan-out. The fix at the cause is still to be made: repair
+  after hold repair, or a register stage between the store's read
+  multiplexer and each distance unit, and hold at the macros' data inputs
+  repaired where it does not meet the read path.
+* The merge loop, restructured in row 32, has no margin of its own.
+* The skew is the partition's own spread (0.51 ns in its view) plus its four
+  pins' spread, and insertion is a partition pin plus its longest path. The
+  specification's pin-edge targets are missed (4.186 ns at the ``query_ready``
+  register against 3.6 ns).
+* Every clock figure here rests on wires estimated from placement with the
   platform's resistance for clock nets (the project's clock tree script), not
   on extraction. The trunk was not routed.

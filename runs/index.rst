@@ -272,3 +272,33 @@ read.
      - n/a
      - n/a
      - n/a
+   * - `Top clock trunk, merge overlap, gate balance <exedra_lsh_trunk.rst>`_
+     - top
+     - a2e8821, flow of 13b07cd
+     - global route
+     - -4.139
+     - n/a
+     - +0.073 / -0.186
+     - 0
+     - n/a
+     - see record
+   * - `Top clock trunk, merge loop <exedra_lsh_trunk.rst>`_
+     - top
+     - 983422b
+     - clock tree
+     - -0.046
+     - -0.292
+     - +0.054 / +0.016
+     - n/a
+     - n/a
+     - see record
+   * - `Top clock trunk, merge loop <exedra_lsh_trunk.rst>`_
+     - top
+     - 983422b
+     - global route
+     - -3.593
+     - -68.414
+     - -0.168 / -0.354
+     - 0
+     - n/a
+     - see record
