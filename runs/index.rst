@@ -277,7 +277,7 @@ read.
      - a2e8821, flow of 13b07cd
      - global route
      - -4.139
-     - n/a
+     - -110.997
      - +0.073 / -0.186
      - 0
      - n/a
