@@ -29,7 +29,8 @@ routed top and its netlists predate both.
 The partition is routed to GDS and signed off: a whole `signoff` run in both
 modes on the frozen sources (commit 326127d, with `--record`) ends in SIGNOFF
 PASS, and `runs/signoff.csv` records it (*Partition post-route repair*). The
-run was repeated on 1aa7147 with the corrected limits and passed again.
+run was repeated with the corrected limits on 1aa7147 and on the sources of
+the merge changes (983422b), and passed both times.
 
 The top was routed at ccf2a0d with the stock clock tree (*Top routed*). That
 layout passes DRC, LVS, equivalence, the gate-level bench, routing, antennas
@@ -56,19 +57,19 @@ from `signoff` are signed off; top figures are not.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner, 5% OCV | slack >= 0 at 8.695 ns | partition +0.038 ns (sign-off); top -4.377 ns routed (sign-off), -2.638 ns after the first round of its repair stage | *Partition post-route repair* (2d2fd54); whole top `signoff` run, *Top routed* (ccf2a0d) |
-| Hold, slow and fast corners | slack >= 0 | partition +0.133 / +0.040 ns (sign-off); top -0.220 / -0.160 ns in func (sign-off), +0.046 / +0.044 ns after the first repair round; -4.448 / -2.120 ns in shift at the APB data inputs (sign-off) | same |
+| Setup, slow corner, 5% OCV | slack >= 0 at 8.695 ns | partition +0.038 ns (sign-off); top routed with the stock tree -4.377 ns (sign-off), -2.638 ns after the first round of its repair stage; top with the scripted trunk and row 32, not routed: -0.046 ns after the tree, -3.593 ns after global route (estimated wires) | *Partition post-route repair* (2d2fd54); whole top `signoff` run, *Top routed* (ccf2a0d); *Top clock trunk and wire estimates* (983422b) |
+| Hold, slow and fast corners | slack >= 0 | partition +0.133 / +0.040 ns (sign-off); top routed -0.220 / -0.160 ns in func (sign-off), +0.046 / +0.044 ns after the first repair round, -4.448 / -2.120 ns in shift at the APB data inputs (sign-off); top with the trunk after global route -0.168 / -0.354 ns (estimated wires) | same |
 | Size | about 71,000 cells | 72,714 logic cells: 8,569 a partition, 38,438 top | whole top `signoff` run (ccf2a0d) |
 | Partition starting utilization | 52% | 52.0% on the snapped core of 913.44 x 914.76 um | `make lsh_table-check-floorplan` (8b2158d) |
 | Outline | 1.6:1, never grows | 3,526.08 x 2,203.74 um (1.600), fixed | *Top through the clock tree* |
 | Plain channel between partitions | at most 60 um | 39.84 um | `make check-channels` (a8cd5df) |
 | Query accepted to first candidate at the merge | at most 8 cycles | 7 cycles idle and in the workload | `make latency` in CI (a64f012) |
-| Query interval, sustained workload | at most 8 cycles | 7.762 at seed 1, 7.743 to 7.784 over seeds 1 to 10 (8.002 before row 31) | bench `+test=workload` on the RTL (a64f012) |
+| Query interval, sustained workload | at most 8 cycles | 7.762 at seed 1, 7.743 to 7.784 over seeds 1 to 10 (8.002 before row 31); 8.036 in `make rate-full`, a stream of queries with exactly 16 candidates each (open) | bench `+test=workload` on the RTL (983422b); *Query interval at the rate bound* |
 | Testbench | every run passes | 12 of 12 runs, 16 of 16 bench items, on the RTL; 11 of 11 runs on the top's netlists of the frozen RTL | `signoff --only bench` (f9b8501); `gatesim` (ccf2a0d) |
 | Coverage | 90% of lines and branches | top 100% and 99.2%, partition 100% and 100% | `signoff --only coverage` (f9b8501) |
 | Mutants | 85% of 30, 70% of 20 | top 27 of 30 and 18 of 20; partition 27 of 30 and 19 of 20; every survivor argued in *Surviving mutants* | `signoff --only mutants` (f9b8501) |
 | Layout | DRC, LVS, antennas clean | partition DRC 0, LVS and antennas pass; top DRC, LVS, antennas and routing pass with the partitions and store macros as black boxes | *Partition post-route repair*; whole top `signoff` run (ccf2a0d) |
-| Insertion delay, skew | 5.1 ns, 0.7 ns | top 5.272 ns and 2.367 ns across both levels at the slow corner in func, routed; 8.520 ns at the APB flops in shift; partition alone 1.58 ns and 0.54 ns | `make clock-tree-report` on the routed top (ccf2a0d) |
+| Insertion delay, skew | 5.1 ns, 0.7 ns | top routed with the stock tree 5.272 ns and 2.367 ns across both levels at the slow corner in func, 8.520 ns at the APB flops in shift; top with the scripted trunk after the tree, not routed: 4.563 ns and 0.638 ns slow, 2.255 ns and 0.410 ns fast, the same in shift (estimated wires); partition alone 1.58 ns and 0.54 ns | `make clock-tree-report` on the routed top (ccf2a0d) and on the placed top after the tree (983422b) |
 | Clock-pin slew | 150 ps at typical (sign-off) | partition passes | *Partition post-route repair* (2d2fd54) |
 | Clock-path slew | 0.5 ns wherever the SDC limits it | top misses at the slow and typical corners: 4 pins up to 1.052 ns at two clock gates' outputs; fast passes | `make check-clock-slew CLOCK_SLEW_LEVEL=exedra_lsh` on the routed top (ccf2a0d) |
 | Scan chains in the layout | by location, at most 600, APB apart, none ending on a synchronizer | routed top passes, and four broken copies fail | `tests/scan_chains/run.sh` on the routed top (ccf2a0d) |
@@ -80,49 +81,32 @@ from `signoff` are signed off; top figures are not.
 
 ## What is open
 
-- The routed top misses setup by 4.377 ns at the slow corner. The worst paths
-  run from the distance units' store selects through the store's read
-  multiplexer into `access_query`, through `buf_1` fan-out buffers that the
-  global route's repair left on long nets (535 fF against 300 fF). 247 pins
-  break the slew limit and 131 the capacitance limit.
-- Hold misses by 0.22 ns at the store macros' address pins in func. In shift
-  the APB flops are clocked 8.5 ns after the clock pin through the test clock
-  multiplexer, so the APB data inputs miss hold by up to 4.45 ns and their
-  registers break the port skew limit.
-- The stock clock tree gives 5.272 ns of insertion delay and 2.367 ns of skew
-  across both levels. The scripted trunk from the south-west corner is not in
-  the flow: a trial on a copy of the placed top read 4.858 ns but still
-  1.352 ns of skew (*Top routed*).
-- The top's post-route repair stage (`make exedra_lsh-eco`) met func hold
-  and took setup to -2.638 ns in its first round, leaving 414 setup
-  endpoints, 166 slew and 86 capacitance misses (*Top routed*). The whole
-  `signoff` run is of the top before this stage, and `make signoff` still
-  signs off that layout.
-- The top's netlists and layout predate the merge changes of design review
-  rows 31 and 32, so the figures above from the routed top, its gate-level
-  bench and its equivalence are of the frozen RTL. The top must be
-  synthesized and routed again with the changes.
-- At the clock tree stage the top reads -0.099 ns of setup slack with the
-  merge's loop restructured (row 32), from -1.786 ns. The loop's endpoints are
-  repaired to within 0.01 ns of zero and keep no margin of their own. A run
-  with a change off the loop's worst path read -1.226 ns on the wires between
-  two queues, so the loop's delay still depends on the placement of the merge
-  between the four queues (*Merge loop at the clock tree*). The top has not
-  been routed with this change.
-- A stream in which every query has exactly 16 candidates still keeps the
-  merge at exactly 8 cycles a query, so its mean interval can read a few
-  thousandths over 8 (see the specification, *Sustained rate*). The
-  workload's heavy phases draw 15 or 16 candidates.
+- The top is not signed off, and no layout of the current sources is routed.
+  The routed top of ccf2a0d (stock tree) misses setup by 4.377 ns, hold by
+  0.22 ns in func and 4.45 ns in shift, and the slew, capacitance and skew
+  limits, as *Top routed* records. Its repair stage took setup to -2.638 ns
+  in a first round, and `make signoff` would now rebuild the current flow
+  instead.
+- With the current flow (983422b) the top meets setup to within 0.05 ns
+  after the tree, but after global route it reads -3.593 ns on the store's
+  read and write data paths: the stage's hold repair adds delay cells to the
+  store macros' data inputs on the same paths, and the store select's fan-out
+  is left with a `buf_2` driving 709 fF. Repair after the hold repair, or a
+  register stage between the store's read multiplexer and each distance
+  unit, is the next step (*Top clock trunk and wire estimates*).
+- The merge's loop (row 32) is repaired to within 0.01 ns of zero at the
+  clock tree and keeps no margin of its own (*Merge loop at the clock tree*).
+- The scripted trunk meets 5.1 ns and 0.7 ns after the tree on estimated
+  wires (4.563 ns and 0.638 ns), but it is not routed, so neither limit is
+  shown on extracted wires. The skew is mostly the partition's own spread
+  (0.51 ns in its view), and the specification's pin-edge targets are missed
+  (4.186 ns at the `query_ready` register against 3.6 ns).
+- A stream in which every query has exactly 16 candidates leaves the merge
+  no slack, and `make rate-full` reads 8.036 and fails.
+- Clock-path slew, capture-mode hold and flat timing were last measured on
+  the routed top of ccf2a0d, and fail there.
 - `signoff`'s `record` check needs a row in `runs/signoff.csv` from a whole
-  run with `--record`, which is written once a level passes; the top has none.
-- The whole top run failed its `levels` check because the partition's own
-  whole run predates the frozen RTL (two top files that the partition's
-  design description also lists changed), and its `crossings` check on
-  `scan_in` into the partitions, whose `static` entry was added afterwards
-  (`signoff --only crossings` on the same layout then passes). The
-  partition's whole run on the frozen sources has since passed, but the merge
-  change of row 31 touches files that the partition's bench reads, so that
-  run must be repeated (with no new layout).
+  top run with `--record`, which is written once the level passes.
 - Every open item stands in `signoff/pending` with its figure.
 
 ## Using the repository
