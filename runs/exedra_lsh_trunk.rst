@@ -249,18 +249,26 @@ stage's design repair, run before the hold repair, does not revisit, and the
 hold cells for the macros' data inputs sit on the same paths. A design and
 setup repair after the hold repair, tried on a copy of ``exedra_lsh_cand``'s
 global route, took that run from -4.139 to -2.413 ns with the slew repair
-alone and then stopped on an incremental global route error (GRT-0228). It is
-not in the flow.
+alone and then stopped on an incremental global route error (GRT-0228). On
+a copy of ``exedra_lsh_final``'s global route, the same repairs run on the
+existing routes' estimate, with no incremental routing, gave::
+
+    pgr: before setup -3.593 tns -68.4 hold slow -0.168 fast -0.354
+    pgr: after_design setup -1.534 tns -27.4 hold slow -0.168 fast -0.354
+    pgr: after_setup setup -0.081 tns -0.4 hold slow -0.168 fast -0.354
+
+The nets that these repairs changed were not routed again, so the figures
+are an estimate. Neither repair is in the flow yet.
 
 What is open
 ------------
 
 * Setup after global route misses by 3.593 ns on the store's read and write
   data paths, after the stage's hold repair and with a slew failure on the
-  store select's fan-out. The fix at the cause is still to be made: repair
-  after hold repair, or a register stage between the store's read
-  multiplexer and each distance unit, and hold at the macros' data inputs
-  repaired where it does not meet the read path.
+  store select's fan-out. A design and setup repair after the hold repair
+  took a copy to -0.081 ns on stale routes. It still has to go into the flow
+  with the changed nets routed again, and hold at the macros' data inputs
+  (-0.168 and -0.354 ns left) repaired where it does not meet the read path.
 * The merge loop, restructured in row 32, has no margin of its own.
 * The skew is the partition's own spread (0.51 ns in its view) plus its four
   pins' spread, and insertion is a partition pin plus its longest path. The

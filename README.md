@@ -91,9 +91,9 @@ from `signoff` are signed off; top figures are not.
   after the tree, but after global route it reads -3.593 ns on the store's
   read and write data paths: the stage's hold repair adds delay cells to the
   store macros' data inputs on the same paths, and the store select's fan-out
-  is left with a `buf_2` driving 709 fF. Repair after the hold repair, or a
-  register stage between the store's read multiplexer and each distance
-  unit, is the next step (*Top clock trunk and wire estimates*).
+  is left with a `buf_2` driving 709 fF. A design and setup repair after the
+  hold repair took a copy to -0.081 ns on its old routes, and is not yet in
+  the flow (*Top clock trunk and wire estimates*).
 - The merge's loop (row 32) is repaired to within 0.01 ns of zero at the
   clock tree and keeps no margin of its own (*Merge loop at the clock tree*).
 - The scripted trunk meets 5.1 ns and 0.7 ns after the tree on estimated
