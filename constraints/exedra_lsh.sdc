@@ -148,6 +148,18 @@ if {$mode ne "shift"} {
     set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[31]}]
 }
 
+# Hold of the APB inputs for shift
+# In shift the APB flops take clk through the test clock multiplexer, and their inputs
+# count from the core registers' mean arrival. At the slow corner the 5% derates on the
+# core tree's 4 ns alone put the flops' late clock 0.4 ns after the reference register's
+# early one, where pclk's 0.8 ns tree gives 0.08 ns. The flow holds test_mode at 0, so
+# that path does not exist here, and the routed top missed shift hold at the APB flops
+# by 0.149 ns. The flow's view holds these inputs 0.45 ns longer instead, which covers
+# the difference at every corner.
+if {$mode eq "flow"} {
+    set_input_delay {*}$outside -min -0.45 [get_ports {psel penable pwrite paddr[*] pwdata[*] scan_in[31]}]
+}
+
 # Asynchronous resets
 # Bound rst_n to one clk period and drop its removal check. It asserts asynchronously, reset_sync
 # retimes its release, and in shift it reaches every flop through the bypass but stays inactive.

@@ -115,6 +115,87 @@ proc add_pads {input count prefix} {
     }
 }
 
+# Split each clock tree buffer that drives more than the fanout limit
+# The tree builder left one buffer at the root of a gated clock's tree with 16 loads, against the
+# cell library's limit of 8. Each such buffer gets copies of its own cell on the same input net,
+# and its loads are shared among them in groups along the loads' longer spread, each copy placed
+# at its group's centre for the detailed placer to legalize. Returns the number of
+# copies.
+proc split_clock_fanout {limit} {
+    set block [ord::get_db_block]
+    set copies 0
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_* [$inst getName]]} {
+            continue
+        }
+        set master [$inst getMaster]
+        set input {}
+        set output {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND}} {
+                continue
+            }
+            if {[$iterm isOutputSignal]} {
+                set output $iterm
+            } elseif {[$iterm isInputSignal]} {
+                set input $iterm
+            }
+        }
+        if {$input eq "" || $output eq ""} {
+            continue
+        }
+        set net [$output getNet]
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {$iterm ne $output} {
+                set location [[$iterm getInst] getLocation]
+                lappend loads [list $iterm [lindex $location 0] [lindex $location 1]]
+            }
+        }
+        set count [llength $loads]
+        if {$count <= $limit || [llength [$net getBTerms]] > 0} {
+            continue
+        }
+
+        # Share the loads in order along their longer spread
+        set xs [lmap load $loads {lindex $load 1}]
+        set ys [lmap load $loads {lindex $load 2}]
+        set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        set axis [expr {$spread_x >= $spread_y ? 1 : 2}]
+        set loads [lsort -integer -index $axis $loads]
+        set groups [expr {($count + $limit - 1) / $limit}]
+        set size [expr {($count + $groups - 1) / $groups}]
+
+        # The first group stays on the buffer, and each further group gets a copy
+        for {set group 1} {$group < $groups} {incr group} {
+            set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+            set name "[$inst getName]_split_$group"
+            set copy [odb::dbInst_create $block $master $name]
+            set copy_net [odb::dbNet_create $block "[$net getName]_split_$group"]
+            $copy_net setSigType CLOCK
+            set x [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap m $members {lindex $m 1}]]] / [llength $members])}]
+            set y [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap m $members {lindex $m 2}]]] / [llength $members])}]
+            $copy setLocation $x $y
+            $copy setPlacementStatus PLACED
+            [$copy findITerm [[$input getMTerm] getName]] connect [$input getNet]
+            [$copy findITerm [[$output getMTerm] getName]] connect $copy_net
+            foreach member $members {
+                set iterm [lindex $member 0]
+                $iterm disconnect
+                $iterm connect $copy_net
+            }
+            puts "clock_balance: [$inst getName] drove $count loads, [llength $members] of them moved to $name"
+            incr copies
+        }
+    }
+    return $copies
+}
+
+# Split the tree's buffers over the fanout limit before measuring
+set split_copies [split_clock_fanout 8]
+puts "clock_balance: $split_copies copies of clock buffers over the fanout limit"
+
 # Bring each clock gate up to its tap
 # A gate's registers are reached through the gate and often a tree one level shallower than the
 # tap's other registers, so they came up to 0.5 ns early. Each gate is padded to the mean of the

@@ -7,6 +7,33 @@ proc post_global_route_report {tag} {
         [sta::worst_slack -corner slow -min] [sta::worst_slack -corner fast -min]]
 }
 
+# Remove the delay cells on paths that miss the setup margin
+# Hold repair puts its delay cells on the net that a hold path ends on, with all of that net's
+# loads behind them when all of them missed hold at the time. The request store's read
+# multiplexer drives both a store macro's data input and a distance unit's query register, so
+# cells placed there for the macro's hold delay the query register's setup path by up to 1.5 ns.
+# Removed here, the hold repair that follows puts them back only ahead of loads that still miss
+# hold and whose setup slack leaves room. Returns the number of cells removed.
+proc remove_delay_cells_on_setup_paths {setup_margin} {
+    set names {}
+    foreach path_end [find_timing_paths -path_delay max -slack_max $setup_margin \
+        -group_path_count 100000 -endpoint_path_count 1] {
+        foreach pin [[$path_end path] pins] {
+            set cell [get_cells -quiet -of_objects $pin]
+            if {$cell ne "" && [string match sg13g2_dlygate* [get_property $cell ref_name]]} {
+                lappend names [get_full_name $cell]
+            }
+        }
+    }
+    set names [lsort -unique $names]
+    # An empty list would make remove_buffers take out every buffer.
+    if {[llength $names] > 0} {
+        remove_buffers {*}$names
+    }
+    puts "post_global_route: removed [llength $names] delay cells from paths within $setup_margin ns of setup"
+    return [llength $names]
+}
+
 # Keep the stage's database, from which this repair can be tried again
 write_db $::env(RESULTS_DIR)/5_1_grt_stage.odb
 
@@ -20,11 +47,28 @@ write_db $::env(RESULTS_DIR)/5_1_grt_stage.odb
 # stored guides stay current.
 estimate_parasitics -global_routing
 post_global_route_report "after the stage's repair:"
+# test_mode is left free for this repair. The flow's view holds it at 0, where the reset bypass
+# that it selects carries a constant that the repair passes over, and the routed top then had
+# one bypass net at 358 fF and 3.45 ns of slew, which sign-off counts.
+unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+set_case_analysis 0 [get_ports test_mode]
 post_global_route_report "after design repair:"
-repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -verbose
+
+# Repair setup with a margin for detailed routing and extraction, and hold after it
+# On the routed top (ccc0f9a) the worst path read 0.41 ns worse at sign-off than here: its data
+# path 0.27 ns longer on the extracted wires and its capture clock 0.13 ns earlier against its
+# launch clock. Setup is repaired to that margin. The stage's delay cells on paths inside it come
+# out first, and hold repair then keeps that much setup slack wherever it puts a delay cell, so a
+# cell goes only ahead of the loads that need it. Hold is repaired to 0.1 ns, since the store
+# macros' data inputs, repaired to 0.05 ns here, missed hold by up to 0.051 ns at sign-off.
+set setup_margin 0.4
+set hold_margin 0.1
+remove_delay_cells_on_setup_paths $setup_margin
+post_global_route_report "after removing delay cells:"
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -verbose
 post_global_route_report "after setup repair:"
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
 global_route -start_incremental
 detailed_placement
 check_placement -verbose
