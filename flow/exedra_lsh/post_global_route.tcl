@@ -34,6 +34,58 @@ proc remove_delay_cells_on_setup_paths {setup_margin} {
     return [llength $names]
 }
 
+# Return the cells on the worst path to each endpoint within a setup slack
+proc cells_within_setup_slack {slack} {
+    set names {}
+    foreach path_end [find_timing_paths -path_delay max -slack_max $slack \
+        -group_path_count 100000 -endpoint_path_count 1] {
+        foreach pin [[$path_end path] pins] {
+            set cell [get_cells -quiet -of_objects $pin]
+            if {$cell ne ""} {
+                lappend names [get_full_name $cell]
+            }
+        }
+    }
+    return [lsort -unique $names]
+}
+
+# Return each placed cell's master, by name
+proc placed_masters {} {
+    set masters {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            dict set masters [$inst getName] [[$inst getMaster] getName]
+        }
+    }
+    return $masters
+}
+
+# Legalize the repairs and route their nets again
+# The cells near setup that were legal before the repairs (masters) stay where they are, so that
+# the new and resized cells move round them. Left free, the detailed placer moved one such cell
+# 65 um, and setup fell from +0.4 ns to -0.18 ns on the moved cell's paths.
+proc legalize_repairs {masters tag} {
+    set block [ord::get_db_block]
+    set locked {}
+    foreach name [cells_within_setup_slack 0.6] {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL" && [$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+            && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    global_route -start_incremental
+    detailed_placement
+    check_placement -verbose
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_global_route.rpt
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    estimate_parasitics -global_routing
+    post_global_route_report "$tag ([llength $locked] cells near setup held in place):"
+}
+
 # Keep the stage's database, from which this repair can be tried again
 write_db $::env(RESULTS_DIR)/5_1_grt_stage.odb
 
@@ -47,6 +99,7 @@ write_db $::env(RESULTS_DIR)/5_1_grt_stage.odb
 # stored guides stay current.
 estimate_parasitics -global_routing
 post_global_route_report "after the stage's repair:"
+set masters [placed_masters]
 # test_mode is left free for this repair. The flow's view holds it at 0, where the reset bypass
 # that it selects carries a constant that the repair passes over, and the routed top then had
 # one bypass net at 358 fF and 3.45 ns of slew, which sign-off counts.
@@ -55,26 +108,26 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -v
 set_case_analysis 0 [get_ports test_mode]
 post_global_route_report "after design repair:"
 
-# Repair setup with a margin for detailed routing and extraction, and hold after it
+# Repair setup with a margin for detailed routing and extraction, and hold after it, twice
 # On the routed top (ccc0f9a) the worst path read 0.41 ns worse at sign-off than here: its data
 # path 0.27 ns longer on the extracted wires and its capture clock 0.13 ns earlier against its
 # launch clock. Setup is repaired to that margin. The stage's delay cells on paths inside it come
 # out first, and hold repair then keeps that much setup slack wherever it puts a delay cell, so a
 # cell goes only ahead of the loads that need it. Hold is repaired to 0.1 ns, since the store
-# macros' data inputs, repaired to 0.05 ns here, missed hold by up to 0.051 ns at sign-off.
+# macros' data inputs, repaired to 0.05 ns here, missed hold by up to 0.051 ns at sign-off; at
+# 0.15 ns the repair put in more than 1,400 delay cells, most on the request store's scan inputs.
+# The second round repairs what the first round's legalization moved.
 set setup_margin 0.4
 set hold_margin 0.1
 remove_delay_cells_on_setup_paths $setup_margin
 post_global_route_report "after removing delay cells:"
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -verbose
-post_global_route_report "after setup repair:"
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
-global_route -start_incremental
-detailed_placement
-check_placement -verbose
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_global_route.rpt
-estimate_parasitics -global_routing
-post_global_route_report "after hold repair and legalization:"
+foreach round {1 2} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -verbose
+    post_global_route_report "round $round, after setup repair:"
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+    legalize_repairs $masters "round $round, after hold repair and legalization"
+    set masters [placed_masters]
+}
 
 # Connect the supplies of the cells added since the grid was built
 # This comes last, since a changed supply connection leaves the parasitics estimate out of date and
