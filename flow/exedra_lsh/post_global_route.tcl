@@ -7,6 +7,21 @@ proc post_global_route_report {tag} {
         [sta::worst_slack -corner slow -min] [sta::worst_slack -corner fast -min]]
 }
 
+# Return the cells on the worst path to each endpoint within a setup slack
+proc cells_within_setup_slack {slack} {
+    set cells {}
+    foreach path_end [find_timing_paths -path_delay max -slack_max $slack \
+        -group_path_count 100000 -endpoint_path_count 1] {
+        foreach pin [[$path_end path] pins] {
+            set cell [get_cells -quiet -of_objects $pin]
+            if {$cell ne ""} {
+                lappend cells $cell
+            }
+        }
+    }
+    return [lsort -unique $cells]
+}
+
 # Remove the delay cells on paths that miss the setup margin
 # Hold repair puts its delay cells on the net that a hold path ends on, with all of that net's
 # loads behind them when all of them missed hold at the time. The request store's read
@@ -16,13 +31,9 @@ proc post_global_route_report {tag} {
 # hold and whose setup slack leaves room. Returns the number of cells removed.
 proc remove_delay_cells_on_setup_paths {setup_margin} {
     set names {}
-    foreach path_end [find_timing_paths -path_delay max -slack_max $setup_margin \
-        -group_path_count 100000 -endpoint_path_count 1] {
-        foreach pin [[$path_end path] pins] {
-            set cell [get_cells -quiet -of_objects $pin]
-            if {$cell ne "" && [string match sg13g2_dlygate* [get_property $cell ref_name]]} {
-                lappend names [get_full_name $cell]
-            }
+    foreach cell [cells_within_setup_slack $setup_margin] {
+        if {[string match sg13g2_dlygate* [get_property $cell ref_name]]} {
+            lappend names [get_full_name $cell]
         }
     }
     set names [lsort -unique $names]
@@ -32,21 +43,6 @@ proc remove_delay_cells_on_setup_paths {setup_margin} {
     }
     puts "post_global_route: removed [llength $names] delay cells from paths within $setup_margin ns of setup"
     return [llength $names]
-}
-
-# Return the cells on the worst path to each endpoint within a setup slack
-proc cells_within_setup_slack {slack} {
-    set names {}
-    foreach path_end [find_timing_paths -path_delay max -slack_max $slack \
-        -group_path_count 100000 -endpoint_path_count 1] {
-        foreach pin [[$path_end path] pins] {
-            set cell [get_cells -quiet -of_objects $pin]
-            if {$cell ne ""} {
-                lappend names [get_full_name $cell]
-            }
-        }
-    }
-    return [lsort -unique $names]
 }
 
 # Return each placed cell's master, by name
@@ -67,7 +63,8 @@ proc placed_masters {} {
 proc legalize_repairs {masters tag} {
     set block [ord::get_db_block]
     set locked {}
-    foreach name [cells_within_setup_slack 0.6] {
+    foreach cell [cells_within_setup_slack 0.6] {
+        set name [get_full_name $cell]
         set inst [$block findInst $name]
         if {$inst ne "NULL" && [$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
             && [dict get $masters $name] eq [[$inst getMaster] getName]} {
