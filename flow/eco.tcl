@@ -40,6 +40,14 @@ proc annotate_parasitics {database} {
     }
 }
 
+# Read an on/off setting of the level, on unless set to 0 or given another default
+proc setting_on {name {default 1}} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return [expr {$::env($name) != 0}]
+    }
+    return $default
+}
+
 # Key each signal net by its pins, their cells and their places
 proc pin_places {net} {
     set pins {}
@@ -196,29 +204,42 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
 
     # Repair load, slew, setup and hold
     # repair_design warns EST-0027 because the wires come from the SPEF and not from an estimate.
-    # It still reads the annotated loads.
-    repair_design -verbose
+    # It still reads the annotated loads. A level can leave it out (ECO_REPAIR_DESIGN = 0): at the
+    # top it put single-drive buffers on long nets, judged without their wires, and setup fell by
+    # 0.6 ns once they were routed.
+    if {[setting_on ECO_REPAIR_DESIGN]} {
+        repair_design -verbose
+    }
     # Rebuffering can stop on a net whose global route does not reach every pin (RSZ-0074), so the
     # setup repair then runs again without buffer moves.
     # Buffer removal stays off: on a tree with inserted clock buffers it crashed the resizer. A
     # repair runs only where something misses, since a setup pass for margin alone crashed the same way.
+    # A level can keep setup repair to sizing and pin swaps (ECO_SETUP_SIZING_ONLY = 1), so that
+    # no new net goes unjudged until it is routed.
     set setup_repair [list repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) \
         -skip_buffer_removal -verbose]
+    if {[setting_on ECO_SETUP_SIZING_ONLY 0]} {
+        lappend setup_repair -skip_buffering -skip_gate_cloning
+    }
     if {[sta::endpoint_violation_count max] > 0 && [catch $setup_repair message]} {
         puts "eco: setup repair stopped ($message), repeated without buffering"
         repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal \
             -skip_buffering -verbose
     }
-    if {[sta::endpoint_violation_count min] > 0} {
+    # A level can leave hold to the delay cells below alone (ECO_HOLD_REPAIR = 0), one ahead of
+    # each endpoint that misses, where the repair would choose its own places.
+    if {[sta::endpoint_violation_count min] > 0 && [setting_on ECO_HOLD_REPAIR]} {
         repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
     }
 
     # Delay the hold endpoints that the repair left (RSZ-0064)
     # Each gets a delay cell in front of it, but only where its setup slack can take the cell. The
-    # 0.5 ns allowed for the cell covers its delay at the slow corner with a few loads.
+    # 0.5 ns allowed for the cell covers its delay at the slow corner with a few loads. Without the
+    # hold repair, every endpoint within the hold margin gets one.
+    set hold_limit [expr {[setting_on ECO_HOLD_REPAIR] ? 0.0 : $::env(ECO_HOLD_MARGIN)}]
     if {[sta::endpoint_violation_count min] > 0} {
         set endpoints {}
-        foreach path_end [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 1000 \
+        foreach path_end [find_timing_paths -path_delay min -slack_max $hold_limit -group_path_count 1000 \
             -endpoint_path_count 1] {
             lappend endpoints [$path_end pin]
         }
