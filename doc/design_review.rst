@@ -180,12 +180,15 @@ plusargs.
      - on the routed top of *Top routed* the APB flops were clocked at
        8.52 ns in ``shift``, because the tree builder padded the
        multiplexer's input. With the scripted trunk the input sits on a tap:
-       on the routed top of *Top clock layers* (ccc0f9a, extracted) ``make
-       clock-tree-report`` reads the same 4.480 ns insertion and 0.716 ns
-       skew in ``shift`` as in ``func``, and sign-off's port register skew
-       passes (0.288 ns). Shift hold still misses by 0.149 ns from
-       ``scan_in[31]`` to the APB flops (pending ``exedra_lsh:slack``).
-       Every chain shifts intact (``make scan-shift``)
+       on the routed top of *Top repair margins* (flow of 2f8404a,
+       extracted) ``make clock-tree-report`` reads the same 4.527 ns
+       insertion and 0.756 ns skew in ``shift`` as in ``func`` at the slow
+       corner, and sign-off's port register skew passes (0.216 ns in
+       ``shift``). Shift hold from ``scan_in[31]`` and the APB inputs to the
+       APB flops passes: the flow's view now holds those inputs 0.45 ns
+       longer, since it times ``test_mode`` at 0, where the path through the
+       multiplexer does not exist (it missed by 0.149 ns on ccc0f9a). Every
+       chain shifts intact (``make scan-shift``)
    * - 17
      - SRAM input hold (about 1.0 ns on data and 0.85 ns on address at the
        slow corner) and the broadcast fan-in need 1,200 to 2,400 delay
@@ -257,9 +260,11 @@ plusargs.
        APB-to-core and core-to-APB path holds (+0.106 ns at the fast corner).
        On the routed top of *Top routed* core-to-APB hold missed by 4.273 ns,
        because the APB flops were clocked late through the multiplexer. On
-       the routed top of *Top clock layers* (ccc0f9a, scripted trunk) it
-       reads +0.098 ns at the slow corner and -0.009 ns on one endpoint at
-       the fast corner (pending ``capture_hold``)
+       the routed top of *Top repair margins* (flow of 2f8404a, scripted
+       trunk) core-to-APB hold reads +0.111 ns at the slow corner and
+       -0.003 ns on one endpoint at the fast corner, and -0.036 / -0.026 ns
+       over every path (pending ``capture_hold``). The flow does not repair
+       hold in capture mode
    * - 24
      - A clear command followed by the enable empties the tables under
        queries already accepted.

@@ -11,8 +11,8 @@ contains 16 SRAMs (``RM_IHPSG13_1P_512x64_c2_bm_bist``) and runs at 115 MHz in
 IHP SG13G2. What the ports do is given in the Exedra-LSH interface document.
 
 The partition is signed off. The top is routed to GDS but is not signed off,
-and every top figure below comes from that routed layout (commit ccc0f9a,
-run *Top clock layers*) unless another run is named. The section Open items lists what
+and every top figure below comes from that routed layout (flow of commit
+2f8404a, run *Top repair margins*) unless another run is named. The section Open items lists what
 still fails.
 
 
@@ -105,7 +105,7 @@ macro's Metal4 supply pins to TopMetal1.
 
 Because no TopMetal2 line of the block is wider than 5 um, the kit's
 wide-line rule (TM2.bR) does not apply inside it (``make check-topmetal2`` on
-the assembled GDS passes, ccc0f9a). If your chip ring or straps beside the
+the assembled GDS passes, 2f8404a). If your chip ring or straps beside the
 block's ring are wider than 5 um and run alongside it for more than 50 um, you
 must keep them 5 um from it.
 
@@ -128,11 +128,11 @@ top of these figures.
    * - top
      - 2.0% (24 mV)
      - 0.078%
-     - sign-off of the routed top in *Top clock layers* (ccc0f9a)
+     - sign-off of the routed top in *Top repair margins* (2f8404a)
    * - top, flow report
      - 2.0% (24 mV)
-     - 0.97% VDD, 1.11% VSS
-     - final report of the routed top in *Top clock layers* (ccc0f9a)
+     - 0.86% VDD, 1.16% VSS
+     - final report of the routed top in *Top repair margins* (2f8404a)
 
 
 Clock
@@ -152,7 +152,7 @@ latency. The extractor's flops that drive the query stream and the pose
 solver's flops that take the match stream must see the clock edge this long
 after it reaches the block's ``clk`` pin, and the APB master's flops this long
 after it reaches ``pclk``. The figures come from the sign-off run of the
-routed top of the current flow (run *Top clock layers*, commit ccc0f9a), which
+routed top of the current flow (run *Top repair margins*, flow of 2f8404a), which
 is not signed off, so they can still change. The top's Liberty views from
 ``make handoff`` are written from the same routed top.
 
@@ -165,38 +165,38 @@ is not signed off, so they can still change. The top's Liberty views from
      - Typical
      - Fast
    * - ``clk`` in ``func``, mean over 464 port registers
-     - 3.94
-     - 2.52
-     - 1.74
+     - 3.96
+     - 2.54
+     - 1.75
    * - ``clk`` in ``func``, port register farthest from the mean
-     - 4.085
-     - 2.445
-     - 1.662
+     - 4.124
+     - 2.612
+     - 1.677
    * - ``pclk`` in ``func``, mean over 80 port registers
      - 0.80
      - 0.51
      - 0.35
    * - ``pclk`` in ``func``, port register farthest from the mean
-     - 0.512
-     - 0.351
-     - 0.251
+     - 0.486
+     - 0.331
+     - 0.233
    * - ``clk`` in ``shift``, mean over 572 port registers
-     - 3.94
-     - 2.52
-     - 1.74
+     - 3.96
+     - 2.54
+     - 1.75
    * - ``clk`` in ``shift``, port register farthest from the mean
-     - 4.204
-     - 2.364
-     - 1.609
+     - 3.746
+     - 2.373
+     - 1.612
 
 No port register lies farther from the mean than the one in the table, so at
 the slow corner in ``func`` every port register of ``clk`` sees the edge
-within 0.146 ns of 3.939 ns. The ``query_ready`` register sees it at
-4.211 ns in ``make clock-tree-report`` on the same layout, which reads the
+within 0.162 ns of 3.961 ns. The ``query_ready`` register sees it at
+4.200 ns in ``make clock-tree-report`` on the same layout, which reads the
 flow's own extraction. Sign-off holds a port register within 0.5 ns of the
 mean in ``func`` (0.6 ns for ``pclk``) and 1.2 ns in ``shift``, and every
-corner and mode passes (at most 0.146 ns for ``clk`` in ``func``, 0.288 ns
-for ``pclk`` and 0.264 ns in ``shift``). The APB flops are clocked through
+corner and mode passes (at most 0.162 ns for ``clk`` in ``func``, 0.310 ns
+for ``pclk`` and 0.216 ns in ``shift``). The APB flops are clocked through
 the test clock multiplexer and its copies, which sit on balanced taps of the
 trunk, so in ``shift`` they see the edge with the other registers.
 
@@ -219,29 +219,29 @@ partitions estimates.
      - Typical
      - Fast
    * - latest sink (inside ``u_table3``, estimate)
-     - 4.480
-     - 2.946
-     - 2.103
+     - 4.527
+     - 2.992
+     - 2.145
    * - earliest sink
-     - 3.764 (``u_distance1.compare_id[8]``)
-     - 2.501 (inside ``u_table1``, estimate)
-     - 1.738 (``u_broadcast.req_desc[25]``)
+     - 3.771 (``u_distance1.compare_id[8]``)
+     - 2.504 (inside ``u_table0``, estimate)
+     - 1.755 (inside ``u_table0``, estimate)
    * - skew across both levels (estimate)
-     - 0.716
-     - 0.445
-     - 0.364
+     - 0.756
+     - 0.488
+     - 0.390
    * - trunk, ``clk`` pin to the partition ``clk`` pins
-     - 3.003
+     - 3.051
      -
      -
 
-All figures come from ``make clock-tree-report`` on the routed top (ccc0f9a,
-extracted), quoted in *Top clock layers*; ``shift`` reads the same. The
-insertion delay meets 5.1 ns, and the skew misses 0.7 ns by 0.016 ns at the
-slow corner. The specification's pin-edge targets are missed: 4.480 ns at the
-latest sink against 4.3 ns, and 4.211 ns at the ``query_ready`` register
-against 3.6 ns. The partition alone reads 1.584 ns of insertion delay and
-0.537 ns of skew from its ``clk`` pin at the slow corner
+All figures come from ``make clock-tree-report`` on the routed top (flow of
+2f8404a, extracted), quoted in *Top repair margins*; ``shift`` reads the same
+at the slow corner. The insertion delay meets 5.1 ns, and the skew misses
+0.7 ns by 0.056 ns at the slow corner. The specification's pin-edge targets are
+missed: 4.527 ns at the latest sink against 4.3 ns, and 4.200 ns at the
+``query_ready`` register against 3.6 ns. The partition alone reads 1.584 ns of
+insertion delay and 0.537 ns of skew from its ``clk`` pin at the slow corner
 (``make clock-tree-report`` on the repaired partition, 2d2fd54).
 
 
@@ -319,7 +319,7 @@ and none ending on the first stage of a synchronizer.
      - 87
 
 Every chain shifts intact in the routed top's netlist (``make scan-shift
-SCAN_LEVEL=exedra_lsh``, ccc0f9a), and every chain captures in its eight
+SCAN_LEVEL=exedra_lsh``, 2f8404a), and every chain captures in its eight
 capture cycles.
 
 
@@ -383,7 +383,7 @@ flat timing. Both still fail.
 
 Flat timing of both levels, with the partition's netlist and extracted
 parasitics in each of the four placed instances (``make flat-timing`` on the
-routed top and partition, ccc0f9a, quoted in *Top clock layers*), gives
+routed top and partition, flow of 2f8404a, quoted in *Top repair margins*), gives
 these results. It reads the flow's nominal extraction, where sign-off scales
 capacitance by 1.12 at the slow corner.
 
@@ -395,17 +395,17 @@ capacitance by 1.12 at the slow corner.
      - Setup, ns
      - Hold, ns
    * - ``func``, slow
-     - -0.137
-     - -0.049
+     - +0.394
+     - +0.014
    * - ``func``, fast
-     - +2.884
-     - -0.041
+     - +2.998
+     - -0.026
    * - ``shift``, slow
-     - +22.086
-     - -0.119
+     - +23.157
+     - +0.014
    * - ``shift``, fast
-     - +26.596
-     - -0.041
+     - +26.931
+     - -0.026
 
 
 Hand-off views
@@ -414,8 +414,8 @@ Hand-off views
 ``make handoff`` builds every view from a clean checkout and writes it under
 ``build/handoff``, with a MANIFEST that gives each view's size, the commit and
 the flow run that made it. The partition's views come from its routed and
-repaired layout. The top's views come from the routed top of ccc0f9a, which
-is not signed off.
+repaired layout. The top's views come from the routed top of run *Top repair
+margins* (flow of 2f8404a), which is not signed off.
 
 .. list-table::
    :header-rows: 1
@@ -468,22 +468,22 @@ is not signed off.
 Open items
 ==========
 
-The top is not signed off. These misses stand, each on the routed top of
-ccc0f9a (run *Top clock layers*) unless another run is named.
+The top is not signed off. These misses stand, each on the routed top of run
+*Top repair margins* (flow of 2f8404a) unless another run is named.
 
-* Setup misses by 0.644 ns at the slow corner on 224 endpoints, from the
-  distance units' store selects through the store's read multiplexer into
-  ``access_query``. Five pins break the slew limit, one the capacitance limit
-  in ``shift``, and one clock tree buffer the fanout limit. The top's repair
-  stage made setup worse in its first round and was stopped.
-* Hold misses by 0.018 / 0.016 / 0.051 ns in ``func`` (slow / typical /
-  fast) at the store macros' data inputs and one query input, and by up to
-  0.149 ns in ``shift`` from ``scan_in[31]`` to the APB flops.
-* The skew across both levels is 0.716 ns at the slow corner, against
-  0.7 ns; the insertion delay (4.480 ns) meets 5.1 ns.
-* Hold in scan capture misses by 0.009 ns on one core-to-APB path at the
-  fast corner, and by up to 0.180 ns over all paths.
-* Flat timing misses as given under Port budgets.
+* Setup misses by 0.129 ns at the slow corner on 19 endpoints, on the merge's
+  seen map and the candidate queues, through chains of single-drive fan-out
+  buffers. Slew, capacitance and fanout pass everywhere.
+* Hold misses by 0.046 ns at the fast corner on 12 store macro data inputs in
+  ``func`` (13 in ``shift``); hold passes at the slow (+0.004 ns) and typical
+  (+0.010 ns) corners, and every port's shift hold passes. The top's repair
+  stage made hold worse (-0.107 ns) and its result is not used.
+* The skew across both levels is 0.756 ns at the slow corner, against
+  0.7 ns; the insertion delay (4.527 ns) meets 5.1 ns.
+* Hold in scan capture misses by 0.003 ns on one core-to-APB path at the
+  fast corner, and by up to 0.036 ns over all paths.
+* Flat timing misses fast-corner hold by 0.026 ns, as given under Port
+  budgets.
 * The sustained query interval reads 7.762 cycles in the testbench's workload
   run, but a stream in which every query has exactly 16 candidates leaves the
   merge no slack and read 8.036 (see the specification, *Sustained rate*).

@@ -718,8 +718,8 @@ skew limit. The top's tree is therefore balanced to the partition's mean
 latency (1.208 ns with the 5% derate), every top register is aimed at the
 partition pins' arrival plus that mean, and the latest sink is a partition's
 longest path. With the scripted trunk the routed top reads the
-``query_ready`` register at 4.211 ns and the latest sink at 4.480 ns at the
-slow corner (extracted, run *Top clock layers*), so the pin-edge targets of
+``query_ready`` register at 4.200 ns and the latest sink at 4.527 ns at the
+slow corner (extracted, run *Top repair margins*), so the pin-edge targets of
 3.6 and 4.3 ns are not met, while the 5.1 ns limit is. The port budgets still hold under
 sign-off's reading, from the mean arrival at the port registers, which
 assumes that the neighbouring blocks' clocks are balanced to that latency at

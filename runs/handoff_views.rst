@@ -92,6 +92,20 @@ hold in ``shift``. The top's clock latency at its port registers, for chip
 integration, is 3.907 / 2.502 / 1.728 ns for ``clk`` and 0.755 / 0.487 /
 0.336 ns for ``pclk`` at the slow, typical and fast corners.
 
+Hand-off of the routed top of *Top repair margins*
+---------------------------------------------------
+
+The same target read the partition after its repair stage and the routed top
+of *Top repair margins* (sources 983422b, flow of 2f8404a) as they stood, on
+three threads. It wrote all 24 views in 7 minutes. The committed pin plan
+matches both layouts (474 top pins, 387 partition pins, four partition copies
+matching the partition's own pins). The read-back finds every name in both
+levels and reads the sign-off figures at the slow corner: partition +0.038 /
++0.133 ns, top -0.129 ns setup and +0.004 ns hold in ``func`` and +0.004 ns
+hold in ``shift``. The top's clock latency at its port registers, for chip
+integration, is 3.930 / 2.520 / 1.744 ns for ``clk`` and 0.749 / 0.482 /
+0.332 ns for ``pclk`` at the slow, typical and fast corners.
+
 Estimates and what was not checked
 ----------------------------------
 

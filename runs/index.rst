@@ -332,3 +332,33 @@ read.
      - n/a
      - n/a
      - see record
+   * - `Top repair margins <exedra_lsh_repair_margins.rst>`_, global route
+     - top
+     - 983422b, flow of 2f8404a
+     - global route
+     - +0.403
+     - 0
+     - +0.060 / +0.081
+     - 0
+     - n/a
+     - see record
+   * - `Top repair margins <exedra_lsh_repair_margins.rst>`_, routed
+     - top
+     - 983422b, flow of 2f8404a
+     - routed (sign-off)
+     - -0.129
+     - -1.351
+     - +0.004 / -0.046
+     - 0
+     - see record
+     - see record
+   * - `Top repair margins <exedra_lsh_repair_margins.rst>`_, post-route repair by sizing and delay cells, round 1 (not used)
+     - top
+     - 983422b, flow of 2f8404a and this stage's settings
+     - routed, after one repair round
+     - -0.119
+     - see record
+     - -0.107 / -0.075
+     - n/a
+     - n/a
+     - see record

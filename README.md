@@ -9,10 +9,10 @@ units. Each partition holds two SRAMs, so the block has 16.
 
 ![Routed top](doc/images/exedra_lsh_routed.png)
 
-The routed top (run *Top clock layers*, commit ccc0f9a): the four partitions
-around the 320 um central band, whose east-west wires fill it, and the store
-column on the right with its four facing pairs of macros. The clock, reset,
-APB and scan pins sit on the south edge at the south-west corner.
+The routed top (run *Top repair margins*, flow of commit 2f8404a): the four
+partitions around the 320 um central band, whose east-west wires fill it, and
+the store column on the right with its four facing pairs of macros. The clock,
+reset, APB and scan pins sit on the south edge at the south-west corner.
 
 ## State
 
@@ -31,74 +31,79 @@ PASS, and `runs/signoff.csv` records it (*Partition post-route repair*). The
 run was repeated with the corrected limits on 1aa7147 and on the sources of
 the merge changes (983422b), and passed both times.
 
-The top is routed with the current flow and sources (commit ccc0f9a, run
-*Top clock layers*): the clock trunk of the specification, built by script
-and kept on Metal4 and Metal5 by the router, leaf trees balanced after the
-tree, wire estimates fitted to extraction, and a repair after the global
-route stage's hold repair. `signoff`, run on that layout in three parts
-rather than one whole run (*Top clock layers*), passes the function,
-logic, layout, DRC and LVS checks and the clock check, and leaves setup, hold
-and a few electrical limits open, so the top is not signed off: setup misses by
-0.644 ns on 224 endpoints of the request store's read path, hold by 0.018 to
-0.149 ns on a few endpoints, and 5 pins exceed the slew limit. Insertion delay
-and skew across both levels read 4.480 ns and 0.716 ns against 5.1 ns and
-0.7 ns. The post-route repair stage (`make exedra_lsh-eco`) made these
-figures worse in its first round (setup -1.200 ns after rerouting) and was
-stopped; its results are not used.
+The top is routed with the current flow and sources (flow of commit 2f8404a,
+run *Top repair margins*): the clock trunk of the specification, built by
+script and kept on Metal4 and Metal5 by the router, leaf trees balanced after
+the tree, wire estimates fitted to extraction, and two rounds of repair after
+the global route stage, to 0.4 ns of setup and 0.1 ns of hold, with the cells
+near setup held in place while the repairs are legalized. `signoff`, run on
+that layout in three parts rather than one whole run, passes the function,
+logic, layout, DRC, LVS, clock and electrical checks, and leaves setup and
+fast-corner hold open, so the top is not signed off: setup misses by 0.129 ns
+on 19 endpoints of the merge's seen map and the candidate queues, and hold by
+0.046 ns on 12 store macro data inputs at the fast corner. The global route
+stage read +0.403 ns; its wire estimate takes the nominal capacitance, where
+sign-off takes 1.12 times it at the slow corner. Insertion delay and skew
+across both levels read 4.527 ns and 0.756 ns against 5.1 ns and 0.7 ns. The
+post-route repair stage (`make exedra_lsh-eco`), kept to sizing and delay
+cells, took setup to -0.119 ns but hold to -0.107 ns, since its routing moved
+the clock trunk's wires; its results are not used.
 
 ## Targets and results
 
 Each figure names the run that gave it (records in `runs/`). Partition figures
 from `signoff` are signed off; top figures are not. The top's figures are of
-the routed top of ccc0f9a unless the row says otherwise.
+the routed top of run *Top repair margins* (flow of 2f8404a, RTL of 983422b)
+unless the row says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner, 5% OCV | slack >= 0 at 8.695 ns | partition +0.038 ns (sign-off); top -0.644 ns, 224 endpoints, TNS -30.5 ns, worst from `u_distance0.store_rd_select` to `access_query` (sign-off) | *Partition post-route repair* (2d2fd54); *Top clock layers* (ccc0f9a) |
-| Hold, every corner, func and shift | slack >= 0 | partition +0.133 / +0.040 ns (sign-off); top func -0.018 / -0.016 / -0.051 ns (slow / typical / fast), shift -0.149 / -0.065 / -0.051 ns (sign-off) | same |
-| Size | about 71,000 cells | partition 8,569 logic cells; top 52,599 synthesized cells, 67,960 placed | partition *Partition post-route repair*; top `signoff` size and placement (ccc0f9a) |
+| Setup, slow corner, 5% OCV | slack >= 0 at 8.695 ns | partition +0.038 ns (sign-off); top -0.129 ns, 19 endpoints, TNS -1.35 ns, worst from `u_merge.token_id1_q` to `u_merge.seen_q` (sign-off) | *Partition post-route repair* (2d2fd54); *Top repair margins* (2f8404a) |
+| Hold, every corner, func and shift | slack >= 0 | partition +0.133 / +0.040 ns (sign-off); top func +0.004 / +0.010 / -0.046 ns (slow / typical / fast), shift +0.004 / +0.010 / -0.046 ns (sign-off) | same |
+| Size | about 71,000 cells | partition 8,569 logic cells; top 52,599 synthesized cells | partition *Partition post-route repair*; top `signoff` size (2f8404a) |
 | Partition starting utilization | 52% | 52.0% on the snapped core of 913.44 x 914.76 um | `make lsh_table-check-floorplan` (8b2158d) |
 | Outline | 1.6:1, never grows | 3,526.08 x 2,203.74 um (1.600), fixed | *Top through the clock tree* |
 | Plain channel between partitions | at most 60 um | 39.84 um | `make check-channels` (a8cd5df) |
 | Query accepted to first candidate at the merge | at most 8 cycles | 7 cycles idle and in the workload | `make latency` in CI (a64f012) |
 | Query interval, sustained workload | at most 8 cycles | 7.762 at seed 1, 7.743 to 7.784 over seeds 1 to 10 (8.002 before row 31); 8.036 in `make rate-full`, a stream of queries with exactly 16 candidates each (open) | bench `+test=workload` on the RTL (983422b); *Query interval at the rate bound* |
-| Testbench | every run passes | 12 of 12 runs, 16 of 16 bench items, on the RTL; the top's synthesized and final netlists pass `gatesim` (24 of 24 items) | `signoff --only function` (ccc0f9a) |
+| Testbench | every run passes | 12 of 12 runs, 16 of 16 bench items, on the RTL; the top's synthesized and final netlists pass `gatesim` (24 of 24 items) | `signoff --only function` (2f8404a) |
 | Coverage | 90% of lines and branches | top 100% and 99.2%, partition 100% and 100% | `signoff --only coverage` (f9b8501) |
 | Mutants | 85% of 30, 70% of 20 | top 27 of 30 and 18 of 20; partition 27 of 30 and 19 of 20; every survivor argued in *Surviving mutants* | `signoff --only mutants` (f9b8501) |
-| Layout | DRC, LVS, antennas clean | partition DRC 0, LVS and antennas pass; top DRC, LVS, antennas and routing pass with the partitions and store macros as black boxes | *Partition post-route repair*; *Top clock layers* (ccc0f9a) |
-| Insertion delay, skew | 5.1 ns, 0.7 ns | top 4.480 ns and 0.716 ns across both levels at the slow corner in func and shift, 2.103 ns and 0.364 ns at the fast corner (extracted); partition alone 1.58 ns and 0.54 ns | `make clock-tree-report` on the routed top (ccc0f9a) |
-| Port register skew, clock pin slew | sign-off's bars | pass: 0.288 ns, 64 ps | `signoff` clocks (ccc0f9a) |
-| Clock-path slew | 0.5 ns wherever the SDC limits it | top passes at every corner, worst 0.332 ns on the trunk | `make check-clock-slew CLOCK_SLEW_LEVEL=exedra_lsh` (ccc0f9a) |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | top: 5 slew pins (worst 3.481 ns against 2.507 ns), 1 capacitance pin in shift (358.6 fF against 300 fF), 1 clock buffer with fanout 16 against 8 | `signoff` electrical (ccc0f9a) |
-| Scan chains in the layout | by location, at most 600, APB apart, none ending on a synchronizer | routed top passes, and five broken copies fail | `tests/scan_chains/run.sh` on the routed top (ccc0f9a) |
-| Static IR drop | 1.0% partition, 2.0% top | partition 0.07%; top 0.078% | `signoff` ir (ccc0f9a) |
-| TopMetal2 spacing | 5 um beside wide lines | top passes (no TopMetal2 line is wider than 5 um) | `make check-topmetal2` on the assembled GDS (ccc0f9a) |
-| Scan shift | every chain shifts | 32 chains shift intact in the routed top's netlist: 4 x 4 partition chains of 335 or 336, 15 top chains of 581 or 582, the APB chain of 87 | `make scan-shift SCAN_LEVEL=exedra_lsh` (ccc0f9a) |
+| Layout | DRC, LVS, antennas clean | partition DRC 0, LVS and antennas pass; top DRC, LVS, antennas and routing pass with the partitions and store macros as black boxes | *Partition post-route repair*; *Top repair margins* (2f8404a) |
+| Insertion delay, skew | 5.1 ns, 0.7 ns | top 4.527 ns and 0.756 ns across both levels at the slow corner in func and shift, 2.145 ns and 0.390 ns at the fast corner (extracted); partition alone 1.58 ns and 0.54 ns | `make clock-tree-report` on the routed top (2f8404a) |
+| Port register skew, clock pin slew | sign-off's bars | pass: 0.162 ns in func, 0.216 ns in shift, 51 ps | `signoff` clocks (2f8404a) |
+| Clock-path slew | 0.5 ns wherever the SDC limits it | top passes at every corner and mode | `make check-clock-slew CLOCK_SLEW_LEVEL=exedra_lsh` (2f8404a) |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | top passes at every corner (ccc0f9a had 5 slew pins, 1 capacitance pin and a clock buffer with 16 loads) | `signoff` electrical (2f8404a) |
+| Scan chains in the layout | by location, at most 600, APB apart, none ending on a synchronizer | routed top passes, and five broken copies fail | `tests/scan_chains/run.sh` on the routed top (2f8404a) |
+| Static IR drop | 1.0% partition, 2.0% top | partition 0.07%; top 0.078% | `signoff` ir (2f8404a) |
+| TopMetal2 spacing | 5 um beside wide lines | top passes (no TopMetal2 line is wider than 5 um) | `make check-topmetal2` on the assembled GDS (2f8404a) |
+| Scan shift | every chain shifts | 32 chains shift intact in the routed top's netlist: 4 x 4 partition chains of 335 or 336, 15 top chains of 581 or 582, the APB chain of 87 | `make scan-shift SCAN_LEVEL=exedra_lsh` (2f8404a) |
 | Unknown control outputs after reset | none | none (four-state simulation) | `make four-state` in CI (ccf2a0d) |
-| Capture-mode hold | slack >= 0 | core to APB +0.098 / -0.009 ns (slow / fast, one endpoint); every path -0.180 / -0.041 ns | `make capture-hold` (ccc0f9a) |
-| Flat timing, four contexts | slack >= 0 | slow func setup -0.137 ns, hold -0.049 ns; shift hold -0.119 ns slow, -0.041 ns fast; fast func hold -0.041 ns | `make flat-timing` on the routed top and partition (ccc0f9a) |
+| Capture-mode hold | slack >= 0 | core to APB +0.111 / -0.003 ns (slow / fast, one endpoint); every path -0.036 / -0.026 ns | `make capture-hold` (2f8404a) |
+| Flat timing, four contexts | slack >= 0 | on the flow's nominal extraction: slow func setup +0.394 ns, hold +0.014 ns; shift hold +0.014 ns slow, -0.026 ns fast; fast func hold -0.026 ns | `make flat-timing` on the routed top and partition (2f8404a) |
 
 ## What is open
 
-- The top is not signed off. On the routed top of ccc0f9a, setup misses by
-  0.644 ns on 224 endpoints, all on the request store's read path into the
-  distance units' `access_query` registers, and hold by up to 0.149 ns on a
-  few endpoints (the store macros' data inputs, the APB flops' scan inputs
-  from `scan_in[31]`, one query input). Five pins exceed the slew limit, one
-  the capacitance limit in shift, and one clock buffer of the tree drives 16
-  loads against the fanout limit of 8.
-- The post-route repair stage does not converge on this layout: its first
-  round judged its new buffers without their wires (EST-0027), and setup
-  read -1.200 ns and hold -0.126 ns once they were routed (*Top clock
-  layers*).
-- Skew across both levels reads 0.716 ns against 0.7 ns. The latest sinks
-  are inside the partitions (their own tree spreads 0.51 ns), and the
-  balance pads still move their taps by up to 0.36 ns between the tree and
-  global route. The specification's pin-edge targets are missed (4.480 ns at
-  the latest sink against 4.3 ns, 4.211 ns at the `query_ready` register
-  against 3.6 ns).
-- Capture-mode hold and flat timing miss by the same small amounts as hold
-  above, and flat setup by 0.137 ns.
+- The top is not signed off. On the routed top of run *Top repair margins*
+  (flow of 2f8404a), setup misses by 0.129 ns on 19 endpoints at the slow
+  corner, on the merge's seen map and the candidate queues, through chains
+  of `buf_1` fan-out buffers; hold misses by 0.046 ns at the fast corner on
+  12 store macro data inputs (13 in shift), fed from the request store,
+  whose registers are clocked 0.27 ns before the macros.
+- The global route stage, which repairs setup to 0.4 ns, reads the routed
+  layout's slack within 0.01 ns on the flow's nominal extraction, but
+  sign-off scales the extracted capacitance by 1.12 at the slow corner and
+  0.88 at the fast corner, and the flow's wire estimate does not.
+- The post-route repair stage does not converge on the top: its rounds route
+  the clock trunk's wires again and move the clock by up to 0.3 ns (*Top
+  clock layers*, *Top repair margins*).
+- Skew across both levels reads 0.756 ns against 0.7 ns. The latest sinks
+  are inside the partitions, whose own tree spreads 0.51 ns. The
+  specification's pin-edge targets are missed (4.527 ns at the latest sink
+  against 4.3 ns, 4.200 ns at the `query_ready` register against 3.6 ns).
+- Capture-mode hold misses by 0.036 ns (slow) and 0.026 ns (fast) on a few
+  endpoints, core to APB by 0.003 ns on one; the flow does not time capture
+  mode. Flat timing misses fast-corner hold by 0.026 ns.
 - A stream in which every query has exactly 16 candidates leaves the merge
   no slack, and `make rate-full` reads 8.036 and fails.
 - `signoff`'s `record` check needs a row in `runs/signoff.csv` from a whole
@@ -106,7 +111,8 @@ the routed top of ccc0f9a unless the row says otherwise.
 - `make signoff` and `make handoff` always run the partition's repair stage
   again (12 minutes). Its abstract and timing views keep their earlier dates
   when they come out the same, since a newer view restarts the top's flow at
-  synthesis; before that rule one such rerun restarted it.
+  synthesis. Its GDS is written again each time, so the partition's own
+  sign-off has to run again before the top's `levels` and `lvs` accept it.
 - There is no release: the top is not signed off.
 - Every open item stands in `signoff/pending` with its figure.
 
