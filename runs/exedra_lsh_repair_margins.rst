@@ -224,3 +224,27 @@ the clock trunk's band nets again: ``clock_trunk_band_2``'s net fell from
 the slow corner, and the clock left ``clock_trunk_band_7`` 0.30 ns earlier
 (1.484 against 1.788 ns). The first round in
 *Top clock layers* did the same. The round's result is not used.
+
+Per-corner wire estimate, a trial to global route
+-------------------------------------------------
+
+The flow's wire estimate (``flow/exedra_lsh/layer_rc.tcl``) was given the
+corner scaling of sign-off's extraction, with ``set_layer_rc`` and
+``set_wire_rc`` at 1.12 times the fitted capacitance for the slow corner and
+0.88 times for the fast corner, and the top was run again from the floorplan
+to global route in a scratch work folder (8 threads). The change is not
+committed, and no layout was routed from it.
+
+* At the clock tree, the balance of the taps overshot: its passes ended with
+  the tap sink arrivals spread from 4.424 to 4.867 ns, against 4.238 to
+  4.443 ns with the nominal figures. The taps that started earliest
+  (``clock_tap_63``, ``clock_tap_11``, ``clock_tap_0``) came out latest,
+  since the pads are counted at a fixed 0.115 ns each and the balance can
+  only add delay.
+* At global route, after the hook's two rounds: setup +0.371 ns and hold
+  +0.213 ns (slow) and +0.092 ns (fast), on the scaled estimate.
+
+Read on the scaled estimate, the repairs close setup with the margin that
+sign-off's scaling took from the routed top above. The clock balance would
+need its pad delay measured at each pass, or the clock wires left at the
+nominal figure during the tree, before the change can go into the flow.
