@@ -93,7 +93,11 @@ unless the row says otherwise.
 - The global route stage, which repairs setup to 0.4 ns, reads the routed
   layout's slack within 0.01 ns on the flow's nominal extraction, but
   sign-off scales the extracted capacitance by 1.12 at the slow corner and
-  0.88 at the fast corner, and the flow's wire estimate does not.
+  0.88 at the fast corner, and the flow's wire estimate does not. A trial
+  with that scaling, run only to global route, closed setup at +0.371 ns
+  and fast hold at +0.092 ns on the scaled estimate, but its clock balance
+  left the earliest taps up to 0.38 ns past their target; it is not in the
+  flow (*Top repair margins*).
 - The post-route repair stage does not converge on the top: its rounds route
   the clock trunk's wires again and move the clock by up to 0.3 ns (*Top
   clock layers*, *Top repair margins*).
