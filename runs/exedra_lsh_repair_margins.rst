@@ -160,9 +160,16 @@ lock,function,logic,project``, each with its own ``--out``):
    * - lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl,
        structure, crossings
      - pass
-   * - levels
-     - fails: the partition's GDS, written again by its repair stage in an
-       earlier session, has had no run of its own since
+   * - lvs, levels
+     - fail at first: the partition's GDS, written again by its repair
+       stage after its last run of its own, had no run that judged it. After
+       the partition's whole sign-off was run again (SIGNOFF PASS), ``--only
+       lvs,levels`` passes both
+   * - drc
+     - not judged: the part ran beside the other parts, the post-route
+       repair round and the trial below, and was stopped unfinished after
+       2 hours 26 minutes; three of its extra decks (1, 2 and 4) had finished
+       with no violation, and decks 0, 3 and 5 and the well deck had not
    * - goals
      - not judged in these parts (the die area is measured by the layout
        part and judged only in a whole run)

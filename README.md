@@ -38,7 +38,8 @@ the tree, wire estimates fitted to extraction, and two rounds of repair after
 the global route stage, to 0.4 ns of setup and 0.1 ns of hold, with the cells
 near setup held in place while the repairs are legalized. `signoff`, run on
 that layout in three parts rather than one whole run, passes the function,
-logic, layout, DRC, LVS, clock and electrical checks, and leaves setup and
+logic, layout, LVS, clock and electrical checks (its DRC part was stopped
+unfinished, see below), and leaves setup and
 fast-corner hold open, so the top is not signed off: setup misses by 0.129 ns
 on 19 endpoints of the merge's seen map and the candidate queues, and hold by
 0.046 ns on 12 store macro data inputs at the fast corner. The global route
@@ -69,7 +70,7 @@ unless the row says otherwise.
 | Testbench | every run passes | 12 of 12 runs, 16 of 16 bench items, on the RTL; the top's synthesized and final netlists pass `gatesim` (24 of 24 items) | `signoff --only function` (2f8404a) |
 | Coverage | 90% of lines and branches | top 100% and 99.2%, partition 100% and 100% | `signoff --only coverage` (f9b8501) |
 | Mutants | 85% of 30, 70% of 20 | top 27 of 30 and 18 of 20; partition 27 of 30 and 19 of 20; every survivor argued in *Surviving mutants* | `signoff --only mutants` (f9b8501) |
-| Layout | DRC, LVS, antennas clean | partition DRC 0, LVS and antennas pass; top DRC, LVS, antennas and routing pass with the partitions and store macros as black boxes | *Partition post-route repair*; *Top repair margins* (2f8404a) |
+| Layout | DRC, LVS, antennas clean | partition DRC 0, LVS and antennas pass; top LVS, antennas and routing pass with the partitions and store macros as black boxes; top DRC not finished on this layout (three of its decks clean, the rest stopped), passed on the layout of ccc0f9a | *Partition post-route repair*; *Top repair margins* (2f8404a); *Top clock layers* (ccc0f9a) |
 | Insertion delay, skew | 5.1 ns, 0.7 ns | top 4.527 ns and 0.756 ns across both levels at the slow corner in func and shift, 2.145 ns and 0.390 ns at the fast corner (extracted); partition alone 1.58 ns and 0.54 ns | `make clock-tree-report` on the routed top (2f8404a) |
 | Port register skew, clock pin slew | sign-off's bars | pass: 0.162 ns in func, 0.216 ns in shift, 51 ps | `signoff` clocks (2f8404a) |
 | Clock-path slew | 0.5 ns wherever the SDC limits it | top passes at every corner and mode | `make check-clock-slew CLOCK_SLEW_LEVEL=exedra_lsh` (2f8404a) |
@@ -117,6 +118,10 @@ unless the row says otherwise.
   when they come out the same, since a newer view restarts the top's flow at
   synthesis. Its GDS is written again each time, so the partition's own
   sign-off has to run again before the top's `levels` and `lvs` accept it.
+- `signoff`'s DRC part on the routed top of *Top repair margins* was
+  stopped unfinished after 2 hours 26 minutes, run beside the other parts
+  and a flow run: three of its extra decks had finished with no violation,
+  and the other decks had not. DRC of this layout is therefore not judged.
 - There is no release: the top is not signed off.
 - Every open item stands in `signoff/pending` with its figure.
 
