@@ -38,23 +38,43 @@ test: signoff-lock-design-bench latency four-state four-state-selftest checks-se
   lsh_table-check-floorplan lsh_table-early exedra_lsh-early
 
 # Whole sign-off of both levels, from routed layouts, and the project's own checks
-# The top is built only once the partition's views exist, since its flow reads them. Every step
-# runs even when an earlier one fails, and the target fails if any did.
+# The top is built only once the partition's views exist, since its flow reads them. The partition's
+# sign-off runs beside the top's flow, and the own checks beside the top's sign-off, each on cores of
+# its own, since none of them reads another's results. Every part runs even when another fails
+# (make -k), and the target fails if any did. Each part's cores and thread count are fixed.
+SIGNOFF_TOP_CPUS ?= 0-11
+SIGNOFF_TOP_CORES ?= 12
+SIGNOFF_SIDE_CPUS ?= 12-14
+SIGNOFF_SIDE_CORES ?= 3
+.PHONY: signoff-partition signoff-top-gds signoff-top signoff-checks
 signoff: lsh_table-eco
-	$(MAKE) exedra_lsh-top-gds
+	$(MAKE) -k -j3 signoff-partition signoff-top signoff-checks
+
+signoff-partition:
+	taskset -c $(SIGNOFF_SIDE_CPUS) signoff run -j $(SIGNOFF_SIDE_CORES) signoff/lsh_table.toml \
+	  --out build/signoff/lsh_table
+
+# The top's flow runs its stages one at a time, as it does alone.
+signoff-top-gds:
+	$(MAKE) -j1 --no-keep-going exedra_lsh-top-gds
+
+signoff-top: signoff-top-gds
+	taskset -c $(SIGNOFF_TOP_CPUS) signoff run -j $(SIGNOFF_TOP_CORES) signoff/exedra_lsh.toml \
+	  --out build/signoff/exedra_lsh
+
+signoff-checks: signoff-top-gds
 	@failed=""; \
-	for step in "signoff run signoff/lsh_table.toml --out build/signoff/lsh_table" \
-	    "signoff run signoff/exedra_lsh.toml --out build/signoff/exedra_lsh" \
-	    "$(MAKE) scan-shift" "$(MAKE) scan-shift SCAN_LEVEL=exedra_lsh" "$(MAKE) scan-shift-selftest" \
-	    "$(MAKE) scan-exit" \
+	for step in "$(MAKE) -j1 scan-shift" "$(MAKE) -j1 scan-shift SCAN_LEVEL=exedra_lsh" "$(MAKE) -j1 scan-shift-selftest" \
+	    "$(MAKE) -j1 scan-exit" \
 	    "tests/scan_chains/run.sh $(EXEDRA_LSH_RESULTS)/6_final.odb" \
-	    "$(MAKE) check-topmetal2" "$(MAKE) check-channels" "$(MAKE) check-clock-slew" \
-	    "$(MAKE) check-clock-slew CLOCK_SLEW_LEVEL=exedra_lsh" "$(MAKE) checks-selftest-layout" \
-	    "$(MAKE) clock-tree-report" "$(MAKE) clock-tree-report CLOCK_TREE_DESIGN=exedra_lsh \
+	    "$(MAKE) -j1 check-topmetal2" "$(MAKE) -j1 check-channels" "$(MAKE) -j1 check-clock-slew" \
+	    "$(MAKE) -j1 check-clock-slew CLOCK_SLEW_LEVEL=exedra_lsh" "$(MAKE) -j1 checks-selftest-layout" \
+	    "$(MAKE) -j1 clock-tree-report" "$(MAKE) -j1 clock-tree-report CLOCK_TREE_DESIGN=exedra_lsh \
 	      CLOCK_TREE_DATABASE=$(EXEDRA_LSH_RESULTS)/6_final.odb CLOCK_TREE_SPEF=$(EXEDRA_LSH_RESULTS)/6_final.spef" \
-	    "$(MAKE) capture-hold CAPTURE_DATABASE=$(EXEDRA_LSH_RESULTS)/6_final.odb CAPTURE_SPEF=$(EXEDRA_LSH_RESULTS)/6_final.spef" \
-	    "$(MAKE) flat-timing FLAT_TOP_DATABASE=$(EXEDRA_LSH_RESULTS)/6_final.odb FLAT_TOP_SPEF=$(EXEDRA_LSH_RESULTS)/6_final.spef" \
-	    "$(MAKE) timing-scripts-selftest" "$(MAKE) latency"; do \
-	  echo "signoff: $$step"; $$step || failed="$$failed; $$step"; \
+	    "$(MAKE) -j1 capture-hold CAPTURE_DATABASE=$(EXEDRA_LSH_RESULTS)/6_final.odb CAPTURE_SPEF=$(EXEDRA_LSH_RESULTS)/6_final.spef" \
+	    "$(MAKE) -j1 flat-timing FLAT_TOP_DATABASE=$(EXEDRA_LSH_RESULTS)/6_final.odb FLAT_TOP_SPEF=$(EXEDRA_LSH_RESULTS)/6_final.spef" \
+	    "$(MAKE) -j1 timing-scripts-selftest" "$(MAKE) -j1 latency"; do \
+	  echo "signoff: $$step"; taskset -c $(SIGNOFF_SIDE_CPUS) \
+	    env TIMING_SCRIPTS_CPUS=$(SIGNOFF_SIDE_CPUS) $$step || failed="$$failed; $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed$$failed"; exit 1; fi
