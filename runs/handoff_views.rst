@@ -116,7 +116,9 @@ Estimates and what was not checked
   nominal SPEF at every corner. Written from the scaled slow SPEF instead, the
   slow view's arcs move by up to +0.27 ns (mean +0.004 ns) and its latest
   clock path from 1.406 to 1.441 ns. The top's views read each corner's own
-  SPEF.
+  SPEF. The partition's views are written from the scaled SPEF of each
+  corner from the flow of the record *Top estimate at sign-off's corners*
+  on; the views of this record's run are not.
 * The top's Liberty times the partitions through their Liberty views, and its
   arcs come from a layout that misses setup and hold.
 * The store macro's fast view is at -55 C and the standard cells' at -40 C.

@@ -362,3 +362,33 @@ read.
      - n/a
      - n/a
      - see record
+   * - `Top estimate at sign-off's corners <exedra_lsh_corner_estimate.rst>`_, trial B
+     - top
+     - 983422b, flow of 2f8404a with the estimate scaled and clock wires nominal (scratch, 7 threads)
+     - global route
+     - +0.397
+     - 0
+     - +0.228 / +0.061
+     - 0
+     - n/a
+     - not read
+   * - `Top estimate at sign-off's corners <exedra_lsh_corner_estimate.rst>`_, trial C
+     - top
+     - 983422b, flow of the commit that adds this record, without its last sizing repair (scratch, 3 threads)
+     - global route
+     - -0.014
+     - -0.014
+     - +0.226 / +0.090
+     - 0
+     - n/a
+     - not read
+   * - `Top estimate at sign-off's corners <exedra_lsh_corner_estimate.rst>`_, trial C2
+     - top
+     - 983422b, flow of the commit that adds this record (scratch, 3 threads)
+     - global route
+     - +0.233
+     - 0
+     - +0.226 / +0.090
+     - 0
+     - n/a
+     - not read

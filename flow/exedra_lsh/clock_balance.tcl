@@ -115,6 +115,26 @@ proc add_pads {input count prefix} {
     }
 }
 
+# Take pad buffers out from in front of a clock input, nearest first
+# Only pads whose names begin with the prefix go. Returns the number taken out.
+proc remove_pads {input count prefix} {
+    set removed 0
+    while {$removed < $count} {
+        set net [$input getNet]
+        set pad [$net getFirstDriverInst]
+        if {$pad eq "NULL" || [string first $prefix [$pad getName]] != 0} {
+            break
+        }
+        set upstream [[$pad findITerm A] getNet]
+        $input disconnect
+        $input connect $upstream
+        odb::dbInst_destroy $pad
+        odb::dbNet_destroy $net
+        incr removed
+    }
+    return $removed
+}
+
 # Split each clock tree buffer that drives more than the fanout limit
 # The tree builder left one buffer at the root of a gated clock's tree with 16 loads, against the
 # cell library's limit of 8. Each such buffer gets copies of its own cell on the same input net,
@@ -235,7 +255,11 @@ puts "clock_balance: $gate_pads pad buffers ahead of clock gates"
 # Pads are stacked at their tap and spread by legalization, which added up to 0.6 ns to a tap with
 # twenty of them, so each pass measures after legalizing. Further passes take up what the earlier
 # passes' pads add, towards the first pass's target: chasing the latest tap again in each pass
-# moved every tap about 0.1 ns later a pass.
+# moved every tap about 0.1 ns later a pass. A tap that got four pads or more counts with the delay
+# that its own pads added, and loses pads when it lies past the target: with the pads counted at
+# 0.115 ns, the taps with the most pads came out up to 0.25 ns late.
+set tap_pads [dict create]
+set first_arrivals [dict create]
 foreach pass {1 2 3} {
     detailed_placement
     estimate_parasitics -placement
@@ -251,22 +275,111 @@ foreach pass {1 2 3} {
     set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
     if {$pass == 1} {
         set target $latest
+        set first_arrivals $arrivals
     }
     set pads 0
+    set removed 0
     foreach tap $taps {
         set name [$tap getName]
         if {![dict exists $arrivals $name]} {
             continue
         }
-        set count [expr {int(round(($target - [dict get $arrivals $name]) / $pad_delay))}]
+        set arrival [dict get $arrivals $name]
+        set step $pad_delay
+        if {[dict exists $tap_pads $name] && [dict get $tap_pads $name] >= 4} {
+            set measured [expr {($arrival - [dict get $first_arrivals $name]) / [dict get $tap_pads $name]}]
+            if {$measured > 0.5 * $pad_delay && $measured < 3 * $pad_delay} {
+                set step $measured
+            }
+        }
+        set count [expr {int(round(($target - $arrival) / $step))}]
         if {$count > 0} {
             add_pads [lindex [clock_pins $tap] 1] $count ${name}_balance$pass
+            dict incr tap_pads $name $count
             incr pads $count
+        } elseif {$count < 0} {
+            set taken [remove_pads [lindex [clock_pins $tap] 1] [expr {-$count}] ${name}_balance]
+            dict incr tap_pads $name [expr {-$taken}]
+            incr removed $taken
         }
     }
     set order [lsort -real -stride 2 -index 1 $arrivals]
     puts "clock_balance: earliest taps [lrange $order 0 9]"
     puts "clock_balance: latest taps [lrange $order end-9 end]"
-    puts [format "clock_balance: pass %d, tap sink arrivals %.3f to %.3f ns over %d taps, %d pad buffers" \
-        $pass $earliest $latest [dict size $arrivals] $pads]
+    puts [format "clock_balance: pass %d, tap sink arrivals %.3f to %.3f ns over %d taps, %d pad buffers added, %d taken out" \
+        $pass $earliest $latest [dict size $arrivals] $pads $removed]
 }
+
+# Return whether a clock pin is a top register's or a store macro's on the core clock
+# The APB interface's registers are clocked by pclk through the test clock multiplexer, and the
+# partitions are taps of their own.
+proc top_core_sink {iterm} {
+    set inst [$iterm getInst]
+    return [expr {[[$inst getMaster] getName] ne "lsh_table" && ![string match u_apb_* [$inst getName]]}]
+}
+
+# Bring early leaf trees up to the taps
+# Within a tap, the registers of a clock gate's copy or of a shallow branch pass fewer buffers than
+# the rest: on the routed top of the run *Top repair margins* the top's registers spread from
+# 3.771 to 4.349 ns at the slow corner, and with the partitions' own trees the skew was 0.756 ns.
+# Each leaf net whose registers' mean arrival lies more than 0.15 ns before the target gets pads in
+# front of its driver, up to 0.05 ns before the target.
+detailed_placement
+estimate_parasitics -placement
+set leaf_floor [expr {$target - 0.15}]
+set leaf_goal [expr {$target - 0.05}]
+set leaf_pads 0
+set leaf_nets 0
+foreach tap $taps {
+    lassign [tree_below [[lindex [clock_pins $tap] 0] getNet]] sinks
+    set leaves [dict create]
+    foreach iterm $sinks {
+        if {![top_core_sink $iterm]} {
+            continue
+        }
+        dict lappend leaves [[$iterm getNet] getName] $iterm
+    }
+    dict for {net_name leaf_sinks} $leaves {
+        set net [[lindex $leaf_sinks 0] getNet]
+        set driver [$net getFirstDriverInst]
+        if {$driver eq "NULL" || $driver eq $tap || [string match *u_test_clock_mux* [$driver getName]]} {
+            continue
+        }
+        # A driver that also feeds further tree cells is not a leaf
+        if {[llength [$net getITerms]] != [llength $leaf_sinks] + 1} {
+            continue
+        }
+        set arrival [mean_arrival $leaf_sinks]
+        if {$arrival eq "" || $arrival >= $leaf_floor} {
+            continue
+        }
+        set count [expr {int(round(($leaf_goal - $arrival) / $pad_delay))}]
+        if {$count > 0} {
+            add_pads [lindex [clock_pins $driver] 1] $count [$driver getName]_leaf
+            incr leaf_pads $count
+            incr leaf_nets
+        }
+    }
+}
+puts [format "clock_balance: %d pad buffers ahead of %d leaf drivers earlier than %.3f ns" \
+    $leaf_pads $leaf_nets $leaf_floor]
+
+# Report the spread of the registers' arrivals after legalizing
+detailed_placement
+estimate_parasitics -placement
+set low 1e9
+set high -1e9
+foreach tap $taps {
+    lassign [tree_below [[lindex [clock_pins $tap] 0] getNet]] sinks
+    foreach iterm $sinks {
+        if {![top_core_sink $iterm]} {
+            continue
+        }
+        set arrival [pin_arrival $iterm]
+        if {$arrival ne "" && [string is double -strict $arrival] && $arrival > -1e6} {
+            set low [expr {min($low, $arrival)}]
+            set high [expr {max($high, $arrival)}]
+        }
+    }
+}
+puts [format "clock_balance: top register and memory clock arrivals %.3f to %.3f ns" $low $high]

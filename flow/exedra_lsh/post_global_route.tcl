@@ -126,6 +126,15 @@ foreach round {1 2} {
     set masters [placed_masters]
 }
 
+# Size the cells of the paths that the last legalization moved
+# The second round's legalization moved the setup repair's new buffers, which are not held in
+# place: in one trial setup fell from +0.233 to -0.014 ns on the request store's read path, and
+# 16 more endpoints came to lie between 0.23 and 0.4 ns. Sizing alone adds no cells, so its
+# legalization moves only the resized ones.
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_buffer_removal -verbose
+post_global_route_report "after sizing:"
+legalize_repairs $masters "after sizing and legalization"
+
 # Connect the supplies of the cells added since the grid was built
 # This comes last, since a changed supply connection leaves the parasitics estimate out of date and
 # the repairs then stop with EST-0104.
