@@ -66,7 +66,7 @@ puts "capture_hold: $database, $corner corner"
 read_libraries [setting CAPTURE_LIBS]
 read_database $database
 check_views $corner
-read_parasitics [setting CAPTURE_SPEF ""]
+read_parasitics [setting CAPTURE_SPEF ""] $corner
 
 # Read the shift constraints
 # Capture is the shift mode with scan_en low. The shift mode holds test_mode high, clocks clk at

@@ -23,7 +23,7 @@ say "corner $corner, mode $mode"
 read_libraries $libs
 read_database $database
 set spef [string trim [setting CLOCK_SLEW_SPEF ""]]
-read_parasitics $spef
+read_parasitics $spef $corner
 
 # Read the constraints with the tree built
 read_constraints $sdc_files 1

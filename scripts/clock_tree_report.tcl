@@ -78,7 +78,7 @@ foreach pin $registers {
 }
 
 # Read the parasitics
-read_parasitics [setting CLOCK_TREE_SPEF ""]
+read_parasitics [setting CLOCK_TREE_SPEF ""] $corner
 
 # Check that a tree is built
 if {![clock_tree_built]} {

@@ -79,11 +79,21 @@ if {[llength $copies] > 0} {
 
 # Read the parasitics of the top and of every copy
 set top_kind [setting FLAT_TOP_PARASITICS extracted]
-read_input "$top_kind parasitics of $top" [setting FLAT_TOP_SPEF] read_spef
+# Each file's capacitance is scaled to the corner as sign-off scales its extraction.
+set top_spef [setting FLAT_TOP_SPEF]
+set scaled [corner_parasitics $top_spef $corner]
+read_input "$top_kind parasitics of $top" $scaled read_spef
+if {$scaled ne $top_spef} {
+    file delete $scaled
+}
 if {[llength $copies] > 0} {
     set partition_spef [setting FLAT_PARTITION_SPEF]
+    set scaled [corner_parasitics $partition_spef $corner]
     foreach copy $copies {
-        read_input "parasitics of $copy" $partition_spef [list read_spef -path $copy]
+        read_input "parasitics of $copy" $scaled [list read_spef -path $copy]
+    }
+    if {$scaled ne $partition_spef} {
+        file delete $scaled
     }
 }
 

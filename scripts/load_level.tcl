@@ -76,9 +76,41 @@ proc check_views {corner} {
     return $macros
 }
 
-# Read extracted parasitics, or estimate the wires from placement when no file is given
+# Write a copy of a parasitics file with its capacitance scaled as sign-off scales it at a corner
+# The kit's extraction rules are nominal, and sign-off takes 1.12 times their capacitance at the
+# slow corner and 0.88 times at the fast corner, so a check that read the nominal figures found
+# the routed top's setup 0.5 ns better than sign-off did. The copy differs in its capacitance
+# unit alone. Returns the file to read, which is the file itself at the typical corner.
+proc corner_parasitics {spef corner} {
+    if {![dict exists {slow 1.12 typ 1 fast 0.88} $corner]} {
+        stop "no capacitance scale for the corner $corner"
+    }
+    set scale [dict get {slow 1.12 typ 1 fast 0.88} $corner]
+    # A missing file is reported by the read that follows.
+    if {![file readable $spef]} {
+        return $spef
+    }
+    set source [open $spef r]
+    set text [read $source]
+    close $source
+    if {![regexp -line {^\*C_UNIT\s+([0-9.eE+-]+)\s+(\S+)\s*$} $text -> value unit]} {
+        stop "$spef has no capacitance unit"
+    }
+    if {$scale == 1} {
+        return $spef
+    }
+    regsub -line {^\*C_UNIT.*$} $text "*C_UNIT [expr {$value * $scale}] $unit" text
+    set target [file tempfile copy /tmp/corner_parasitics.spef]
+    puts -nonewline $target $text
+    close $target
+    say "capacitance of $spef times $scale at the $corner corner"
+    return $copy
+}
+
+# Read extracted parasitics scaled to a corner, or estimate the wires from placement when no file
+# is given
 # The estimate only suits a database that is placed but not routed.
-proc read_parasitics {spef} {
+proc read_parasitics {spef corner} {
     if {$spef eq ""} {
         set rc [file join [setting PLATFORM_DIR] setRC.tcl]
         if {![file readable $rc]} {
@@ -89,7 +121,11 @@ proc read_parasitics {spef} {
         estimate_parasitics -placement
         return
     }
-    read_input parasitics $spef read_spef
+    set scaled [corner_parasitics $spef $corner]
+    read_input parasitics $scaled read_spef
+    if {$scaled ne $spef} {
+        file delete $scaled
+    }
     sta::redirect_string_begin
     report_parasitic_annotation
     set annotation [sta::redirect_string_end]

@@ -55,3 +55,9 @@ bad_input "the partition parasitics missing" flat_timing "missing parasitics of 
     FLAT_TOP=exedra_lsh FLAT_TOP_NETLIST="$work/top.v" FLAT_TOP_SPEF="$work/top_placement.spef" \
     FLAT_PARTITION_NETLIST="$work/partition.v" FLAT_PARTITION_SPEF="$work/missing.spef" \
     FLAT_SDC="$root/constraints/exedra_lsh.sdc"
+
+# Take the capacitance unit out of the partition's parasitics, which the corner's scaling needs
+grep -v '^\*C_UNIT' "$PARTITION_RESULTS/6_final.spef" >"$work/lsh_table_no_unit.spef"
+grep -q '^\*C_UNIT' "$work/lsh_table_no_unit.spef" && stop "the parasitics still have a capacitance unit"
+bad_input "parasitics without a capacitance unit" clock_tree_report "has no capacitance unit" \
+    CLOCK_TREE_SPEF="$work/lsh_table_no_unit.spef"
