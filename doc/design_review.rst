@@ -183,7 +183,8 @@ plusargs.
        on the routed top of *Top repair margins* (flow of 2f8404a,
        extracted) ``make clock-tree-report`` reads the same 4.527 ns
        insertion and 0.756 ns skew in ``shift`` as in ``func`` at the slow
-       corner, and sign-off's port register skew passes (0.216 ns in
+       corner (4.610 ns and 0.727 ns with the capacitance scaled as sign-off
+       scales it, scripts of 7737c51), and sign-off's port register skew passes (0.216 ns in
        ``shift``). Shift hold from ``scan_in[31]`` and the APB inputs to the
        APB flops passes: the flow's view now holds those inputs 0.45 ns
        longer, since it times ``test_mode`` at 0, where the path through the
@@ -196,7 +197,9 @@ plusargs.
      - minor
      - They are counted separately in the sizes and the channel areas.
      - partition after global route: 2,608 buffers and delay cells in 13,218
-       cells (runs record *Partition trial*); top not yet counted
+       cells (runs record *Partition trial*); routed top of *Top repair
+       margins* (flow of 2f8404a, the same layout as release 1.0): 1,417
+       delay cells among 68,348 cells without fill, decap and tap cells
    * - 18
      - The count of ones after the XOR does not fit one cycle at the slow
        corner (about 7 ns for the adder tree alone).
@@ -211,7 +214,10 @@ plusargs.
        and spacing.
      - ``make clock-tree-report`` after the tree: stock tree 5.509 ns,
        scripted trunk 4.684 ns at the slow corner (estimated wires, *Top
-       clock trunk and wire estimates*); the trunk is not yet routed
+       clock trunk and wire estimates*); routed top of *Top repair margins*
+       (the layout of release 1.0), extracted, with the capacitance scaled as
+       sign-off scales it: trunk 3.134 ns, insertion delay 4.610 ns across
+       both levels
    * - 20
      - A query follows a link to a pool entry whose allocating insert has not
        yet written it. The pending bucket write is forwarded but the pool
@@ -263,8 +269,12 @@ plusargs.
        the routed top of *Top repair margins* (flow of 2f8404a, scripted
        trunk) core-to-APB hold reads +0.111 ns at the slow corner and
        -0.003 ns on one endpoint at the fast corner, and -0.036 / -0.026 ns
-       over every path (pending ``capture_hold``). The flow does not repair
-       hold in capture mode
+       over every path (pending ``capture_hold``). With the extracted
+       capacitance scaled per corner as sign-off scales it (scripts of
+       7737c51, same layout): core-to-APB +0.106 ns slow and -0.000 ns on one
+       endpoint fast; over every path +0.004 ns slow and -0.046 ns fast, the
+       fast misses being the store macros' data inputs that miss func hold
+       too. The flow does not repair hold in capture mode
    * - 24
      - A clear command followed by the enable empties the tables under
        queries already accepted.

@@ -240,7 +240,13 @@ All figures come from ``make clock-tree-report`` on the routed top (flow of
 at the slow corner. The insertion delay meets 5.1 ns, and the skew misses
 0.7 ns by 0.056 ns at the slow corner. The specification's pin-edge targets are
 missed: 4.527 ns at the latest sink against 4.3 ns, and 4.200 ns at the
-``query_ready`` register against 3.6 ns. The partition alone reads 1.584 ns of
+``query_ready`` register against 3.6 ns. The figures above read the flow's
+nominal extraction. With its capacitance scaled as sign-off scales it at the
+slow corner (the project's timing scripts from 7737c51 on, same layout), the
+slow corner reads 4.610 ns at the latest sink, 3.883 ns at the earliest,
+0.727 ns of skew, 3.134 ns on the trunk and 4.277 ns at the ``query_ready``
+register; the typical corner is not scaled and the fast corner was not run
+again. The partition alone reads 1.584 ns of
 insertion delay and 0.537 ns of skew from its ``clk`` pin at the slow corner
 (``make clock-tree-report`` on the repaired partition, 2d2fd54).
 
@@ -383,29 +389,42 @@ flat timing. Both still fail.
 
 Flat timing of both levels, with the partition's netlist and extracted
 parasitics in each of the four placed instances (``make flat-timing`` on the
-routed top and partition, flow of 2f8404a, quoted in *Top repair margins*), gives
-these results. It reads the flow's nominal extraction, where sign-off scales
-capacitance by 1.12 at the slow corner.
+routed top and partition, flow of 2f8404a, the same layout as release 1.0),
+gives these results. The first columns read the flow's nominal extraction, as
+the script did up to 7737c51 (quoted in *Top repair margins*); the last two
+scale its capacitance by 1.12 at the slow corner and 0.88 at the fast corner,
+as sign-off does and as the script does from 7737c51 on. The scaled figures
+are sign-off's own.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 28 18 18 18 18
 
    * - Flat timing
-     - Setup, ns
-     - Hold, ns
+     - Setup, ns, nominal
+     - Hold, ns, nominal
+     - Setup, ns, scaled
+     - Hold, ns, scaled
    * - ``func``, slow
      - +0.394
      - +0.014
+     - -0.129
+     - +0.071
    * - ``func``, fast
      - +2.998
      - -0.026
+     - +3.104
+     - -0.046
    * - ``shift``, slow
      - +23.157
      - +0.014
+     - +22.845
+     - +0.070
    * - ``shift``, fast
      - +26.931
      - -0.026
+     - +27.059
+     - -0.046
 
 
 Hand-off views
@@ -415,7 +434,8 @@ Hand-off views
 ``build/handoff``, with a MANIFEST that gives each view's size, the commit and
 the flow run that made it. The partition's views come from its routed and
 repaired layout. The top's views come from the routed top of run *Top repair
-margins* (flow of 2f8404a), which is not signed off.
+margins* (flow of 2f8404a), which is not signed off; release 1.0 rebuilt the
+same layout.
 
 .. list-table::
    :header-rows: 1
@@ -468,8 +488,11 @@ margins* (flow of 2f8404a), which is not signed off.
 Open items
 ==========
 
-The top is not signed off. These misses stand, each on the routed top of run
-*Top repair margins* (flow of 2f8404a) unless another run is named.
+The top is not signed off: release 1.0 (commit ee98b9e, run record
+*Release 1.0*) ends in SIGNOFF PASS for the partition and SIGNOFF OPEN for
+the top. These misses stand, each on the routed top of release 1.0, whose
+layout is that of run *Top repair margins* (flow of 2f8404a), unless another
+run is named.
 
 * Setup misses by 0.129 ns at the slow corner on 19 endpoints, on the merge's
   seen map and the candidate queues, through chains of single-drive fan-out
@@ -478,12 +501,15 @@ The top is not signed off. These misses stand, each on the routed top of run
   ``func`` (13 in ``shift``); hold passes at the slow (+0.004 ns) and typical
   (+0.010 ns) corners, and every port's shift hold passes. The top's repair
   stage made hold worse (-0.107 ns) and its result is not used.
-* The skew across both levels is 0.756 ns at the slow corner, against
-  0.7 ns; the insertion delay (4.527 ns) meets 5.1 ns.
-* Hold in scan capture misses by 0.003 ns on one core-to-APB path at the
-  fast corner, and by up to 0.036 ns over all paths.
-* Flat timing misses fast-corner hold by 0.026 ns, as given under Port
-  budgets.
+* The skew across both levels is 0.727 ns at the slow corner with the
+  capacitance scaled as sign-off scales it (0.756 ns on the nominal
+  extraction), against 0.7 ns; the insertion delay (4.610 ns) meets 5.1 ns.
+* Hold in scan capture, with the capacitance scaled, passes at the slow
+  corner (+0.004 ns) and misses by 0.046 ns at the fast corner, on the same
+  store macro data inputs as in ``func``; one core-to-APB path reads
+  -0.000 ns there.
+* Flat timing, with the capacitance scaled, misses setup by 0.129 ns and
+  fast-corner hold by 0.046 ns, as given under Port budgets.
 * The sustained query interval reads 7.762 cycles in the testbench's workload
   run, but a stream in which every query has exactly 16 candidates leaves the
   merge no slack and read 8.036 (see the specification, *Sustained rate*).

@@ -719,8 +719,9 @@ latency (1.208 ns with the 5% derate), every top register is aimed at the
 partition pins' arrival plus that mean, and the latest sink is a partition's
 longest path. With the scripted trunk the routed top reads the
 ``query_ready`` register at 4.200 ns and the latest sink at 4.527 ns at the
-slow corner (extracted, run *Top repair margins*), so the pin-edge targets of
-3.6 and 4.3 ns are not met, while the 5.1 ns limit is. The port budgets still hold under
+slow corner (extracted, run *Top repair margins*), and at 4.277 and 4.610 ns
+with the extracted capacitance scaled by 1.12 as sign-off scales it, so the
+pin-edge targets of 3.6 and 4.3 ns are not met, while the 5.1 ns limit is. The port budgets still hold under
 sign-off's reading, from the mean arrival at the port registers, which
 assumes that the neighbouring blocks' clocks are balanced to that latency at
 chip level. The integration notes and the top's Liberty view give that

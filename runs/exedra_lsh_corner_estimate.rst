@@ -114,7 +114,7 @@ trial B. Why the rounds ended lower in C was not found: the path lies wholly
 in the top, and C differs from B in the partition views, the clock balance,
 its own placement and its thread count.
 
-The changes go into the flow together (commit named in the runs table).
+The changes go into the flow together, in commit 2c4b4f5.
 Setup at +0.233 ns on the scaled estimate is below the 0.4 ns margin that
 the repairs aim at; what the routed layout reads at sign-off is open until
 the next whole run.

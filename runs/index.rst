@@ -374,7 +374,7 @@ read.
      - not read
    * - `Top estimate at sign-off's corners <exedra_lsh_corner_estimate.rst>`_, trial C
      - top
-     - 983422b, flow of the commit that adds this record, without its last sizing repair (scratch, 3 threads)
+     - 983422b, flow of 2c4b4f5 without its last sizing repair (scratch, 3 threads)
      - global route
      - -0.014
      - -0.014
@@ -384,7 +384,7 @@ read.
      - not read
    * - `Top estimate at sign-off's corners <exedra_lsh_corner_estimate.rst>`_, trial C2
      - top
-     - 983422b, flow of the commit that adds this record (scratch, 3 threads)
+     - 983422b, flow of 2c4b4f5 (scratch, 3 threads)
      - global route
      - +0.233
      - 0
@@ -392,3 +392,23 @@ read.
      - 0
      - n/a
      - not read
+   * - `Release 1.0 <release_1_0.rst>`_, partition
+     - partition
+     - ee98b9e, from a fresh clone
+     - routed (sign-off)
+     - +0.038
+     - 0
+     - +0.133 / +0.040
+     - 0
+     - 0
+     - see record
+   * - `Release 1.0 <release_1_0.rst>`_, top
+     - top
+     - ee98b9e, from a fresh clone
+     - routed (sign-off)
+     - -0.129
+     - -1.351
+     - +0.004 / -0.046
+     - 0
+     - 0
+     - see record

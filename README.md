@@ -9,10 +9,11 @@ units. Each partition holds two SRAMs, so the block has 16.
 
 ![Routed top](doc/images/exedra_lsh_routed.png)
 
-The routed top (run *Top repair margins*, flow of commit 2f8404a): the four
-partitions around the 320 um central band, whose east-west wires fill it, and
-the store column on the right with its four facing pairs of macros. The clock,
-reset, APB and scan pins sit on the south edge at the south-west corner.
+The routed top of release 1.0 (commit ee98b9e, the same layout as run *Top
+repair margins*, flow of 2f8404a): the four partitions around the 320 um
+central band, whose east-west wires fill it, and the store column on the
+right with its four facing pairs of macros. The clock, reset, APB and scan
+pins sit on the south edge at the south-west corner.
 
 ## State
 
@@ -31,99 +32,124 @@ PASS, and `runs/signoff.csv` records it (*Partition post-route repair*). The
 run was repeated with the corrected limits on 1aa7147 and on the sources of
 the merge changes (983422b), and passed both times.
 
-The top is routed with the current flow and sources (flow of commit 2f8404a,
-run *Top repair margins*): the clock trunk of the specification, built by
-script and kept on Metal4 and Metal5 by the router, leaf trees balanced after
-the tree, wire estimates fitted to extraction, and two rounds of repair after
-the global route stage, to 0.4 ns of setup and 0.1 ns of hold, with the cells
-near setup held in place while the repairs are legalized. `signoff`, run on
-that layout in three parts rather than one whole run, passes the function,
-logic, layout, LVS, clock and electrical checks (its DRC part was stopped
-unfinished, see below), and leaves setup and
-fast-corner hold open, so the top is not signed off: setup misses by 0.129 ns
-on 19 endpoints of the merge's seen map and the candidate queues, and hold by
-0.046 ns on 12 store macro data inputs at the fast corner. The global route
-stage read +0.403 ns; its wire estimate takes the nominal capacitance, where
-sign-off takes 1.12 times it at the slow corner. Insertion delay and skew
-across both levels read 4.527 ns and 0.756 ns against 5.1 ns and 0.7 ns. The
-post-route repair stage (`make exedra_lsh-eco`), kept to sizing and delay
-cells, took setup to -0.119 ns but hold to -0.107 ns, since its routing moved
-the clock trunk's wires; its results are not used.
+Release 1.0 stands at commit ee98b9e and is **not signed off** (record
+*Release 1.0*). One `make signoff` from a fresh clone with no `build/`
+folder rebuilt both levels from the RTL in 3 hours 55 minutes. The partition
+ends in SIGNOFF PASS. The top ends in SIGNOFF OPEN: every sign-off check
+passes, DRC (0 violations), LVS, levels, clocks, electrical, IR drop,
+equivalence and the bench included, except setup, which misses by 0.129 ns
+on 19 endpoints of the merge's seen map and the candidate queues, and hold
+at the fast corner, which misses by 0.046 ns on 12 store macro data inputs;
+and the `record` check, which needs a passing run. Four of the project's own
+checks fail: the clock tree report at both levels (top skew 0.756 ns against
+0.7 ns), capture-mode hold and flat timing. The layout is the one of run
+*Top repair margins*, byte for byte.
+
+The flow has moved on since the release. Its global route estimate and the
+partition's timing views now scale the wire capacitance per corner as
+sign-off scales its extraction, the clock balance measures each tap's pads
+and brings early leaf trees up, and a last repair by sizing follows the
+final legalization at global route (commit 2c4b4f5, record *Top estimate at
+sign-off's corners*). Run in a scratch folder to global route, that flow
+reads +0.233 ns setup and +0.226 / +0.090 ns hold on the scaled estimate; it
+has not been routed. The project's timing scripts now read the extraction
+with the same scaling (7737c51): on the release's layout, flat timing then
+gives sign-off's own figures, -0.129 ns setup and -0.046 ns fast hold.
 
 ## Targets and results
 
 Each figure names the run that gave it (records in `runs/`). Partition figures
 from `signoff` are signed off; top figures are not. The top's figures are of
-the routed top of run *Top repair margins* (flow of 2f8404a, RTL of 983422b)
-unless the row says otherwise.
+the routed top of release 1.0 (commit ee98b9e, flow of 2f8404a, RTL of
+983422b), whose layout is that of run *Top repair margins*, unless the row
+says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner, 5% OCV | slack >= 0 at 8.695 ns | partition +0.038 ns (sign-off); top -0.129 ns, 19 endpoints, TNS -1.35 ns, worst from `u_merge.token_id1_q` to `u_merge.seen_q` (sign-off) | *Partition post-route repair* (2d2fd54); *Top repair margins* (2f8404a) |
+| Setup, slow corner, 5% OCV | slack >= 0 at 8.695 ns | partition +0.038 ns (sign-off); top -0.129 ns, 19 endpoints, TNS -1.35 ns, worst from `u_merge.token_id1_q` to `u_merge.seen_q` (sign-off) | *Release 1.0* (ee98b9e); partition first in *Partition post-route repair* (2d2fd54) |
 | Hold, every corner, func and shift | slack >= 0 | partition +0.133 / +0.040 ns (sign-off); top func +0.004 / +0.010 / -0.046 ns (slow / typical / fast), shift +0.004 / +0.010 / -0.046 ns (sign-off) | same |
-| Size | about 71,000 cells | partition 8,569 logic cells; top 52,599 synthesized cells | partition *Partition post-route repair*; top `signoff` size (2f8404a) |
+| Size | about 71,000 cells | partition 8,569 logic cells; top 52,599 synthesized cells (40,927 logic cells) | `signoff` size in *Release 1.0* (ee98b9e) |
 | Partition starting utilization | 52% | 52.0% on the snapped core of 913.44 x 914.76 um | `make lsh_table-check-floorplan` (8b2158d) |
 | Outline | 1.6:1, never grows | 3,526.08 x 2,203.74 um (1.600), fixed | *Top through the clock tree* |
 | Plain channel between partitions | at most 60 um | 39.84 um | `make check-channels` (a8cd5df) |
 | Query accepted to first candidate at the merge | at most 8 cycles | 7 cycles idle and in the workload | `make latency` in CI (a64f012) |
 | Query interval, sustained workload | at most 8 cycles | 7.762 at seed 1, 7.743 to 7.784 over seeds 1 to 10 (8.002 before row 31); 8.036 in `make rate-full`, a stream of queries with exactly 16 candidates each (open) | bench `+test=workload` on the RTL (983422b); *Query interval at the rate bound* |
-| Testbench | every run passes | 12 of 12 runs, 16 of 16 bench items, on the RTL; the top's synthesized and final netlists pass `gatesim` (24 of 24 items) | `signoff --only function` (2f8404a) |
-| Coverage | 90% of lines and branches | top 100% and 99.2%, partition 100% and 100% | `signoff --only coverage` (f9b8501) |
-| Mutants | 85% of 30, 70% of 20 | top 27 of 30 and 18 of 20; partition 27 of 30 and 19 of 20; every survivor argued in *Surviving mutants* | `signoff --only mutants` (f9b8501) |
-| Layout | DRC, LVS, antennas clean | partition DRC 0, LVS and antennas pass; top LVS, antennas and routing pass with the partitions and store macros as black boxes; top DRC not finished on this layout (three of its decks clean, the rest stopped), passed on the layout of ccc0f9a | *Partition post-route repair*; *Top repair margins* (2f8404a); *Top clock layers* (ccc0f9a) |
-| Insertion delay, skew | 5.1 ns, 0.7 ns | top 4.527 ns and 0.756 ns across both levels at the slow corner in func and shift, 2.145 ns and 0.390 ns at the fast corner (extracted); partition alone 1.58 ns and 0.54 ns | `make clock-tree-report` on the routed top (2f8404a) |
-| Port register skew, clock pin slew | sign-off's bars | pass: 0.162 ns in func, 0.216 ns in shift, 51 ps | `signoff` clocks (2f8404a) |
-| Clock-path slew | 0.5 ns wherever the SDC limits it | top passes at every corner and mode | `make check-clock-slew CLOCK_SLEW_LEVEL=exedra_lsh` (2f8404a) |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | top passes at every corner (ccc0f9a had 5 slew pins, 1 capacitance pin and a clock buffer with 16 loads) | `signoff` electrical (2f8404a) |
-| Scan chains in the layout | by location, at most 600, APB apart, none ending on a synchronizer | routed top passes, and five broken copies fail | `tests/scan_chains/run.sh` on the routed top (2f8404a) |
-| Static IR drop | 1.0% partition, 2.0% top | partition 0.07%; top 0.078% | `signoff` ir (2f8404a) |
-| TopMetal2 spacing | 5 um beside wide lines | top passes (no TopMetal2 line is wider than 5 um) | `make check-topmetal2` on the assembled GDS (2f8404a) |
-| Scan shift | every chain shifts | 32 chains shift intact in the routed top's netlist: 4 x 4 partition chains of 335 or 336, 15 top chains of 581 or 582, the APB chain of 87 | `make scan-shift SCAN_LEVEL=exedra_lsh` (2f8404a) |
+| Testbench | every run passes | 12 of 12 runs, 16 of 16 bench items, on the RTL; the top's synthesized and final netlists pass `gatesim` (24 of 24 items) | `signoff` bench and gatesim in *Release 1.0* (ee98b9e) |
+| Coverage | 90% of lines and branches | top 100% and 99.2%, partition 100% and 100% | `signoff` coverage in *Release 1.0* (ee98b9e) |
+| Mutants | 85% of 30, 70% of 20 | top 27 of 30 and 18 of 20; partition 27 of 30 and 19 of 20; every survivor argued in *Surviving mutants* | `signoff` mutants in *Release 1.0* (ee98b9e) |
+| Layout | DRC, LVS, antennas clean | partition DRC 0, LVS and antennas pass; top DRC 0 over 862 rules, LVS, antennas and routing pass, with the partitions and store macros as black boxes and density not checked | *Release 1.0* (ee98b9e) |
+| Insertion delay, skew | 5.1 ns, 0.7 ns | top 4.527 ns and 0.756 ns across both levels at the slow corner in func and shift, 2.145 ns and 0.390 ns at the fast corner (nominal extraction); 4.610 ns and 0.727 ns at the slow corner with the capacitance scaled as sign-off scales it; partition alone 1.58 ns and 0.54 ns | `make clock-tree-report` in *Release 1.0* (ee98b9e); scaled: the script of 7737c51 on the same layout |
+| Port register skew, clock pin slew | sign-off's bars | pass: 0.162 ns in func, 0.216 ns in shift, 51 ps | `signoff` clocks in *Release 1.0* (ee98b9e) |
+| Clock-path slew | 0.5 ns wherever the SDC limits it | top passes at every corner and mode | `make check-clock-slew CLOCK_SLEW_LEVEL=exedra_lsh` in *Release 1.0* (ee98b9e) |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | top passes at every corner (ccc0f9a had 5 slew pins, 1 capacitance pin and a clock buffer with 16 loads) | `signoff` electrical in *Release 1.0* (ee98b9e) |
+| Scan chains in the layout | by location, at most 600, APB apart, none ending on a synchronizer | routed top passes, and five broken copies fail | `tests/scan_chains/run.sh` in *Release 1.0* (ee98b9e) |
+| Static IR drop | 1.0% partition, 2.0% top | partition 0.078%; top 0.078% | `signoff` ir in *Release 1.0* (ee98b9e) |
+| TopMetal2 spacing | 5 um beside wide lines | top passes (no TopMetal2 line is wider than 5 um) | `make check-topmetal2` on the assembled GDS in *Release 1.0* (ee98b9e) |
+| Scan shift | every chain shifts | 32 chains shift intact in the routed top's netlist: 4 x 4 partition chains of 335 or 336, 15 top chains of 581 or 582, the APB chain of 87 | `make scan-shift SCAN_LEVEL=exedra_lsh` in *Release 1.0* (ee98b9e) |
 | Unknown control outputs after reset | none | none (four-state simulation) | `make four-state` in CI (ccf2a0d) |
-| Capture-mode hold | slack >= 0 | core to APB +0.111 / -0.003 ns (slow / fast, one endpoint); every path -0.036 / -0.026 ns | `make capture-hold` (2f8404a) |
-| Flat timing, four contexts | slack >= 0 | on the flow's nominal extraction: slow func setup +0.394 ns, hold +0.014 ns; shift hold +0.014 ns slow, -0.026 ns fast; fast func hold -0.026 ns | `make flat-timing` on the routed top and partition (2f8404a) |
+| Capture-mode hold | slack >= 0 | nominal extraction: core to APB +0.111 / -0.003 ns (slow / fast, one endpoint), every path -0.036 / -0.026 ns; scaled as sign-off: every path +0.004 / -0.046 ns, the fast misses at the store macros' data inputs | `make capture-hold` in *Release 1.0* (ee98b9e); scaled: the script of 7737c51 on the same layout |
+| Flat timing, four contexts | slack >= 0 | nominal extraction: slow func setup +0.394 ns, hold +0.014 ns; shift hold +0.014 ns slow, -0.026 ns fast; fast func hold -0.026 ns; scaled as sign-off: slow func setup -0.129 ns, fast hold -0.046 ns, slow hold +0.071 ns | `make flat-timing` in *Release 1.0* (ee98b9e); scaled: the script of 7737c51 on the same layout |
 
 ## What is open
 
-- The top is not signed off. On the routed top of run *Top repair margins*
-  (flow of 2f8404a), setup misses by 0.129 ns on 19 endpoints at the slow
-  corner, on the merge's seen map and the candidate queues, through chains
-  of `buf_1` fan-out buffers; hold misses by 0.046 ns at the fast corner on
-  12 store macro data inputs (13 in shift), fed from the request store,
-  whose registers are clocked 0.27 ns before the macros.
-- The global route stage, which repairs setup to 0.4 ns, reads the routed
-  layout's slack within 0.01 ns on the flow's nominal extraction, but
-  sign-off scales the extracted capacitance by 1.12 at the slow corner and
-  0.88 at the fast corner, and the flow's wire estimate does not. A trial
-  with that scaling, run only to global route, closed setup at +0.371 ns
-  and fast hold at +0.092 ns on the scaled estimate, but its clock balance
-  left the earliest taps up to 0.38 ns past their target; it is not in the
-  flow (*Top repair margins*).
+- The top is not signed off. On the routed top of release 1.0, setup misses
+  by 0.129 ns on 19 endpoints at the slow corner, on the merge's seen map
+  and the candidate queues, through chains of `buf_1` fan-out buffers; hold
+  misses by 0.046 ns at the fast corner on 12 store macro data inputs (13 in
+  shift), fed from the request store, whose registers are clocked 0.27 ns
+  before the macros.
+- The release's flow repaired setup to 0.4 ns at global route on an estimate
+  that took the nominal capacitance, where sign-off takes 1.12 times it at
+  the slow corner and 0.88 times at the fast corner. The flow of 2c4b4f5
+  scales the estimate and the partition's views and reads +0.233 ns setup
+  and +0.226 / +0.090 ns hold at global route, but has not been routed or
+  signed off (*Top estimate at sign-off's corners*).
 - The post-route repair stage does not converge on the top: its rounds route
   the clock trunk's wires again and move the clock by up to 0.3 ns (*Top
   clock layers*, *Top repair margins*).
-- Skew across both levels reads 0.756 ns against 0.7 ns. The latest sinks
-  are inside the partitions, whose own tree spreads 0.51 ns. The
-  specification's pin-edge targets are missed (4.527 ns at the latest sink
-  against 4.3 ns, 4.200 ns at the `query_ready` register against 3.6 ns).
-- Capture-mode hold misses by 0.036 ns (slow) and 0.026 ns (fast) on a few
-  endpoints, core to APB by 0.003 ns on one; the flow does not time capture
-  mode. Flat timing misses fast-corner hold by 0.026 ns.
+- Skew across both levels reads 0.727 ns against 0.7 ns with the
+  capacitance scaled as sign-off scales it (0.756 ns nominal). The latest
+  sinks are inside the partitions, whose own tree spreads 0.51 ns, and the
+  partition's latest register (1.584 ns) is over the specification's
+  partition share of 1.0 ns. The specification's pin-edge targets are
+  missed (4.610 ns at the latest sink against 4.3 ns, 4.277 ns at the
+  `query_ready` register against 3.6 ns). The flow of 2c4b4f5 brings early
+  leaf trees up; its routed skew is not known.
+- Capture-mode hold and flat timing miss fast-corner hold by 0.046 ns at
+  the store macros' data inputs, the same paths as the top's sign-off, and
+  flat timing misses setup by sign-off's 0.129 ns. The flow does not time
+  capture mode.
 - A stream in which every query has exactly 16 candidates leaves the merge
   no slack, and `make rate-full` reads 8.036 and fails.
 - `signoff`'s `record` check needs a row in `runs/signoff.csv` from a whole
   top run with `--record`, which is written once the level passes.
 - `make signoff` and `make handoff` always run the partition's repair stage
-  again (12 minutes). Its abstract and timing views keep their earlier dates
-  when they come out the same, since a newer view restarts the top's flow at
-  synthesis. Its GDS is written again each time, so the partition's own
-  sign-off has to run again before the top's `levels` and `lvs` accept it.
-- `signoff`'s DRC part on the routed top of *Top repair margins* was
-  stopped unfinished after 2 hours 26 minutes, run beside the other parts
-  and a flow run: three of its extra decks had finished with no violation,
-  and the other decks had not. DRC of this layout is therefore not judged.
-- There is no release: the top is not signed off.
+  again (about 10 minutes). Its abstract and timing views keep their earlier
+  dates when they come out the same, since a newer view restarts the top's
+  flow at synthesis. Its GDS is written again each time, so the partition's
+  own sign-off has to run again before the top's `levels` and `lvs` accept
+  it; `make signoff` does so in one run.
+- The release run's clone had no copy of the locked limits beside it, so its
+  `lock` check had nothing to compare; `make test` compares the lock where
+  it is present.
 - Every open item stands in `signoff/pending` with its figure.
+
+## Release 1.0
+
+Release 1.0 stands at commit ee98b9e. It is **not signed off**. Its record
+is *Release 1.0* (`runs/release_1_0.rst`): one `make signoff` from a fresh
+clone with no `build/` folder, started 2026-12-26 07:50 UTC and ended 11:45
+UTC.
+
+| Level | `signoff` verdict | Figures |
+|---|---|---|
+| partition `lsh_table` | SIGNOFF PASS | setup +0.038 ns, hold +0.040 ns (fast), DRC 0, IR 0.078%, 9.83 mW |
+| top `exedra_lsh` | SIGNOFF OPEN (slack, record) | setup -0.129 ns (19 endpoints), hold -0.046 ns (fast, 12 endpoints), DRC 0, LVS pass, IR 0.078%, 161.4 mW |
+
+Own checks: scan shift, scan exit, scan chains, TopMetal2, channels,
+clock-path slew, the layout and timing scripts' self-tests and latency
+pass; the clock tree report (both levels), capture-mode hold and flat
+timing fail, with the figures above.
 
 ## Using the repository
 
