@@ -216,21 +216,8 @@ if {$top_shapes > 0} {
 }
 
 # Check that every flop is a scan flop
-set scan_flops {}
-set plain_flops 0
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[string match sg13g2_sdf* $master]} {
-        lappend scan_flops $inst
-    } elseif {[string match sg13g2_df* $master]} {
-        incr plain_flops
-    }
-}
-if {[llength $scan_flops] == 0 || $plain_flops > 0} {
-    fail "[llength $scan_flops] scan flops and $plain_flops plain flops"
-} else {
-    pass "[llength $scan_flops] scan flops, no plain flop"
-}
+source [file join [file dirname [info script]] scan_flops.tcl]
+set scan_flops [scan_flops_of $block]
 
 # Trace the chains from the scan inputs
 set stitched 0
