@@ -435,7 +435,10 @@ Hand-off views
 the flow run that made it. The partition's views come from its routed and
 repaired layout. The top's views come from the routed top of run *Top repair
 margins* (flow of 2f8404a), which is not signed off; release 1.0 rebuilt the
-same layout.
+same layout from a fresh clone, and ``make handoff`` in that clone wrote all
+24 views (record *Release 1.0*). From commit 2c4b4f5 on, the partition's
+Liberty views are written from its SPEF scaled to each corner as sign-off
+scales its extraction; the release's views are from the nominal SPEF.
 
 .. list-table::
    :header-rows: 1

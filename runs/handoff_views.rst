@@ -127,5 +127,6 @@ Estimates and what was not checked
   top's sign-off DRC and LVS, with the partitions and store macros as black
   boxes, passed on this file.
 * The top's own GDS, with empty partition and store macro cells, was not run
-  through DRC or LVS. The rebuild from a clean checkout, which runs the whole
-  flow of both levels, was not run.
+  through DRC or LVS. The rebuild from a clean checkout was not run in this
+  record; release 1.0 ran ``make handoff`` in its fresh clone after its
+  ``make signoff``, and wrote all 24 views (record *Release 1.0*).

@@ -139,6 +139,22 @@ does; run so on the same layout, flat timing reads -0.129 ns setup and
 insertion and 0.727 ns of skew, and capture-mode hold +0.004 / -0.046 ns
 (see *Top estimate at sign-off's corners* and the integration notes).
 
+Hand-off views
+--------------
+
+``make handoff`` was then run in the same clone (2026-12-26 11:57 to 12:17
+UTC, the partition's repair stage and the view writing on cores 8 to 14).
+The levels were already built by the release run; the partition's repair
+stage ran again and gave the same abstract and timing views, so the top's
+flow did not restart. All 24 views were written and listed in the
+MANIFEST with commit ee98b9e. The read-back of the written netlists, SPEF
+and SDC gives the partition +0.038 ns setup and +0.133 ns hold and the top
+-0.129 ns setup and +0.004 ns hold at the slow corner in ``func``, and
+``make pin-plan-check`` finds the committed pin plan equal to both routed
+layouts. The top's clock latency at its port registers is 3.930 / 2.520 /
+1.744 ns for ``clk`` and 0.749 / 0.482 / 0.332 ns for ``pclk`` at the
+slow, typical and fast corners.
+
 Verdict
 -------
 

@@ -146,6 +146,11 @@ UTC.
 | partition `lsh_table` | SIGNOFF PASS | setup +0.038 ns, hold +0.040 ns (fast), DRC 0, IR 0.078%, 9.83 mW |
 | top `exedra_lsh` | SIGNOFF OPEN (slack, record) | setup -0.129 ns (19 endpoints), hold -0.046 ns (fast, 12 endpoints), DRC 0, LVS pass, IR 0.078%, 161.4 mW |
 
+`make handoff`, run in the same clone afterwards, wrote all 24 hand-off
+views in 20 minutes, listed in their MANIFEST with commit ee98b9e; the
+read-back gives the top -0.129 ns setup and +0.004 ns hold at the slow
+corner, and the pin plan matches both layouts.
+
 Own checks: scan shift, scan exit, scan chains, TopMetal2, channels,
 clock-path slew, the layout and timing scripts' self-tests and latency
 pass; the clock tree report (both levels), capture-mode hold and flat
