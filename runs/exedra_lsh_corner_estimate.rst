@@ -114,7 +114,16 @@ trial B. Why the rounds ended lower in C was not found: the path lies wholly
 in the top, and C differs from B in the partition views, the clock balance,
 its own placement and its thread count.
 
-The changes go into the flow together, in commit 2c4b4f5.
+The changes go into the flow together, in commit 2c4b4f5. The committed
+flow was then run in the main build at its own thread counts, after the
+partition's repair stage had written the scaled views (8 threads to global
+route). It gave the same figures as trial C2 at every step of the hook:
++0.233 ns setup and +0.226 / +0.090 ns hold, with no overflow. The
+project's stage report (``make exedra_lsh-timing EXEDRA_LSH_STAGE=5_1_grt``)
+reads +0.233 ns setup, +0.226 ns slow hold and +0.055 ns fast hold; the
+hook and the report differ at the fast corner, which was not looked into.
+Its detailed routing was started and had not finished when this record was
+written.
 Setup at +0.233 ns on the scaled estimate is below the 0.4 ns margin that
 the repairs aim at; what the routed layout reads at sign-off is open until
 the next whole run.

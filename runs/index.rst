@@ -368,7 +368,7 @@ read.
      - global route
      - +0.397
      - 0
-     - +0.228 / +0.061
+     - +0.228 / +0.061 (the hook's figures)
      - 0
      - n/a
      - not read
@@ -378,7 +378,7 @@ read.
      - global route
      - -0.014
      - -0.014
-     - +0.226 / +0.090
+     - +0.226 / +0.090 (the hook's figures)
      - 0
      - n/a
      - not read
@@ -388,7 +388,7 @@ read.
      - global route
      - +0.233
      - 0
-     - +0.226 / +0.090
+     - +0.226 / +0.090 (the hook's figures)
      - 0
      - n/a
      - not read
@@ -412,3 +412,13 @@ read.
      - 0
      - 0
      - see record
+   * - `Top estimate at sign-off's corners <exedra_lsh_corner_estimate.rst>`_, flow of 2c4b4f5 in the main build
+     - top
+     - 983422b, flow of 2c4b4f5 (8 threads)
+     - global route (routing not finished in this record)
+     - +0.233
+     - 0
+     - +0.226 / +0.055
+     - 0
+     - n/a
+     - not read
