@@ -50,9 +50,11 @@ partition's timing views now scale the wire capacitance per corner as
 sign-off scales its extraction, the clock balance measures each tap's pads
 and brings early leaf trees up, and a last repair by sizing follows the
 final legalization at global route (commit 2c4b4f5, record *Top estimate at
-sign-off's corners*). Run in a scratch folder to global route, that flow
-reads +0.233 ns setup and +0.226 / +0.090 ns hold on the scaled estimate; it
-has not been routed. The project's timing scripts now read the extraction
+sign-off's corners*). Run to global route at its own thread counts, that
+flow reads +0.233 ns setup and +0.226 / +0.055 ns hold on the scaled
+estimate (the project's stage report), as its scratch trial did; its
+detailed routing had not finished when this was written, and it is not
+signed off. The project's timing scripts now read the extraction
 with the same scaling (7737c51): on the release's layout, flat timing then
 gives sign-off's own figures, -0.129 ns setup and -0.046 ns fast hold.
 
@@ -102,7 +104,7 @@ says otherwise.
   that took the nominal capacitance, where sign-off takes 1.12 times it at
   the slow corner and 0.88 times at the fast corner. The flow of 2c4b4f5
   scales the estimate and the partition's views and reads +0.233 ns setup
-  and +0.226 / +0.090 ns hold at global route, but has not been routed or
+  and +0.226 / +0.055 ns hold at global route, but has not been routed or
   signed off (*Top estimate at sign-off's corners*).
 - The post-route repair stage does not converge on the top: its rounds route
   the clock trunk's wires again and move the clock by up to 0.3 ns (*Top
