@@ -122,8 +122,26 @@ route). It gave the same figures as trial C2 at every step of the hook:
 project's stage report (``make exedra_lsh-timing EXEDRA_LSH_STAGE=5_1_grt``)
 reads +0.233 ns setup, +0.226 ns slow hold and +0.055 ns fast hold; the
 hook and the report differ at the fast corner, which was not looked into.
-Its detailed routing was started and had not finished when this record was
-written.
+Its detailed routing (12 threads) ended with no violation, and the final
+stage and the top's GDS followed (12:44 to 14:41 UTC, beside other runs).
+
+Sign-off's timing parts on that routed top (``signoff run
+signoff/exedra_lsh.toml --only slack,clocks,electrical``, 15 threads; no
+whole sign-off run was made of it):
+
+* setup +0.355 ns at the slow corner in ``func`` (release 1.0: -0.129 ns),
+  worst from ``u_merge.token_id0_q[4]`` to ``u_merge.seen_q[149]``;
+* hold +0.079 ns (slow) and +0.045 ns (typical) in ``func``; at the fast
+  corner -0.0002 ns on one endpoint in ``func``
+  (``u_distance0.u_ram3.u_macro/A_DIN[21]``) and -0.011 ns on two in
+  ``shift`` (``u_apb_slave.reg_wdata[27]`` to ``reg_wdata[18]``'s scan
+  input); release 1.0 missed by 0.046 ns on 12 and 13;
+* clocks pass (port register skew 0.139 ns for ``clk`` and 0.202 ns for
+  ``pclk`` in ``func`` at the slow corner, 0.212 ns in ``shift``), and
+  electrical passes at every corner.
+
+DRC, LVS and the other checks were not run on this layout, nor were the
+project's own checks.
 Setup at +0.233 ns on the scaled estimate is below the 0.4 ns margin that
 the repairs aim at; what the routed layout reads at sign-off is open until
 the next whole run.

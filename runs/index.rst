@@ -422,3 +422,13 @@ read.
      - 0
      - n/a
      - not read
+   * - `Top estimate at sign-off's corners <exedra_lsh_corner_estimate.rst>`_, flow of 2c4b4f5, routed
+     - top
+     - 983422b, flow of 2c4b4f5
+     - routed (sign-off's slack, clocks and electrical parts only)
+     - +0.355
+     - 0
+     - +0.079 / -0.011
+     - 0
+     - not run
+     - not read

@@ -52,9 +52,11 @@ and brings early leaf trees up, and a last repair by sizing follows the
 final legalization at global route (commit 2c4b4f5, record *Top estimate at
 sign-off's corners*). Run to global route at its own thread counts, that
 flow reads +0.233 ns setup and +0.226 / +0.055 ns hold on the scaled
-estimate (the project's stage report), as its scratch trial did; its
-detailed routing had not finished when this was written, and it is not
-signed off. The project's timing scripts now read the extraction
+estimate (the project's stage report), as its scratch trial did. Routed,
+its top reads at sign-off's timing parts setup +0.355 ns and hold -0.011 ns
+at the fast corner on two scan paths in shift and -0.0002 ns on one store
+macro input in func, with clocks and electrical passing; no whole sign-off
+run was made of it, so it is not signed off. The project's timing scripts now read the extraction
 with the same scaling (7737c51): on the release's layout, flat timing then
 gives sign-off's own figures, -0.129 ns setup and -0.046 ns fast hold.
 
