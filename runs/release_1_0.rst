@@ -166,5 +166,6 @@ Every miss stands in ``signoff/pending`` with its figure and cause.
 
 The flow changes that followed the release (commits 2c4b4f5 and 7737c51,
 record *Top estimate at sign-off's corners*) read +0.233 ns setup and
-+0.226 / +0.090 ns hold at global route on the scaled estimate; they have
-not been routed.
++0.226 / +0.090 ns hold at global route on the scaled estimate; routed
+afterwards, that top read +0.355 ns setup and -0.011 ns fast hold at
+sign-off's timing parts, with no whole sign-off run.

@@ -106,8 +106,9 @@ says otherwise.
   that took the nominal capacitance, where sign-off takes 1.12 times it at
   the slow corner and 0.88 times at the fast corner. The flow of 2c4b4f5
   scales the estimate and the partition's views and reads +0.233 ns setup
-  and +0.226 / +0.055 ns hold at global route, but has not been routed or
-  signed off (*Top estimate at sign-off's corners*).
+  and +0.226 / +0.055 ns hold at global route. Routed, it reads +0.355 ns
+  setup and -0.011 ns fast hold at sign-off's timing parts; it has had no
+  whole sign-off run (*Top estimate at sign-off's corners*).
 - The post-route repair stage does not converge on the top: its rounds route
   the clock trunk's wires again and move the clock by up to 0.3 ns (*Top
   clock layers*, *Top repair margins*).
