@@ -5,7 +5,8 @@ EXEDRA_LSH_HOOKS := $(addprefix flow/exedra_lsh/, scan_replace.tcl floorplan.tcl
   clock_balance.tcl partition_diodes.tcl layer_rc.tcl) \
   flow/lsh_table/tracks.tcl flow/lsh_table/supplies.tcl
 EXEDRA_LSH_ROUTE_HOOKS := flow/exedra_lsh/post_global_route.tcl
-EXEDRA_LSH_FINAL_HOOKS := flow/exedra_lsh/net_names.tcl
+EXEDRA_LSH_FINAL_HOOKS := flow/exedra_lsh/final.tcl flow/exedra_lsh/hold_eco.tcl flow/exedra_lsh/net_names.tcl \
+  flow/eco_steps.tcl
 EXEDRA_LSH_SOURCES := \
   $(wildcard rtl/*.sv) \
   constraints/exedra_lsh.sdc \
@@ -40,7 +41,7 @@ EXEDRA_LSH_FLOW_ON = cd $(EXEDRA_LSH_WORK) && taskset -c $(1) $(MAKE) --no-print
   LSH_TABLE_VIEWS=$(abspath $(LSH_TABLE_VIEWS)) \
   STORE_SLOW_LIB=$(word 1,$(LSH_TABLE_MEMORY_LIBS)) \
   STORE_FAST_LIB=$(word 2,$(LSH_TABLE_MEMORY_LIBS)) \
-  PRE_FINAL_REPORT_TCL=$(EXEDRA_LSH_COPY)/$(EXEDRA_LSH_FINAL_HOOKS)
+  PRE_FINAL_REPORT_TCL=$(EXEDRA_LSH_COPY)/$(firstword $(EXEDRA_LSH_FINAL_HOOKS))
 EXEDRA_LSH_FLOW = $(call EXEDRA_LSH_FLOW_ON,$(EXEDRA_LSH_CPUS),$(NUM_CORES))
 
 .PHONY: exedra_lsh-sources exedra_lsh-netlist exedra_lsh-synth exedra_lsh-floorplan \
