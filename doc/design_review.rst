@@ -235,16 +235,22 @@ plusargs.
        ``query_ready`` has 8.695 - 0.26 - 3.9 = 4.535 ns for insertion delay,
        flop and output buffer, the match outputs 4.935 ns.
      - serious
-     - The insertion target is derived from the output budgets, about 3.6 ns
+     - The insertion target was derived from the output budgets, about 3.6 ns
        at the ``query_ready`` register and 4.3 ns at the farthest sink, and
        split between trunk and partition before hardening. These outputs
-       come straight from flops.
+       come straight from flops. The hardened partition's tree did not meet
+       its share, so the split was derived again from the runs (specification,
+       *Clocking*): the pin-edge targets are given up, the port budgets are
+       counted from the mean arrival at the port registers as sign-off counts
+       them, and the integration notes and the top's Liberty view give the
+       latency that the neighbouring blocks' clocks must match.
      - ``make clock-tree-report`` on the top after its stock tree (a8cd5df):
        the ``query_ready`` register at 4.79 ns and the latest sink at 5.84 ns
-       at the slow corner, so the case still fails. With the scripted trunk
-       after the tree the register reads 4.492 ns and the latest sink
-       4.684 ns (estimated wires, *Top clock trunk and wire estimates*), so it
-       still fails (pending ``clock_insertion``)
+       at the slow corner. On the routed top of the flow of 2c4b4f5 (run
+       *Top hold repair at the final stage*) the register reads 4.333 ns and
+       the latest sink 4.554 ns, so the case still fails from the pin edge,
+       as the specification states; sign-off's port budget check (``clocks``)
+       passes
    * - 22
      - A reset of one domain clears handshake data that the other domain is
        about to capture.

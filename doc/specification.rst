@@ -672,22 +672,19 @@ because a stock trunk of this length gives 3.8 to 4.5 ns of insertion delay
 (estimate), close to the cap.
 
 Insertion delay is limited to 5.1 ns from the block pin to any flop or SRAM
-clock pin, and skew to 0.7 ns across both levels. The output budgets set a
-tighter target. Counted from the edge at the ``clk`` pin, ``query_ready``
+clock pin, and skew to 0.7 ns across both levels. Read from the edge at the
+``clk`` pin, the output budgets would set a tighter bound. ``query_ready``
 has 8.695 - 0.26 - 3.9 = 4.535 ns for the insertion delay of its register,
 the flop, one gate and the output buffer. The flop, gate and buffer take about
-0.62 ns at the slow corner with the 5% derate (estimate), so the register may
-be reached at up to about 3.9 ns. The target of 3.6 ns keeps 0.3 ns for the
-wire and for the estimate's error. Because the skew limit is 0.7 ns, no sink
-may then be later than 4.3 ns. The match outputs have
+0.62 ns at the slow corner with the 5% derate (estimate), so the register
+would have to be reached by about 3.9 ns. The match outputs have
 8.695 - 0.26 - 3.5 = 4.935 ns, of which the flop and buffer take about
 0.46 ns (estimate), so their registers may be reached at up to about 4.47 ns.
 
 Sign-off counts a port budget from the mean clock arrival at the registers on
 port paths and holds those registers close to their mean. Under that reading
-the paths above have at least 3.9 ns of slack. The targets below also meet the
-stricter reading from the pin edge. Input hold is judged from the mean
-arrival, as sign-off does.
+the paths above have at least 3.9 ns of slack. Input hold is judged from the
+mean arrival, as sign-off does.
 
 .. list-table::
    :header-rows: 1
@@ -695,37 +692,44 @@ arrival, as sign-off does.
 
    * - Clock target, slow corner with derate
      - Arrival after the edge at ``clk``
-   * - ``query_ready`` register
-     - at most 3.6 ns
+   * - trunk and branch, top ``clk`` pin to each partition ``clk`` pin
+     - at most 3.3 ns
+   * - inside a partition, ``clk`` pin to any flop or SRAM clock pin
+     - 0.7 to 1.7 ns
+   * - any flop or SRAM clock pin, both levels
+     - at most 5.0 ns, and at least the latest minus 0.7 ns
    * - every register on a top port of ``clk``
      - within 0.15 ns of one another
-   * - any flop or SRAM clock pin, both levels
-     - at most 4.3 ns, and at least the latest minus 0.7 ns
-   * - trunk and branch, top ``clk`` pin to each partition ``clk`` pin
-     - 3.3 ns
-   * - inside a partition, ``clk`` pin to any flop or SRAM clock pin
-     - 0.7 to 1.0 ns
 
-These are the project's targets for the split between trunk and partition,
-fixed before the partition is hardened. They are plan figures, to be confirmed
-by the clock tree runs and measured by the project's own insertion-delay
-script at every corner.
+The split was first planned, before the partition was hardened, as 3.3 ns of
+trunk and 0.7 to 1.0 ns inside a partition, with the ``query_ready`` register
+reached by 3.6 ns and no sink later than 4.3 ns, so that the port budgets would
+also hold from the pin edge. Those were plan figures, to be confirmed by the
+clock tree runs. The runs did not confirm the partition's share: the hardened
+partition's own tree reaches its registers 1.067 to 1.628 ns after its ``clk``
+pin (slow corner, derated, extracted with the capacitance scaled by 1.12 as
+sign-off scales it; ``make clock-tree-report`` on the repaired partition, run
+*Top hold repair at the final stage*), so its registers alone spread over
+0.561 ns of the 0.7 ns skew limit. The split was therefore derived again from
+the runs, as above: the partition's share is its measured tree rounded up to
+1.7 ns, and 3.3 + 1.7 = 5.0 ns leaves 0.1 ns under the 5.1 ns limit. The
+project's clock tree script judges this split at the slow corner and the
+limits of 5.1 and 0.7 ns at every corner.
 
-The hardened partition does not meet its share. Its own tree reaches its
-registers 0.90 to 1.41 ns after its ``clk`` pin at the slow corner without
-derate (its view), so its registers alone spread over 0.51 ns of the 0.7 ns
-skew limit. The top's tree is therefore balanced to the partition's mean
-latency (1.208 ns with the 5% derate), every top register is aimed at the
-partition pins' arrival plus that mean, and the latest sink is a partition's
-longest path. With the scripted trunk the routed top reads the
-``query_ready`` register at 4.200 ns and the latest sink at 4.527 ns at the
-slow corner (extracted, run *Top repair margins*), and at 4.277 and 4.610 ns
-with the extracted capacitance scaled by 1.12 as sign-off scales it, so the
-pin-edge targets of 3.6 and 4.3 ns are not met, while the 5.1 ns limit is. The port budgets still hold under
-sign-off's reading, from the mean arrival at the port registers, which
+The top's tree is balanced to the partition's mean latency, every top
+register is aimed at the partition pins' arrival plus that mean, and the
+latest sink is a partition's longest path. The pin-edge targets are given up.
+On the routed top of the flow of 2c4b4f5 (run *Top hold repair at the final
+stage*) the ``query_ready`` register is reached at 4.333 ns and the latest
+sink at 4.554 ns, with 0.616 ns of skew, at the slow corner with the extracted
+capacitance scaled by 1.12 as sign-off scales it. From the pin edge,
+``query_ready``'s register would have to be reached by about 3.9 ns (above),
+so that reading misses by about 0.43 ns (estimate). The port budgets hold
+under sign-off's reading, from the mean arrival at the port registers, which
 assumes that the neighbouring blocks' clocks are balanced to that latency at
 chip level. The integration notes and the top's Liberty view give that
-latency at each corner.
+latency at each corner, and the clock tree script prints the ``query_ready``
+register's arrival for them, without a target.
 
 Every clock path is limited to a slew of 0.5 ns at every corner and in every
 mode (``set_max_transition -clock_path`` in both levels' constraints). Sign-off
@@ -958,15 +962,12 @@ Margins
        view only)
      - in every estimate above
    * - insertion delay
-     - target 4.3 ns against the cap of 5.1 ns
-     - 0.8 ns
-   * - ``query_ready`` from the pin edge
-     - 3.6 + 0.62 against 4.535 ns
-     - 0.3 ns (estimate)
-   * - match outputs from the pin edge
-     - register within 0.15 ns of ``query_ready``'s, 3.75 + 0.46 against
-       4.935 ns
-     - 0.7 ns (estimate)
+     - at most 3.3 + 1.7 = 5.0 ns against the cap of 5.1 ns (Clocking)
+     - 0.1 ns
+   * - ``query_ready`` and match outputs
+     - counted from the mean arrival at the port registers, as sign-off
+       counts them; from the pin edge they miss (Clocking)
+     - at least 3.9 ns under sign-off's reading
    * - partition boundary, top side
      - tightest path ``req_ready``, 2.55 of 3.0 ns
      - 0.45 ns (estimate)

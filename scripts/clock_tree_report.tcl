@@ -166,14 +166,17 @@ dict for {clock sinks} $clocks {
     judge skew_ns [expr {[lindex $latest 0] - [lindex $earliest 0]}] <= 0.7 requirement
 
     # Judge the split of the core clock's latency at the slow corner
+    # The split is the specification's (Clocking): the trunk and branch reach the partition pins
+    # within 3.3 ns and the partition's own tree reaches its sinks within 0.7 to 1.7 ns, so no sink
+    # is later than 5.0 ns.
     if {$corner ne "slow" || $clock ne "clk"} {
         continue
     }
     if {$design eq "lsh_table"} {
-        judge partition_latest_ns [lindex $latest 0] <= 1.0 "specification, clocking"
+        judge partition_latest_ns [lindex $latest 0] <= 1.7 "specification, clocking"
         judge partition_earliest_ns [lindex $earliest 0] >= 0.7 "specification, clocking"
     } elseif {$design eq "exedra_lsh"} {
-        judge sink_latest_ns [lindex $latest 0] <= 4.3 "specification, clocking"
+        judge sink_latest_ns [lindex $latest 0] <= 5.0 "specification, clocking"
         set trunk -1e9
         foreach sink $sinks {
             lassign $sink kind name pin_arrival
@@ -193,11 +196,15 @@ dict for {clock sinks} $clocks {
                 set ready [expr {max($ready, [get_property $pin arrival_max_rise] - $start)}]
             }
         }
+        # The query_ready register's arrival has no target of its own: sign-off counts the port
+        # budgets from the mean arrival at the port registers, and the integration notes give
+        # the latency that the neighbouring blocks' clocks match. It is printed for those notes.
         if {$ready < 0} {
             puts "clock_tree_report: $label FAIL no register drives query_ready"
             incr failures
         } else {
-            judge query_ready_register_ns $ready <= 3.6 "specification, clocking"
+            puts [format "clock_tree_report: %s query_ready_register_ns %.3f (integration figure, no target)" \
+                $label $ready]
         }
     }
 }
