@@ -57,14 +57,8 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     # Open the layout for changes
     remove_fillers
     global_route -start_incremental
-    set before {}
-    foreach net [signal_nets $block] {
-        dict set before [$net getName] [pin_places $net]
-    }
-    set masters {}
-    foreach inst [$block getInsts] {
-        dict set masters [$inst getName] [[$inst getMaster] getName]
-    }
+    set before [net_pins_by_name $block]
+    set masters [masters_by_name $block]
 
     # Make the level's own edits
     if {$round == 1} {
@@ -135,31 +129,12 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     legalize_changes $block $masters
 
     # Drop the wires of every net whose pins changed or moved
-    set rerouted 0
-    foreach net [signal_nets $block] {
-        set name [$net getName]
-        if {[dict exists $before $name] && [dict get $before $name] eq [pin_places $net]} {
-            continue
-        }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-        incr rerouted
-    }
+    set rerouted [drop_changed_wires $block $before]
     puts "eco: round $round reroutes $rerouted nets"
 
-    # Route the changed nets
+    # Route the changed nets and repair antennas as the flow does
     global_route -end_incremental
-    route_open_nets $::env(REPORTS_DIR)/6_0_eco_drc_$round.rpt
-
-    # Repair antennas as the flow does
-    set antenna_rounds 0
-    while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-        repair_antennas
-        route_open_nets $::env(REPORTS_DIR)/6_0_eco_drc_$round.rpt
-        incr antenna_rounds
-    }
+    route_and_repair_antennas $::env(REPORTS_DIR)/6_0_eco_drc_$round.rpt $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)
 
     # Fill and connect supplies
     filler_placement $::env(FILL_CELLS)
@@ -190,16 +165,7 @@ foreach inst [$block getInsts] {
 puts "eco: $added cells added, $resized resized, [dict size $original_cells] removed"
 
 # Check the routing
-set open 0
-foreach net [signal_nets $block] {
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
-        puts "eco: unrouted net [$net getName]"
-        incr open
-    }
-}
-if {$open > 0} {
-    error "eco: $open nets are not routed"
-}
+check_all_routed $block eco
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
 
 # Write the result for the flow's final stage

@@ -130,3 +130,63 @@ proc route_open_nets {report} {
     }
     error "eco: detailed routing still stops on pins without access points"
 }
+
+# Key each signal net's pins and each cell's master, before the layout changes
+proc net_pins_by_name {block} {
+    set places {}
+    foreach net [signal_nets $block] {
+        dict set places [$net getName] [pin_places $net]
+    }
+    return $places
+}
+
+proc masters_by_name {block} {
+    set masters {}
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    return $masters
+}
+
+# Drop the wires of every net whose pins changed or moved since before was taken
+# Returns the number of such nets.
+proc drop_changed_wires {block before} {
+    set dropped 0
+    foreach net [signal_nets $block] {
+        set name [$net getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [pin_places $net]} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr dropped
+    }
+    return $dropped
+}
+
+# Route the open nets, then repair antennas as the flow does, for at most the given rounds
+proc route_and_repair_antennas {report rounds} {
+    route_open_nets $report
+    set antenna_rounds 0
+    while {[check_antennas] && $antenna_rounds < $rounds} {
+        repair_antennas
+        route_open_nets $report
+        incr antenna_rounds
+    }
+}
+
+# Stop if a signal net with two or more pins has no wire
+proc check_all_routed {block tag} {
+    set open 0
+    foreach net [signal_nets $block] {
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+            puts "$tag: unrouted net [$net getName]"
+            incr open
+        }
+    }
+    if {$open > 0} {
+        error "$tag: $open nets are not routed"
+    }
+}

@@ -108,14 +108,8 @@ if {[dict size $endpoints] > 0} {
     set fillers [lsort -unique $fillers]
     remove_fillers
     global_route -start_incremental
-    set before {}
-    foreach net [signal_nets $block] {
-        dict set before [$net getName] [pin_places $net]
-    }
-    set masters {}
-    foreach inst [$block getInsts] {
-        dict set masters [$inst getName] [[$inst getMaster] getName]
-    }
+    set before [net_pins_by_name $block]
+    set masters [masters_by_name $block]
 
     # insert_buffer legalizes each new cell with the detailed placer, whose grid exists only after
     # its first run in the session, so the unchanged layout is legalized first.
@@ -129,18 +123,7 @@ if {[dict size $endpoints] > 0} {
     legalize_changes $block $masters
 
     # Drop the wires of every net whose pins changed or moved, and route them
-    set rerouted 0
-    foreach net [signal_nets $block] {
-        set name [$net getName]
-        if {[dict exists $before $name] && [dict get $before $name] eq [pin_places $net]} {
-            continue
-        }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-        incr rerouted
-    }
+    set rerouted [drop_changed_wires $block $before]
     puts "hold_eco: $delayed delay cells, $rerouted nets routed again"
     global_route -end_incremental
 
@@ -159,39 +142,25 @@ if {[dict size $endpoints] > 0} {
         }
     }
     puts "hold_eco: [dict size $rules] nets routed with their non-default rules off"
-    route_open_nets $::env(REPORTS_DIR)/6_hold_eco_drc.rpt
-    set antenna_rounds 0
-    while {[check_antennas] && $antenna_rounds < $hold_eco_antenna_rounds} {
-        repair_antennas
-        route_open_nets $::env(REPORTS_DIR)/6_hold_eco_drc.rpt
-        incr antenna_rounds
-    }
+    route_and_repair_antennas $::env(REPORTS_DIR)/6_hold_eco_drc.rpt $hold_eco_antenna_rounds
     dict for {name rule} $rules {
         [$block findNet $name] setNonDefaultRule $rule
     }
     filler_placement $fillers
     global_connect
 
-    # List the clock nets that the router changed
+    # List the clock nets whose wire record changed
     set changed {}
     dict for {name wire} [hold_eco_clock_wires $block] {
         if {![dict exists $clock_wires $name] || [dict get $clock_wires $name] ne $wire} {
             lappend changed $name
         }
     }
-    puts "hold_eco: [llength $changed] clock nets routed differently: [lrange $changed 0 19]"
+    puts "hold_eco: [llength $changed] clock nets with a different wire record (routed again or only\
+        written back): [lrange $changed 0 19]"
 
     # Check the routing and read the result
-    set open 0
-    foreach net [signal_nets $block] {
-        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
-            puts "hold_eco: unrouted net [$net getName]"
-            incr open
-        }
-    }
-    if {$open > 0} {
-        error "hold_eco: $open nets are not routed"
-    }
+    check_all_routed $block hold_eco
     set repaired_database $::env(OBJECTS_DIR)/hold_eco_repaired.odb
     write_db $repaired_database
     annotate_parasitics $repaired_database $hold_eco_rules

@@ -47,7 +47,7 @@ EXEDRA_LSH_FLOW = $(call EXEDRA_LSH_FLOW_ON,$(EXEDRA_LSH_CPUS),$(NUM_CORES))
 .PHONY: exedra_lsh-sources exedra_lsh-netlist exedra_lsh-synth exedra_lsh-floorplan \
   exedra_lsh-global-place exedra_lsh-place exedra_lsh-cts exedra_lsh-grt exedra_lsh-route \
   exedra_lsh-final exedra_lsh-clean exedra_lsh-early exedra_lsh-timing exedra_lsh-image \
-  exedra_lsh-check-scan exedra_lsh-eco exedra_lsh-top-gds
+  exedra_lsh-check-scan exedra_lsh-top-gds
 
 # A changed setting or partition abstract restarts the flow at synthesis, since the database keeps
 # the abstract from then on, a changed hook restarts it at the floorplan, and a changed hook of the
@@ -143,29 +143,9 @@ exedra_lsh-check-scan:
 	EXEDRA_LSH_DATABASE=$(EXEDRA_LSH_RESULTS)/$(EXEDRA_LSH_STAGE).odb \
 	  openroad -no_init -no_splash -exit $(PROJECT_ROOT)/scripts/check_scan_chains.tcl
 
-# Post-route repair of the routed top, as the flow variant eco
-# The variant goes on through the flow's own final report and GDS. The top writes no views.
-EXEDRA_LSH_ECO_RESULTS := $(EXEDRA_LSH_WORK)/results/ihp-sg13g2/exedra_lsh/eco
-EXEDRA_LSH_ECO_ROUNDS ?= 3
-EXEDRA_LSH_ECO_SETUP_MARGIN ?= 0.1
-EXEDRA_LSH_ECO_HOLD_MARGIN ?= 0.05
-EXEDRA_LSH_ECO_FLOW = $(EXEDRA_LSH_FLOW) -j1 FLOW_VARIANT=eco
-
-exedra_lsh-eco: exedra_lsh-final
-	rm -rf $(foreach folder,results logs reports objects,$(EXEDRA_LSH_WORK)/$(folder)/ihp-sg13g2/exedra_lsh/eco)
-	$(EXEDRA_LSH_ECO_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_SOURCE=$(EXEDRA_LSH_RESULTS)/6_final.odb \
-	  ECO_SDC=$(PROJECT_ROOT)/constraints/exedra_lsh.sdc \
-	  ECO_SLOW_LIBS="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	    $(word 1,$(LSH_TABLE_MEMORY_LIBS)) $(abspath $(LSH_TABLE_VIEWS))/lsh_table_slow.lib" \
-	  ECO_FAST_LIBS="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-	    $(word 2,$(LSH_TABLE_MEMORY_LIBS)) $(abspath $(LSH_TABLE_VIEWS))/lsh_table_fast.lib" \
-	  ECO_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules \
-	  ECO_ROUNDS=$(EXEDRA_LSH_ECO_ROUNDS) \
-	  ECO_SETUP_MARGIN=$(EXEDRA_LSH_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(EXEDRA_LSH_ECO_HOLD_MARGIN) \
-	  ECO_REPAIR_DESIGN=0 ECO_SETUP_SIZING_ONLY=1 ECO_HOLD_REPAIR=0
-	$(EXEDRA_LSH_ECO_FLOW) do-6_report do-gds
-	cp $(EXEDRA_LSH_RESULTS)/1_2_yosys.v $(EXEDRA_LSH_ECO_RESULTS)/1_2_yosys.v
+# The top's post-route repair is the final stage's hold repair (flow/exedra_lsh/hold_eco.tcl). The
+# repair stage of the partition (flow/eco.tcl) ran on the top as a flow variant of its own until its
+# rounds were found to route the clock again (run Top hold repair at the final stage).
 
 # Top GDS with empty partition and store macro cells, beside the assembled GDS that the flow writes
 exedra_lsh-top-gds: exedra_lsh-final
