@@ -189,7 +189,13 @@ plusargs.
        APB flops passes: the flow's view now holds those inputs 0.45 ns
        longer, since it times ``test_mode`` at 0, where the path through the
        multiplexer does not exist (it missed by 0.149 ns on ccc0f9a). Every
-       chain shifts intact (``make scan-shift``)
+       chain shifts intact (``make scan-shift``). The multiplexer's two copies
+       take ``clk`` from different taps, and one APB scan path missed shift
+       hold by 0.011 ns at the fast corner on the flow of 2c4b4f5; the final
+       stage's hold repair reads hold with ``test_mode`` at 1 too, and on the
+       routed top of 64bc98c sign-off's shift hold passes and the clock tree
+       report reads 4.535 ns and 0.639 ns in ``shift`` as in ``func`` (run
+       *Top hold repair at the final stage*)
    * - 17
      - SRAM input hold (about 1.0 ns on data and 0.85 ns on address at the
        slow corner) and the broadcast fan-in need 1,200 to 2,400 delay
@@ -217,7 +223,8 @@ plusargs.
        clock trunk and wire estimates*); routed top of *Top repair margins*
        (the layout of release 1.0), extracted, with the capacitance scaled as
        sign-off scales it: trunk 3.134 ns, insertion delay 4.610 ns across
-       both levels
+       both levels; routed top of 64bc98c (*Top hold repair at the final
+       stage*): trunk 3.022 ns, insertion delay 4.535 ns
    * - 20
      - A query follows a link to a pool entry whose allocating insert has not
        yet written it. The pending bucket write is forwarded but the pool
@@ -246,9 +253,9 @@ plusargs.
        latency that the neighbouring blocks' clocks must match.
      - ``make clock-tree-report`` on the top after its stock tree (a8cd5df):
        the ``query_ready`` register at 4.79 ns and the latest sink at 5.84 ns
-       at the slow corner. On the routed top of the flow of 2c4b4f5 (run
-       *Top hold repair at the final stage*) the register reads 4.333 ns and
-       the latest sink 4.554 ns, so the case still fails from the pin edge,
+       at the slow corner. On the routed top of the flow of 64bc98c (run
+       *Top hold repair at the final stage*) the register reads 4.321 ns and
+       the latest sink 4.535 ns, so the case still fails from the pin edge,
        as the specification states; sign-off's port budget check (``clocks``)
        passes
    * - 22
@@ -275,12 +282,15 @@ plusargs.
        the routed top of *Top repair margins* (flow of 2f8404a, scripted
        trunk) core-to-APB hold reads +0.111 ns at the slow corner and
        -0.003 ns on one endpoint at the fast corner, and -0.036 / -0.026 ns
-       over every path (pending ``capture_hold``). With the extracted
+       over every path. With the extracted
        capacitance scaled per corner as sign-off scales it (scripts of
        7737c51, same layout): core-to-APB +0.106 ns slow and -0.000 ns on one
        endpoint fast; over every path +0.004 ns slow and -0.046 ns fast, the
        fast misses being the store macros' data inputs that miss func hold
-       too. The flow does not repair hold in capture mode
+       too. The final stage's hold repair reads hold with ``test_mode`` at 1,
+       the clocking of capture, and on the routed top of 64bc98c (*Top hold
+       repair at the final stage*) ``make capture-hold`` passes: core to APB
+       +0.258 / +0.063 ns (slow / fast), every path +0.093 / +0.007 ns
    * - 24
      - A clear command followed by the enable empties the tables under
        queries already accepted.

@@ -719,12 +719,12 @@ limits of 5.1 and 0.7 ns at every corner.
 The top's tree is balanced to the partition's mean latency, every top
 register is aimed at the partition pins' arrival plus that mean, and the
 latest sink is a partition's longest path. The pin-edge targets are given up.
-On the routed top of the flow of 2c4b4f5 (run *Top hold repair at the final
-stage*) the ``query_ready`` register is reached at 4.333 ns and the latest
-sink at 4.554 ns, with 0.616 ns of skew, at the slow corner with the extracted
+On the routed top of the flow of 64bc98c (run *Top hold repair at the final
+stage*) the ``query_ready`` register is reached at 4.321 ns and the latest
+sink at 4.535 ns, with 0.639 ns of skew, at the slow corner with the extracted
 capacitance scaled by 1.12 as sign-off scales it. From the pin edge,
 ``query_ready``'s register would have to be reached by about 3.9 ns (above),
-so that reading misses by about 0.43 ns (estimate). The port budgets hold
+so that reading misses by about 0.42 ns (estimate). The port budgets hold
 under sign-off's reading, from the mean arrival at the port registers, which
 assumes that the neighbouring blocks' clocks are balanced to that latency at
 chip level. The integration notes and the top's Liberty view give that

@@ -432,3 +432,33 @@ read.
      - 0
      - not run
      - not read
+   * - `Top hold repair at the final stage <exedra_lsh_final_hold.rst>`_, first run (not used)
+     - top
+     - 983422b, flow of 2c4b4f5 with the final stage's hold repair, clock rules on
+     - final stage (its own extraction)
+     - +0.349
+     - 0
+     - -0.085 / -0.050
+     - 0
+     - not run
+     - not read
+   * - `Top hold repair at the final stage <exedra_lsh_final_hold.rst>`_
+     - top
+     - 983422b, flow of 64bc98c (main build)
+     - final stage (its own extraction)
+     - +0.349
+     - 0
+     - +0.097 / +0.022
+     - 0
+     - see below
+     - not read
+   * - `Top hold repair at the final stage <exedra_lsh_final_hold.rst>`_, sign-off
+     - top
+     - 983422b, flow of 64bc98c (main build)
+     - routed (whole sign-off, ``--record``, stopped before DRC ended)
+     - +0.349
+     - 0
+     - +0.093 / +0.007
+     - 0
+     - not finished
+     - not read

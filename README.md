@@ -9,11 +9,11 @@ units. Each partition holds two SRAMs, so the block has 16.
 
 ![Routed top](doc/images/exedra_lsh_routed.png)
 
-The routed top of release 1.0 (commit ee98b9e, the same layout as run *Top
-repair margins*, flow of 2f8404a): the four partitions around the 320 um
-central band, whose east-west wires fill it, and the store column on the
-right with its four facing pairs of macros. The clock, reset, APB and scan
-pins sit on the south edge at the south-west corner.
+The routed top of the main build (flow of 64bc98c, run *Top hold repair at
+the final stage*): the four partitions around the 320 um central band, whose
+east-west wires fill it, and the store column on the right with its four
+facing pairs of macros. The clock, reset, APB and scan pins sit on the south
+edge at the south-west corner.
 
 ## State
 
@@ -46,32 +46,39 @@ checks fail: the clock tree report at both levels (top skew 0.756 ns against
 *Top repair margins*, byte for byte.
 
 The flow has moved on since the release. Its global route estimate and the
-partition's timing views now scale the wire capacitance per corner as
-sign-off scales its extraction, the clock balance measures each tap's pads
-and brings early leaf trees up, and a last repair by sizing follows the
-final legalization at global route (commit 2c4b4f5, record *Top estimate at
-sign-off's corners*). Run to global route at its own thread counts, that
-flow reads +0.233 ns setup and +0.226 / +0.055 ns hold on the scaled
-estimate (the project's stage report), as its scratch trial did. Routed,
-its top reads at sign-off's timing parts setup +0.355 ns and hold -0.011 ns
-at the fast corner on two scan paths in shift and -0.0002 ns on one store
-macro input in func, with clocks and electrical passing; no whole sign-off
-run was made of it, so it is not signed off. The project's timing scripts now read the extraction
-with the same scaling (7737c51): on the release's layout, flat timing then
-gives sign-off's own figures, -0.129 ns setup and -0.046 ns fast hold.
+partition's timing views scale the wire capacitance per corner as sign-off
+scales its extraction, the clock balance measures each tap's pads and brings
+early leaf trees up, and a last repair by sizing follows the final
+legalization at global route (commit 2c4b4f5, record *Top estimate at
+sign-off's corners*). Its final stage now repairs the last hold misses by
+delay cells on the routed layout, reading hold with `test_mode` at 1 as well,
+and routes the changed nets with the clock nets' non-default rules taken off,
+since read again in a new session those rules made the router route the
+clock again (commit 64bc98c, record *Top hold repair at the final stage*).
+The top of that flow, routed in the main build (not a fresh clone), passes
+26 checks of a whole `signoff` run, slack, clocks, electrical and IR among
+them (setup +0.349 ns, hold +0.007 ns at the fast corner), and every one of
+the project's own checks passes on it. That run did not end, so the top is
+not signed off: its DRC had not finished after 2 hours 38 minutes when it was
+stopped, and its LVS stopped on the partition, whose GDS the repair stage had
+written again since the partition's last sign-off in that build. The split
+of the clock latency between trunk and partition was derived again from the
+routed runs (specification, *Clocking*, commit b0a0030). No release has been
+made of this flow yet.
 
 ## Targets and results
 
 Each figure names the run that gave it (records in `runs/`). Partition figures
-from `signoff` are signed off; top figures are not. The top's figures are of
-the routed top of release 1.0 (commit ee98b9e, flow of 2f8404a, RTL of
-983422b), whose layout is that of run *Top repair margins*, unless the row
-says otherwise.
+from `signoff` are signed off. The top's figures are of the main build's
+routed top of the flow of 64bc98c (RTL of 983422b), run *Top hold repair at
+the final stage*, whose whole `signoff` run passed 26 checks and did not
+end (see *State*), unless the row says otherwise; release 1.0's figures are
+in its section below.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner, 5% OCV | slack >= 0 at 8.695 ns | partition +0.038 ns (sign-off); top -0.129 ns, 19 endpoints, TNS -1.35 ns, worst from `u_merge.token_id1_q` to `u_merge.seen_q` (sign-off) | *Release 1.0* (ee98b9e); partition first in *Partition post-route repair* (2d2fd54) |
-| Hold, every corner, func and shift | slack >= 0 | partition +0.133 / +0.040 ns (sign-off); top func +0.004 / +0.010 / -0.046 ns (slow / typical / fast), shift +0.004 / +0.010 / -0.046 ns (sign-off) | same |
+| Setup, slow corner, 5% OCV | slack >= 0 at 8.695 ns | partition +0.038 ns (sign-off); top +0.349 ns, no endpoint failing (sign-off) | *Top hold repair at the final stage* (64bc98c); partition first in *Partition post-route repair* (2d2fd54) |
+| Hold, every corner, func and shift | slack >= 0 | partition +0.133 / +0.040 ns (sign-off); top func +0.093 / +0.050 / +0.007, shift +0.093 / +0.049 / +0.007 ns (slow / typical / fast, sign-off) | same |
 | Size | about 71,000 cells | partition 8,569 logic cells; top 52,599 synthesized cells (40,927 logic cells) | `signoff` size in *Release 1.0* (ee98b9e) |
 | Partition starting utilization | 52% | 52.0% on the snapped core of 913.44 x 914.76 um | `make lsh_table-check-floorplan` (8b2158d) |
 | Outline | 1.6:1, never grows | 3,526.08 x 2,203.74 um (1.600), fixed | *Top through the clock tree* |
@@ -81,62 +88,55 @@ says otherwise.
 | Testbench | every run passes | 12 of 12 runs, 16 of 16 bench items, on the RTL; the top's synthesized and final netlists pass `gatesim` (24 of 24 items) | `signoff` bench and gatesim in *Release 1.0* (ee98b9e) |
 | Coverage | 90% of lines and branches | top 100% and 99.2%, partition 100% and 100% | `signoff` coverage in *Release 1.0* (ee98b9e) |
 | Mutants | 85% of 30, 70% of 20 | top 27 of 30 and 18 of 20; partition 27 of 30 and 19 of 20; every survivor argued in *Surviving mutants* | `signoff` mutants in *Release 1.0* (ee98b9e) |
-| Layout | DRC, LVS, antennas clean | partition DRC 0, LVS and antennas pass; top DRC 0 over 862 rules, LVS, antennas and routing pass, with the partitions and store macros as black boxes and density not checked | *Release 1.0* (ee98b9e) |
-| Insertion delay, skew | 5.1 ns, 0.7 ns | top 4.527 ns and 0.756 ns across both levels at the slow corner in func and shift, 2.145 ns and 0.390 ns at the fast corner (nominal extraction); 4.610 ns and 0.727 ns at the slow corner with the capacitance scaled as sign-off scales it; partition alone 1.58 ns and 0.54 ns | `make clock-tree-report` in *Release 1.0* (ee98b9e); scaled: the script of 7737c51 on the same layout |
-| Port register skew, clock pin slew | sign-off's bars | pass: 0.162 ns in func, 0.216 ns in shift, 51 ps | `signoff` clocks in *Release 1.0* (ee98b9e) |
-| Clock-path slew | 0.5 ns wherever the SDC limits it | top passes at every corner and mode | `make check-clock-slew CLOCK_SLEW_LEVEL=exedra_lsh` in *Release 1.0* (ee98b9e) |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | top passes at every corner (ccc0f9a had 5 slew pins, 1 capacitance pin and a clock buffer with 16 loads) | `signoff` electrical in *Release 1.0* (ee98b9e) |
-| Scan chains in the layout | by location, at most 600, APB apart, none ending on a synchronizer | routed top passes, and five broken copies fail | `tests/scan_chains/run.sh` in *Release 1.0* (ee98b9e) |
-| Static IR drop | 1.0% partition, 2.0% top | partition 0.078%; top 0.078% | `signoff` ir in *Release 1.0* (ee98b9e) |
-| TopMetal2 spacing | 5 um beside wide lines | top passes (no TopMetal2 line is wider than 5 um) | `make check-topmetal2` on the assembled GDS in *Release 1.0* (ee98b9e) |
-| Scan shift | every chain shifts | 32 chains shift intact in the routed top's netlist: 4 x 4 partition chains of 335 or 336, 15 top chains of 581 or 582, the APB chain of 87 | `make scan-shift SCAN_LEVEL=exedra_lsh` in *Release 1.0* (ee98b9e) |
+| Layout | DRC, LVS, antennas clean | partition DRC 0, LVS and antennas pass; top: antennas and routing pass; in that run DRC did not finish and LVS stopped on the partition's rewritten GDS (not yet signed off); on release 1.0's layout DRC 0 over 862 rules and LVS pass | *Top hold repair at the final stage* (64bc98c) |
+| Insertion delay, skew | 5.1 ns, 0.7 ns | top 4.535 ns and 0.639 ns across both levels at the slow corner in func and shift, 2.034 ns and 0.308 ns at the fast corner, with the capacitance scaled as sign-off scales it; partition alone 1.628 ns and 0.561 ns; the split of the specification (trunk 3.3 ns, partition 0.7 to 1.7 ns) met: trunk 3.022 ns | `make clock-tree-report` in *Top hold repair at the final stage* (64bc98c) |
+| Port register skew, clock pin slew | sign-off's bars | top passes at every corner and mode | `signoff` clocks in *Top hold repair at the final stage* (64bc98c) |
+| Clock-path slew | 0.5 ns wherever the SDC limits it | top and partition pass at every corner and mode | `make check-clock-slew` in *Top hold repair at the final stage* (64bc98c) |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | top passes at every corner | `signoff` electrical in *Top hold repair at the final stage* (64bc98c) |
+| Scan chains in the layout | by location, at most 600, APB apart, none ending on a synchronizer | routed top passes, and five broken copies fail | `tests/scan_chains/run.sh` in *Top hold repair at the final stage* (64bc98c) |
+| Static IR drop | 1.0% partition, 2.0% top | partition 0.078%; top 0.08% | `signoff` ir in *Top hold repair at the final stage* (64bc98c) |
+| TopMetal2 spacing | 5 um beside wide lines | top passes (no TopMetal2 line is wider than 5 um) | `make check-topmetal2` on the assembled GDS in *Top hold repair at the final stage* (64bc98c) |
+| Scan shift | every chain shifts | 32 chains shift intact in the routed top's netlist: 4 x 4 partition chains of 335 or 336, 15 top chains of 581 or 582, the APB chain of 87 | `make scan-shift SCAN_LEVEL=exedra_lsh` in *Top hold repair at the final stage* (64bc98c) |
 | Unknown control outputs after reset | none | none (four-state simulation) | `make four-state` in CI (ccf2a0d) |
-| Capture-mode hold | slack >= 0 | nominal extraction: core to APB +0.111 / -0.003 ns (slow / fast, one endpoint), every path -0.036 / -0.026 ns; scaled as sign-off: every path +0.004 / -0.046 ns, the fast misses at the store macros' data inputs | `make capture-hold` in *Release 1.0* (ee98b9e); scaled: the script of 7737c51 on the same layout |
-| Flat timing, four contexts | slack >= 0 | nominal extraction: slow func setup +0.394 ns, hold +0.014 ns; shift hold +0.014 ns slow, -0.026 ns fast; fast func hold -0.026 ns; scaled as sign-off: slow func setup -0.129 ns, fast hold -0.046 ns, slow hold +0.071 ns | `make flat-timing` in *Release 1.0* (ee98b9e); scaled: the script of 7737c51 on the same layout |
+| Capture-mode hold | slack >= 0 | every path +0.093 / +0.007 ns (slow / fast), core to APB +0.258 / +0.063 ns, APB to core +0.389 / +0.128 ns, with the capacitance scaled as sign-off scales it | `make capture-hold` in *Top hold repair at the final stage* (64bc98c) |
+| Flat timing, four contexts | slack >= 0 | slow func setup +0.046 ns (inside a partition, at its bucket SRAM's address); hold +0.097 ns slow and +0.021 ns fast, in func and shift alike; capacitance scaled as sign-off scales it | `make flat-timing` in *Top hold repair at the final stage* (64bc98c) |
 
 ## What is open
 
-- The top is not signed off. On the routed top of release 1.0, setup misses
-  by 0.129 ns on 19 endpoints at the slow corner, on the merge's seen map
-  and the candidate queues, through chains of `buf_1` fan-out buffers; hold
-  misses by 0.046 ns at the fast corner on 12 store macro data inputs (13 in
-  shift), fed from the request store, whose registers are clocked 0.27 ns
-  before the macros.
-- The release's flow repaired setup to 0.4 ns at global route on an estimate
-  that took the nominal capacitance, where sign-off takes 1.12 times it at
-  the slow corner and 0.88 times at the fast corner. The flow of 2c4b4f5
-  scales the estimate and the partition's views and reads +0.233 ns setup
-  and +0.226 / +0.055 ns hold at global route. Routed, it reads +0.355 ns
-  setup and -0.011 ns fast hold at sign-off's timing parts; it has had no
-  whole sign-off run (*Top estimate at sign-off's corners*).
-- The post-route repair stage does not converge on the top: its rounds route
-  the clock trunk's wires again and move the clock by up to 0.3 ns (*Top
-  clock layers*, *Top repair margins*).
-- Skew across both levels reads 0.727 ns against 0.7 ns with the
-  capacitance scaled as sign-off scales it (0.756 ns nominal). The latest
-  sinks are inside the partitions, whose own tree spreads 0.51 ns, and the
-  partition's latest register (1.584 ns) is over the specification's
-  partition share of 1.0 ns. The specification's pin-edge targets are
-  missed (4.610 ns at the latest sink against 4.3 ns, 4.277 ns at the
-  `query_ready` register against 3.6 ns). The flow of 2c4b4f5 brings early
-  leaf trees up; its routed skew is not known.
-- Capture-mode hold and flat timing miss fast-corner hold by 0.046 ns at
-  the store macros' data inputs, the same paths as the top's sign-off, and
-  flat timing misses setup by sign-off's 0.129 ns. The flow does not time
-  capture mode.
+- No release carries the flow of 64bc98c yet. Release 1.0 (ee98b9e) is not
+  signed off; the main build's routed top of the current flow passes every
+  `signoff` check that ended in a whole run (DRC did not end, LVS waited on
+  the partition's sign-off), but it was not built from a fresh clone, and the hand-off
+  views and the integration notes still describe release 1.0's layout. The
+  next step is a `make signoff` from a fresh clone placed beside the locked
+  limits, so that its `lock` check compares them.
 - A stream in which every query has exactly 16 candidates leaves the merge
   no slack, and `make rate-full` reads 8.036 and fails.
-- `signoff`'s `record` check needs a row in `runs/signoff.csv` from a whole
-  top run with `--record`, which is written once the level passes.
+- Counted from the edge at the `clk` pin, the output budgets are missed: the
+  `query_ready` register is reached at 4.321 ns, where about 3.9 ns would be
+  needed. Sign-off counts the budgets from the mean arrival at the port
+  registers, where they pass; chip integration must balance the neighbouring
+  blocks' clocks to the block's latency (specification, *Clocking*).
+- The final stage's hold repair routes with the clock nets' non-default
+  rules off. Read in a new session, the routed top's clock wires break those
+  rules' spacing in 951 places, where the route stage's router ended with
+  none; the cause was not found. With the rules off the router still moved
+  some clock wires: the skew rose from 0.616 to 0.639 ns.
+- Margins are thin: fast-corner hold +0.007 ns at the top at sign-off (the
+  repair step's own extraction read +0.022 ns), flat setup +0.046 ns inside
+  a partition, skew 0.639 ns against 0.7 ns.
+- In the main build the top's LVS and levels need the partition signed off
+  again, since its repair stage wrote its GDS again; `make signoff` runs the
+  partition's sign-off first.
+- The flow's stages before the final one do not time `test_mode` at 1; the
+  final stage's repair reads shift and capture clocking and catches what they
+  leave.
 - `make signoff` and `make handoff` always run the partition's repair stage
   again (about 10 minutes). Its abstract and timing views keep their earlier
   dates when they come out the same, since a newer view restarts the top's
   flow at synthesis. Its GDS is written again each time, so the partition's
   own sign-off has to run again before the top's `levels` and `lvs` accept
   it; `make signoff` does so in one run.
-- The release run's clone had no copy of the locked limits beside it, so its
-  `lock` check had nothing to compare; `make test` compares the lock where
-  it is present.
 - Every open item stands in `signoff/pending` with its figure.
 
 ## Release 1.0
@@ -175,7 +175,7 @@ which is the project's sign-off.
 | `make rate-full` | the rate test at 16 candidates a query, outside the bench's list; it fails today (see below) |
 | `make rate-trace` | a bench run (`RATE_ARGS`, the workload at seed 1 by default) with each query's acceptance, merge cycles, bank reads and record, and the merge's busy cycles in each measuring window |
 | `make lsh_table-place`, `-cts`, `-grt`, `-route`, `-final`, `-eco` | the partition flow up to a stage, and its post-route repair |
-| `make exedra_lsh-place`, `-cts`, `-grt`, `-route`, `-final`, `-eco` | the top flow up to a stage, and its post-route repair; detailed routing runs on 12 threads (`EXEDRA_LSH_ROUTE_CORES`, `EXEDRA_LSH_ROUTE_CPUS`), every other stage on 8 (`NUM_CORES`, `EXEDRA_LSH_CPUS`), each count fixed so that a run repeats |
+| `make exedra_lsh-place`, `-cts`, `-grt`, `-route`, `-final` | the top flow up to a stage; the final stage repairs the last hold misses by delay cells on the routed layout; detailed routing runs on 12 threads (`EXEDRA_LSH_ROUTE_CORES`, `EXEDRA_LSH_ROUTE_CPUS`), every other stage on 8 (`NUM_CORES`, `EXEDRA_LSH_CPUS`), each count fixed so that a run repeats |
 | `make exedra_lsh-top-gds` | the top's GDS with empty partition and store macro cells, beside the assembled GDS (`6_final.gds`) |
 | `make handoff` | the hand-off views of both levels in `build/handoff/`, listed with their sizes, commit and run in `MANIFEST`: GDS (the top's own and the assembled one), LEF abstracts, Liberty and SPEF at the slow, typical and fast corners, netlists and SDC for `func` and `shift`. It rebuilds this checkout's routed levels first, or reads the results folders given as `HANDOFF_PARTITION=` and `HANDOFF_TOP=` as they stand |
 | `make pin-plan` | regenerates the pin plan (`doc/pin_plan.rst`) from both routed layouts. `make pin-plan-check`, which `make handoff` runs, fails when the committed one differs |
