@@ -40,18 +40,22 @@ test: signoff-lock-design-bench latency four-state four-state-selftest checks-se
 # Whole sign-off of both levels, from routed layouts, and the project's own checks
 # The top is built only once the partition's views exist, since its flow reads them. The partition's
 # sign-off runs beside the top's flow, and the own checks beside the top's sign-off, each on cores of
-# its own, since none of them reads another's results. Every part runs even when another fails
+# its own, since none of them reads another's results, except that the top's LVS takes the partition as
+# clean from the partition's sign-off, which ends hours before the top's flow does. Every part runs even when another fails
 # (make -k), and the target fails if any did. Each part's cores and thread count are fixed.
 SIGNOFF_TOP_CPUS ?= 0-11
 SIGNOFF_TOP_CORES ?= 12
 SIGNOFF_SIDE_CPUS ?= 12-14
 SIGNOFF_SIDE_CORES ?= 3
+# A whole run records each level's figures in runs/signoff.csv once the level passes, for the
+# record check of later runs; commit the file after a release run.
+SIGNOFF_RECORD ?= --record
 .PHONY: signoff-partition signoff-top-gds signoff-top signoff-checks
 signoff: lsh_table-eco
 	$(MAKE) -k -j3 signoff-partition signoff-top signoff-checks
 
 signoff-partition:
-	taskset -c $(SIGNOFF_SIDE_CPUS) signoff run -j $(SIGNOFF_SIDE_CORES) signoff/lsh_table.toml \
+	taskset -c $(SIGNOFF_SIDE_CPUS) signoff run -j $(SIGNOFF_SIDE_CORES) $(SIGNOFF_RECORD) signoff/lsh_table.toml \
 	  --out build/signoff/lsh_table
 
 # The top's flow runs its stages one at a time, as it does alone.
@@ -59,7 +63,7 @@ signoff-top-gds:
 	$(MAKE) -j1 --no-keep-going exedra_lsh-top-gds
 
 signoff-top: signoff-top-gds
-	taskset -c $(SIGNOFF_TOP_CPUS) signoff run -j $(SIGNOFF_TOP_CORES) signoff/exedra_lsh.toml \
+	taskset -c $(SIGNOFF_TOP_CPUS) signoff run -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_RECORD) signoff/exedra_lsh.toml \
 	  --out build/signoff/exedra_lsh
 
 signoff-checks: signoff-top-gds
