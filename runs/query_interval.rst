@@ -72,3 +72,56 @@ at 8 cycles a query, and its figure again depends on the window's ends. The
 bench's workload draws 15 or 16 candidates in its heavy phases and has no such
 stream. The top's netlists and layout predate the change, so neither the
 gate-level bench nor the top's equivalence has run with it.
+
+The full load of 16 candidates
+------------------------------
+
+``make rate-full`` (sources of 6cc1767, RTL of 983422b) runs the rate test
+with 16 candidates a query (one repeated, eight unique IDs in bank 0 and
+seven in bank 1), and fails: 8.036 cycles over
+the 84 measured queries (83 intervals, cycles 654 to 1321). The trace of the
+same run (``make rate-trace RATE_ARGS="+test=rate +seed=12
++rate_candidates=16"``) gives each query's acceptance, merge and record:
+
+.. code-block:: text
+
+   RATE window 0: 84 queries over 667 cycles, first query 12 accepted at 654, last query 95 accepted at 1321
+   RATE window 0: merge on a query 667 cycles, on an insert 0, idle with no request 0, with no bank room 0, with no candidate 0; 0 queries completed in it took more than 8 merge cycles, a shared cycle counting half
+   RATE query 12 tag 6ce0 accept 654 after release 653 of query 4 merge 697-704 steps 8 shared 0 bank0 8 reads 700-707 level 1 bank1 7 reads 700-707 level 1 done 716
+   RATE query 95 tag 8553 accept 1321 after release 1320 of query 87 merge 1361-1368 steps 8 shared 0 bank0 8 reads 1367-1374 level 2 bank1 7 reads 1364-1370 level 3 done 1383
+
+Read from every query's line of that trace:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Queries
+     - Acceptance interval
+     - Merge start interval
+     - Record interval
+   * - 12 to 47 (banks alternating)
+     - 8.000
+     - 8.000
+     - 8.000
+   * - 60 to 95 (bank 0 last)
+     - 8.000
+     - 8.000
+     - 8.000
+   * - 12 to 95 (the test's window)
+     - 8.036
+     - 8.000
+     - 8.036
+
+The merge starts a query every 8 cycles through the whole stream. The time
+from a query's last merge cycle to its record is 12 cycles for each of the
+first 48 queries and 15 cycles for each of the last 48, whose eight bank-0
+IDs come last in the merge, so that bank 0's last read follows the merge by
+6 cycles instead of 3. The request store is full, so acceptance follows the
+records, and the window, which holds that one step of 3 cycles, reads
+8 + 3/83. Away from the step (queries 12 to 47 and 60 to 95) the interval
+is exactly 8. The step depends only on the order of a query's IDs, so by
+this reading it is bounded and does not add up over a longer stream; no
+longer stream was run. At 16 candidates the merge takes two in every cycle
+and bank 0 reads in every cycle, so neither can take the step back. The
+test stays in and fails (``query_interval_16`` in the pending list): the
+specification's bound is read over a window, and this window holds the step.
