@@ -164,9 +164,8 @@ The run did not end, and the top is **not signed off**:
   power, routing, rtl and ir. ``slack`` reads setup +0.349 ns at the slow
   corner in func, and hold +0.093 / +0.050 / +0.007 ns (slow / typical /
   fast) in func and +0.093 / +0.049 / +0.007 ns in shift. The step's own
-  extraction had read +0.022 ns at the fast corner; sign-off times the
-  partition through its Liberty views, and the 0.015 ns between the two was
-  not traced.
+  extraction had read +0.022 ns at the fast corner; the 0.015 ns between
+  the two is traced below (*Traced afterwards*).
 * ``lvs`` ended in ERROR, 11 of 12 items passing: "nothing shows that this
   macro is clean" for ``lsh_table``. The partition's repair stage had
   written its GDS again in the main build since the partition's last
@@ -175,9 +174,70 @@ The run did not end, and the top is **not signed off**:
 * ``drc`` had not ended after 2 h 38 min: its extra rule decks ran 2 to 3
   times as long as in *Release 1.0* (``extra0`` over 2 h 35 min against
   53 min, ``extra3`` 75 min against 22 min), while other runs shared the
-  machine; the cause was not found. The run was stopped at 20:22 UTC,
+  machine (see *Traced afterwards*). The run was stopped at 20:22 UTC,
   before ``drc``, ``levels``, ``goals``, ``faults`` and ``record`` gave a
   verdict, so ``runs/signoff.csv`` has no row for the top.
 
 The next step is a ``make signoff`` from a fresh clone, which signs the
 partition off beside the top's flow and the top after it in one run.
+
+Traced afterwards
+-----------------
+
+Three questions that this run left were read again on the same main build
+(sources of 6cc1767).
+
+**The fast-corner hold between the step and sign-off.** Sign-off's worst
+hold at the fast corner is +0.0074 ns, from the input port
+``query_desc[183]`` to ``u_ingress.ingress_desc[183]``. The input delays
+count from a register's clock pin (``at_mean_arrival``), picked as the one
+nearest the mean arrival at each corner. The flow's SDC is written after
+the clock tree, and from then on every stage, the final one included, reads
+the register picked on that estimate (``u_distance1.access_id[0]``), not
+the one nearest the routed layout's mean. The same netlist and layout, read
+in OpenSTA with the project's SDC in ``func``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corners loaded, parasitics
+     - Reference register picked
+     - ``query_desc[183]``
+     - ``u_ram0`` ``A_DIN[37]``
+   * - fast only, sign-off's SPEF
+     - ``u_request_store.g_entry[1].desc_q[126]``
+     - +0.0074
+     - +0.0220
+   * - fast only, the step's own extraction
+     - the same
+     - +0.0074
+     - +0.0220
+   * - slow and fast, sign-off's SPEFs
+     - ``u_merge.g_bank[1].u_bank_queue.entry_q[68]``
+     - +0.0084
+     - +0.0220
+
+The step's extraction gives sign-off's figures to the tenth of a
+picosecond, and its +0.022 ns is the register-to-macro path in the last
+column. The 0.015 ns comes from the reference register: with the one picked
+after the clock tree, the input paths read more than +0.022 ns and the step
+left them alone. Re-reading the project's SDC on the routed, extracted
+layout would let the step judge the ports as sign-off does. OpenSTA cannot
+replace an input delay that has a reference pin, so that takes a session of
+its own; it is not built yet.
+
+**The clock nets' non-default rules in a new session.** The probe was run
+again on the route stage's own output (``5_2_route.odb``, before the filler
+cells), with nothing changed: the router's first pass found the same 951
+violations. The route stage's router had ended with none on that database,
+so the difference lies in how the router reads its own finished clock
+wires in a new session; its cause inside the router was not found. In the
+first probe's report, 634 of the 951 lie on Metal1, and 632 are between a
+clock net and a supply net.
+
+**DRC time.** The deck's extra parts run one thread each. ``extra1`` took
+6,436 s in this run against 983 s in *Release 1.0*, at the same memory
+(2.7 GB). During this run the partition's and the top's repair stages were
+run again from copies on 8 threads (17:55 to 19:21 UTC) and a CI run
+followed (19:35 to 19:50), beside the 12-thread sign-off on the machine's
+15 cores. That load is the likely cause. It was not tried alone.
