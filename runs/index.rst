@@ -462,3 +462,23 @@ read.
      - 0
      - not finished
      - not read
+   * - `Query interval at the rate bound <query_interval.rst>`_, 16 candidates a query
+     - top
+     - 6cc1767 (RTL of 983422b)
+     - RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `Final hold repair in sign-off's view <exedra_lsh_hold_view.rst>`_
+     - top
+     - 983422b, flow of 64bc98c to the route stage, final stage of this change (3 threads)
+     - routed (sign-off's slack, clocks and electrical)
+     - +0.349
+     - 0
+     - +0.093 / +0.021
+     - 0
+     - not run
+     - not read

@@ -8,17 +8,23 @@
 # cell ahead of each endpoint within the margin whose setup slack can take it, and routes only the
 # changed nets. The clock nets are not touched by the step itself; the nets that the router changes
 # all the same are listed, and the figures after the step show what they cost.
+# The flow's SDC was written after the clock tree, so its port budgets count from the register that
+# was nearest the mean clock arrival on that estimate. Sign-off picks that register again on the
+# routed layout, at each corner alone, and the routed top of the flow of 64bc98c read +0.022 ns
+# of fast hold here against sign-off's +0.0074 ns at an input port. The step therefore also reads
+# hold as sign-off does: the project's SDC in func and in shift, one corner to a session.
 
 source [file join [file dirname [info script]] .. eco_steps.tcl]
 
-# The margin covers the differences between this extraction and sign-off's (none were seen at the
-# top) and the small changes in the clock nets' routes that the router makes. The final stage does
+# The margin covers the small changes in the clock nets' routes that the router makes; this step's
+# extraction gave sign-off's hold to the tenth of a picosecond on the same layout. The final stage does
 # not have the route stage's settings, so the detailed placement hook, the antenna rounds (the
 # route stage's default of 5) and the filler cells (those that the flow placed) are taken here.
 set hold_eco_margin 0.02
 set hold_eco_setup_room 0.6
 set hold_eco_antenna_rounds 5
 set hold_eco_rules $::env(RCX_RULES)
+set ::hold_eco_view_script [file join [file dirname [info script]] hold_view.tcl]
 set ::env(PRE_DETAIL_PLACE_TCL) [file join [file dirname [info script]] clear_macros.tcl]
 
 # Report setup in the flow's view, and hold in both views, at both corners
@@ -38,14 +44,77 @@ proc hold_eco_report {label} {
     set_case_analysis 0 [get_ports test_mode]
 }
 
+# Read hold as sign-off does, in sessions of their own
+# Each session (hold_view.tcl) reads one corner's libraries, this step's extraction at that corner
+# and the project's SDC in one of sign-off's modes. The four run side by side. Returns the names of
+# the endpoints within the margin, and prints each session's worst hold.
+proc hold_eco_signoff_view {label database margin} {
+    set spef $::env(OBJECTS_DIR)/eco_[file rootname [file tail $database]]
+    set commands {}
+    set outputs {}
+    foreach corner {slow fast} {
+        foreach mode {func shift} {
+            set base $::env(OBJECTS_DIR)/hold_eco_view_${corner}_$mode
+            file delete -force $base.txt
+            lappend commands "env HOLD_VIEW_LIBS='$::env([string toupper $corner]_LIB_FILES)'\
+                HOLD_VIEW_DATABASE='$database' HOLD_VIEW_SPEF='${spef}_$corner.spef'\
+                HOLD_VIEW_SDC='$::env(EXEDRA_LSH_SDC)' HOLD_VIEW_MODE=$mode HOLD_VIEW_MARGIN=$margin\
+                HOLD_VIEW_OUTPUT='$base.txt' '$::env(OPENROAD_EXE)' -no_init -no_splash -threads 1\
+                -exit '$::hold_eco_view_script' >'$base.log' 2>&1 &"
+            lappend outputs [list $corner $mode $base]
+        }
+    }
+    lappend commands wait
+    exec bash -c [join $commands \n]
+    set names {}
+    foreach item $outputs {
+        lassign $item corner mode base
+        if {![file exists $base.txt]} {
+            error "hold_eco: the $corner $mode view wrote nothing; see $base.log"
+        }
+        set file [open $base.txt]
+        set lines [split [string trim [read $file]] \n]
+        close $file
+        set worst ""
+        foreach line $lines {
+            if {[regexp {^worst (\S+)$} $line -> worst]} {
+                continue
+            }
+            if {[regexp {^endpoint (\S+) (\S+)$} $line -> name slack]} {
+                puts [format "hold_eco: %s %s %s: %s hold slack %.4f ns" $label $corner $mode $name $slack]
+                lappend names $name
+                continue
+            }
+            error "hold_eco: unread line in $base.txt: $line"
+        }
+        if {$worst eq ""} {
+            error "hold_eco: no worst hold in $base.txt"
+        }
+        puts [format "hold_eco: %s %s: hold %.4f ns (sign-off's view, %s)" $label $corner $worst $mode]
+    }
+    return [lsort -unique $names]
+}
+
 # Return the hold endpoints within the margin whose setup slack leaves room for a delay cell, by name
 # The room covers the cell's delay at the slow corner with a few loads.
-proc hold_eco_endpoints {margin room} {
+# The names that sign-off's view found come in extra, each with this session's hold slack.
+proc hold_eco_endpoints {margin room {extra {}}} {
     # The path ends are read before any other timing query, which frees them.
     set found {}
     foreach path_end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 \
         -endpoint_path_count 1] {
         lappend found [list [$path_end pin] [expr {[$path_end slack] * 1e9}]]
+    }
+    foreach name $extra {
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] == 1} {
+            # The property is in ns already.
+            lappend found [list $pin [get_property $pin slack_min]]
+        } elseif {[llength [get_ports -quiet $name]] == 1} {
+            puts "hold_eco: $name is a port and gets no delay cell"
+        } else {
+            error "hold_eco: sign-off's view names $name, which this session does not find"
+        }
     }
     set endpoints {}
     foreach item $found {
@@ -89,7 +158,8 @@ set routed_database $::env(OBJECTS_DIR)/hold_eco_routed.odb
 write_db $routed_database
 annotate_parasitics $routed_database $hold_eco_rules
 hold_eco_report "routed:"
-set endpoints [hold_eco_endpoints $hold_eco_margin $hold_eco_setup_room]
+set signoff_names [hold_eco_signoff_view "routed:" $routed_database $hold_eco_margin]
+set endpoints [hold_eco_endpoints $hold_eco_margin $hold_eco_setup_room $signoff_names]
 set_case_analysis 1 [get_ports test_mode]
 set endpoints [dict merge $endpoints [hold_eco_endpoints $hold_eco_margin $hold_eco_setup_room]]
 set_case_analysis 0 [get_ports test_mode]
@@ -165,4 +235,5 @@ if {[dict size $endpoints] > 0} {
     write_db $repaired_database
     annotate_parasitics $repaired_database $hold_eco_rules
     hold_eco_report "repaired:"
+    hold_eco_signoff_view "repaired:" $repaired_database $hold_eco_margin
 }

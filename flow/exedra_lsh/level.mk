@@ -5,7 +5,8 @@ EXEDRA_LSH_HOOKS := $(addprefix flow/exedra_lsh/, scan_replace.tcl floorplan.tcl
   clock_balance.tcl partition_diodes.tcl layer_rc.tcl) \
   flow/lsh_table/tracks.tcl flow/lsh_table/supplies.tcl
 EXEDRA_LSH_ROUTE_HOOKS := flow/exedra_lsh/post_global_route.tcl
-EXEDRA_LSH_FINAL_HOOKS := flow/exedra_lsh/final.tcl flow/exedra_lsh/hold_eco.tcl flow/exedra_lsh/net_names.tcl \
+EXEDRA_LSH_FINAL_HOOKS := flow/exedra_lsh/final.tcl flow/exedra_lsh/hold_eco.tcl flow/exedra_lsh/hold_view.tcl \
+  flow/exedra_lsh/net_names.tcl \
   flow/eco_steps.tcl
 EXEDRA_LSH_SOURCES := \
   $(wildcard rtl/*.sv) \
