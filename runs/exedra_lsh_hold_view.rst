@@ -62,5 +62,18 @@ The run's log printed the flow-view slack of the endpoints that sign-off's
 view added in the wrong unit (a factor of 10^9); the commit corrects the
 printout, which takes no part in the choice of endpoints.
 
-Not run on this layout: DRC, LVS and the rest of a whole sign-off run, the
-clock tree report and the other own checks. No release carries this change.
+Three of the project's own checks on the same layout, with the extracted
+capacitance scaled per corner as sign-off scales it:
+
+* ``make clock-tree-report`` (top): pass, 4.535 ns insertion and 0.639 ns
+  skew at the slow corner in ``func`` and ``shift``, trunk 3.023 ns,
+  ``query_ready`` register 4.321 ns; 2.034 ns and 0.326 ns at the fast
+  corner. The same as on the released flow's layout, to the picosecond at
+  the slow corner.
+* ``make capture-hold``: pass, every path +0.093 ns (slow) and +0.021 ns
+  (fast); core to APB +0.257 / +0.062 ns, APB to core +0.390 / +0.129 ns.
+* ``make flat-timing``: pass, slow ``func`` setup +0.046 ns; hold +0.097 ns
+  (slow) and +0.022 ns (fast) in ``func`` and ``shift``.
+
+Not run on this layout: DRC, LVS and the rest of a whole sign-off run, and
+the other own checks. No release carries this change.
