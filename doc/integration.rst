@@ -10,10 +10,11 @@ the descriptor store of eight SRAMs and the two distance units. The block
 contains 16 SRAMs (``RM_IHPSG13_1P_512x64_c2_bm_bist``) and runs at 115 MHz in
 IHP SG13G2. What the ports do is given in the Exedra-LSH interface document.
 
-The partition is signed off. The top is routed to GDS but is not signed off,
-and every top figure below comes from that routed layout (flow of commit
-2f8404a, run *Top repair margins*) unless another run is named. The section Open items lists what
-still fails.
+Both levels are signed off in release 1.1 (commit 6cc1767, run record
+*Release 1.1*): one ``make signoff`` from a fresh clone ends in SIGNOFF PASS
+for the partition and for the top. Every figure below comes from that
+release's layouts unless another run is named. The section Open items lists
+what is still open.
 
 
 Block at chip level
@@ -105,7 +106,7 @@ macro's Metal4 supply pins to TopMetal1.
 
 Because no TopMetal2 line of the block is wider than 5 um, the kit's
 wide-line rule (TM2.bR) does not apply inside it (``make check-topmetal2`` on
-the assembled GDS passes, 2f8404a). If your chip ring or straps beside the
+the assembled GDS passes in release 1.1, 6cc1767). If your chip ring or straps beside the
 block's ring are wider than 5 um and run alongside it for more than 50 um, you
 must keep them 5 um from it.
 
@@ -123,16 +124,17 @@ top of these figures.
      - Run
    * - partition
      - 1.0% (12 mV)
-     - 0.07%
-     - sign-off in *Partition routed and signed off* (8b2158d)
+     - 0.078%
+     - sign-off in *Release 1.1* (6cc1767)
    * - top
      - 2.0% (24 mV)
-     - 0.078%
-     - sign-off of the routed top in *Top repair margins* (2f8404a)
+     - 0.080% VSS, 0.065% VDD
+     - sign-off of the routed top in *Release 1.1* (6cc1767)
    * - top, flow report
      - 2.0% (24 mV)
      - 0.86% VDD, 1.16% VSS
-     - final report of the routed top in *Top repair margins* (2f8404a)
+     - final report of the routed top in *Top repair margins* (2f8404a), an
+       earlier layout; not read in release 1.1
 
 
 Clock
@@ -151,10 +153,11 @@ on the port paths. Your neighbours' clocks must therefore be balanced to that
 latency. The extractor's flops that drive the query stream and the pose
 solver's flops that take the match stream must see the clock edge this long
 after it reaches the block's ``clk`` pin, and the APB master's flops this long
-after it reaches ``pclk``. The figures come from the sign-off run of the
-routed top of the current flow (run *Top repair margins*, flow of 2f8404a), which
-is not signed off, so they can still change. The top's Liberty views from
-``make handoff`` are written from the same routed top.
+after it reaches ``pclk``. The figures come from the sign-off run of
+release 1.1's routed top (``clocks``), which is signed off. The top's
+Liberty views from ``make handoff`` are written from the same layout, and
+give the mean arrival as 3.927 / 2.524 / 1.748 ns for ``clk`` and 0.598 /
+0.386 / 0.267 ns for ``pclk``, read on the flow's own view of it.
 
 .. list-table::
    :header-rows: 1
@@ -167,38 +170,38 @@ is not signed off, so they can still change. The top's Liberty views from
    * - ``clk`` in ``func``, mean over 464 port registers
      - 3.96
      - 2.54
-     - 1.75
+     - 1.76
    * - ``clk`` in ``func``, port register farthest from the mean
-     - 4.124
-     - 2.612
-     - 1.677
+     - 4.115
+     - 2.490
+     - 1.691
    * - ``pclk`` in ``func``, mean over 80 port registers
-     - 0.80
-     - 0.51
-     - 0.35
+     - 0.68
+     - 0.43
+     - 0.29
    * - ``pclk`` in ``func``, port register farthest from the mean
-     - 0.486
-     - 0.331
-     - 0.233
+     - 0.479
+     - 0.313
+     - 0.214
    * - ``clk`` in ``shift``, mean over 572 port registers
      - 3.96
      - 2.54
-     - 1.75
+     - 1.76
    * - ``clk`` in ``shift``, port register farthest from the mean
-     - 3.746
-     - 2.373
-     - 1.612
+     - 3.768
+     - 2.372
+     - 1.626
 
 No port register lies farther from the mean than the one in the table, so at
 the slow corner in ``func`` every port register of ``clk`` sees the edge
-within 0.162 ns of 3.961 ns. The ``query_ready`` register sees it at
-4.200 ns in ``make clock-tree-report`` on the same layout, which reads the
-flow's own extraction. Sign-off holds a port register within 0.5 ns of the
-mean in ``func`` (0.6 ns for ``pclk``) and 1.2 ns in ``shift``, and every
-corner and mode passes (at most 0.162 ns for ``clk`` in ``func``, 0.310 ns
-for ``pclk`` and 0.216 ns in ``shift``). The APB flops are clocked through
-the test clock multiplexer and its copies, which sit on balanced taps of the
-trunk, so in ``shift`` they see the edge with the other registers.
+within 0.156 ns of 3.96 ns. The ``query_ready`` register sees it at
+4.321 ns in ``make clock-tree-report`` on the same layout. Sign-off holds a
+port register within 0.5 ns of the mean in ``func`` (0.6 ns for ``pclk``)
+and 1.2 ns in ``shift``, and every corner and mode passes (at most
+0.156 ns for ``clk`` in ``func``, 0.202 ns for ``pclk`` and 0.192 ns in
+``shift``). The APB flops are clocked through the test clock multiplexer and
+its copies, which sit on balanced taps of the trunk, so in ``shift`` they
+see the edge with the other registers.
 
 Insertion delay
 ---------------
@@ -219,36 +222,34 @@ partitions estimates.
      - Typical
      - Fast
    * - latest sink (inside ``u_table3``, estimate)
-     - 4.527
-     - 2.992
-     - 2.145
+     - 4.535
+     - 2.916
+     - 2.034
    * - earliest sink
-     - 3.771 (``u_distance1.compare_id[8]``)
-     - 2.504 (inside ``u_table0``, estimate)
-     - 1.755 (inside ``u_table0``, estimate)
+     - 3.896 (``u_distance1.compare_id[8]``)
+     - 2.498 (inside ``u_table0``, estimate)
+     - 1.725 (inside ``u_table0``, estimate)
    * - skew across both levels (estimate)
-     - 0.756
-     - 0.488
-     - 0.390
+     - 0.639
+     - 0.419
+     - 0.308
    * - trunk, ``clk`` pin to the partition ``clk`` pins
-     - 3.051
+     - 3.022
      -
      -
 
-All figures come from ``make clock-tree-report`` on the routed top (flow of
-2f8404a, extracted), quoted in *Top repair margins*; ``shift`` reads the same
-at the slow corner. The insertion delay meets 5.1 ns, and the skew misses
-0.7 ns by 0.056 ns at the slow corner. The specification's pin-edge targets are
-missed: 4.527 ns at the latest sink against 4.3 ns, and 4.200 ns at the
-``query_ready`` register against 3.6 ns. The figures above read the flow's
-nominal extraction. With its capacitance scaled as sign-off scales it at the
-slow corner (the project's timing scripts from 7737c51 on, same layout), the
-slow corner reads 4.610 ns at the latest sink, 3.883 ns at the earliest,
-0.727 ns of skew, 3.134 ns on the trunk and 4.277 ns at the ``query_ready``
-register; the typical corner is not scaled and the fast corner was not run
-again. The partition alone reads 1.584 ns of
-insertion delay and 0.537 ns of skew from its ``clk`` pin at the slow corner
-(``make clock-tree-report`` on the repaired partition, 2d2fd54).
+All figures come from ``make clock-tree-report`` on the routed top of
+release 1.1 (commit 6cc1767, record *Release 1.1*), with the extracted
+capacitance scaled by 1.12 at the slow corner and 0.88 at the fast corner
+as sign-off scales it; ``shift`` reads the same at the slow corner. The
+insertion delay meets 5.1 ns and the skew meets 0.7 ns at every corner. The
+``query_ready`` register sees the edge at 4.321 ns at the slow corner; the
+specification's first pin-edge targets (3.6 ns there, 4.3 ns at every sink)
+are given up, and the port budgets count from the mean arrival given above
+(specification, *Clocking*). The partition alone reads 1.628 ns of
+insertion delay and 0.561 ns of skew from its ``clk`` pin at the slow corner,
+within the specification's partition share of 0.7 to 1.7 ns
+(``make clock-tree-report`` on the repaired partition in the same run).
 
 
 Resets
@@ -325,8 +326,8 @@ and none ending on the first stage of a synchronizer.
      - 87
 
 Every chain shifts intact in the routed top's netlist (``make scan-shift
-SCAN_LEVEL=exedra_lsh``, 2f8404a), and every chain captures in its eight
-capture cycles.
+SCAN_LEVEL=exedra_lsh`` in release 1.1, 6cc1767), and every chain captures
+in its eight capture cycles.
 
 
 Timing views and corners
@@ -380,51 +381,40 @@ The budgets at the block's ports, and the partition's port budgets with the
 top-side paths from which they are derived, are given in the Exedra-LSH
 specification, section Port budgets.
 
-Each partition meets its budgets alone. A whole sign-off run of the repaired
-partition on the frozen sources (326127d) ends in SIGNOFF PASS, with +0.038 ns
-of setup slack at the slow corner and +0.040 ns of hold slack at the fast
-corner (run *Partition post-route repair*). The top's side of each budget is
-checked by the top's timing, through the partition's timing view, and by
-flat timing. Both still fail.
+Each partition meets its budgets alone: the partition's whole sign-off run
+in release 1.1 (commit 6cc1767) ends in SIGNOFF PASS, with +0.038 ns of
+setup slack at the slow corner and +0.040 ns of hold slack at the fast
+corner (record *Release 1.1*). The top's side of each budget is checked by
+the top's timing, through the partition's timing view, and by flat timing.
 
 Flat timing of both levels, with the partition's netlist and extracted
 parasitics in each of the four placed instances (``make flat-timing`` on the
-routed top and partition, flow of 2f8404a, the same layout as release 1.0),
-gives these results. The first columns read the flow's nominal extraction, as
-the script did up to 7737c51 (quoted in *Top repair margins*); the last two
-scale its capacitance by 1.12 at the slow corner and 0.88 at the fast corner,
-as sign-off does and as the script does from 7737c51 on. The scaled figures
-are sign-off's own.
+routed top and partition of release 1.1), gives these results. The
+extracted capacitance is scaled by 1.12 at the slow corner and 0.88 at the
+fast corner, as sign-off scales it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 40 30 30
 
    * - Flat timing
-     - Setup, ns, nominal
-     - Hold, ns, nominal
-     - Setup, ns, scaled
-     - Hold, ns, scaled
+     - Setup, ns
+     - Hold, ns
    * - ``func``, slow
-     - +0.394
-     - +0.014
-     - -0.129
-     - +0.071
+     - +0.046
+     - +0.097
    * - ``func``, fast
-     - +2.998
-     - -0.026
-     - +3.104
-     - -0.046
+     - +3.361
+     - +0.021
    * - ``shift``, slow
-     - +23.157
-     - +0.014
-     - +22.845
-     - +0.070
+     - +22.662
+     - +0.097
    * - ``shift``, fast
-     - +26.931
-     - -0.026
-     - +27.059
-     - -0.046
+     - +26.932
+     - +0.021
+
+The worst setup path lies inside a partition, at its bucket SRAM's address;
+the top alone, through the partition's timing view, reads +0.349 ns.
 
 
 Hand-off views
@@ -433,12 +423,11 @@ Hand-off views
 ``make handoff`` builds every view from a clean checkout and writes it under
 ``build/handoff``, with a MANIFEST that gives each view's size, the commit and
 the flow run that made it. The partition's views come from its routed and
-repaired layout. The top's views come from the routed top of run *Top repair
-margins* (flow of 2f8404a), which is not signed off; release 1.0 rebuilt the
-same layout from a fresh clone, and ``make handoff`` in that clone wrote all
-24 views (record *Release 1.0*). From commit 2c4b4f5 on, the partition's
-Liberty views are written from its SPEF scaled to each corner as sign-off
-scales its extraction; the release's views are from the nominal SPEF.
+repaired layout, and the top's from its routed layout. In the clone of
+release 1.1, ``make handoff`` read both levels as the release run left them
+and wrote all 24 views, listed with commit 6cc1767 (record *Release 1.1*).
+The partition's Liberty views are written from its SPEF scaled to each
+corner as sign-off scales its extraction.
 
 .. list-table::
    :header-rows: 1
@@ -491,44 +480,18 @@ scales its extraction; the release's views are from the nominal SPEF.
 Open items
 ==========
 
-The flow has moved on since release 1.0. Its final stage repairs the last
-hold misses on the routed layout (commit 64bc98c), and the main build's
-routed top of that flow passes every check of a whole ``signoff`` run that
-ended (its DRC did not end, and its LVS waited on the partition's sign-off),
-with every one of the project's own checks passing (run *Top hold repair at
-the final stage*): setup +0.349 ns, hold +0.093 / +0.007 ns (slow / fast), skew
-0.639 ns and insertion delay 4.535 ns at the slow corner, capture-mode hold
-and flat timing passing. No release carries it yet, and the views and
-figures of these notes are release 1.0's.
-
-The top is not signed off: release 1.0 (commit ee98b9e, run record
-*Release 1.0*) ends in SIGNOFF PASS for the partition and SIGNOFF OPEN for
-the top. These misses stand, each on the routed top of release 1.0, whose
-layout is that of run *Top repair margins* (flow of 2f8404a), unless another
-run is named.
-
-* Setup misses by 0.129 ns at the slow corner on 19 endpoints, on the merge's
-  seen map and the candidate queues, through chains of single-drive fan-out
-  buffers. Slew, capacitance and fanout pass everywhere.
-* Hold misses by 0.046 ns at the fast corner on 12 store macro data inputs in
-  ``func`` (13 in ``shift``); hold passes at the slow (+0.004 ns) and typical
-  (+0.010 ns) corners, and every port's shift hold passes. The top's repair
-  stage made hold worse (-0.107 ns) and its result is not used.
-* The skew across both levels is 0.727 ns at the slow corner with the
-  capacitance scaled as sign-off scales it (0.756 ns on the nominal
-  extraction), against 0.7 ns; the insertion delay (4.610 ns) meets 5.1 ns.
-* Hold in scan capture, with the capacitance scaled, passes at the slow
-  corner (+0.004 ns) and misses by 0.046 ns at the fast corner, on the same
-  store macro data inputs as in ``func``; one core-to-APB path reads
-  -0.000 ns there.
-* Flat timing, with the capacitance scaled, misses setup by 0.129 ns and
-  fast-corner hold by 0.046 ns, as given under Port budgets.
-* The sustained query interval reads 7.762 cycles in the testbench's workload
-  run, but a stream in which every query has exactly 16 candidates leaves the
-  merge no slack and read 8.036 (see the specification, *Sustained rate*).
-* The partition's insertion delay (1.628 ns with the capacitance scaled as
-  sign-off scales it) was over the specification's first partition share of
-  1.0 ns; the specification's split was derived again from the runs
-  (*Clocking*: 0.7 to 1.7 ns inside a partition), and the pin-edge reading
-  of the output budgets is given up. Balance the neighbouring blocks' clocks
-  to the latency given above.
+* The sustained query interval reads 7.762 cycles in the testbench's
+  workload run, but a stream in which every query has exactly 16 candidates
+  reads 8.036 in ``make rate-full``. The merge starts a query every 8
+  cycles throughout; the figure holds one 3-cycle step in record latency
+  where the stream's bank order changes (see the specification, *Sustained
+  rate*, and the run record *Query interval at the rate bound*).
+* Margins are thin: fast-corner hold +0.007 ns at the top, flat setup
+  +0.046 ns inside a partition, and 0.639 ns of skew against 0.7 ns. A later
+  flow change (commit e7c0c8a, not in a release) raised the fast hold to
+  +0.021 ns on a copy of the layout.
+* The specification's first pin-edge targets are given up (*Clocking*).
+  Balance the neighbouring blocks' clocks to the latency given above.
+* Figures that read a partition through its timing view (the top's
+  sign-off timing, insertion delay and skew) are estimates; flat timing,
+  which passes, is not.

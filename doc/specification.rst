@@ -242,7 +242,11 @@ workload's heavy phases draw 15 or 16 candidates a query, and the queries with
 15 share their last merge cycle with the next query, so the merge keeps slack
 and the figure stays below 8. A stream of queries with exactly 16 candidates
 each leaves the merge no slack, and such a stream, run as a variant of
-``+test=rate`` outside the testbench's list, read 8.036 over 83 intervals. ``+test=rate`` sends queries of 15 candidates,
+``+test=rate`` outside the testbench's list, read 8.036 over 83 intervals:
+the merge started a query every 8 cycles throughout, and the time from a
+query's last merge cycle to its record stepped once, from 12 to 15 cycles,
+where the bank load moved to the end of each query (run record *Query
+interval at the rate bound*). ``+test=rate`` sends queries of 15 candidates,
 for which the merge is the busiest unit, moves the bank load to the end of
 each query halfway through the stream, and requires a mean of at most 8
 cycles.

@@ -482,3 +482,23 @@ read.
      - 0
      - not run
      - not read
+   * - `Release 1.1 <release_1_1.rst>`_, partition
+     - partition
+     - 6cc1767, from a fresh clone
+     - routed (sign-off, SIGNOFF PASS)
+     - +0.038
+     - 0
+     - +0.133 / +0.040
+     - 0
+     - 0
+     - 198,646
+   * - `Release 1.1 <release_1_1.rst>`_, top
+     - top
+     - 6cc1767, from a fresh clone
+     - routed (sign-off, SIGNOFF PASS)
+     - +0.349
+     - 0
+     - +0.093 / +0.007
+     - 0
+     - 0
+     - 1,216,791

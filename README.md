@@ -9,11 +9,11 @@ units. Each partition holds two SRAMs, so the block has 16.
 
 ![Routed top](doc/images/exedra_lsh_routed.png)
 
-The routed top of the main build (flow of 64bc98c, run *Top hold repair at
-the final stage*): the four partitions around the 320 um central band, whose
-east-west wires fill it, and the store column on the right with its four
-facing pairs of macros. The clock, reset, APB and scan pins sit on the south
-edge at the south-west corner.
+The routed top of release 1.1 (commit 6cc1767; the same layout as the main
+build's run *Top hold repair at the final stage*): the four partitions
+around the 320 um central band, whose east-west wires fill it, and the
+store column on the right with its four facing pairs of macros. The clock,
+reset, APB and scan pins sit on the south edge at the south-west corner.
 
 ## State
 
@@ -26,118 +26,124 @@ is free (design review row 31), and its single-cycle loop was restructured for
 timing, with head registers in its input queues and its own copy of the
 request order (row 32). The partition's RTL and layout are unchanged.
 
-The partition is routed to GDS and signed off: a whole `signoff` run in both
-modes on the frozen sources (commit 326127d, with `--record`) ends in SIGNOFF
-PASS, and `runs/signoff.csv` records it (*Partition post-route repair*). The
-run was repeated with the corrected limits on 1aa7147 and on the sources of
-the merge changes (983422b), and passed both times.
+Release 1.1 stands at commit 6cc1767 and is **signed off** at both levels
+(record *Release 1.1*). One `make signoff` from a fresh clone with an empty
+`build/` folder, placed beside the locked limits, rebuilt both levels from
+the RTL in 5 hours 3 minutes. The partition and the top each end in
+SIGNOFF PASS, `lock` included. Every check of the top passes: setup
++0.349 ns, hold +0.007 ns at the fast corner, DRC 0 over 862 rules, LVS,
+levels, clocks, IR drop 0.080%, equivalence, gate-level simulation and the
+bench. Every project's own check that `make signoff` runs passes too: the
+clock tree (4.535 ns insertion, 0.639 ns skew), capture-mode hold, flat
+timing, scan and the layout checks. `make handoff` in the same clone wrote
+all 24 hand-off views from these layouts.
 
-Release 1.0 stands at commit ee98b9e and is **not signed off** (record
-*Release 1.0*). One `make signoff` from a fresh clone with no `build/`
-folder rebuilt both levels from the RTL in 3 hours 55 minutes. The partition
-ends in SIGNOFF PASS. The top ends in SIGNOFF OPEN: every sign-off check
-passes, DRC (0 violations), LVS, levels, clocks, electrical, IR drop,
-equivalence and the bench included, except setup, which misses by 0.129 ns
-on 19 endpoints of the merge's seen map and the candidate queues, and hold
-at the fast corner, which misses by 0.046 ns on 12 store macro data inputs;
-and the `record` check, which needs a passing run. Four of the project's own
-checks fail: the clock tree report at both levels (top skew 0.756 ns against
-0.7 ns), capture-mode hold and flat timing. The layout is the one of run
-*Top repair margins*, byte for byte.
+One target of the requirements is not met in every reading: a stream in
+which every query has exactly 16 candidates reads 8.036 cycles a query in
+`make rate-full`, against 8. The merge holds 8.000 cycles a query
+throughout; the window takes one 3-cycle step in record latency where the
+stream's bank order changes (see *What is open*).
 
-The flow has moved on since the release. Its global route estimate and the
-partition's timing views scale the wire capacitance per corner as sign-off
-scales its extraction, the clock balance measures each tap's pads and brings
-early leaf trees up, and a last repair by sizing follows the final
-legalization at global route (commit 2c4b4f5, record *Top estimate at
-sign-off's corners*). Its final stage now repairs the last hold misses by
-delay cells on the routed layout, reading hold with `test_mode` at 1 as well,
-and routes the changed nets with the clock nets' non-default rules taken off,
-since read again in a new session those rules made the router route the
-clock again (commit 64bc98c, record *Top hold repair at the final stage*).
-The top of that flow, routed in the main build (not a fresh clone), passes
-26 checks of a whole `signoff` run, slack, clocks, electrical and IR among
-them (setup +0.349 ns, hold +0.007 ns at the fast corner), and every one of
-the project's own checks passes on it. That run did not end, so the top is
-not signed off: its DRC had not finished after 2 hours 38 minutes when it was
-stopped, and its LVS stopped on the partition, whose GDS the repair stage had
-written again since the partition's last sign-off in that build. The split
-of the clock latency between trunk and partition was derived again from the
-routed runs (specification, *Clocking*, commit b0a0030). No release has been
-made of this flow yet.
+After the release, the final stage's hold repair was changed to read hold
+as sign-off does, one corner and mode to a session (commit e7c0c8a). On a
+copy of the routed top it raised the fast-corner hold at sign-off from
++0.007 to +0.021 ns (record *Final hold repair in sign-off's view*). No
+release carries that change yet.
 
 ## Targets and results
 
-Each figure names the run that gave it (records in `runs/`). Partition figures
-from `signoff` are signed off. The top's figures are of the main build's
-routed top of the flow of 64bc98c (RTL of 983422b), run *Top hold repair at
-the final stage*, whose whole `signoff` run passed 26 checks and did not
-end (see *State*), unless the row says otherwise; release 1.0's figures are
-in its section below.
+Each figure names the run that gave it (records in `runs/`). Unless a row
+says otherwise, the figures are those of release 1.1 (commit 6cc1767, flow
+of 64bc98c, RTL of 983422b, record *Release 1.1*), whose `signoff` runs
+end in SIGNOFF PASS at both levels; release 1.0's figures are in its
+section below.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner, 5% OCV | slack >= 0 at 8.695 ns | partition +0.038 ns (sign-off); top +0.349 ns, no endpoint failing (sign-off) | *Top hold repair at the final stage* (64bc98c); partition first in *Partition post-route repair* (2d2fd54) |
-| Hold, every corner, func and shift | slack >= 0 | partition +0.133 / +0.040 ns (sign-off); top func +0.093 / +0.050 / +0.007, shift +0.093 / +0.049 / +0.007 ns (slow / typical / fast, sign-off) | same |
-| Size | about 71,000 cells | partition 8,569 logic cells; top 52,599 synthesized cells (40,927 logic cells) | `signoff` size in *Release 1.0* (ee98b9e) |
+| Setup, slow corner, 5% OCV | slack >= 0 at 8.695 ns | partition +0.038 ns; top +0.349 ns, no endpoint failing (sign-off) | `signoff` slack in *Release 1.1* (6cc1767) |
+| Hold, every corner, func and shift | slack >= 0 | partition +0.133 / +0.078 / +0.040 ns; top func +0.093 / +0.050 / +0.007, shift +0.093 / +0.049 / +0.007 ns (slow / typical / fast, sign-off) | same |
+| Size | about 71,000 cells | partition 8,569 logic cells; top 52,599 synthesized cells (40,927 logic cells); 75,203 logic cells over both levels | `signoff` size in *Release 1.1* (6cc1767) |
 | Partition starting utilization | 52% | 52.0% on the snapped core of 913.44 x 914.76 um | `make lsh_table-check-floorplan` (8b2158d) |
-| Outline | 1.6:1, never grows | 3,526.08 x 2,203.74 um (1.600), fixed | *Top through the clock tree* |
-| Plain channel between partitions | at most 60 um | 39.84 um | `make check-channels` (a8cd5df) |
-| Query accepted to first candidate at the merge | at most 8 cycles | 7 cycles idle and in the workload | `make latency` in CI (a64f012) |
-| Query interval, sustained workload | at most 8 cycles | 7.762 at seed 1, 7.743 to 7.784 over seeds 1 to 10 (8.002 before row 31); 8.036 in `make rate-full`, a stream of queries with exactly 16 candidates each (open) | bench `+test=workload` on the RTL (983422b); *Query interval at the rate bound* |
-| Testbench | every run passes | 12 of 12 runs, 16 of 16 bench items, on the RTL; the top's synthesized and final netlists pass `gatesim` (24 of 24 items) | `signoff` bench and gatesim in *Release 1.0* (ee98b9e) |
-| Coverage | 90% of lines and branches | top 100% and 99.2%, partition 100% and 100% | `signoff` coverage in *Release 1.0* (ee98b9e) |
-| Mutants | 85% of 30, 70% of 20 | top 27 of 30 and 18 of 20; partition 27 of 30 and 19 of 20; every survivor argued in *Surviving mutants* | `signoff` mutants in *Release 1.0* (ee98b9e) |
-| Layout | DRC, LVS, antennas clean | partition DRC 0, LVS and antennas pass; top: antennas and routing pass; in that run DRC did not finish and LVS stopped on the partition's rewritten GDS (not yet signed off); on release 1.0's layout DRC 0 over 862 rules and LVS pass | *Top hold repair at the final stage* (64bc98c) |
-| Insertion delay, skew | 5.1 ns, 0.7 ns | top 4.535 ns and 0.639 ns across both levels at the slow corner in func and shift, 2.034 ns and 0.308 ns at the fast corner, with the capacitance scaled as sign-off scales it; partition alone 1.628 ns and 0.561 ns; the split of the specification (trunk 3.3 ns, partition 0.7 to 1.7 ns) met: trunk 3.022 ns | `make clock-tree-report` in *Top hold repair at the final stage* (64bc98c) |
-| Port register skew, clock pin slew | sign-off's bars | top passes at every corner and mode | `signoff` clocks in *Top hold repair at the final stage* (64bc98c) |
-| Clock-path slew | 0.5 ns wherever the SDC limits it | top and partition pass at every corner and mode | `make check-clock-slew` in *Top hold repair at the final stage* (64bc98c) |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | top passes at every corner | `signoff` electrical in *Top hold repair at the final stage* (64bc98c) |
-| Scan chains in the layout | by location, at most 600, APB apart, none ending on a synchronizer | routed top passes, and five broken copies fail | `tests/scan_chains/run.sh` in *Top hold repair at the final stage* (64bc98c) |
-| Static IR drop | 1.0% partition, 2.0% top | partition 0.078%; top 0.08% | `signoff` ir in *Top hold repair at the final stage* (64bc98c) |
-| TopMetal2 spacing | 5 um beside wide lines | top passes (no TopMetal2 line is wider than 5 um) | `make check-topmetal2` on the assembled GDS in *Top hold repair at the final stage* (64bc98c) |
-| Scan shift | every chain shifts | 32 chains shift intact in the routed top's netlist: 4 x 4 partition chains of 335 or 336, 15 top chains of 581 or 582, the APB chain of 87 | `make scan-shift SCAN_LEVEL=exedra_lsh` in *Top hold repair at the final stage* (64bc98c) |
-| Unknown control outputs after reset | none | none (four-state simulation) | `make four-state` in CI (ccf2a0d) |
-| Capture-mode hold | slack >= 0 | every path +0.093 / +0.007 ns (slow / fast), core to APB +0.258 / +0.063 ns, APB to core +0.389 / +0.128 ns, with the capacitance scaled as sign-off scales it | `make capture-hold` in *Top hold repair at the final stage* (64bc98c) |
-| Flat timing, four contexts | slack >= 0 | slow func setup +0.046 ns (inside a partition, at its bucket SRAM's address); hold +0.097 ns slow and +0.021 ns fast, in func and shift alike; capacitance scaled as sign-off scales it | `make flat-timing` in *Top hold repair at the final stage* (64bc98c) |
+| Outline | 1.6:1, never grows | 3,526.08 x 2,203.74 um (1.600), fixed; `signoff` goal on the die area passes | *Top through the clock tree*; `signoff` goals in *Release 1.1* (6cc1767) |
+| Plain channel between partitions | at most 60 um | 39.84 um | `make check-channels` in *Release 1.1* (6cc1767) |
+| Query accepted to first candidate at the merge | at most 8 cycles | 7 cycles idle and in the workload | `make latency` in *Release 1.1* (6cc1767) |
+| Query interval, sustained workload | at most 8 cycles | 7.762 at seed 1 (`signoff` goal), 7.743 to 7.784 over seeds 1 to 10 (8.002 before row 31); 8.036 in `make rate-full`, a stream of queries with exactly 16 candidates each (open) | bench `+test=workload` in *Release 1.1* (6cc1767); *Query interval at the rate bound* |
+| Testbench | every run passes | 12 of 12 runs, 16 of 16 bench items, on the RTL; the top's synthesized and final netlists pass `gatesim` (24 of 24 items) | `signoff` bench and gatesim in *Release 1.1* (6cc1767) |
+| Coverage | 90% of lines and branches | top 100% and 99.2%, partition 100% and 100% | `signoff` coverage in *Release 1.1* (6cc1767) |
+| Mutants | 85% of 30, 70% of 20 | top 27 of 30 and 18 of 20; partition 27 of 30 and 19 of 20; every survivor argued in *Surviving mutants* | `signoff` mutants in *Release 1.1* (6cc1767) |
+| Layout | DRC, LVS, antennas clean | partition and top: DRC 0 over the deck's 862 rules (density not checked), LVS pass (top: 185,317 instances, 67,276 nets, 476 ports), antennas and routing pass | `signoff` in *Release 1.1* (6cc1767) |
+| Insertion delay, skew | 5.1 ns, 0.7 ns | top 4.535 ns and 0.639 ns across both levels at the slow corner in func and shift, 2.034 ns and 0.308 ns at the fast corner, with the capacitance scaled as sign-off scales it; partition alone 1.628 ns and 0.561 ns; the split of the specification (trunk 3.3 ns, partition 0.7 to 1.7 ns) met: trunk 3.022 ns | `make clock-tree-report` in *Release 1.1* (6cc1767) |
+| Port register skew, clock pin slew | sign-off's bars | top passes at every corner and mode (0.156 ns for `clk` at the slow corner) | `signoff` clocks in *Release 1.1* (6cc1767) |
+| Clock-path slew | 0.5 ns wherever the SDC limits it | top and partition pass at every corner and mode | `make check-clock-slew` in *Release 1.1* (6cc1767) |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | both levels pass at every corner | `signoff` electrical in *Release 1.1* (6cc1767) |
+| Scan chains in the layout | by location, at most 600, APB apart, none ending on a synchronizer | routed top passes, and five broken copies fail | `tests/scan_chains/run.sh` in *Release 1.1* (6cc1767) |
+| Static IR drop | 1.0% partition, 2.0% top | partition 0.078%; top 0.080% | `signoff` ir in *Release 1.1* (6cc1767) |
+| Power | (reported) | partition 9.83 mW; top 161.5 mW over the workload at the typical corner | `signoff` power in *Release 1.1* (6cc1767) |
+| TopMetal2 spacing | 5 um beside wide lines | top passes (no TopMetal2 line is wider than 5 um) | `make check-topmetal2` on the assembled GDS in *Release 1.1* (6cc1767) |
+| Scan shift | every chain shifts | 32 chains shift intact in the routed top's netlist: 4 x 4 partition chains of 335 or 336, 15 top chains of 581 or 582, the APB chain of 87 | `make scan-shift SCAN_LEVEL=exedra_lsh` in *Release 1.1* (6cc1767) |
+| Unknown control outputs after reset | none | none (four-state simulation) | `make four-state` in CI |
+| Capture-mode hold | slack >= 0 | every path +0.093 / +0.007 ns (slow / fast), core to APB +0.258 / +0.063 ns, APB to core +0.389 / +0.128 ns, with the capacitance scaled as sign-off scales it | `make capture-hold` in *Release 1.1* (6cc1767) |
+| Flat timing, four contexts | slack >= 0 | slow func setup +0.046 ns (inside a partition, at its bucket SRAM's address); hold +0.097 ns slow and +0.021 ns fast, in func and shift alike; capacitance scaled as sign-off scales it | `make flat-timing` in *Release 1.1* (6cc1767) |
 
 ## What is open
 
-- No release carries the flow of 64bc98c yet. Release 1.0 (ee98b9e) is not
-  signed off; the main build's routed top of the current flow passes every
-  `signoff` check that ended in a whole run (DRC did not end, LVS waited on
-  the partition's sign-off), but it was not built from a fresh clone, and the hand-off
-  views and the integration notes still describe release 1.0's layout. The
-  next step is a `make signoff` from a fresh clone placed beside the locked
-  limits, so that its `lock` check compares them.
-- A stream in which every query has exactly 16 candidates leaves the merge
-  no slack, and `make rate-full` reads 8.036 and fails.
+- A stream in which every query has exactly 16 candidates reads 8.036
+  cycles a query in `make rate-full`, which fails. The merge starts a query
+  every 8.000 cycles throughout that stream, and within each half of it the
+  acceptance interval is exactly 8; the 8.036 is one 3-cycle step in record
+  latency where the stream's bank order changes, divided over the test's 83
+  intervals (*Query interval at the rate bound*, section *The full load of
+  16 candidates*). At 16 candidates the merge and bank 0 work in every
+  cycle, so no later cycle takes the step back. No design change was tried
+  for it. It stands in `signoff/pending`.
+- Margins are thin in release 1.1: fast-corner hold +0.007 ns at the top,
+  flat setup +0.046 ns inside a partition, skew 0.639 ns against 0.7 ns.
+  The cause of the hold figure is traced: the flow's SDC keeps the input
+  ports' reference register picked after the clock tree, where sign-off
+  picks it again on the routed layout. The final stage of e7c0c8a reads
+  hold as sign-off does and reached +0.021 ns on a copy (3 threads, not a
+  release).
 - Counted from the edge at the `clk` pin, the output budgets are missed: the
   `query_ready` register is reached at 4.321 ns, where about 3.9 ns would be
   needed. Sign-off counts the budgets from the mean arrival at the port
   registers, where they pass; chip integration must balance the neighbouring
   blocks' clocks to the block's latency (specification, *Clocking*).
 - The final stage's hold repair routes with the clock nets' non-default
-  rules off. Read in a new session, the routed top's clock wires break those
-  rules' spacing in 951 places, where the route stage's router ended with
-  none; the cause was not found. With the rules off the router still moved
-  some clock wires: the skew rose from 0.616 to 0.639 ns.
-- Margins are thin: fast-corner hold +0.007 ns at the top at sign-off (the
-  repair step's own extraction read +0.022 ns), flat setup +0.046 ns inside
-  a partition, skew 0.639 ns against 0.7 ns.
-- In the main build the top's LVS and levels need the partition signed off
-  again, since its repair stage wrote its GDS again; `make signoff` runs the
-  partition's sign-off first.
+  rules off. Read in a new session, even the route stage's own output
+  breaks those rules' spacing in 951 places to the router, which ended with
+  none in its own session; the cause inside the router was not found.
+  `signoff`'s routing check holds those nets to the LEF's spacing. With the
+  rules off the router still moved some clock wires: the skew rose from
+  0.616 to 0.639 ns.
 - The flow's stages before the final one do not time `test_mode` at 1; the
   final stage's repair reads shift and capture clocking and catches what they
   leave.
-- `make signoff` and `make handoff` always run the partition's repair stage
-  again (about 10 minutes). Its abstract and timing views keep their earlier
-  dates when they come out the same, since a newer view restarts the top's
-  flow at synthesis. Its GDS is written again each time, so the partition's
-  own sign-off has to run again before the top's `levels` and `lvs` accept
-  it; `make signoff` does so in one run.
+- `make signoff` and `make handoff` run the partition's repair stage again
+  (about 10 minutes) unless `make handoff` is given both levels' results
+  folders. Its GDS is written again each time, so the partition's own
+  sign-off has to run again before the top's `levels` and `lvs` accept it;
+  `make signoff` does so in one run.
 - Every open item stands in `signoff/pending` with its figure.
+
+## Release 1.1
+
+Release 1.1 stands at commit 6cc1767. It is **signed off** at both levels.
+Its record is *Release 1.1* (`runs/release_1_1.rst`): one `make signoff`
+from a fresh clone with an empty `build/` folder, beside the locked limits,
+started 2026-12-26 20:38 UTC and ended 2026-12-27 01:42 UTC, exit status 0.
+
+| Level | `signoff` verdict | Figures |
+|---|---|---|
+| partition `lsh_table` | SIGNOFF PASS (29 passed) | setup +0.038 ns, hold +0.040 ns (fast), DRC 0, LVS pass, IR 0.078%, 9.83 mW |
+| top `exedra_lsh` | SIGNOFF PASS (30 passed) | setup +0.349 ns, hold +0.007 ns (fast), DRC 0, LVS pass, IR 0.080%, 161.5 mW |
+
+Every own check of `make signoff` passes (scan shift and exit, scan chains,
+TopMetal2, channels, clock-path slew, clock tree report at both levels,
+capture-mode hold, flat timing, self-tests, latency). `make handoff`, run in
+the same clone afterwards on the release's results, wrote all 24 views,
+listed in their MANIFEST with commit 6cc1767; the read-back gives the top
++0.349 ns setup and +0.093 ns hold at the slow corner, and the pin plan
+matches both layouts. Open with the release: `make rate-full` (above).
 
 ## Release 1.0
 
@@ -180,7 +186,7 @@ which is the project's sign-off.
 | `make handoff` | the hand-off views of both levels in `build/handoff/`, listed with their sizes, commit and run in `MANIFEST`: GDS (the top's own and the assembled one), LEF abstracts, Liberty and SPEF at the slow, typical and fast corners, netlists and SDC for `func` and `shift`. It rebuilds this checkout's routed levels first, or reads the results folders given as `HANDOFF_PARTITION=` and `HANDOFF_TOP=` as they stand |
 | `make pin-plan` | regenerates the pin plan (`doc/pin_plan.rst`) from both routed layouts. `make pin-plan-check`, which `make handoff` runs, fails when the committed one differs |
 | `make model` | the Murphi models of the walker pipeline and the APB handshake (outside CI) |
-| `make signoff` | every level to GDS, a whole `signoff` run of each, and the project's own checks: scan shift, leaving test mode after a scan load, scan chains, TopMetal2 spacing, channels, clock-path slew, insertion delay and skew, capture-mode hold, flat timing and latency. The partition's `signoff` run goes beside the top's flow and the own checks beside the top's `signoff` run, on cores 12 to 14 (`SIGNOFF_SIDE_CPUS`); the top's `signoff` run takes cores 0 to 11 (`SIGNOFF_TOP_CPUS`). `make signoff-partition`, `signoff-top` and `signoff-checks` run one part |
+| `make signoff` | every level to GDS, a whole `signoff` run of each, and the project's own checks: scan shift, leaving test mode after a scan load, scan chains, TopMetal2 spacing, channels, clock-path slew, insertion delay and skew, capture-mode hold, flat timing and latency. The partition's `signoff` run goes beside the top's flow and the own checks beside the top's `signoff` run, on cores 12 to 14 (`SIGNOFF_SIDE_CPUS`); the top's `signoff` run takes cores 0 to 11 (`SIGNOFF_TOP_CPUS`). Both `signoff` runs take `--record` and write their figures to `runs/signoff.csv`, which a release commits (`SIGNOFF_RECORD=` leaves it out). `make signoff-partition`, `signoff-top` and `signoff-checks` run one part |
 | `make scan-shift`, `scan-exit`, `four-state`, `check-channels`, `check-clock-slew`, `clock-tree-report`, `capture-hold`, `flat-timing` | one of the project's own checks, with its inputs as make variables |
 
 CI runs `.ci/run`, which calls `make test`. Results go to `build/`, which a
