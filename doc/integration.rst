@@ -485,7 +485,10 @@ Open items
   reads 8.036 in ``make rate-full``. The merge starts a query every 8
   cycles throughout; the figure holds one 3-cycle step in record latency
   where the stream's bank order changes (see the specification, *Sustained
-  rate*, and the run record *Query interval at the rate bound*).
+  rate*, and the run record *Query interval at the rate bound*). A source
+  that keeps the block saturated at this load can therefore see acceptance
+  slip by up to 3 cycles once, where its queries' bank order changes, and
+  no merge order avoids that for every legal stream.
 * Margins are thin: fast-corner hold +0.007 ns at the top, flat setup
   +0.046 ns inside a partition, and 0.639 ns of skew against 0.7 ns. A later
   flow change (commit e7c0c8a, not in a release) raised the fast hold to

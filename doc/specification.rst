@@ -246,7 +246,10 @@ each leaves the merge no slack, and such a stream, run as a variant of
 the merge started a query every 8 cycles throughout, and the time from a
 query's last merge cycle to its record stepped once, from 12 to 15 cycles,
 where the bank load moved to the end of each query (run record *Query
-interval at the rate bound*). ``+test=rate`` sends queries of 15 candidates,
+interval at the rate bound*). Some queries within the load need their last
+bank read that late in any order of the merge's picks, so no pick rule
+removes the step for every stream (same record, *Three attempts at the
+full load*). ``+test=rate`` sends queries of 15 candidates,
 for which the merge is the busiest unit, moves the bank load to the end of
 each query halfway through the stream, and requires a mean of at most 8
 cycles.

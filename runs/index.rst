@@ -502,3 +502,13 @@ read.
      - 0
      - 0
      - 1,216,791
+   * - `Query interval at the rate bound <query_interval.rst>`_, three attempts at 16 candidates
+     - top
+     - 3c260a0 with each trial patch
+     - RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

@@ -125,3 +125,87 @@ longer stream was run. At 16 candidates the merge takes two in every cycle
 and bank 0 reads in every cycle, so neither can take the step back. The
 test stays in and fails (``query_interval_16`` in the pending list): the
 specification's bound is read over a window, and this window holds the step.
+
+Three attempts at the full load
+-------------------------------
+
+Three changes were tried against ``make rate-full``, each on the sources of
+3c260a0 and in RTL simulation only. The second and third are kept as patches
+in ``runs/trials`` (apply one with ``git apply`` and run ``make rate-full``).
+None of them is in the RTL or in a layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Change
+     - ``make rate-full`` (seed 12)
+     - Bench and workload
+   * - Shared last merge cycle (design review row 31, in the RTL since a64f012)
+     - 8.036, fails
+     - the bench's list passes
+   * - Request store of 8 entries (``request_store_depth_8.patch``)
+     - 8.036, fails
+     - not run
+   * - One ID for each bank a merge cycle (``merge_balanced_pick.patch``)
+     - 8.000, passes; 8.000 at seeds 1 to 5 too
+     - the bench's 12 runs pass; workload 7.740 to 7.783 over seeds 1 to 10
+
+The shared cycle gives the merge slack only when a query leaves the second
+pick of its last cycle empty. A query of 16 candidates fills every pick, so
+the trace shows ``shared 0`` for every query and the figure is unchanged.
+
+A deeper store admits each query 8 cycles earlier (query 12 at cycle 646
+instead of 654) and the window still reads 8.036:
+
+.. code-block:: text
+
+   RATE query 12 tag 6ce0 accept 646 after release 645 of query 3 merge 697-704 steps 8 shared 0 bank0 8 reads 700-707 level 1 bank1 7 reads 700-707 level 1 done 716
+   RATE query 95 tag 8553 accept 1313 after release 1312 of query 86 merge 1361-1368 steps 8 shared 0 bank0 8 reads 1367-1374 level 2 bank1 7 reads 1364-1370 level 3 done 1383
+
+A saturated stream fills the store at any depth, because the merge is the
+slowest stage, so acceptance still follows the oldest record and carries
+its 3-cycle step.
+
+The third change attacks the cause, bank 0's eight reads crowding into the
+last four merge cycles. Where the offered heads hold an even and an odd ID,
+the merge takes the lowest of each, else a stream whose head and second lie
+in different banks, else the two lowest offers as before. It still takes two
+IDs whenever two are offered, and a stream still gives its head or its head
+and second. The end of a query is found from the streams' flags, without the
+picks. Bank 0's reads of query 95 then end 3 cycles after its merge, as in
+the first half of the stream, and the window reads 8.000:
+
+.. code-block:: text
+
+   RATE query 95 tag 8553 accept 1318 after release 1317 of query 87 merge 1361-1368 steps 8 shared 0 bank0 8 reads 1364-1371 level 1 bank1 7 reads 1364-1371 level 0 done 1380
+
+The rate test at 15 candidates reads 7.494 (7.530 before). The four-state
+check passes. Synthesized alone at the slow corner, unplaced, the pick adds
+about two gate levels to the queue heads' pop signals, and the paths into
+the merge's registers got no longer (ABC's delay script: queue heads to a
+register 2.452 ns before, 2.227 ns after). The merge's loop had no margin in
+the placed top (run *Merge loop at the clock tree*), and no layout was built with this change.
+
+No merge order keeps the step out of every stream that the requirements
+allow, because some queries need the late read in any order. Take partition 0 returning six odd IDs and then six even ones
+(a bucket and two pool entries), partitions 1 and 2 one odd and one even
+ID each, and partition 3 none: 16 candidates, eight in each bank, two
+links. Let partition 0's last odd ID be merged in cycle c, the third at the
+earliest. Up to then partitions 1 and 2 can place at most c - 3 of their
+even IDs, and never more than two, so at least 8 - min(c - 3, 2) of bank
+0's IDs are merged after cycle c. Bank 0 reads one a cycle, so its last
+read falls at merge cycle c + 8 - min(c - 3, 2) or later, never before the
+11th, where a query that gives bank 0 one ID a merge cycle has it read by
+the 8th. A stream that moves from such queries to this one takes the 3-cycle
+step whatever the merge picks.
+Without links the balanced pick can still lose a cycle where a better
+order exists (partition 0 four odd IDs, partitions 1 and 2 two odd then two
+even, partition 3 four even: the pick gives bank 0 its IDs in merge cycles
+1 to 4, 6, 7 and two in 8), and one cycle over 83 intervals reads 8.012.
+
+A window's figure at the full load can then only be held at 8 by slack in
+the banks' reads or by freeing a store slot at a fixed time after its
+merge, which would hold every query to the slowest order's latency. Neither
+was built. ``make rate-full`` stays in and fails on the RTL, and
+``query_interval_16`` stays in the pending list with these attempts.

@@ -38,11 +38,13 @@ clock tree (4.535 ns insertion, 0.639 ns skew), capture-mode hold, flat
 timing, scan and the layout checks. `make handoff` in the same clone wrote
 all 24 hand-off views from these layouts.
 
-One target of the requirements is not met in every reading: a stream in
-which every query has exactly 16 candidates reads 8.036 cycles a query in
-`make rate-full`, against 8. The merge holds 8.000 cycles a query
-throughout; the window takes one 3-cycle step in record latency where the
-stream's bank order changes (see *What is open*).
+One target of the requirements is not met in every reading, so the design
+is not signed off against all of them: a stream in which every query has
+exactly 16 candidates reads 8.036 cycles a query in `make rate-full`,
+against 8. The merge holds 8.000 cycles a query throughout, and the window
+takes one 3-cycle step in record latency where the stream's bank order
+changes. Three design changes were tried in simulation, and none is built
+(see *What is open*).
 
 After the release, the final stage's hold repair was changed to read hold
 as sign-off does, one corner and mode to a session (commit e7c0c8a). On a
@@ -94,8 +96,12 @@ section below.
   latency where the stream's bank order changes, divided over the test's 83
   intervals (*Query interval at the rate bound*, section *The full load of
   16 candidates*). At 16 candidates the merge and bank 0 work in every
-  cycle, so no later cycle takes the step back. No design change was tried
-  for it. It stands in `signoff/pending`.
+  cycle, so no later cycle takes the step back. Three changes were tried
+  in RTL simulation (section *Three attempts at the full load*). A request
+  store of 8 entries still reads 8.036. A merge pick that takes one ID for
+  each bank a cycle reads 8.000 and passes the bench, but it is in neither
+  the RTL nor a layout, and a legal stream with two links still forces the
+  step whatever the merge picks. The item stands in `signoff/pending`.
 - Margins are thin in release 1.1: fast-corner hold +0.007 ns at the top,
   flat setup +0.046 ns inside a partition, skew 0.639 ns against 0.7 ns.
   The cause of the hold figure is traced: the flow's SDC keeps the input
@@ -205,4 +211,4 @@ their inputs changes.
 | `designs/` | the design descriptions that `signoff` reads |
 | `scripts/` | the project's own checks |
 | `doc/` | specification, interface, integration notes, pin plan, design review |
-| `runs/` | the runs table and a record of each deciding run |
+| `runs/` | the runs table and a record of each deciding run; `runs/trials` holds the patches of design changes that were tried in simulation and not adopted |
