@@ -129,7 +129,9 @@ section below.
   folders. Its GDS is written again each time, so the partition's own
   sign-off has to run again before the top's `levels` and `lvs` accept it;
   `make signoff` does so in one run.
-- Every open item stands in `signoff/pending` with its figure.
+- The one target that a test fails, the full-load rate, stands in
+  `signoff/pending` with its figure. The other items above pass their checks
+  and are listed here only.
 
 ## Release 1.1
 
