@@ -10,8 +10,8 @@ the descriptor store of eight SRAMs and the two distance units. The block
 contains 16 SRAMs (``RM_IHPSG13_1P_512x64_c2_bm_bist``) and runs at 115 MHz in
 IHP SG13G2. What the ports do is given in the Exedra-LSH interface document.
 
-Both levels are signed off in release 1.1 (commit 6cc1767, run record
-*Release 1.1*): one ``make signoff`` from a fresh clone ends in SIGNOFF PASS
+Both levels are signed off in release 1.2 (commit 3c260a0, run record
+*Release 1.2*): one ``make signoff`` from a fresh clone ends in SIGNOFF PASS
 for the partition and for the top. Every figure below comes from that
 release's layouts unless another run is named. The section Open items lists
 what is still open.
@@ -106,7 +106,7 @@ macro's Metal4 supply pins to TopMetal1.
 
 Because no TopMetal2 line of the block is wider than 5 um, the kit's
 wide-line rule (TM2.bR) does not apply inside it (``make check-topmetal2`` on
-the assembled GDS passes in release 1.1, 6cc1767). If your chip ring or straps beside the
+the assembled GDS passes in release 1.2, 3c260a0). If your chip ring or straps beside the
 block's ring are wider than 5 um and run alongside it for more than 50 um, you
 must keep them 5 um from it.
 
@@ -125,16 +125,16 @@ top of these figures.
    * - partition
      - 1.0% (12 mV)
      - 0.078%
-     - sign-off in *Release 1.1* (6cc1767)
+     - sign-off in *Release 1.2* (3c260a0)
    * - top
      - 2.0% (24 mV)
      - 0.080% VSS, 0.065% VDD
-     - sign-off of the routed top in *Release 1.1* (6cc1767)
+     - sign-off of the routed top in *Release 1.2* (3c260a0)
    * - top, flow report
      - 2.0% (24 mV)
      - 0.86% VDD, 1.16% VSS
      - final report of the routed top in *Top repair margins* (2f8404a), an
-       earlier layout; not read in release 1.1
+       earlier layout; not read in release 1.2
 
 
 Clock
@@ -154,9 +154,9 @@ latency. The extractor's flops that drive the query stream and the pose
 solver's flops that take the match stream must see the clock edge this long
 after it reaches the block's ``clk`` pin, and the APB master's flops this long
 after it reaches ``pclk``. The figures come from the sign-off run of
-release 1.1's routed top (``clocks``), which is signed off. The top's
+release 1.2's routed top (``clocks``), which is signed off. The top's
 Liberty views from ``make handoff`` are written from the same layout, and
-give the mean arrival as 3.927 / 2.524 / 1.748 ns for ``clk`` and 0.598 /
+give the mean arrival as 3.928 / 2.524 / 1.748 ns for ``clk`` and 0.598 /
 0.386 / 0.267 ns for ``pclk``, read on the flow's own view of it.
 
 .. list-table::
@@ -234,12 +234,12 @@ partitions estimates.
      - 0.419
      - 0.308
    * - trunk, ``clk`` pin to the partition ``clk`` pins
-     - 3.022
+     - 3.023
      -
      -
 
 All figures come from ``make clock-tree-report`` on the routed top of
-release 1.1 (commit 6cc1767, record *Release 1.1*), with the extracted
+release 1.2 (commit 3c260a0, record *Release 1.2*), with the extracted
 capacitance scaled by 1.12 at the slow corner and 0.88 at the fast corner
 as sign-off scales it; ``shift`` reads the same at the slow corner. The
 insertion delay meets 5.1 ns and the skew meets 0.7 ns at every corner. The
@@ -326,7 +326,7 @@ and none ending on the first stage of a synchronizer.
      - 87
 
 Every chain shifts intact in the routed top's netlist (``make scan-shift
-SCAN_LEVEL=exedra_lsh`` in release 1.1, 6cc1767), and every chain captures
+SCAN_LEVEL=exedra_lsh`` in release 1.2, 3c260a0), and every chain captures
 in its eight capture cycles.
 
 
@@ -382,14 +382,14 @@ top-side paths from which they are derived, are given in the Exedra-LSH
 specification, section Port budgets.
 
 Each partition meets its budgets alone: the partition's whole sign-off run
-in release 1.1 (commit 6cc1767) ends in SIGNOFF PASS, with +0.038 ns of
+in release 1.2 (commit 3c260a0) ends in SIGNOFF PASS, with +0.038 ns of
 setup slack at the slow corner and +0.040 ns of hold slack at the fast
-corner (record *Release 1.1*). The top's side of each budget is checked by
+corner (record *Release 1.2*). The top's side of each budget is checked by
 the top's timing, through the partition's timing view, and by flat timing.
 
 Flat timing of both levels, with the partition's netlist and extracted
 parasitics in each of the four placed instances (``make flat-timing`` on the
-routed top and partition of release 1.1), gives these results. The
+routed top and partition of release 1.2), gives these results. The
 extracted capacitance is scaled by 1.12 at the slow corner and 0.88 at the
 fast corner, as sign-off scales it.
 
@@ -405,13 +405,13 @@ fast corner, as sign-off scales it.
      - +0.097
    * - ``func``, fast
      - +3.361
-     - +0.021
+     - +0.022
    * - ``shift``, slow
-     - +22.662
+     - +22.661
      - +0.097
    * - ``shift``, fast
-     - +26.932
-     - +0.021
+     - +26.931
+     - +0.022
 
 The worst setup path lies inside a partition, at its bucket SRAM's address;
 the top alone, through the partition's timing view, reads +0.349 ns.
@@ -424,8 +424,8 @@ Hand-off views
 ``build/handoff``, with a MANIFEST that gives each view's size, the commit and
 the flow run that made it. The partition's views come from its routed and
 repaired layout, and the top's from its routed layout. In the clone of
-release 1.1, ``make handoff`` read both levels as the release run left them
-and wrote all 24 views, listed with commit 6cc1767 (record *Release 1.1*).
+release 1.2, ``make handoff`` read both levels as the release run left them
+and wrote all 24 views, listed with commit 3c260a0 (record *Release 1.2*).
 The partition's Liberty views are written from its SPEF scaled to each
 corner as sign-off scales its extraction.
 
@@ -489,10 +489,8 @@ Open items
   that keeps the block saturated at this load can therefore see acceptance
   slip by up to 3 cycles once, where its queries' bank order changes, and
   no merge order avoids that for every legal stream.
-* Margins are thin: fast-corner hold +0.007 ns at the top, flat setup
-  +0.046 ns inside a partition, and 0.639 ns of skew against 0.7 ns. A later
-  flow change (commit e7c0c8a, not in a release) raised the fast hold to
-  +0.021 ns on a copy of the layout.
+* Margins are thin: flat setup +0.046 ns inside a partition, 0.639 ns of
+  skew against 0.7 ns, and fast-corner hold +0.021 ns at the top.
 * The specification's first pin-edge targets are given up (*Clocking*).
   Balance the neighbouring blocks' clocks to the latency given above.
 * Figures that read a partition through its timing view (the top's

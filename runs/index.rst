@@ -512,3 +512,23 @@ read.
      - n/a
      - n/a
      - n/a
+   * - `Release 1.2 <release_1_2.rst>`_, partition
+     - partition
+     - 3c260a0, from a fresh clone
+     - routed (sign-off, SIGNOFF PASS)
+     - +0.038
+     - 0
+     - +0.133 / +0.040
+     - 0
+     - 0
+     - 198,646
+   * - `Release 1.2 <release_1_2.rst>`_, top
+     - top
+     - 3c260a0, from a fresh clone
+     - routed (sign-off, SIGNOFF PASS)
+     - +0.349
+     - 0
+     - +0.093 / +0.021
+     - 0
+     - 0
+     - 1,216,820

@@ -7,19 +7,19 @@ exedra_lsh,bench_query_interval_light_mixed_cycles,5.526
 exedra_lsh,bench_record_latency_cycles,28
 exedra_lsh,bench_workload_from_ns,29671
 exedra_lsh,bench_workload_to_ns,170085
-exedra_lsh,cell_area_um2,1.21679e+06
+exedra_lsh,cell_area_um2,1.21682e+06
 exedra_lsh,core_area_um2,7.56034e+06
 exedra_lsh,die_area_um2,7.77056e+06
 exedra_lsh,excepted_endpoints,5174
 exedra_lsh,exceptions,14
-exedra_lsh,hold_slack_ns,0.006761
-exedra_lsh,max_delays_ns,74.6852
+exedra_lsh,hold_slack_ns,0.020893
+exedra_lsh,max_delays_ns,74.6858
 exedra_lsh,period_ns,8.695
 exedra_lsh,power_mw,161.524
-exedra_lsh,setup_slack_ns,0.349075
+exedra_lsh,setup_slack_ns,0.349074
 exedra_lsh,synth_cells,52599
 exedra_lsh,timed_endpoints,44824
-exedra_lsh,wire_length_um,5.82484e+06
+exedra_lsh,wire_length_um,5.82482e+06
 lsh_table,bench_query_interval_cycles,7.762
 lsh_table,bench_query_interval_full_cycles,7.685
 lsh_table,bench_query_interval_full_mixed_cycles,7.762

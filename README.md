@@ -26,12 +26,12 @@ is free (design review row 31), and its single-cycle loop was restructured for
 timing, with head registers in its input queues and its own copy of the
 request order (row 32). The partition's RTL and layout are unchanged.
 
-Release 1.1 stands at commit 6cc1767 and is **signed off** at both levels
-(record *Release 1.1*). One `make signoff` from a fresh clone with an empty
+Release 1.2 stands at commit 3c260a0 and is **signed off** at both levels
+(record *Release 1.2*). One `make signoff` from a fresh clone with an empty
 `build/` folder, placed beside the locked limits, rebuilt both levels from
-the RTL in 5 hours 3 minutes. The partition and the top each end in
+the RTL in 6 hours 5 minutes. The partition and the top each end in
 SIGNOFF PASS, `lock` included. Every check of the top passes: setup
-+0.349 ns, hold +0.007 ns at the fast corner, DRC 0 over 862 rules, LVS,
++0.349 ns, hold +0.021 ns at the fast corner, DRC 0 over 862 rules, LVS,
 levels, clocks, IR drop 0.080%, equivalence, gate-level simulation and the
 bench. Every project's own check that `make signoff` runs passes too: the
 clock tree (4.535 ns insertion, 0.639 ns skew), capture-mode hold, flat
@@ -46,46 +46,46 @@ takes one 3-cycle step in record latency where the stream's bank order
 changes. Three design changes were tried in simulation, and none is built
 (see *What is open*).
 
-After the release, the final stage's hold repair was changed to read hold
-as sign-off does, one corner and mode to a session (commit e7c0c8a). On a
-copy of the routed top it raised the fast-corner hold at sign-off from
-+0.007 to +0.021 ns (record *Final hold repair in sign-off's view*). No
-release carries that change yet.
+Release 1.2 differs from release 1.1 (commit 6cc1767) only in the final
+stage's hold repair, which reads hold as sign-off does, one corner and mode
+to a session (commit e7c0c8a). It raised the top's fast-corner hold at
+sign-off from +0.007 to +0.021 ns. Commits after 3c260a0 change records
+and documents only.
 
 ## Targets and results
 
 Each figure names the run that gave it (records in `runs/`). Unless a row
-says otherwise, the figures are those of release 1.1 (commit 6cc1767, flow
-of 64bc98c, RTL of 983422b, record *Release 1.1*), whose `signoff` runs
+says otherwise, the figures are those of release 1.2 (commit 3c260a0, flow
+of e7c0c8a, RTL of 983422b, record *Release 1.2*), whose `signoff` runs
 end in SIGNOFF PASS at both levels; release 1.0's figures are in its
 section below.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner, 5% OCV | slack >= 0 at 8.695 ns | partition +0.038 ns; top +0.349 ns, no endpoint failing (sign-off) | `signoff` slack in *Release 1.1* (6cc1767) |
-| Hold, every corner, func and shift | slack >= 0 | partition +0.133 / +0.078 / +0.040 ns; top func +0.093 / +0.050 / +0.007, shift +0.093 / +0.049 / +0.007 ns (slow / typical / fast, sign-off) | same |
-| Size | about 71,000 cells | partition 8,569 logic cells; top 52,599 synthesized cells (40,927 logic cells); 75,203 logic cells over both levels | `signoff` size in *Release 1.1* (6cc1767) |
+| Setup, slow corner, 5% OCV | slack >= 0 at 8.695 ns | partition +0.038 ns; top +0.349 ns, no endpoint failing (sign-off) | `signoff` slack in *Release 1.2* (3c260a0) |
+| Hold, every corner, func and shift | slack >= 0 | partition +0.133 / +0.078 / +0.040 ns; top func +0.093 / +0.065 / +0.021, shift +0.093 / +0.064 / +0.021 ns (slow / typical / fast, sign-off) | same |
+| Size | about 71,000 cells | partition 8,569 logic cells; top 52,599 synthesized cells (40,927 logic cells); 75,203 logic cells over both levels | `signoff` size in *Release 1.2* (3c260a0) |
 | Partition starting utilization | 52% | 52.0% on the snapped core of 913.44 x 914.76 um | `make lsh_table-check-floorplan` (8b2158d) |
-| Outline | 1.6:1, never grows | 3,526.08 x 2,203.74 um (1.600), fixed; `signoff` goal on the die area passes | *Top through the clock tree*; `signoff` goals in *Release 1.1* (6cc1767) |
-| Plain channel between partitions | at most 60 um | 39.84 um | `make check-channels` in *Release 1.1* (6cc1767) |
-| Query accepted to first candidate at the merge | at most 8 cycles | 7 cycles idle and in the workload | `make latency` in *Release 1.1* (6cc1767) |
-| Query interval, sustained workload | at most 8 cycles | 7.762 at seed 1 (`signoff` goal), 7.743 to 7.784 over seeds 1 to 10 (8.002 before row 31); 8.036 in `make rate-full`, a stream of queries with exactly 16 candidates each (open) | bench `+test=workload` in *Release 1.1* (6cc1767); *Query interval at the rate bound* |
-| Testbench | every run passes | 12 of 12 runs, 16 of 16 bench items, on the RTL; the top's synthesized and final netlists pass `gatesim` (24 of 24 items) | `signoff` bench and gatesim in *Release 1.1* (6cc1767) |
-| Coverage | 90% of lines and branches | top 100% and 99.2%, partition 100% and 100% | `signoff` coverage in *Release 1.1* (6cc1767) |
-| Mutants | 85% of 30, 70% of 20 | top 27 of 30 and 18 of 20; partition 27 of 30 and 19 of 20; every survivor argued in *Surviving mutants* | `signoff` mutants in *Release 1.1* (6cc1767) |
-| Layout | DRC, LVS, antennas clean | partition and top: DRC 0 over the deck's 862 rules (density not checked), LVS pass (top: 185,317 instances, 67,276 nets, 476 ports), antennas and routing pass | `signoff` in *Release 1.1* (6cc1767) |
-| Insertion delay, skew | 5.1 ns, 0.7 ns | top 4.535 ns and 0.639 ns across both levels at the slow corner in func and shift, 2.034 ns and 0.308 ns at the fast corner, with the capacitance scaled as sign-off scales it; partition alone 1.628 ns and 0.561 ns; the split of the specification (trunk 3.3 ns, partition 0.7 to 1.7 ns) met: trunk 3.022 ns | `make clock-tree-report` in *Release 1.1* (6cc1767) |
-| Port register skew, clock pin slew | sign-off's bars | top passes at every corner and mode (0.156 ns for `clk` at the slow corner) | `signoff` clocks in *Release 1.1* (6cc1767) |
-| Clock-path slew | 0.5 ns wherever the SDC limits it | top and partition pass at every corner and mode | `make check-clock-slew` in *Release 1.1* (6cc1767) |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | both levels pass at every corner | `signoff` electrical in *Release 1.1* (6cc1767) |
-| Scan chains in the layout | by location, at most 600, APB apart, none ending on a synchronizer | routed top passes, and five broken copies fail | `tests/scan_chains/run.sh` in *Release 1.1* (6cc1767) |
-| Static IR drop | 1.0% partition, 2.0% top | partition 0.078%; top 0.080% | `signoff` ir in *Release 1.1* (6cc1767) |
-| Power | (reported) | partition 9.83 mW; top 161.5 mW over the workload at the typical corner | `signoff` power in *Release 1.1* (6cc1767) |
-| TopMetal2 spacing | 5 um beside wide lines | top passes (no TopMetal2 line is wider than 5 um) | `make check-topmetal2` on the assembled GDS in *Release 1.1* (6cc1767) |
-| Scan shift | every chain shifts | 32 chains shift intact in the routed top's netlist: 4 x 4 partition chains of 335 or 336, 15 top chains of 581 or 582, the APB chain of 87 | `make scan-shift SCAN_LEVEL=exedra_lsh` in *Release 1.1* (6cc1767) |
+| Outline | 1.6:1, never grows | 3,526.08 x 2,203.74 um (1.600), fixed; `signoff` goal on the die area passes | *Top through the clock tree*; `signoff` goals in *Release 1.2* (3c260a0) |
+| Plain channel between partitions | at most 60 um | 39.84 um | `make check-channels` in *Release 1.2* (3c260a0) |
+| Query accepted to first candidate at the merge | at most 8 cycles | 7 cycles idle and in the workload | `make latency` in *Release 1.2* (3c260a0) |
+| Query interval, sustained workload | at most 8 cycles | 7.762 at seed 1 (`signoff` goal), 7.743 to 7.784 over seeds 1 to 10 (8.002 before row 31); 8.036 in `make rate-full`, a stream of queries with exactly 16 candidates each (open) | bench `+test=workload` in *Release 1.2* (3c260a0); *Query interval at the rate bound* |
+| Testbench | every run passes | 12 of 12 runs, 16 of 16 bench items, on the RTL; the top's synthesized and final netlists pass `gatesim` (24 of 24 items) | `signoff` bench and gatesim in *Release 1.2* (3c260a0) |
+| Coverage | 90% of lines and branches | top 100% and 99.2%, partition 100% and 100% | `signoff` coverage in *Release 1.2* (3c260a0) |
+| Mutants | 85% of 30, 70% of 20 | top 27 of 30 and 18 of 20; partition 27 of 30 and 19 of 20; every survivor argued in *Surviving mutants* | `signoff` mutants in *Release 1.2* (3c260a0) |
+| Layout | DRC, LVS, antennas clean | partition and top: DRC 0 over the deck's 862 rules (density not checked), LVS pass (top: 185,318 instances, 67,278 nets, 476 ports), antennas and routing pass | `signoff` in *Release 1.2* (3c260a0) |
+| Insertion delay, skew | 5.1 ns, 0.7 ns | top 4.535 ns and 0.639 ns across both levels at the slow corner in func and shift, 2.034 ns and 0.308 ns at the fast corner, with the capacitance scaled as sign-off scales it; partition alone 1.628 ns and 0.561 ns; the split of the specification (trunk 3.3 ns, partition 0.7 to 1.7 ns) met: trunk 3.023 ns | `make clock-tree-report` in *Release 1.2* (3c260a0) |
+| Port register skew, clock pin slew | sign-off's bars | top passes at every corner and mode (0.156 ns for `clk` at the slow corner) | `signoff` clocks in *Release 1.2* (3c260a0) |
+| Clock-path slew | 0.5 ns wherever the SDC limits it | top and partition pass at every corner and mode | `make check-clock-slew` in *Release 1.2* (3c260a0) |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | both levels pass at every corner | `signoff` electrical in *Release 1.2* (3c260a0) |
+| Scan chains in the layout | by location, at most 600, APB apart, none ending on a synchronizer | routed top passes, and five broken copies fail | `tests/scan_chains/run.sh` in *Release 1.2* (3c260a0) |
+| Static IR drop | 1.0% partition, 2.0% top | partition 0.078%; top 0.080% | `signoff` ir in *Release 1.2* (3c260a0) |
+| Power | (reported) | partition 9.83 mW; top 161.5 mW over the workload at the typical corner | `signoff` power in *Release 1.2* (3c260a0) |
+| TopMetal2 spacing | 5 um beside wide lines | top passes (no TopMetal2 line is wider than 5 um) | `make check-topmetal2` on the assembled GDS in *Release 1.2* (3c260a0) |
+| Scan shift | every chain shifts | 32 chains shift intact in the routed top's netlist: 4 x 4 partition chains of 335 or 336, 15 top chains of 581 or 582, the APB chain of 87 | `make scan-shift SCAN_LEVEL=exedra_lsh` in *Release 1.2* (3c260a0) |
 | Unknown control outputs after reset | none | none (four-state simulation) | `make four-state` in CI |
-| Capture-mode hold | slack >= 0 | every path +0.093 / +0.007 ns (slow / fast), core to APB +0.258 / +0.063 ns, APB to core +0.389 / +0.128 ns, with the capacitance scaled as sign-off scales it | `make capture-hold` in *Release 1.1* (6cc1767) |
-| Flat timing, four contexts | slack >= 0 | slow func setup +0.046 ns (inside a partition, at its bucket SRAM's address); hold +0.097 ns slow and +0.021 ns fast, in func and shift alike; capacitance scaled as sign-off scales it | `make flat-timing` in *Release 1.1* (6cc1767) |
+| Capture-mode hold | slack >= 0 | every path +0.093 / +0.021 ns (slow / fast), core to APB +0.257 / +0.062 ns, APB to core +0.390 / +0.129 ns, with the capacitance scaled as sign-off scales it | `make capture-hold` in *Release 1.2* (3c260a0) |
+| Flat timing, four contexts | slack >= 0 | slow func setup +0.046 ns (inside a partition, at its bucket SRAM's address); hold +0.097 ns slow and +0.022 ns fast, in func and shift alike; capacitance scaled as sign-off scales it | `make flat-timing` in *Release 1.2* (3c260a0) |
 
 ## What is open
 
@@ -102,13 +102,10 @@ section below.
   each bank a cycle reads 8.000 and passes the bench, but it is in neither
   the RTL nor a layout, and a legal stream with two links still forces the
   step whatever the merge picks. The item stands in `signoff/pending`.
-- Margins are thin in release 1.1: fast-corner hold +0.007 ns at the top,
-  flat setup +0.046 ns inside a partition, skew 0.639 ns against 0.7 ns.
-  The cause of the hold figure is traced: the flow's SDC keeps the input
-  ports' reference register picked after the clock tree, where sign-off
-  picks it again on the routed layout. The final stage of e7c0c8a reads
-  hold as sign-off does and reached +0.021 ns on a copy (3 threads, not a
-  release).
+- Margins are thin in release 1.2: flat setup +0.046 ns inside a
+  partition, skew 0.639 ns against 0.7 ns, and fast-corner hold +0.021 ns
+  at the top (+0.007 ns in release 1.1, before the final stage read hold
+  as sign-off does).
 - Counted from the edge at the `clk` pin, the output budgets are missed: the
   `query_ready` register is reached at 4.321 ns, where about 3.9 ns would be
   needed. Sign-off counts the budgets from the mean arrival at the port
@@ -132,6 +129,27 @@ section below.
 - The one target that a test fails, the full-load rate, stands in
   `signoff/pending` with its figure. The other items above pass their checks
   and are listed here only.
+
+## Release 1.2
+
+Release 1.2 stands at commit 3c260a0. It is **signed off** at both levels.
+Its record is *Release 1.2* (`runs/release_1_2.rst`): one `make signoff`
+from a fresh clone with an empty `build/` folder, beside the locked limits,
+started 2026-12-27 02:05 UTC and ended 08:10 UTC, exit status 0.
+
+| Level | `signoff` verdict | Figures |
+|---|---|---|
+| partition `lsh_table` | SIGNOFF PASS (29 passed) | setup +0.038 ns, hold +0.040 ns (fast), DRC 0, LVS pass, IR 0.078%, 9.83 mW |
+| top `exedra_lsh` | SIGNOFF PASS (30 passed) | setup +0.349 ns, hold +0.021 ns (fast), DRC 0, LVS pass, IR 0.080%, 161.5 mW |
+
+Every own check of `make signoff` passes. The partition's layout and the
+top's route stage are identical byte for byte to release 1.1's, and the
+top's final layout to that of the record *Final hold repair in sign-off's
+view*. `make handoff`, run in the same clone afterwards on the release's
+results, wrote all 24 views, listed in their MANIFEST with commit 3c260a0;
+the read-back gives the top +0.349 ns setup and +0.093 ns hold at the slow
+corner, and the pin plan matches both layouts. Open with the release:
+`make rate-full` (above).
 
 ## Release 1.1
 
