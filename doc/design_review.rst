@@ -512,7 +512,8 @@ plusargs.
        level is at most its depth less 6, which gives the same issue level
        of 9 with 84 fewer flops (specification, *Bank queues*).
      - every bench run; ``make slot-check`` asserts that no bank queue
-       holds more than 15 entries
+       holds more than 15 entries, and its run ``+test=queue_bound`` fills
+       both queues to exactly 15 and fails with the issue level one higher
    * - 39
      - The engine's idle term for the selection (row 34) was covered by no
        run of the bench's list, and all twelve passed with it removed.

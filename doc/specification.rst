@@ -344,7 +344,10 @@ in flight. The two steps in the pipeline and the step being issued can push
 three entries each, and a queue that holds three or more sends one in each of
 those three cycles, so the merge issues while a queue's next level is at most
 its depth less 6. The queues are 15 deep, so a level of nine never holds the
-merge back at the full load, and no load can overflow them. Before this, the
+merge back at the full load, and no load can overflow them. The bound is
+exact: a query of many IDs of one bank, followed by pairs of an insert and a
+query of the same bank, fills a queue to 15 (``+test=queue_bound``, which
+``make slot-check`` runs after the bench's list). Before this, the
 queues were 16 deep and the merge issued only up to a level of 7, and a stream
 that changed from one order to the other lost a cycle at each such change, so
 1,012 queries read 8.057.

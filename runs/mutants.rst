@@ -191,14 +191,102 @@ cycle through all twelve runs:
   above, so no bench test can fail on them. The slot checker fails on both.
 * An issue level one higher lets the merge issue one cycle earlier, so
   ``query_ready`` rises earlier in the workload and ``+test=bank_skew``. With
-  18 entries nothing overflowed. With the 15 entries of the final change a
-  level one higher can in principle overflow a queue, and the slot checker's
-  queue bound would then fail, but no run was made of this mutant on the final
-  RTL. An issue level raised by 4 overflows at five seeds of
-  ``+test=bank_skew`` outside the list, and raised by 3 it overflows nowhere.
-  This survivor is open.
+  18 entries nothing overflowed, and with the 15 entries of the final change
+  no run of the bench's list fills a queue past 13 (below). An issue level
+  raised by 4 overflows at five seeds of ``+test=bank_skew`` outside the list,
+  and raised by 3 it overflows nowhere in that run. The better test for it is
+  described in the next section.
 
-Four planned mutants were not run: a hold slot bit stuck at 0, the report
-stuck at 0, and two further terms of the flags. Each would stop every release
-of a slot in use, and the bench's watchdog catches a hang, but that was not
-run.
+The four mutants that were planned and not run then, and the issue level one
+higher again, were run on the final RTL (commit 9d08679, bank queues of 15
+entries) through every bench run with ``make slot-check`` beside it
+(``tests/slots/run.sh --swap``, on cores 8 to 11).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 15 15
+
+   * - Mutant
+     - Bench runs failing
+     - Slot checker
+     - Bench alone
+   * - hold line's slot bit 0 stuck at 0
+     - 11 of 12 (all but ``core_reset``)
+     - fails
+     - yes
+   * - selection's report stuck at 0
+     - 12 of 12
+     - fails
+     - yes
+   * - bank 1's insert term of the taken flag dropped
+     - 11 of 12 (all but ``core_reset``)
+     - fails
+     - yes
+   * - bank 0's insert term of the taken flag dropped
+     - 11 of 12 (all but ``core_reset``)
+     - fails
+     - yes
+   * - bank 0's insert term of the held flag dropped
+     - 11 of 12 (all but ``core_reset``)
+     - fails
+     - yes
+   * - bank 1's insert term of the held flag dropped
+     - 11 of 12 (all but ``core_reset``)
+     - fails
+     - yes
+   * - issue level one higher
+     - none
+     - passes
+     - no
+
+Each of the first six stops the release of some slots, so the bench ends with
+errors (records missing, or the store's queries never accepted) and the
+checker reports slots that were never freed. The first table's row for the
+taken flag's insert term is one of the two taken-flag rows here, since the
+record of that run does not say which bank's term it dropped.
+
+On the final RTL, the issue level one higher still passes every run of the
+bench's list. Its largest bank queue level there is 13 of 15 (bank 0 in
+``+test=bank_skew``), so no queue overflowed.
+
+A better test was then written for it. ``+test=queue_bound +seed=14`` files
+lists of 29 to 32 IDs of one bank in one table and lists of two IDs of the
+same bank, and steps the chain limit from 0 to 7, so that a query brings every
+length from 1 to 32 IDs of one bank, each from empty queues. Each such query
+is followed by three pairs of an insert and a two-ID query of the same bank,
+and an insert that directly follows a query is queued in that query's last
+merge cycle beside its reads, so each step from then on pushes three entries.
+One length per bank lines three such steps up with the queue at the issue
+level. A mixed part adds random lengths and ``match_ready`` stalls. The run
+sits outside the bench's list, which is held at twelve runs, and ``make
+slot-check`` runs it after the list (``tests/slots/extra_runs.txt``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - RTL
+     - Largest level, bank 0
+     - Largest level, bank 1
+     - ``+test=queue_bound``
+   * - final RTL, seed 14 (and seeds 1 to 13, 15, 16)
+     - 15 of 15
+     - 15 of 15
+     - passes, bench and checker
+   * - issue level one higher, seed 14 (and seeds 1 to 8)
+     - 16
+     - not reached (the run hangs first)
+     - fails: the checker's queue bound, then the bench (records stuck,
+       20 errors)
+   * - issue level two or three higher, seed 14
+     - 16
+     - not reached
+     - fails
+
+The final RTL fills both queues to exactly their depth, so the bound of
+*Bank queues* in the specification is reached and has no margin. The mutant
+is caught by ``make slot-check``, and by the bench in that run, but the
+``signoff``'s mutant draw runs the bench's list alone, where it still survives. The
+catch rests on the pipeline's cycle timing at one length per bank, and a later
+change to the merge or the walkers could move it, so the sweep over every
+length is kept.

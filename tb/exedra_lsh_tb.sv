@@ -778,6 +778,133 @@ module exedra_lsh_tb;
 
   `include "exedra_lsh_tests.svh"
 
+  // Bank queue bound
+  localparam int QUEUE_PATIENCE = 2000;
+  localparam int SPARE_IDS = 1000;
+
+  int queue_next_bucket = 0;
+
+  // Queried buckets count up from 0 in every table, and every key that no query reads lies from 256 up
+  function automatic keys_t queried_keys();
+    keys_t keys;
+    for (int t = 0; t < TABLES; t++) keys[t] = 9'(queue_next_bucket);
+    queue_next_bucket++;
+    return keys;
+  endfunction
+
+  function automatic keys_t unread_keys();
+    keys_t keys;
+    for (int t = 0; t < TABLES; t++) keys[t] = 9'(256 + random_below(256));
+    return keys;
+  endfunction
+
+  // File IDs of one bank in one table's bucket of a new query, and return the query
+  task automatic file_bank_list(input int first_id, input int count, input int t, output logic [255:0] query);
+    keys_t keys;
+    keys = queried_keys();
+    for (int i = 0; i < count; i++) begin
+      keys_t id_keys;
+      id_keys = unread_keys();
+      id_keys[t] = keys[t];
+      send_insert(first_id + 2 * i, desc_with_keys(random_desc(), id_keys));
+    end
+    query = desc_with_keys(random_desc(), keys);
+  endtask
+
+  // Send a heavy query of one bank, then pairs of an insert and a two-ID query of the same bank
+  // Each insert directly follows a query, so the merge queues its write in that query's last merge cycle
+  // beside the query's own reads, and each step from the heavy query's last one on can push three entries.
+  task automatic queue_burst(input int bank, input logic [255:0] heavy, input int pairs,
+                             input logic [255:0] light[$]);
+    send_query(heavy);
+    repeat (pairs) begin
+      send_insert(SPARE_IDS + bank + 2 * random_below(12), desc_with_keys(random_desc(), unread_keys()));
+      send_query(light[random_below(light.size())]);
+    end
+  endtask
+
+  // Fail a list query that does not return exactly its length, all in its own bank
+  function automatic void check_list_load(logic [255:0] query, int bank, int length);
+    int total;
+    int load[2];
+    int longest;
+    model.query_load(query, total, load[0], load[1], longest);
+    if (total != length || load[bank] != length || load[1 - bank] != 0)
+      fail($sformatf("list query of bank %0d meets %0d candidates, %0d and %0d unique in the banks; stated %0d",
+                     bank, total, load[0], load[1], length));
+  endfunction
+
+  task automatic test_queue_bound();
+    logic [255:0] heavy[2][4];
+    logic [255:0] light[2][2][$];
+    int light_tables[2] = '{3, 0};
+    int next_id[2] = '{0, 1};
+
+    enable_engine();
+
+    // File four long lists and sixteen two-ID lists in each bank
+    // The long lists sit in table 0 with 29 to 32 IDs, so that chain limits 0 to 7 give every length
+    // from 1 to 32. The two-ID lists sit in table 3, whose walker is free while table 0 walks, and in
+    // table 0 behind the long walk.
+    $display("BENCH queue_bound: filing lists of one bank");
+    for (int bank = 0; bank < 2; bank++) begin
+      for (int c = 0; c < 4; c++) begin
+        file_bank_list(next_id[bank], 29 + c, 0, heavy[bank][c]);
+        next_id[bank] += 2 * (29 + c);
+      end
+      for (int p = 0; p < 2; p++)
+        for (int l = 0; l < 8; l++) begin
+          logic [255:0] query;
+          file_bank_list(next_id[bank], 2, light_tables[p], query);
+          next_id[bank] += 4;
+          light[bank][p].push_back(query);
+        end
+    end
+    drain();
+    for (int bank = 0; bank < 2; bank++)
+      for (int p = 0; p < 2; p++)
+        foreach (light[bank][p][l]) check_list_load(light[bank][p][l], bank, 2);
+
+    // Sweep the heavy length from an empty queue
+    // The length sets the phase of the merge's issue stalls at the end of the heavy query, and so
+    // how high the three-entry steps behind it can stack.
+    $display("BENCH queue_bound: heavy lengths 1 to 32 in both banks, each followed by three insert and query pairs");
+    for (int limit = 0; limit < 8; limit++) begin
+      configure(-1, limit);
+      for (int c = 0; c < 4; c++)
+        for (int bank = 0; bank < 2; bank++) begin
+          check_list_load(heavy[bank][c], bank, 4 * limit + c + 1);
+          queue_burst(bank, heavy[bank][c], 3, light[bank][0]);
+          drain(QUEUE_PATIENCE);
+          clock_cycles(4);
+        end
+      $display("BENCH queue_bound: lengths %0d to %0d done", 4 * limit + 1, 4 * limit + 4);
+    end
+
+    // Mix lengths, pairs, list tables and match_ready stalls, not always from an empty queue
+    for (int block = 0; block < 4; block++) begin
+      int limit;
+      limit = 4 + random_below(4);
+      configure(-1, limit);
+      $display("BENCH queue_bound: block %0d, chain limit %0d, 24 bursts with match_ready stalls", block, limit);
+      for (int burst = 0; burst < 24; burst++) begin
+        int bank;
+        bank = random_below(2);
+        queue_burst(bank, heavy[bank][random_below(4)], 1 + random_below(3), light[bank][random_below(2)]);
+        if (chance(60)) begin
+          clock_cycles(random_below(60));
+          match_ready_hold_low = 1;
+          clock_cycles(1 + random_below(40));
+          match_ready_hold_low = 0;
+        end
+        if (chance(50)) drain(QUEUE_PATIENCE);
+        else wait_sent(QUEUE_PATIENCE);
+      end
+      drain(QUEUE_PATIENCE);
+    end
+    check_quiet();
+  endtask
+
   // Watchdog
   initial begin
     #1;
@@ -838,6 +965,7 @@ module exedra_lsh_tb;
       "pool_full": test_pool_full();
       "backpressure": test_backpressure();
       "random": test_random();
+      "queue_bound": test_queue_bound();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -28,14 +28,21 @@ sources=("${rtl[@]}" tb/cells/sg13g2_cells.sv model/lsh_model.sv tb/lsh_bench_pk
 check_sources
 build_verilator bench -Wno-MULTITOP -Itb
 
-# Run the given plusargs, or every entry of the bench's list
+# Run the given plusargs, or every entry of the bench's list and then the runs that only this check makes
 runs=()
 if [ $# -gt 0 ]; then
     runs=("$*")
 else
-    while read -r entry; do
-        [ -n "$entry" ] && runs+=("$entry")
-    done <tb/plusargs.txt
+    for list in tb/plusargs.txt tests/slots/extra_runs.txt; do
+        [ -f "$list" ] || stop "missing $list"
+        while read -r entry; do
+            case $entry in
+                "") ;;
+                +*) runs+=("$entry") ;;
+                *) stop "cannot read the line '$entry' of $list" ;;
+            esac
+        done <"$list"
+    done
 fi
 [ ${#runs[@]} -gt 0 ] || stop "no run to do"
 
