@@ -529,3 +529,21 @@ plusargs.
      - Updated with the change's figures.
      - ``make rate-full`` and ``+test=full_load`` in ``make signoff``'s own
        checks
+   * - 41
+     - In release 1.3, ``signoff``'s ``rtl`` check fails on the top: 154 of
+       8,811 registers' next states differ from the RTL, and 76 macro inputs,
+       the partitions' resets among them. The store slot hold's slot line was
+       an unpacked array shifted as a whole, and synthesis names its 39 flops
+       as two flattened vectors (``hold_slot_q[0][0]`` to ``[0][23]`` and
+       ``hold_slot_q[1][0]`` to ``[1][14]``), so the check pairs them by
+       name with the wrong stages of the RTL and every register behind them
+       is left unpaired. The synthesized netlist fails the same way, and the
+       bench passes on both netlists (``gatesim``), so the layout's function
+       is not in question.
+     - serious
+     - The slot line is a packed array shifted in one assignment, as its
+       valid line is. The function is unchanged. This change after the RTL
+       freeze has the failing ``rtl`` check as its reason.
+     - ``signoff``'s ``rtl`` check on the synthesized netlist of the changed
+       RTL passes (7 of 7 items, 14 points on random cycles as in release
+       1.2); every bench run and ``make slot-check`` pass

@@ -36,7 +36,7 @@ module lsh_request_store #(
   logic [DEPTH-1:0]   taken_q;
   logic [DEPTH-1:0]   held_q;
   logic [HOLD-1:0]    hold_valid_q;
-  logic [SLOT_W-1:0]  hold_slot_q [HOLD];
+  logic [HOLD-1:0][SLOT_W-1:0] hold_slot_q;
   logic [SLOT_W-1:0]  write_ptr_q;
   logic [SLOT_W-1:0]  free_ptr_q;
   logic [COUNT_W-1:0] used_q;
@@ -115,10 +115,7 @@ module lsh_request_store #(
   end
 
   always_ff @(posedge clk) begin
-    hold_slot_q[0] <= query_merged_slot;
-    for (int i = 1; i < HOLD; i++) begin
-      hold_slot_q[i] <= hold_slot_q[i-1];
-    end
+    hold_slot_q <= {hold_slot_q[HOLD-2:0], query_merged_slot};
   end
 
   // Collect completions from both banks, the selection and the hold
