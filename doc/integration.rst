@@ -21,8 +21,11 @@ block holds one query per 8 cycles at the full load of 16 candidates. Two
 things change at the ports. A saturated source is no longer slowed where its
 queries' bank order changes, and with ``match_ready`` held low the block now
 accepts 14 queries before it holds ``query_ready`` low, where release 1.2
-accepted 12. That RTL is not in a signed-off layout yet, so the views and
-figures below remain those of release 1.2.
+accepted 12. Release 1.3 laid that RTL out (commit 9d08679, run record
+*Release 1.3*), but it is not signed off: the top's ``signoff`` run fails
+its ``rtl`` check, and the clock skew across both levels is 0.702 ns against
+0.7 ns. The views and figures below therefore remain those of release 1.2.
+Where release 1.3 read differently, the section Open items says so.
 
 
 Block at chip level
@@ -493,11 +496,16 @@ Open items
   full-load run reads 8.057. A source that keeps that release saturated at
   this load can see acceptance slip by up to 3 cycles where its queries' bank
   order changes. The RTL of d74ce04 reads 8.000 in both (specification,
-  *Store slots*), but it has no signed-off layout yet.
+  *Store slots*), also in release 1.3's sign-off, but release 1.3 is not
+  signed off.
+* In release 1.3's layout the mean arrival at the ``query_ready`` register
+  is 4.193 ns at the slow corner (4.321 ns in release 1.2), and the skew
+  across both levels is 0.702 ns, 2 ps over the limit.
 * Release 1.2's clock trunk is at single width on Metal4 and Metal5 in the
   signed-off layout, because the final stage routed its changed nets with the
   clock rules off (run record *Clock rules in a new session*). Its timing and
-  skew were signed off as built.
+  skew were signed off as built. Release 1.3's final stage held the ruled
+  clock nets, so its trunk keeps its 0.4 um wires.
 * Margins are thin: flat setup +0.046 ns inside a partition, 0.639 ns of
   skew against 0.7 ns, and fast-corner hold +0.021 ns at the top.
 * The specification's first pin-edge targets are given up (*Clocking*).

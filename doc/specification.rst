@@ -849,7 +849,10 @@ stage*) the ``query_ready`` register is reached at 4.321 ns and the latest
 sink at 4.535 ns, with 0.639 ns of skew, at the slow corner with the extracted
 capacitance scaled by 1.12 as sign-off scales it. From the pin edge,
 ``query_ready``'s register would have to be reached by about 3.9 ns (above),
-so that reading misses by about 0.42 ns (estimate). The port budgets hold
+so that reading misses by about 0.42 ns (estimate). In release 1.3's layout
+the ``query_ready`` register is reached at 4.193 ns and the latest sink at
+4.573 ns, with 0.702 ns of skew, which is over the limit (run record
+*Release 1.3*). The port budgets hold
 under sign-off's reading, from the mean arrival at the port registers, which
 assumes that the neighbouring blocks' clocks are balanced to that latency at
 chip level. The integration notes and the top's Liberty view give that

@@ -572,3 +572,33 @@ read.
      - 0
      - 0 (router)
      - not read
+   * - `Release 1.3 <release_1_3.rst>`_, partition
+     - partition
+     - 9d08679, from a fresh clone
+     - routed (sign-off, SIGNOFF PASS)
+     - +0.038
+     - 0
+     - +0.133 / +0.040
+     - 0
+     - 0
+     - 198,646
+   * - `Release 1.3 <release_1_3.rst>`_, top
+     - top
+     - 9d08679, from a fresh clone
+     - routed (sign-off, SIGNOFF FAIL on ``rtl``; skew 0.702 ns)
+     - +0.352
+     - 0
+     - +0.062 / +0.0215
+     - 0
+     - 0
+     - 1,215,730
+   * - `Release 1.3 <release_1_3.rst>`_, ``rtl`` check on the synthesized netlist
+     - top
+     - 9d08679, then 1f0c1cf
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

@@ -1,33 +1,34 @@
 name,figure,value
-exedra_lsh,bench_query_interval_cycles,7.762
-exedra_lsh,bench_query_interval_full_cycles,7.685
-exedra_lsh,bench_query_interval_full_mixed_cycles,7.762
-exedra_lsh,bench_query_interval_light_cycles,4.553
-exedra_lsh,bench_query_interval_light_mixed_cycles,5.526
+exedra_lsh,bench_query_interval_cycles,7.76
+exedra_lsh,bench_query_interval_full_cycles,7.683
+exedra_lsh,bench_query_interval_full_load_cycles,8
+exedra_lsh,bench_query_interval_full_mixed_cycles,7.76
+exedra_lsh,bench_query_interval_light_cycles,4.53
+exedra_lsh,bench_query_interval_light_mixed_cycles,5.71
 exedra_lsh,bench_record_latency_cycles,28
-exedra_lsh,bench_workload_from_ns,29671
-exedra_lsh,bench_workload_to_ns,170085
-exedra_lsh,cell_area_um2,1.21682e+06
+exedra_lsh,bench_workload_from_ns,29706
+exedra_lsh,bench_workload_to_ns,171033
+exedra_lsh,cell_area_um2,1.21573e+06
 exedra_lsh,core_area_um2,7.56034e+06
 exedra_lsh,die_area_um2,7.77056e+06
-exedra_lsh,excepted_endpoints,5174
+exedra_lsh,excepted_endpoints,5146
 exedra_lsh,exceptions,14
-exedra_lsh,hold_slack_ns,0.020893
-exedra_lsh,max_delays_ns,74.6858
+exedra_lsh,hold_slack_ns,0.021296
+exedra_lsh,max_delays_ns,74.6683
 exedra_lsh,period_ns,8.695
-exedra_lsh,power_mw,161.524
-exedra_lsh,setup_slack_ns,0.349074
-exedra_lsh,synth_cells,52599
-exedra_lsh,timed_endpoints,44824
-exedra_lsh,wire_length_um,5.82482e+06
-lsh_table,bench_query_interval_cycles,7.762
-lsh_table,bench_query_interval_full_cycles,7.685
-lsh_table,bench_query_interval_full_mixed_cycles,7.762
-lsh_table,bench_query_interval_light_cycles,4.553
-lsh_table,bench_query_interval_light_mixed_cycles,5.526
+exedra_lsh,power_mw,162.633
+exedra_lsh,setup_slack_ns,0.351511
+exedra_lsh,synth_cells,52619
+exedra_lsh,timed_endpoints,44873
+exedra_lsh,wire_length_um,5.64864e+06
+lsh_table,bench_query_interval_cycles,7.76
+lsh_table,bench_query_interval_full_cycles,7.683
+lsh_table,bench_query_interval_full_mixed_cycles,7.76
+lsh_table,bench_query_interval_light_cycles,4.53
+lsh_table,bench_query_interval_light_mixed_cycles,5.71
 lsh_table,bench_record_latency_cycles,28
-lsh_table,bench_workload_from_ns,29671
-lsh_table,bench_workload_to_ns,170085
+lsh_table,bench_workload_from_ns,29706
+lsh_table,bench_workload_to_ns,171033
 lsh_table,cell_area_um2,198646
 lsh_table,core_area_um2,835578
 lsh_table,die_area_um2,850453
@@ -35,7 +36,7 @@ lsh_table,excepted_endpoints,0
 lsh_table,exceptions,4
 lsh_table,hold_slack_ns,0.040374
 lsh_table,period_ns,8.695
-lsh_table,power_mw,9.83102
+lsh_table,power_mw,9.81012
 lsh_table,setup_slack_ns,0.037651
 lsh_table,synth_cells,9584
 lsh_table,timed_endpoints,5868

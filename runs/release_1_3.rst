@@ -1,0 +1,317 @@
+Release 1.3
+===========
+
+Release 1.3 is the whole ``make signoff`` run of commit 9d08679, from a
+fresh clone with an empty ``build/`` folder, placed beside the folder of the
+locked limits so that ``signoff``'s ``lock`` check compares them, with the
+target's fixed core sets as in *Release 1.1*. Against release 1.2 it brings
+the store slot hold and the 15-entry bank queues (design review rows 33 to
+40, RTL of d74ce04), the fourth stream of ``+test=full_load`` and the bank
+queue bound of ``make slot-check`` (9d78b63), and the final stage that holds
+the ruled clock nets' wires while it routes (9d08679, record *Clock rules in
+a new session*). The locked limits add the goal
+``bench_query_interval_full_load_cycles`` of at most 8.0, and ``make
+signoff``'s own checks now include ``make rate-full`` and ``make
+slot-check``.
+
+Started 2026-12-27 16:49 UTC; ended 21:01 UTC (4 hours 12 minutes); ``make
+signoff`` exited with status 2, because two of its parts failed (below).
+
+Times
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - From, UTC
+     - To, UTC
+   * - Partition flow, synthesis to GDS
+     - 16:49
+     - 17:01
+   * - Partition post-route repair and views
+     - 17:01
+     - 17:09
+   * - Partition ``signoff`` run, beside the top's flow
+     - 17:09
+     - 17:36
+   * - Top flow, synthesis to global route
+     - 17:09
+     - 17:37
+   * - Top detailed routing (12 threads)
+     - 17:37
+     - 19:12
+   * - Top final stage, with its hold repair (8 threads)
+     - 19:12
+     - 20:02
+   * - Top GDS, then the own checks beside the top's ``signoff`` run
+     - 20:02
+     - 20:36
+   * - Top ``signoff`` run
+     - 20:03
+     - 21:01
+
+Detailed routing took 1 hour 35 minutes, against 2 hours 22 minutes in
+release 1.2. While it ran, only short RTL simulations went on cores 12 to 14.
+
+Partition
+---------
+
+The partition's sources are unchanged, and its layout is too: the repaired
+``6_final.odb`` is identical byte for byte to release 1.2's, as are its
+synthesis, floorplan, placement, clock tree and route stages. Only the
+global route's ``5_1_grt.odb`` differs in content, and the detailed route
+that reads it gives the same ``5_2_route.odb``.
+
+``signoff run --record signoff/lsh_table.toml``: **SIGNOFF PASS** (29
+passed; not applicable: frozen, rebuilt, levels, faults, record), from
+17:09 to 17:36. Setup +0.038 ns at the slow corner; hold +0.040 ns at the
+fast corner; 9,584 synthesized cells; DRC 0; LVS pass. The partition's
+bench runs the top's RTL, so its bench figures and its power over the
+workload move with the new RTL (9.81 mW, 9.83 mW before).
+
+Top flow
+--------
+
+Synthesis, placement and the clock tree are identical byte for byte to the
+build of the same RTL in *Top with the store slot hold*, and global routing
+ends with no overflow and the same repair figures (setup +0.384 ns, hold
++0.171 / +0.100 ns in the flow's view). Detailed routing ended with no
+violation.
+
+The routed top missed hold at the query port's ingress registers, as the
+record *Top with the store slot hold* foresaw, by more in sign-off's view
+than in the flow's. The final stage reads hold as sign-off does and repaired
+it with 57 delay cells, routing 113 nets again (8 cells and 16 nets in
+release 1.2)::
+
+    hold_eco: routed: slow: hold -0.1673 ns (sign-off's view, func)
+    hold_eco: routed: fast: hold -0.0417 ns (sign-off's view, func)
+    hold_eco: 57 delay cells, 113 nets routed again
+    hold_eco: 614 clock nets held as routed, 450 blockages over their wide wires
+    hold_eco: 1 clock nets with a different wire record (routed again or only written back): clknet_5_22__leaf_u_ingress.gated_clk
+    hold_eco: repaired: slow: setup 0.352 ns, hold 0.120 ns (flow view)
+    hold_eco: repaired: slow: hold 0.0622 ns (sign-off's view, func)
+    hold_eco: repaired: fast: hold 0.0215 ns (sign-off's view, func)
+    hold_eco: repaired: fast: hold 0.0213 ns (sign-off's view, shift)
+
+This is the first release whose final stage routes with the clock nets'
+rules on (record *Clock rules in a new session*). Compared with the route
+stage's ``5_route.odb`` (both written as DEF, nets matched by their pins),
+the final layout's clock wires differ in one net out of 3,769, the leaf net
+``clknet_5_22__leaf_u_ingress.gated_clk``, which has no rule and sits among
+the repaired ingress registers: 6 of its 32 wire paths were removed and 10
+added. None of the 614 ruled clock nets changed, so the trunk keeps its
+0.4 um wires on Metal4 and Metal5. In release 1.2, routing with the rules off
+had moved 2 leaf nets and written 477 trunk wire shapes on 49 nets back at
+0.2 um.
+
+Top
+---
+
+``signoff run --record signoff/exedra_lsh.toml``: **SIGNOFF FAIL** (29
+passed; failed: rtl; not applicable: frozen, rebuilt, faults, record). The
+top is not signed off.
+
+* **rtl: fail**, 4 of 6 items::
+
+      fail registers: 154 of 8811 registers' next states differ from the RTL: u_request_store.hold_slot_q[0], u_distance0.g_partial[0].occupied, ... and 149 more
+      fail macros: 76 of 3692 macro inputs differ from the RTL: u_table3/rst_n, u_table2/rst_n, u_table1/rst_n, u_table0/rst_n, u_distance1.u_ram3.u_macro/A_ADDR[0] and 71 more
+      note: 71 registers of the RTL have no partner: u_distance1.issue_row[8], u_select.running, ...
+      note: 13 registers of the final netlist have no partner: u_merge.g_bank[0].u_bank_queue.read_ptr_q[0], ...
+
+  The store slot hold's slot line (``hold_slot_q``, 13 stages of 3 bits)
+  was an unpacked array shifted as a whole. Synthesis names its 39 flops as
+  two flattened vectors, ``hold_slot_q[0][0]`` to ``[0][23]`` and
+  ``hold_slot_q[1][0]`` to ``[1][14]``, so the check pairs
+  ``hold_slot_q[0][0]`` to ``[0][2]`` with the RTL's first stage by name
+  while they are not that stage, finds their next state different, and
+  leaves every register whose next state reads the line unpaired. The
+  partitions' resets and the store macros' inputs follow from those. The
+  same check on the release's synthesized netlist (``1_synth.odb``) and on
+  its placed one fails in the same way, so the cause lies in synthesis and
+  not in the layout. ``equiv`` (final netlist against the synthesized one)
+  and ``gatesim`` (the bench on both netlists, 24 items) pass, so the
+  layout's function is not in question, but the check fails and the top is
+  not signed off.
+
+  The fix (design review row 41, commit 1f0c1cf) writes the line as a
+  packed array shifted in one assignment, as its valid line already was.
+  Synthesis then names the flops ``hold_slot_q[0]`` to ``hold_slot_q[38]``,
+  and ``signoff run signoff/exedra_lsh.toml --only rtl`` on the synthesized
+  netlist of that RTL passes::
+
+      PASS  rtl          7 of 7 items passed, 161 s
+              note: not a full proof: 14 of 30435 compare points rest on 20000 random cycles (u_distance0.access_id[0], ...)
+
+  The 14 points on random cycles are those of release 1.2. A first try that
+  kept the unpacked array and moved the shift into a generate loop gave the
+  same names and failed the same way. The fixed RTL passes the bench's list,
+  ``make slot-check`` and ``make rate-full`` (8.000), but it has not been
+  laid out past synthesis.
+* **Every other check: pass.** Against release 1.2:
+
+  * **slack: pass.** Setup +0.352 ns at the slow corner in ``func``
+    (44,873 timed endpoints); hold +0.062 / +0.038 / +0.0215 ns at the slow,
+    typical and fast corners in ``func`` and +0.063 / +0.038 / +0.0213 ns in
+    ``shift``, all at the query port's ingress registers.
+  * **drc: pass**, 0 violations over the deck's 862 rules, in 58 minutes,
+    with the partitions and store macros as black boxes and density not
+    checked. **lvs: pass**, 185,557 instances, 67,168 nets and 476 ports,
+    no open or short. **levels: pass**, from the partition's SIGNOFF PASS
+    of this run. **lock: pass.**
+  * **goals: pass**, ``bench_query_interval_full_load_cycles`` 8.000 (at
+    most 8), ``bench_query_interval_cycles`` 7.760, die area 7,770,564 um².
+  * clocks (port register skew 0.206 ns for ``clk`` and 0.179 ns for
+    ``pclk`` at the slow corner in ``func``), electrical at every corner, IR
+    drop 0.109% (VSS) and 0.080% (VDD), power 162.6 mW over the workload,
+    bench (16 items), gatesim (24 items), coverage (100% of lines, 99.17% of
+    branches), mutants (27 of 30 and 18 of 20, the same counts as release
+    1.2), equiv, crossings, structure, SDC, exceptions, routing (0
+    violations), antenna, size (40,968 cells, 52,619 synthesized).
+  * **record: not applicable** in a run with ``--record``; it wrote the
+    top's 22 figures to ``runs/signoff.csv``, the full-load figure among
+    them.
+
+Own checks
+----------
+
+Run by ``make signoff-checks`` with the scripts of 9d08679. Every one
+passes except the top's clock tree report, which fails on skew by 2 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make scan-shift``, partition and top; ``scan-shift-selftest``
+     - pass; the self-test's broken chains fail as they must
+   * - ``make scan-exit``
+     - pass
+   * - ``tests/scan_chains/run.sh`` on the routed top
+     - pass
+   * - ``make check-topmetal2``, ``check-channels``
+     - pass
+   * - ``make check-clock-slew``, partition and top
+     - pass at every corner and mode
+   * - ``make checks-selftest-layout``, ``timing-scripts-selftest``
+     - pass
+   * - ``make clock-tree-report``, partition
+     - pass: 1.628 ns insertion and 0.561 ns skew at the slow corner, as in
+       release 1.2
+   * - ``make clock-tree-report``, top
+     - **fail**: 4.573 ns insertion and **0.702 ns skew** against the
+       requirement of 0.7 ns at the slow corner in ``func`` and ``shift``;
+       trunk 3.060 ns, ``query_ready`` register 4.193 ns (no target);
+       2.918 / 0.457 ns typical, 2.023 / 0.332 ns fast
+   * - ``make capture-hold``
+     - pass: every path +0.063 ns (slow) and +0.021 ns (fast); core to APB
+       +0.186 / +0.058 ns, APB to core +0.402 / +0.103 ns
+   * - ``make flat-timing``
+     - pass: slow ``func`` setup +0.046 ns (at ``u_table1``'s bucket SRAM
+       address, as before); hold +0.107 ns (slow) and +0.022 ns (fast) in
+       ``func`` and ``shift``
+   * - ``make latency``
+     - pass: 7 cycles idle and in the workload
+   * - ``make rate-full``
+     - pass: 8.000 cycles over 84 queries
+   * - ``make slot-check``
+     - pass in all 12 runs
+
+The top's skew is read across both levels, from the top's ``clk`` pin to
+every flop and SRAM clock pin inside the partitions. The latest sink is in
+``u_table0`` (4.573 ns) and the earliest in ``u_table2`` (3.871 ns), and each
+partition's own tree spreads its sinks over 0.561 ns (1.067 to 1.628 ns), so
+the two partitions' clock pins are reached about 0.141 ns apart (2.945 and
+2.804 ns, derived by taking the partition's own figures off the report's),
+where at most 0.139 ns is left. In release 1.2 the latest sink
+was in ``u_table3`` (4.535 ns) and the earliest a top flop (3.896 ns). The
+trunk's balance is set after the clock tree (``clock_balance.tcl``) in pad
+buffers of about 0.115 ns, before routing, and this layout's routed trunk
+landed 2 ps outside the limit. It has not been fixed.
+
+Before and after
+----------------
+
+RTL figures come from the bench and the own checks of each release's
+``make signoff``, layout figures from its ``signoff`` run of the top and its
+``make clock-tree-report`` (slow corner, ``func``). Release 1.2's full-load
+figure was read on its RTL at 16f0ebc, before the run was in its own
+``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Release 1.2 (3c260a0)
+     - Release 1.3 (9d08679)
+   * - ``make rate-full``, cycles a query
+     - 8.036, fails
+     - 8.000, passes
+   * - ``+test=full_load``, largest stream mean
+     - 8.057, fails
+     - 8.000, passes (``signoff`` goal)
+   * - ``+test=workload``, ``query_interval_cycles``
+     - 7.762
+     - 7.760
+   * - acceptance to the merge's input registers, cycles
+     - 7
+     - 7
+   * - record latency, cycles
+     - 28
+     - 28
+   * - setup slack, slow / fast, ns
+     - +0.349 / +3.377
+     - +0.352 / +3.123
+   * - hold slack, slow / fast, ns (``func``)
+     - +0.093 / +0.0215
+     - +0.062 / +0.0215
+   * - flat setup, slow ``func``, ns
+     - +0.046
+     - +0.046
+   * - skew across both levels, ns (at most 0.7)
+     - 0.639
+     - **0.702, fails**
+   * - insertion delay, ns
+     - 4.535
+     - 4.573
+   * - synthesized cells / logic cells
+     - 52,599 / 40,927
+     - 52,619 / 40,968
+   * - delay cells of the final stage
+     - 8
+     - 57
+   * - ``signoff`` ``rtl``
+     - pass
+     - **fails** (row 41)
+
+Hand-off views
+--------------
+
+``make handoff`` was run in the same clone (20:50 to 20:57 UTC, on cores 12
+to 14 while the top's DRC went on), reading both levels' results as the
+release run left them. All 24 views were written and listed in the MANIFEST,
+whose commit reads ``9d08679-dirty`` because the release's ``--record`` had
+rewritten ``runs/signoff.csv`` in the clone. The read-back gives the
+partition +0.038 ns setup and +0.133 ns hold and the top +0.352 ns setup and
++0.062 ns hold at the slow corner in ``func``; the assembled GDS check
+passes, and the committed pin plan equals both routed layouts. The top's
+clock latency at its port registers is 3.924 / 2.507 / 1.729 ns for ``clk``
+and 0.592 / 0.383 / 0.265 ns for ``pclk`` at the slow, typical and fast
+corners. These views are of a layout that is not signed off.
+
+Verdict
+-------
+
+Release 1.3 is **not signed off**. The partition ends in SIGNOFF PASS with a
+layout identical to release 1.2's. The top meets the full-load goal and every
+other ``signoff`` check, but fails ``rtl``, whose cause lies in how synthesis
+named one unpacked array of the new RTL, and the own clock tree report fails
+on 0.702 ns of skew. Release 1.2 stays the released design.
+
+Not run or not shown here: the ``rtl`` fix has been laid out by no flow
+stage past synthesis, so its layout, skew and sign-off are open. The skew
+was not traced to a branch of the trunk beyond the two partitions named
+above, and the clock tree report was not run on the route stage before the
+final stage's repair.

@@ -9,116 +9,119 @@ units. Each partition holds two SRAMs, so the block has 16.
 
 ![Routed top](doc/images/exedra_lsh_routed.png)
 
-The routed top of release 1.1 (commit 6cc1767; the same layout as the main
-build's run *Top hold repair at the final stage*): the four partitions
-around the 320 um central band, whose east-west wires fill it, and the
-store column on the right with its four facing pairs of macros. The clock,
-reset, APB and scan pins sit on the south edge at the south-west corner.
+The routed top of release 1.3 (commit 9d08679, record *Release 1.3*), which
+is not signed off: the four partitions around the 320 um central band, whose
+east-west wires fill it, and the store column on the right with its four
+facing pairs of macros. The clock, reset, APB and scan pins sit on the south
+edge at the south-west corner.
 
 ## State
 
 The RTL was frozen at commit ccf2a0d, and the outline is fixed at 3,526.08 x
 2,203.74 um (7.771 mm², 1.600:1), derived from the measured partition, the
 320 um central band and the power ring's margin (see the specification,
-*Outline*). Three changes came after the freeze, all in the top. The merge
+*Outline*). Four changes came after the freeze, all in the top. The merge
 starts the next query in a query's last merge cycle when its second pick is
 free (design review row 31), and its single-cycle loop was restructured for
-timing (row 32). Since commit d74ce04 a query's store slot is freed on a
-fixed hold after its merge, and the bank queues hold what the full load
-brings (rows 33 to 40), because `make rate-full` failed. The partition's RTL
-and layout are unchanged throughout.
+timing (row 32). Since d74ce04 a query's store slot is freed on a fixed hold
+after its merge, and the bank queues hold what the full load brings (rows 33
+to 40), because `make rate-full` failed. Since 1f0c1cf the hold's slot line
+is written as a packed array (row 41), because `signoff`'s `rtl` check
+failed on it. The partition's RTL and layout are unchanged throughout.
 
-Release 1.2 stands at commit 3c260a0 and is the released design. It is
-**signed off** at both levels (record *Release 1.2*): one `make signoff` from
-a fresh clone with an empty `build/` folder, placed beside the locked limits,
-rebuilt both levels from the RTL in 6 hours 5 minutes, and the partition and
-the top each end in SIGNOFF PASS. Every project's own check that `make
-signoff` ran passes too. Release 1.2 misses one target of the requirements,
-the rate at the full load of 16 candidates a query: `make rate-full` reads
-8.036 on its RTL and the full-load run 8.057.
+Release 1.2 stands at commit 3c260a0 and is still the released design. It is
+**signed off** at both levels (record *Release 1.2*), and it misses one
+target of the requirements, the rate at the full load of 16 candidates a
+query (`make rate-full` 8.036, the full-load run 8.057).
 
-The RTL of d74ce04 and later meets that target in RTL simulation: `make
-rate-full` and every stream of `+test=full_load` read 8.000, and the bench,
-`make slot-check`, coverage, mutants, the four-state check and the latency
-check pass (run record *Query interval at the rate bound*, section *Fourth
-attempt*). Its layout is not signed off. The top was rebuilt from it through
-global routing only: no overflow, setup +0.384 ns and hold +0.030 / +0.023 ns
-(slow / fast) in the flow's estimate before the final stage (record *Top with
-the store slot hold*). Release 1.3, one `make signoff` of the landed commit,
-has not been run, so no release is yet signed off against every requirement.
+Release 1.3 is one `make signoff` of commit 9d08679 from a fresh clone with
+an empty `build/` folder, beside the locked limits, in 4 hours 12 minutes (record
+*Release 1.3*). It meets the full-load rate in the layout's own sign-off
+(`make rate-full` and every stream of `+test=full_load` 8.000), and the
+partition ends in SIGNOFF PASS, but release 1.3 is **not signed off**:
+
+* The top's `signoff` run ends in SIGNOFF FAIL on its `rtl` check alone:
+  synthesis named the store slot hold's unpacked slot line so that the check
+  paired its flops with the wrong stages of the RTL. The netlists pass the
+  bench (`gatesim`) and the layout's other checks pass. The fix of 1f0c1cf
+  passes the `rtl` check on its synthesized netlist, but has not been laid
+  out.
+* One own check fails: the top's clock skew across both levels is 0.702 ns
+  against the requirement of 0.7 ns at the slow corner (`make
+  clock-tree-report`). It has not been fixed.
+
+No release is yet signed off against every requirement. The next release
+needs a new layout of the RTL of 1f0c1cf or later, with the trunk's balance
+brought back inside the skew limit.
 
 ## Targets and results
 
 Each figure names the run that gave it (records in `runs/`). Unless a row
-says otherwise, the figures are those of release 1.2 (commit 3c260a0, flow
-of e7c0c8a, RTL of 983422b, record *Release 1.2*), whose `signoff` runs
-end in SIGNOFF PASS at both levels; release 1.0's figures are in its
-section below.
+says otherwise, the figures are those of release 1.3 (commit 9d08679, RTL of
+d74ce04, record *Release 1.3*), which is not signed off; release 1.2's
+signed-off figures are in its section below.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner, 5% OCV | slack >= 0 at 8.695 ns | partition +0.038 ns; top +0.349 ns, no endpoint failing (sign-off) | `signoff` slack in *Release 1.2* (3c260a0) |
-| Hold, every corner, func and shift | slack >= 0 | partition +0.133 / +0.078 / +0.040 ns; top func +0.093 / +0.065 / +0.021, shift +0.093 / +0.064 / +0.021 ns (slow / typical / fast, sign-off) | same |
-| Size | about 71,000 cells | partition 8,569 logic cells; top 52,599 synthesized cells (40,927 logic cells); 75,203 logic cells over both levels | `signoff` size in *Release 1.2* (3c260a0) |
+| Setup, slow corner, 5% OCV | slack >= 0 at 8.695 ns | partition +0.038 ns; top +0.352 ns, no endpoint failing (sign-off) | `signoff` slack in *Release 1.3* (9d08679) |
+| Hold, every corner, func and shift | slack >= 0 | partition +0.133 / +0.078 / +0.040 ns; top func +0.062 / +0.038 / +0.0215, shift +0.063 / +0.038 / +0.0213 ns (slow / typical / fast, sign-off) | same |
+| Size | about 71,000 cells | partition 8,569 logic cells; top 52,619 synthesized cells (40,968 logic cells); 75,244 logic cells over both levels | `signoff` size in *Release 1.3* (9d08679) |
 | Partition starting utilization | 52% | 52.0% on the snapped core of 913.44 x 914.76 um | `make lsh_table-check-floorplan` (8b2158d) |
-| Outline | 1.6:1, never grows | 3,526.08 x 2,203.74 um (1.600), fixed; `signoff` goal on the die area passes | *Top through the clock tree*; `signoff` goals in *Release 1.2* (3c260a0) |
-| Plain channel between partitions | at most 60 um | 39.84 um | `make check-channels` in *Release 1.2* (3c260a0) |
-| Query accepted to first candidate at the merge | at most 8 cycles | 7 cycles idle and in the workload | `make latency` in *Release 1.2* (3c260a0) |
-| Query interval, sustained workload | at most 8 cycles | release 1.2: 7.762 at seed 1 (`signoff` goal); RTL of d74ce04: 7.760 | bench `+test=workload` in *Release 1.2* (3c260a0); `signoff` bench on d74ce04 |
-| Query interval at the full load (16 candidates a query) | at most 8 cycles (`signoff` goal) | RTL of 9d78b63: 8.000 in every stream of `+test=full_load` and in `make rate-full`; release 1.2: 8.057 and 8.036, failing | *Query interval at the rate bound*, section *Fourth attempt*; not yet in a signed-off layout |
-| Testbench | every run passes | 12 of 12 runs, 16 of 16 bench items, on the RTL of d74ce04; `make slot-check` passes in all 12; release 1.2's synthesized and final netlists pass `gatesim` (24 of 24 items) | `signoff` bench on d74ce04; gatesim in *Release 1.2* (3c260a0) |
-| Coverage | 90% of lines and branches | RTL of d74ce04: top 100% and 99.2%, partition 100% and 100% | `signoff` coverage on d74ce04 |
-| Mutants | 85% of 30, 70% of 20 | RTL of d74ce04: top 27 of 30 and 18 of 20; partition 27 of 30 and 19 of 20; every survivor argued in *Surviving mutants*, which also lists 18 mutants planted in the changed lines | `signoff` mutants on d74ce04 |
-| Layout | DRC, LVS, antennas clean | partition and top: DRC 0 over the deck's 862 rules (density not checked), LVS pass (top: 185,318 instances, 67,278 nets, 476 ports), antennas and routing pass | `signoff` in *Release 1.2* (3c260a0) |
-| Insertion delay, skew | 5.1 ns, 0.7 ns | top 4.535 ns and 0.639 ns across both levels at the slow corner in func and shift, 2.034 ns and 0.308 ns at the fast corner, with the capacitance scaled as sign-off scales it; partition alone 1.628 ns and 0.561 ns; the split of the specification (trunk 3.3 ns, partition 0.7 to 1.7 ns) met: trunk 3.023 ns | `make clock-tree-report` in *Release 1.2* (3c260a0) |
-| Port register skew, clock pin slew | sign-off's bars | top passes at every corner and mode (0.156 ns for `clk` at the slow corner) | `signoff` clocks in *Release 1.2* (3c260a0) |
-| Clock-path slew | 0.5 ns wherever the SDC limits it | top and partition pass at every corner and mode | `make check-clock-slew` in *Release 1.2* (3c260a0) |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | both levels pass at every corner | `signoff` electrical in *Release 1.2* (3c260a0) |
-| Scan chains in the layout | by location, at most 600, APB apart, none ending on a synchronizer | routed top passes, and five broken copies fail | `tests/scan_chains/run.sh` in *Release 1.2* (3c260a0) |
-| Static IR drop | 1.0% partition, 2.0% top | partition 0.078%; top 0.080% | `signoff` ir in *Release 1.2* (3c260a0) |
-| Power | (reported) | partition 9.83 mW; top 161.5 mW over the workload at the typical corner | `signoff` power in *Release 1.2* (3c260a0) |
-| TopMetal2 spacing | 5 um beside wide lines | top passes (no TopMetal2 line is wider than 5 um) | `make check-topmetal2` on the assembled GDS in *Release 1.2* (3c260a0) |
-| Scan shift | every chain shifts | 32 chains shift intact in the routed top's netlist: 4 x 4 partition chains of 335 or 336, 15 top chains of 581 or 582, the APB chain of 87 | `make scan-shift SCAN_LEVEL=exedra_lsh` in *Release 1.2* (3c260a0) |
+| Outline | 1.6:1, never grows | 3,526.08 x 2,203.74 um (1.600), fixed; `signoff` goal on the die area passes | *Top through the clock tree*; `signoff` goals in *Release 1.3* (9d08679) |
+| Plain channel between partitions | at most 60 um | 39.84 um | `make check-channels` in *Release 1.3* (9d08679) |
+| Query accepted to first candidate at the merge | at most 8 cycles | 7 cycles idle and in the workload | `make latency` in *Release 1.3* (9d08679) |
+| Query interval, sustained workload | at most 8 cycles | 7.760 at seed 1 (`signoff` goal) | bench `+test=workload` in *Release 1.3* (9d08679) |
+| Query interval at the full load (16 candidates a query) | at most 8 cycles (`signoff` goal) | 8.000 in every stream of `+test=full_load` (`signoff` goal) and in `make rate-full`; release 1.2: 8.057 and 8.036, failing | *Release 1.3* (9d08679) |
+| Testbench | every run passes | 12 of 12 runs, 16 of 16 bench items; synthesized and final netlists pass `gatesim` (24 of 24 items); `make slot-check` passes in all 12 runs, and in 13 with `+test=queue_bound` since 5ad3c3e | `signoff` bench and gatesim in *Release 1.3* (9d08679); `make slot-check` in CI |
+| Coverage | 90% of lines and branches | top 100% and 99.2%, partition 100% and 100% | `signoff` coverage in *Release 1.3* (9d08679) |
+| Mutants | 85% of 30, 70% of 20 | top 27 of 30 and 18 of 20; partition 27 of 30 and 19 of 20; every survivor argued in *Surviving mutants*, which also lists 24 mutants planted in the changed lines, of which 22 are caught by the bench or `make slot-check` and 2 are equivalent | `signoff` mutants in *Release 1.3* (9d08679); *Surviving mutants* |
+| RTL against the final netlist | `signoff` `rtl` passes | **fails** in release 1.3 (154 registers unpaired, design review row 41); the RTL of 1f0c1cf passes on its synthesized netlist, not yet laid out | `signoff` rtl in *Release 1.3* (9d08679) |
+| Layout | DRC, LVS, antennas clean | partition and top: DRC 0 over the deck's 862 rules (density not checked), LVS pass (top: 185,557 instances, 67,168 nets, 476 ports), antennas and routing pass | `signoff` in *Release 1.3* (9d08679) |
+| Insertion delay, skew | 5.1 ns, 0.7 ns | top 4.573 ns and **0.702 ns, failing**, across both levels at the slow corner in func and shift; 2.023 ns and 0.332 ns at the fast corner, with the capacitance scaled as sign-off scales it; partition alone 1.628 ns and 0.561 ns; trunk 3.060 ns (at most 3.3 ns) | `make clock-tree-report` in *Release 1.3* (9d08679) |
+| Port register skew, clock pin slew | sign-off's bars | top passes at every corner and mode (0.206 ns for `clk` at the slow corner) | `signoff` clocks in *Release 1.3* (9d08679) |
+| Clock-path slew | 0.5 ns wherever the SDC limits it | top and partition pass at every corner and mode | `make check-clock-slew` in *Release 1.3* (9d08679) |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | both levels pass at every corner | `signoff` electrical in *Release 1.3* (9d08679) |
+| Scan chains in the layout | by location, at most 600, APB apart, none ending on a synchronizer | routed top passes, and five broken copies fail | `tests/scan_chains/run.sh` in *Release 1.3* (9d08679) |
+| Static IR drop | 1.0% partition, 2.0% top | partition 0.078%; top 0.109% | `signoff` ir in *Release 1.3* (9d08679) |
+| Power | (reported) | partition 9.81 mW; top 162.6 mW over the workload at the typical corner | `signoff` power in *Release 1.3* (9d08679) |
+| TopMetal2 spacing | 5 um beside wide lines | top passes (no TopMetal2 line is wider than 5 um) | `make check-topmetal2` on the assembled GDS in *Release 1.3* (9d08679) |
+| Scan shift | every chain shifts | 32 chains shift intact in the routed top's netlist: 4 x 4 partition chains of 335 or 336, 15 top chains of 584 or 585, the APB chain of 87 | `make scan-shift SCAN_LEVEL=exedra_lsh` in *Release 1.3* (9d08679) |
 | Unknown control outputs after reset | none | none (four-state simulation) | `make four-state` in CI |
-| Capture-mode hold | slack >= 0 | every path +0.093 / +0.021 ns (slow / fast), core to APB +0.257 / +0.062 ns, APB to core +0.390 / +0.129 ns, with the capacitance scaled as sign-off scales it | `make capture-hold` in *Release 1.2* (3c260a0) |
-| Flat timing, four contexts | slack >= 0 | slow func setup +0.046 ns (inside a partition, at its bucket SRAM's address); hold +0.097 ns slow and +0.022 ns fast, in func and shift alike; capacitance scaled as sign-off scales it | `make flat-timing` in *Release 1.2* (3c260a0) |
+| Capture-mode hold | slack >= 0 | every path +0.063 / +0.021 ns (slow / fast), core to APB +0.186 / +0.058 ns, APB to core +0.402 / +0.103 ns, with the capacitance scaled as sign-off scales it | `make capture-hold` in *Release 1.3* (9d08679) |
+| Flat timing, four contexts | slack >= 0 | slow func setup +0.046 ns (inside a partition, at its bucket SRAM's address); hold +0.107 ns slow and +0.022 ns fast, in func and shift alike; capacitance scaled as sign-off scales it | `make flat-timing` in *Release 1.3* (9d08679) |
 
 ## What is open
 
-- Release 1.3 has not been run. The RTL that holds the full load at 8.000
-  (d74ce04 and later) has been laid out through global routing only, so the
-  full-load goal and every check of the routed, signed-off layout still rest
-  on release 1.2, which misses the full load (8.057 in `+test=full_load`).
-- The clock nets' non-default rules in the final stage. The cause is found
-  (record *Clock rules in a new session*): a router reading the routed top
-  ignores the taper of each pin access and the rule's width, so 917 of the
-  951 spacing reports lie at tapered accesses and 34 at the trunk's double
-  width, and the geometry itself is clean. Release 1.2's final stage routed
-  with the rules off, which moved the wires of 2 leaf clock nets (20 of their
-  66 paths) and wrote the trunk's 477 Metal4 and Metal5 wire shapes on 49 nets
-  back at 0.2 um instead of 0.4 um, so the signed-off layout has a
-  single-width trunk there, and its skew rose from 0.616 to 0.639 ns. Since
-  this landing the final stage holds the 688 ruled clock nets as routed, with
-  their rules on. Run on release 1.2's routed top, it moved only the same two
-  leaf nets and kept the clock of the routed layout (skew 0.616 ns), but it
-  has not run on a layout of the new RTL or through sign-off.
-- Margins are thin in release 1.2: flat setup +0.046 ns inside a
-  partition, skew 0.639 ns against 0.7 ns, and fast-corner hold +0.021 ns
-  at the top (+0.007 ns in release 1.1, before the final stage read hold
-  as sign-off does).
+- Release 1.3 is not signed off, so no release meets every requirement.
+  Release 1.2 is signed off and misses the full-load rate; release 1.3 meets
+  it and fails the top's `rtl` check and the skew limit. The next release is
+  a new `make signoff` of the RTL of 1f0c1cf or later.
+- The top's clock skew across both levels: 0.702 ns against 0.7 ns in
+  release 1.3. Each partition's own tree spreads over 0.561 ns, so the four
+  partition clock pins must be reached within about 0.139 ns of one another,
+  and `u_table0` and `u_table2` were about 0.141 ns apart (record *Release
+  1.3*). The trunk is balanced after the clock tree in pad buffers of about
+  0.115 ns, which is coarse against that margin. Not fixed yet.
+- The `rtl` fix of 1f0c1cf (design review row 41) has been checked on its
+  synthesized netlist only.
+- Margins are thin: flat setup +0.046 ns inside a partition and fast-corner
+  hold +0.0215 ns at the top, in both releases. Release 1.3's routed top
+  missed hold by up to 0.167 ns at the query port's ingress registers before
+  the final stage put in 57 delay cells.
 - Counted from the edge at the `clk` pin, the output budgets are missed: the
-  `query_ready` register is reached at 4.321 ns, where about 3.9 ns would be
-  needed. Sign-off counts the budgets from the mean arrival at the port
-  registers, where they pass; chip integration must balance the neighbouring
-  blocks' clocks to the block's latency (specification, *Clocking*).
-- One mutant planted by hand in the changed lines survives the bench and the
-  slot checker: the merge's issue level one higher, which only makes
-  `query_ready` rise earlier (*Surviving mutants*, section *Mutants on the
-  store slot hold*). It was run on the first form of the change, not on the
-  final one.
-- The workload's light mixed phase reads 5.710 cycles a query on the new RTL
-  against 5.526 in release 1.2, because a query keeps its slot for the hold.
-  It is far from the bound.
+  `query_ready` register is reached at 4.193 ns in release 1.3 (4.321 ns in
+  release 1.2), where about 3.9 ns would be needed. Sign-off counts the
+  budgets from the mean arrival at the port registers, where they pass; chip
+  integration must balance the neighbouring blocks' clocks to the block's
+  latency (specification, *Clocking*).
+- The merge's issue level one higher, a mutant planted by hand, survives
+  `signoff`'s mutant draw, which runs the bench's list alone. Since 5ad3c3e
+  `+test=queue_bound` in `make slot-check` catches it and fills both bank
+  queues to exactly their 15 entries, so the queues' bound has no margin
+  (*Surviving mutants*).
+- The workload's light mixed phase reads 5.710 cycles a query against 5.526
+  in release 1.2, because a query keeps its slot for the hold. It is far
+  from the bound.
 - The flow's stages before the final one do not time `test_mode` at 1; the
   final stage's repair reads shift and capture clocking and catches what they
   leave.
@@ -128,7 +131,29 @@ section below.
   sign-off has to run again before the top's `levels` and `lvs` accept it;
   `make signoff` does so in one run.
 - `signoff/pending` is empty: on the landed sources every check that CI runs
-  passes, the full-load run included.
+  passes. The top's `rtl` check and the clock tree report run only on a
+  layout, in `make signoff`.
+
+## Release 1.3
+
+Release 1.3 stands at commit 9d08679. It is **not signed off**. Its record is
+*Release 1.3* (`runs/release_1_3.rst`): one `make signoff` from a fresh clone
+with an empty `build/` folder, beside the locked limits, started 2026-12-27
+16:49 UTC and ended 21:01 UTC, exit status 2.
+
+| Level | `signoff` verdict | Figures |
+|---|---|---|
+| partition `lsh_table` | SIGNOFF PASS (29 passed) | setup +0.038 ns, hold +0.040 ns (fast), DRC 0, LVS pass, IR 0.078%, 9.81 mW; layout identical byte for byte to release 1.2's |
+| top `exedra_lsh` | SIGNOFF FAIL (29 passed; failed: rtl) | setup +0.352 ns, hold +0.0213 ns (fast), full-load goal 8.000, DRC 0, LVS pass, IR 0.109%, 162.6 mW |
+
+Every own check of `make signoff` passes except the top's clock tree report
+(skew 0.702 ns); `make rate-full` passes at 8.000. The final stage routed
+with the clock rules on: of 3,769 clock nets only one leaf net without a
+rule moved, and the trunk keeps its 0.4 um wires. `make handoff`, run in the
+same clone afterwards, wrote all 24 views (MANIFEST commit `9d08679-dirty`,
+since the release's `--record` had rewritten `runs/signoff.csv`); the
+read-back gives the top +0.352 ns setup and +0.062 ns hold at the slow
+corner, and the pin plan matches both layouts.
 
 ## Release 1.2
 
@@ -150,7 +175,8 @@ results, wrote all 24 views, listed in their MANIFEST with commit 3c260a0;
 the read-back gives the top +0.349 ns setup and +0.093 ns hold at the slow
 corner, and the pin plan matches both layouts. Open with the release: the
 rate at the full load, which `make rate-full` failed at 8.036 on its RTL, and
-the single-width trunk on Metal4 and Metal5 (above, under the clock rules).
+the single-width trunk on Metal4 and Metal5 that its final stage left, routing
+with the clock rules off (record *Clock rules in a new session*).
 
 ## Release 1.1
 
@@ -207,7 +233,7 @@ which is the project's sign-off.
 | `make test` | the landing checks: `signoff` lock, design, bench, mutants and coverage on both levels, the latency check, the four-state reset check, the store slot checker, the self-test of the layout checks, the partition through placement with its placement and floorplan checks, and `signoff --early` on both levels |
 | `make latency` | the latency check at the merge input registers |
 | `make rate-full` | the rate test at 16 candidates a query, outside the bench's list; it passes since d74ce04 and runs among `make signoff`'s own checks |
-| `make slot-check` | every bench run with a checker beside it that asserts the store slot rules (no slot freed before both distance units and the selection are done with it, the exact release at the full load, the bank queue bound) |
+| `make slot-check` | every bench run, and then `+test=queue_bound`, which fills both bank queues to their depth, with a checker beside it that asserts the store slot rules (no slot freed before both distance units and the selection are done with it, the exact release at the full load, the bank queue bound) |
 | `make rate-trace` | a bench run (`RATE_ARGS`, the workload at seed 1 by default) with each query's acceptance, merge cycles, bank reads and record, and the merge's busy cycles in each measuring window |
 | `make lsh_table-place`, `-cts`, `-grt`, `-route`, `-final`, `-eco` | the partition flow up to a stage, and its post-route repair |
 | `make exedra_lsh-place`, `-cts`, `-grt`, `-route`, `-final` | the top flow up to a stage; the final stage repairs the last hold misses by delay cells on the routed layout; detailed routing runs on 12 threads (`EXEDRA_LSH_ROUTE_CORES`, `EXEDRA_LSH_ROUTE_CPUS`), every other stage on 8 (`NUM_CORES`, `EXEDRA_LSH_CPUS`), each count fixed so that a run repeats |
