@@ -219,16 +219,46 @@ passes except the top's clock tree report, which fails on skew by 2 ps.
      - pass in all 12 runs
 
 The top's skew is read across both levels, from the top's ``clk`` pin to
-every flop and SRAM clock pin inside the partitions. The latest sink is in
-``u_table0`` (4.573 ns) and the earliest in ``u_table2`` (3.871 ns), and each
-partition's own tree spreads its sinks over 0.561 ns (1.067 to 1.628 ns), so
-the two partitions' clock pins are reached about 0.141 ns apart (2.945 and
-2.804 ns, derived by taking the partition's own figures off the report's),
-where at most 0.139 ns is left. In release 1.2 the latest sink
-was in ``u_table3`` (4.535 ns) and the earliest a top flop (3.896 ns). The
-trunk's balance is set after the clock tree (``clock_balance.tcl``) in pad
-buffers of about 0.115 ns, before routing, and this layout's routed trunk
-landed 2 ps outside the limit. It has not been fixed.
+every flop and SRAM clock pin and to each partition's sinks, which the report
+counts as the partition pin's arrival plus the view's clock tree paths (0.952
+to 1.513 ns with the 5% derate, a spread of 0.561 ns). The latest sink is in
+``u_table0``, whose pin is reached at 3.060 ns (the trunk figure), and the
+earliest in ``u_table2``, whose pin is reached at 2.919 ns, so the two pins
+are 0.141 ns apart where at most 0.139 ns is left. In release 1.2 the latest
+sink was in ``u_table3`` (4.535 ns) and the earliest a top flop (3.896 ns).
+The four partition pins, read with the same script and a print of each
+block sink added (slow corner, ``func``, extracted and scaled as sign-off
+scales it):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Partition clock pin, ns
+     - ``u_table0``
+     - ``u_table1``
+     - ``u_table2``
+     - ``u_table3``
+   * - release 1.2
+     - 2.977
+     - 2.979
+     - 3.014
+     - 3.023
+   * - release 1.3
+     - 3.060
+     - 2.999
+     - 2.919
+     - 3.029
+
+The trunk's balance is set after the clock tree (``clock_balance.tcl``) from
+placement estimates, in pad buffers of about 0.115 ns, and balances each
+partition pin with the partition's mean latency against the top's taps. The
+balance at the clock tree stage read tap arrivals of 4.262 to 4.425 ns in
+release 1.2 and 4.258 to 4.427 ns in release 1.3, so it leaves about 0.17 ns between taps before routing, where
+the four partition pins together may differ by 0.139 ns at most. In release
+1.2 the routed pins fell within 0.046 ns of one another, and in release 1.3
+within 0.141 ns. Nothing in the flow balances the partition pins after
+routing. This has not been fixed.
 
 Before and after
 ----------------

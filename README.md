@@ -99,9 +99,11 @@ signed-off figures are in its section below.
 - The top's clock skew across both levels: 0.702 ns against 0.7 ns in
   release 1.3. Each partition's own tree spreads over 0.561 ns, so the four
   partition clock pins must be reached within about 0.139 ns of one another,
-  and `u_table0` and `u_table2` were about 0.141 ns apart (record *Release
-  1.3*). The trunk is balanced after the clock tree in pad buffers of about
-  0.115 ns, which is coarse against that margin. Not fixed yet.
+  and `u_table0` and `u_table2` were 0.141 ns apart (3.060 and 2.919 ns,
+  against 0.046 ns between the four pins in release 1.2; record *Release
+  1.3*). The trunk is balanced after the clock tree from placement estimates,
+  in pad buffers of about 0.115 ns, and nothing balances the partition pins
+  after routing. Not fixed yet.
 - The `rtl` fix of 1f0c1cf (design review row 41) has been checked on its
   synthesized netlist only.
 - Margins are thin: flat setup +0.046 ns inside a partition and fast-corner
