@@ -1,4 +1,5 @@
-# Hold repair of the routed top by delay cells, ahead of the final report
+# Partition clock balance and hold repair of the routed top, ahead of the final report
+# The partition clock pins are balanced first (see below), and the hold repair follows.
 # The repairs at global routing leave the top's hold within a few picoseconds at sign-off's fast
 # corner: the routed top of the flow of 2c4b4f5 missed by 0.0002 ns at a store macro's data input
 # in func and by 0.011 ns on two APB scan paths in shift. The flow's view holds test_mode at 0, so
@@ -23,7 +24,7 @@ source [file join [file dirname [info script]] .. eco_steps.tcl]
 # route stage's default of 5) and the filler cells (those that the flow placed) are taken here.
 set hold_eco_margin 0.02
 set hold_eco_setup_room 0.6
-set hold_eco_antenna_rounds 5
+set ::hold_eco_antenna_rounds 5
 set hold_eco_rules $::env(RCX_RULES)
 set ::hold_eco_view_script [file join [file dirname [info script]] hold_view.tcl]
 set ::env(PRE_DETAIL_PLACE_TCL) [file join [file dirname [info script]] clear_macros.tcl]
@@ -250,24 +251,11 @@ proc hold_eco_block_wide_wires {block names} {
     return $blockages
 }
 
-set block [ord::get_db_block]
-if {[info exists ::env(FASTROUTE_TCL)] && $::env(FASTROUTE_TCL) ne ""} {
-    source $::env(FASTROUTE_TCL)
-}
-
-# Extract the routed layout and read hold in both views
-set routed_database $::env(OBJECTS_DIR)/hold_eco_routed.odb
-write_db $routed_database
-annotate_parasitics $routed_database $hold_eco_rules
-hold_eco_report "routed:"
-set signoff_names [hold_eco_signoff_view "routed:" $routed_database $hold_eco_margin]
-set endpoints [hold_eco_endpoints $hold_eco_margin $hold_eco_setup_room $signoff_names]
-set_case_analysis 1 [get_ports test_mode]
-set endpoints [dict merge $endpoints [hold_eco_endpoints $hold_eco_margin $hold_eco_setup_room]]
-set_case_analysis 0 [get_ports test_mode]
-puts "hold_eco: [dict size $endpoints] endpoints within $hold_eco_margin ns of hold get a delay cell"
-
-if {[dict size $endpoints] > 0} {
+# Change the routed layout and route what changed
+# The edit is a command that changes cells and nets and returns how many it changed; the cells
+# that it adds are legalized, and the nets whose pins changed or moved are routed again with the
+# ruled clock nets held as routed. Returns the edit's count.
+proc hold_eco_change_and_route {block tag report edit} {
     set clock_wires [hold_eco_clock_wires $block]
 
     # Open the layout for changes
@@ -286,17 +274,12 @@ if {[dict size $endpoints] > 0} {
     # insert_buffer legalizes each new cell with the detailed placer, whose grid exists only after
     # its first run in the session, so the unchanged layout is legalized first.
     legalize_changes $block $masters
-    set delayed 0
-    foreach name [lsort [dict keys $endpoints]] {
-        insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [dict get $endpoints $name] \
-            -buffer_name hold_eco_$delayed -net_name hold_eco_net_$delayed
-        incr delayed
-    }
+    set count [{*}$edit]
     legalize_changes $block $masters
 
     # Drop the wires of every net whose pins changed or moved, and route them
     set rerouted [drop_changed_wires $block $before]
-    puts "hold_eco: $delayed delay cells, $rerouted nets routed again"
+    puts "$tag: $count changes, $rerouted nets routed again"
     global_route -end_incremental
 
     # Hold the ruled clock wires as routed while the router runs
@@ -306,7 +289,8 @@ if {[dict size $endpoints] > 0} {
     # trunk's Metal4 and Metal5 wires back at 0.2 um. The router leaves wires typed FIXED alone, so
     # the ruled nets keep their rules and the wires are typed ROUTED again afterwards. Leaf nets
     # without a rule stay free, because the antenna repair's diodes can move their sinks, and a
-    # held leaf net was then left open.
+    # held leaf net was then left open. A ruled net whose pins changed has lost its wire and is
+    # routed anew with its rule.
     set held {}
     foreach net [$block getNets] {
         if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
@@ -319,9 +303,9 @@ if {[dict size $endpoints] > 0} {
     # The router would take them at the layer's width, and a new wire on the next track would then
     # break Metal4 and Metal5 spacing.
     set blockages [hold_eco_block_wide_wires $block [dict keys $held]]
-    puts "hold_eco: [dict size $held] clock nets held as routed, [llength $blockages] blockages over\
+    puts "$tag: [dict size $held] clock nets held as routed, [llength $blockages] blockages over\
         their wide wires"
-    route_and_repair_antennas $::env(REPORTS_DIR)/6_hold_eco_drc.rpt $hold_eco_antenna_rounds
+    route_and_repair_antennas $report $::hold_eco_antenna_rounds
     foreach blockage $blockages {
         odb::dbObstruction_destroy $blockage
     }
@@ -332,7 +316,7 @@ if {[dict size $endpoints] > 0} {
     dict for {name pins} $held {
         set net [$block findNet $name]
         if {[llength [$net getITerms]] != $pins} {
-            error "hold_eco: the held clock net $name has new pins, which the router left open"
+            error "$tag: the held clock net $name has new pins, which the router left open"
         }
         if {[$net getWire] ne "NULL"} {
             hold_eco_set_wire_type $net ROUTED
@@ -348,11 +332,216 @@ if {[dict size $endpoints] > 0} {
             lappend changed $name
         }
     }
-    puts "hold_eco: [llength $changed] clock nets with a different wire record (routed again or only\
-        written back): [lrange $changed 0 19]"
+    puts "$tag: [llength $changed] clock nets with a different wire record (new, routed again or\
+        only written back): [lrange $changed 0 19]"
+    check_all_routed $block $tag
+    return $count
+}
 
-    # Check the routing and read the result
-    check_all_routed $block hold_eco
+# Put one delay cell ahead of each endpoint, and return their number
+proc hold_eco_delay_cells {endpoints} {
+    set delayed 0
+    foreach name [lsort [dict keys $endpoints]] {
+        insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [dict get $endpoints $name] \
+            -buffer_name hold_eco_$delayed -net_name hold_eco_net_$delayed
+        incr delayed
+    }
+    return $delayed
+}
+
+# Partition clock balance on the routed layout
+# The clock tree's balance reads placement estimates, and on release 1.3's routed top the four
+# partition clock pins came out 0.141 ns apart at the slow corner: with the partitions' own spread
+# of 0.561 ns from their view, that made 0.702 ns of skew against the limit of 0.7 ns. Each
+# partition's clock passes a chain of pad buffers ahead of its tap, on nets without a rule, so
+# the pins are balanced here by adding or taking out pad buffers at the tap's end of the chain,
+# measured on the extracted routed layout. The step runs before the hold repair, which then reads
+# hold with the balanced pins.
+# The goal is half of the 0.139 ns that the partitions' own spread leaves, and a plan must gain
+# 0.02 ns to be worth a route.
+set hold_eco_spread_goal 0.07
+set hold_eco_partition_gain 0.02
+set ::hold_eco_pad_master sg13g2_buf_2
+
+# Return each partition's clock arrival, its pad buffers' mean delay and how many of its pads can
+# be taken out
+# A pad can go when its input net has no rule, so that only unruled nets are routed again.
+proc hold_eco_partition_pins {block} {
+    set pins {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "lsh_table"} {
+            continue
+        }
+        set name [$inst getName]
+        set arrival [get_property [get_pins $name/clk] arrival_max_rise]
+        set tap [[[$inst findITerm clk] getNet] getFirstDriverInst]
+        if {$tap eq "NULL" || ![string match clock_partition_* [$tap getName]]} {
+            error "hold_eco: the clock pin of $name is not driven by its partition tap"
+        }
+        set delays {}
+        set removable 0
+        set counting 1
+        set net [[$tap findITerm A] getNet]
+        while {1} {
+            set pad [$net getFirstDriverInst]
+            if {$pad eq "NULL" || ![string match [$tap getName]_*balance* [$pad getName]]} {
+                break
+            }
+            lappend delays [expr {[get_property [get_pins [$pad getName]/X] arrival_max_rise]
+                - [get_property [get_pins [$pad getName]/A] arrival_max_rise]}]
+            set net [[$pad findITerm A] getNet]
+            if {$counting && [$net getNonDefaultRule] eq "NULL"} {
+                incr removable
+            } else {
+                set counting 0
+            }
+        }
+        set delay [expr {[llength $delays] > 0 ? [tcl::mathop::+ {*}$delays] / [llength $delays] : 0.115}]
+        dict set pins $name [list $arrival $delay $removable [$tap getName]]
+    }
+    if {[dict size $pins] != 4} {
+        error "hold_eco: expected four partitions, found [dict size $pins]"
+    }
+    return $pins
+}
+
+# Return the spread of the pins' arrivals after the given pad changes
+proc hold_eco_partition_spread {pins changes} {
+    set arrivals {}
+    foreach name [dict keys $pins] change $changes {
+        lassign [dict get $pins $name] arrival delay
+        lappend arrivals [expr {$arrival + $change * $delay}]
+    }
+    return [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+}
+
+# Find the pad changes, from two taken out to two added at each partition
+# The plan changes the fewest pads that bring the spread within the goal, and of those it leaves
+# the least spread. If no plan reaches the goal, the plan with the least spread is taken. Seeking
+# the least spread alone had put five pads in on release 1.3's routed top, four of them to move
+# every pin later, for 0.011 ns less spread than one pad gives.
+proc hold_eco_partition_plan {pins goal} {
+    set best {}
+    set best_spread 1e9
+    set best_moves 1e9
+    set ranges {}
+    foreach name [dict keys $pins] {
+        set removable [lindex [dict get $pins $name] 2]
+        set range {}
+        for {set change [expr {-min(2, $removable)}]} {$change <= 2} {incr change} {
+            lappend range $change
+        }
+        lappend ranges $range
+    }
+    foreach a [lindex $ranges 0] {
+        foreach b [lindex $ranges 1] {
+            foreach c [lindex $ranges 2] {
+                foreach d [lindex $ranges 3] {
+                    set changes [list $a $b $c $d]
+                    set spread [hold_eco_partition_spread $pins $changes]
+                    set moves [expr {abs($a) + abs($b) + abs($c) + abs($d)}]
+                    set meets [expr {$spread <= $goal}]
+                    set best_meets [expr {$best_spread <= $goal}]
+                    if {$meets && !$best_meets
+                        || ($meets && $best_meets && ($moves < $best_moves
+                            || ($moves == $best_moves && $spread < $best_spread - 1e-6)))
+                        || (!$meets && !$best_meets && $spread < $best_spread - 1e-6)} {
+                        set best $changes
+                        set best_spread $spread
+                        set best_moves $moves
+                    }
+                }
+            }
+        }
+    }
+    return [list $best $best_spread]
+}
+
+# Add or take out pad buffers at each partition tap's input, and return the number changed
+proc hold_eco_partition_pads {block pins changes} {
+    set count 0
+    foreach name [dict keys $pins] change $changes {
+        set tap_name [lindex [dict get $pins $name] 3]
+        set input [[$block findInst $tap_name] findITerm A]
+        for {set pad 0} {$pad < $change} {incr pad} {
+            # insert_buffer makes the names unique with a number of its own, so the new net is
+            # found at the tap's input.
+            insert_buffer -buffer_cell $::hold_eco_pad_master -load_pins [get_pins $tap_name/A] \
+                -buffer_name ${tap_name}_route_balance_$pad -net_name ${tap_name}_route_balance_${pad}_net
+            set net [$input getNet]
+            $net setSigType CLOCK
+            puts "hold_eco: [[$net getFirstDriverInst] getName] added ahead of $tap_name"
+            incr count
+        }
+        for {set pad 0} {$pad < -$change} {incr pad} {
+            set net [$input getNet]
+            set driver [$net getFirstDriverInst]
+            set upstream [[$driver findITerm A] getNet]
+            puts "hold_eco: [$driver getName] taken out ahead of $tap_name"
+            $input disconnect
+            $input connect $upstream
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $net
+            incr count
+        }
+    }
+    return $count
+}
+
+# Report the partition clock pins' arrivals
+proc hold_eco_partition_report {label pins} {
+    set line {}
+    dict for {name values} $pins {
+        lassign $values arrival delay removable
+        lappend line [format "%s %.3f (pads %.3f ns, %d removable)" $name $arrival $delay $removable]
+    }
+    puts "hold_eco: $label partition clock pins at the slow corner: [join $line {, }];\
+        spread [format %.3f [hold_eco_partition_spread $pins {0 0 0 0}]] ns"
+}
+
+set block [ord::get_db_block]
+if {[info exists ::env(FASTROUTE_TCL)] && $::env(FASTROUTE_TCL) ne ""} {
+    source $::env(FASTROUTE_TCL)
+}
+
+# Extract the routed layout and balance the partition clock pins
+set routed_database $::env(OBJECTS_DIR)/hold_eco_routed.odb
+write_db $routed_database
+annotate_parasitics $routed_database $hold_eco_rules
+hold_eco_report "routed:"
+set partition_pins [hold_eco_partition_pins $block]
+hold_eco_partition_report "routed:" $partition_pins
+lassign [hold_eco_partition_plan $partition_pins $hold_eco_spread_goal] partition_changes partition_spread
+set spread [hold_eco_partition_spread $partition_pins {0 0 0 0}]
+puts [format "hold_eco: pad changes %s at the partition taps would leave a spread of %.3f ns" \
+    $partition_changes $partition_spread]
+if {$spread > $hold_eco_spread_goal && $partition_spread < $spread - $hold_eco_partition_gain} {
+    hold_eco_change_and_route $block hold_eco $::env(REPORTS_DIR)/6_clock_balance_drc.rpt \
+        [list hold_eco_partition_pads $block $partition_pins $partition_changes]
+    set routed_database $::env(OBJECTS_DIR)/hold_eco_balanced.odb
+    write_db $routed_database
+    annotate_parasitics $routed_database $hold_eco_rules
+    hold_eco_partition_report "balanced:" [hold_eco_partition_pins $block]
+    set label "balanced:"
+    hold_eco_report $label
+} else {
+    puts "hold_eco: partition clock pins left as routed"
+    set label "routed:"
+}
+
+# Read hold in both views
+set signoff_names [hold_eco_signoff_view $label $routed_database $hold_eco_margin]
+set endpoints [hold_eco_endpoints $hold_eco_margin $hold_eco_setup_room $signoff_names]
+set_case_analysis 1 [get_ports test_mode]
+set endpoints [dict merge $endpoints [hold_eco_endpoints $hold_eco_margin $hold_eco_setup_room]]
+set_case_analysis 0 [get_ports test_mode]
+puts "hold_eco: [dict size $endpoints] endpoints within $hold_eco_margin ns of hold get a delay cell"
+
+if {[dict size $endpoints] > 0} {
+    hold_eco_change_and_route $block hold_eco $::env(REPORTS_DIR)/6_hold_eco_drc.rpt \
+        [list hold_eco_delay_cells $endpoints]
+
+    # Read the result
     set repaired_database $::env(OBJECTS_DIR)/hold_eco_repaired.odb
     write_db $repaired_database
     annotate_parasitics $repaired_database $hold_eco_rules

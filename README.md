@@ -48,11 +48,14 @@ partition ends in SIGNOFF PASS, but release 1.3 is **not signed off**:
   out.
 * One own check fails: the top's clock skew across both levels is 0.702 ns
   against the requirement of 0.7 ns at the slow corner (`make
-  clock-tree-report`). It has not been fixed.
+  clock-tree-report`). The final stage now
+  balances the four partition clock pins on the routed layout (specification,
+  *Clocking*); run on release 1.3's routed top, it leaves them 0.087 ns apart
+  instead of 0.142 ns. No release has been laid out with it yet.
 
 No release is yet signed off against every requirement. The next release
-needs a new layout of the RTL of 1f0c1cf or later, with the trunk's balance
-brought back inside the skew limit.
+needs a new layout of the RTL of 1f0c1cf or later, with the final stage's
+partition clock balance.
 
 ## Targets and results
 
@@ -102,8 +105,12 @@ signed-off figures are in its section below.
   and `u_table0` and `u_table2` were 0.141 ns apart (3.060 and 2.919 ns,
   against 0.046 ns between the four pins in release 1.2; record *Release
   1.3*). The trunk is balanced after the clock tree from placement estimates,
-  in pad buffers of about 0.115 ns, and nothing balances the partition pins
-  after routing. Not fixed yet.
+  in pad buffers of about 0.115 ns. The final stage now balances the
+  partition pins again on the extracted routed layout, by adding or taking
+  out pad buffers at their taps; on release 1.3's routed top it put one pad
+  ahead of `u_table2`'s tap and left the pins 0.087 ns apart (record
+  *Release 1.3*, *Partition clock balance after routing*). It has not been
+  run in a release.
 - The `rtl` fix of 1f0c1cf (design review row 41) has been checked on its
   synthesized netlist only.
 - Margins are thin: flat setup +0.046 ns inside a partition and fast-corner
