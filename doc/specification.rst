@@ -864,14 +864,16 @@ The tree's balance reads placement estimates, and in release 1.3's layout the
 pins came out 0.141 ns apart at the slow corner, 2 ps more than the 0.139 ns
 that the partitions' own spread of 0.561 ns leaves under the 0.7 ns skew
 limit. The final stage therefore reads the four pins' arrivals on the
-extracted routed layout, before its hold repair, and where they lie more than
-0.07 ns apart it adds or takes out pad buffers at the partition taps' inputs,
-on nets without a clock rule, changing the fewest pads that bring the spread
-within 0.07 ns. The hold repair then reads hold with the balanced pins. Run
-on release 1.3's routed layout, the step put one pad ahead of ``u_table2``'s
-tap, which moved that pin from 2.916 to 3.084 ns in the stage's own reading
-and left the four pins 0.087 ns apart (run record *Release 1.3*, section
-*Partition clock balance after routing*).
+extracted routed layout, and where they lie more than 0.07 ns apart it adds
+or takes out pad buffers at the partition taps' inputs, on nets without a
+clock rule, changing the fewest pads that bring the spread within 0.07 ns.
+The pads go in with the hold repair's first round of delay cells, in one
+route, and the hold repair runs again, up to three rounds, while any endpoint
+lies within its margin. Run on release 1.3's routed layout, the stage put
+one pad ahead of ``u_table2``'s tap, which moved that pin from 2.916 to
+3.084 ns in the stage's own reading and left the four pins 0.085 ns apart;
+the clock tree report then read 0.676 ns of skew (run record *Release 1.3*,
+section *Partition clock balance after routing*).
 
 Every clock path is limited to a slew of 0.5 ns at every corner and in every
 mode (``set_max_transition -clock_path`` in both levels' constraints). Sign-off

@@ -257,8 +257,76 @@ balance at the clock tree stage read tap arrivals of 4.262 to 4.425 ns in
 release 1.2 and 4.258 to 4.427 ns in release 1.3, so it leaves about 0.17 ns between taps before routing, where
 the four partition pins together may differ by 0.139 ns at most. In release
 1.2 the routed pins fell within 0.046 ns of one another, and in release 1.3
-within 0.141 ns. Nothing in the flow balances the partition pins after
-routing. This has not been fixed.
+within 0.141 ns. Nothing in the flow of 9d08679 balances the partition pins
+after routing; the next section tries a step that does.
+
+Partition clock balance after routing
+-------------------------------------
+
+The final stage reads the four partition clock pins' arrivals on the
+extracted routed layout, and where they lie more than 0.07 ns apart it adds
+or takes out pad buffers at the partition taps' inputs, changing the fewest
+pads that bring the spread within 0.07 ns, and routes the changed nets with
+the ruled clock nets held (specification, *Clocking*). Three trials ran it on
+copies of this release's work folder, so that only the final stage ran
+again, on release 1.3's routed top. They are trials, not releases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Trial
+     - A: flow of c5df6da
+     - B: as A, leaf clock nets held
+     - C: flow that follows c5df6da
+   * - balance
+     - routed on its own, before the hold repair
+     - as A
+     - with the first round's delay cells, in one route
+   * - threads, start, time
+     - 8, 21:37 UTC, 73 min
+     - 3, 22:51 UTC, stopped after 75 min
+     - 7, 00:06 UTC, 39 min
+   * - violations at the hold route's start (release: 313)
+     - 1,033
+     - 1,037
+     - 323
+   * - clock nets routed again by the hold route
+     - 14 leaf nets
+     - (not finished)
+     - 2 leaf nets, besides the balance's 2
+   * - hold, sign-off's view, slow / fast, ``func``
+     - **-0.047 / -0.008 ns**
+     - (not finished)
+     - +0.063 / +0.022 ns
+   * - partition pins after, ns
+     - 3.058, 2.997, 3.084, 3.027
+     - (not finished)
+     - 3.060, 2.999, 3.084, 3.029
+   * - ``clock_tree_report.tcl``, slow ``func`` and ``shift``
+     - skew 0.678 ns
+     - (not run)
+     - skew 0.676 ns, insertion 4.597 ns, trunk 3.084 ns
+
+In every trial the plan was one pad ahead of ``u_table2``'s tap. The routed
+pins read 3.058, 2.997, 2.916 and 3.027 ns in the stage (0.142 ns apart).
+The plan expected the pad to add its chain's mean pad delay, 0.116 ns, for a
+spread of 0.061 ns; it added 0.168 ns, because legalization put the pad
+34 um from the tap, among the other pads crowded at the band's edge. The
+spread fell to 0.085 ns. The latest sink is now in ``u_table2`` (4.597 ns)
+and the earliest a top flop of ``u_distance0`` (3.921 ns), so whole pads give
+no smaller skew on this layout.
+
+In trial A the balance's own route ended clean, but the hold repair's route
+that followed in the same session began with three times release 1.3's
+violations and routed 14 leaf clock nets again, and an ingress register that
+met hold before read -0.047 ns afterwards. The cause of the larger count was
+not found. Trial B held the leaf clock nets as routed during the hold route;
+it began with as many violations and had not finished the route when it was
+stopped. Trial C puts the pads in with the first round's delay cells, so the
+layout is routed once, as in the release, and repeats the hold repair, up to
+three rounds, while any endpoint lies within the margin; one round was
+enough. Trial C's flow is the one on the sources after c5df6da.
 
 Before and after
 ----------------

@@ -1,5 +1,5 @@
 # Partition clock balance and hold repair of the routed top, ahead of the final report
-# The partition clock pins are balanced first (see below), and the hold repair follows.
+# The partition clock pins are balanced in the hold repair's first round (see below).
 # The repairs at global routing leave the top's hold within a few picoseconds at sign-off's fast
 # corner: the routed top of the flow of 2c4b4f5 missed by 0.0002 ns at a store macro's data input
 # in func and by 0.011 ns on two APB scan paths in shift. The flow's view holds test_mode at 0, so
@@ -339,11 +339,11 @@ proc hold_eco_change_and_route {block tag report edit} {
 }
 
 # Put one delay cell ahead of each endpoint, and return their number
-proc hold_eco_delay_cells {endpoints} {
+proc hold_eco_delay_cells {endpoints round} {
     set delayed 0
     foreach name [lsort [dict keys $endpoints]] {
         insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [dict get $endpoints $name] \
-            -buffer_name hold_eco_$delayed -net_name hold_eco_net_$delayed
+            -buffer_name hold_eco_${round}_$delayed -net_name hold_eco_net_${round}_$delayed
         incr delayed
     }
     return $delayed
@@ -355,8 +355,8 @@ proc hold_eco_delay_cells {endpoints} {
 # of 0.561 ns from their view, that made 0.702 ns of skew against the limit of 0.7 ns. Each
 # partition's clock passes a chain of pad buffers ahead of its tap, on nets without a rule, so
 # the pins are balanced here by adding or taking out pad buffers at the tap's end of the chain,
-# measured on the extracted routed layout. The step runs before the hold repair, which then reads
-# hold with the balanced pins.
+# measured on the extracted routed layout. The pads go in with the hold repair's first round
+# (below).
 # The goal is half of the 0.139 ns that the partitions' own spread leaves, and a plan must gain
 # 0.02 ns to be worth a route.
 set hold_eco_spread_goal 0.07
@@ -504,47 +504,75 @@ if {[info exists ::env(FASTROUTE_TCL)] && $::env(FASTROUTE_TCL) ne ""} {
     source $::env(FASTROUTE_TCL)
 }
 
-# Extract the routed layout and balance the partition clock pins
+# Extract the routed layout and plan the partition clock balance
+# The balance's pads go in with the first round's delay cells, in one route: on release 1.3's
+# routed top a balance routed on its own before the hold repair left the repair's route with
+# 1,033 violations to clear instead of 313, 14 leaf clock nets routed again instead of one, and an
+# ingress register 0.047 ns short of hold. The first round's delay cells are chosen on the
+# unbalanced pins; the next round reads hold with the balanced ones.
 set routed_database $::env(OBJECTS_DIR)/hold_eco_routed.odb
 write_db $routed_database
 annotate_parasitics $routed_database $hold_eco_rules
-hold_eco_report "routed:"
+set label "routed:"
+hold_eco_report $label
 set partition_pins [hold_eco_partition_pins $block]
-hold_eco_partition_report "routed:" $partition_pins
+hold_eco_partition_report $label $partition_pins
 lassign [hold_eco_partition_plan $partition_pins $hold_eco_spread_goal] partition_changes partition_spread
 set spread [hold_eco_partition_spread $partition_pins {0 0 0 0}]
 puts [format "hold_eco: pad changes %s at the partition taps would leave a spread of %.3f ns" \
     $partition_changes $partition_spread]
 if {$spread > $hold_eco_spread_goal && $partition_spread < $spread - $hold_eco_partition_gain} {
-    hold_eco_change_and_route $block hold_eco $::env(REPORTS_DIR)/6_clock_balance_drc.rpt \
-        [list hold_eco_partition_pads $block $partition_pins $partition_changes]
-    set routed_database $::env(OBJECTS_DIR)/hold_eco_balanced.odb
-    write_db $routed_database
-    annotate_parasitics $routed_database $hold_eco_rules
-    hold_eco_partition_report "balanced:" [hold_eco_partition_pins $block]
-    set label "balanced:"
-    hold_eco_report $label
+    puts "hold_eco: the partition clock pins are balanced in the first round"
 } else {
     puts "hold_eco: partition clock pins left as routed"
-    set label "routed:"
+    set partition_changes {0 0 0 0}
 }
 
-# Read hold in both views
-set signoff_names [hold_eco_signoff_view $label $routed_database $hold_eco_margin]
-set endpoints [hold_eco_endpoints $hold_eco_margin $hold_eco_setup_room $signoff_names]
-set_case_analysis 1 [get_ports test_mode]
-set endpoints [dict merge $endpoints [hold_eco_endpoints $hold_eco_margin $hold_eco_setup_room]]
-set_case_analysis 0 [get_ports test_mode]
-puts "hold_eco: [dict size $endpoints] endpoints within $hold_eco_margin ns of hold get a delay cell"
+# Put in the round's changes: the partition clock balance in the first round, and a delay cell
+# ahead of each endpoint
+proc hold_eco_round_changes {block round endpoints pins changes} {
+    set count 0
+    if {$round == 1 && $changes ne {0 0 0 0}} {
+        incr count [hold_eco_partition_pads $block $pins $changes]
+    }
+    incr count [hold_eco_delay_cells $endpoints $round]
+    return $count
+}
 
-if {[dict size $endpoints] > 0} {
-    hold_eco_change_and_route $block hold_eco $::env(REPORTS_DIR)/6_hold_eco_drc.rpt \
-        [list hold_eco_delay_cells $endpoints]
+# Read hold in both views and repair it, in rounds
+# Each round puts delay cells ahead of the endpoints within the margin and reads hold again on the
+# extracted result, until no endpoint is left within the margin or the rounds run out. A round's
+# route can move wires near its delay cells, and the first round's balance moves the partition
+# pins, so a later round repairs what the earlier one leaves.
+set hold_eco_rounds 3
+set round 0
+while {1} {
+    set signoff_names [hold_eco_signoff_view $label $routed_database $hold_eco_margin]
+    set endpoints [hold_eco_endpoints $hold_eco_margin $hold_eco_setup_room $signoff_names]
+    set_case_analysis 1 [get_ports test_mode]
+    set endpoints [dict merge $endpoints [hold_eco_endpoints $hold_eco_margin $hold_eco_setup_room]]
+    set_case_analysis 0 [get_ports test_mode]
+    set balance [expr {$round == 0 && $partition_changes ne {0 0 0 0}}]
+    if {[dict size $endpoints] == 0 && !$balance} {
+        puts "hold_eco: no endpoint within $hold_eco_margin ns of hold after $round repair rounds"
+        break
+    }
+    if {$round == $hold_eco_rounds} {
+        puts "hold_eco: [dict size $endpoints] endpoints are still within $hold_eco_margin ns of hold\
+            after $round repair rounds"
+        break
+    }
+    incr round
+    puts "hold_eco: round $round, [dict size $endpoints] endpoints within $hold_eco_margin ns of hold get\
+        a delay cell"
+    hold_eco_change_and_route $block hold_eco $::env(REPORTS_DIR)/6_hold_eco_drc_$round.rpt \
+        [list hold_eco_round_changes $block $round $endpoints $partition_pins $partition_changes]
 
     # Read the result
-    set repaired_database $::env(OBJECTS_DIR)/hold_eco_repaired.odb
-    write_db $repaired_database
-    annotate_parasitics $repaired_database $hold_eco_rules
-    hold_eco_report "repaired:"
-    hold_eco_signoff_view "repaired:" $repaired_database $hold_eco_margin
+    set routed_database $::env(OBJECTS_DIR)/hold_eco_repaired_$round.odb
+    write_db $routed_database
+    annotate_parasitics $routed_database $hold_eco_rules
+    set label "repaired $round:"
+    hold_eco_report $label
+    hold_eco_partition_report $label [hold_eco_partition_pins $block]
 }

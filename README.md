@@ -48,10 +48,11 @@ partition ends in SIGNOFF PASS, but release 1.3 is **not signed off**:
   out.
 * One own check fails: the top's clock skew across both levels is 0.702 ns
   against the requirement of 0.7 ns at the slow corner (`make
-  clock-tree-report`). The final stage now
-  balances the four partition clock pins on the routed layout (specification,
-  *Clocking*); run on release 1.3's routed top, it leaves them 0.087 ns apart
-  instead of 0.142 ns. No release has been laid out with it yet.
+  clock-tree-report`). The final stage now balances the four partition
+  clock pins on the routed layout, in its hold repair's first round
+  (specification, *Clocking*). In a trial on release 1.3's routed top it left
+  them 0.085 ns apart instead of 0.142 ns, with 0.676 ns of skew and hold
+  +0.063 / +0.022 ns. No release has been laid out with it yet.
 
 No release is yet signed off against every requirement. The next release
 needs a new layout of the RTL of 1f0c1cf or later, with the final stage's
@@ -107,10 +108,16 @@ signed-off figures are in its section below.
   1.3*). The trunk is balanced after the clock tree from placement estimates,
   in pad buffers of about 0.115 ns. The final stage now balances the
   partition pins again on the extracted routed layout, by adding or taking
-  out pad buffers at their taps; on release 1.3's routed top it put one pad
-  ahead of `u_table2`'s tap and left the pins 0.087 ns apart (record
-  *Release 1.3*, *Partition clock balance after routing*). It has not been
-  run in a release.
+  out pad buffers at their taps. In trials on release 1.3's routed top
+  (record *Release 1.3*, *Partition clock balance after routing*) it put one
+  pad ahead of `u_table2`'s tap and left the pins 0.085 ns apart, with
+  0.676 ns of skew, a margin of 24 ps. The pad added 0.168 ns where 0.116 ns
+  was planned, since legalization put it 34 um from its tap. Routed on its
+  own before the hold repair (the flow of c5df6da), the balance left the
+  hold repair's route with three times the violations, 14 leaf clock nets
+  routed again and hold at -0.047 ns; the cause was not found, and the flow
+  after c5df6da routes the balance with the first round's delay cells
+  instead. It has not been run in a release.
 - The `rtl` fix of 1f0c1cf (design review row 41) has been checked on its
   synthesized netlist only.
 - Margins are thin: flat setup +0.046 ns inside a partition and fast-corner
@@ -245,7 +252,7 @@ which is the project's sign-off.
 | `make slot-check` | every bench run, and then `+test=queue_bound`, which fills both bank queues to their depth, with a checker beside it that asserts the store slot rules (no slot freed before both distance units and the selection are done with it, the exact release at the full load, the bank queue bound) |
 | `make rate-trace` | a bench run (`RATE_ARGS`, the workload at seed 1 by default) with each query's acceptance, merge cycles, bank reads and record, and the merge's busy cycles in each measuring window |
 | `make lsh_table-place`, `-cts`, `-grt`, `-route`, `-final`, `-eco` | the partition flow up to a stage, and its post-route repair |
-| `make exedra_lsh-place`, `-cts`, `-grt`, `-route`, `-final` | the top flow up to a stage; the final stage repairs the last hold misses by delay cells on the routed layout; detailed routing runs on 12 threads (`EXEDRA_LSH_ROUTE_CORES`, `EXEDRA_LSH_ROUTE_CPUS`), every other stage on 8 (`NUM_CORES`, `EXEDRA_LSH_CPUS`), each count fixed so that a run repeats |
+| `make exedra_lsh-place`, `-cts`, `-grt`, `-route`, `-final` | the top flow up to a stage; the final stage balances the four partition clock pins and repairs the last hold misses by delay cells on the routed layout, in up to three rounds; detailed routing runs on 12 threads (`EXEDRA_LSH_ROUTE_CORES`, `EXEDRA_LSH_ROUTE_CPUS`), every other stage on 8 (`NUM_CORES`, `EXEDRA_LSH_CPUS`), each count fixed so that a run repeats |
 | `make exedra_lsh-top-gds` | the top's GDS with empty partition and store macro cells, beside the assembled GDS (`6_final.gds`) |
 | `make handoff` | the hand-off views of both levels in `build/handoff/`, listed with their sizes, commit and run in `MANIFEST`: GDS (the top's own and the assembled one), LEF abstracts, Liberty and SPEF at the slow, typical and fast corners, netlists and SDC for `func` and `shift`. It rebuilds this checkout's routed levels first, or reads the results folders given as `HANDOFF_PARTITION=` and `HANDOFF_TOP=` as they stand |
 | `make pin-plan` | regenerates the pin plan (`doc/pin_plan.rst`) from both routed layouts. `make pin-plan-check`, which `make handoff` runs, fails when the committed one differs |
