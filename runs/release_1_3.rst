@@ -307,6 +307,11 @@ again, on release 1.3's routed top. They are trials, not releases.
      - skew 0.678 ns
      - (not run)
      - skew 0.676 ns, insertion 4.597 ns, trunk 3.084 ns
+   * - ``make flat-timing``, ``make capture-hold``
+     - (not run)
+     - (not run)
+     - pass: flat setup +0.046 ns, flat hold +0.122 ns (slow ``func``);
+       capture hold +0.064 / +0.022 ns
 
 In every trial the plan was one pad ahead of ``u_table2``'s tap. The routed
 pins read 3.058, 2.997, 2.916 and 3.027 ns in the stage (0.142 ns apart).
