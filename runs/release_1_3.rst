@@ -254,8 +254,9 @@ The trunk's balance is set after the clock tree (``clock_balance.tcl``) from
 placement estimates, in pad buffers of about 0.115 ns, and balances each
 partition pin with the partition's mean latency against the top's taps. The
 balance at the clock tree stage read tap arrivals of 4.262 to 4.425 ns in
-release 1.2 and 4.258 to 4.427 ns in release 1.3, so it leaves about 0.17 ns between taps before routing, where
-the four partition pins together may differ by 0.139 ns at most. In release
+release 1.2 and 4.258 to 4.427 ns in release 1.3, so it leaves about
+0.17 ns between taps before routing, where the four partition pins together
+may differ by 0.139 ns at most. In release
 1.2 the routed pins fell within 0.046 ns of one another, and in release 1.3
 within 0.141 ns. Nothing in the flow of 9d08679 balances the partition pins
 after routing; the next section tries a step that does.
@@ -278,13 +279,13 @@ again, on release 1.3's routed top. They are trials, not releases.
    * - Trial
      - A: flow of c5df6da
      - B: as A, leaf clock nets held
-     - C: flow that follows c5df6da
+     - C: flow of cb407f6
    * - balance
      - routed on its own, before the hold repair
      - as A
      - with the first round's delay cells, in one route
    * - threads, start, time
-     - 8, 21:37 UTC, 73 min
+     - 8, 21:35 UTC, 74 min
      - 3, 22:51 UTC, stopped after 75 min
      - 7, 00:06 UTC, 39 min
    * - violations at the hold route's start (release: 313)
@@ -303,7 +304,8 @@ again, on release 1.3's routed top. They are trials, not releases.
      - 3.058, 2.997, 3.084, 3.027
      - (not finished)
      - 3.060, 2.999, 3.084, 3.029
-   * - ``clock_tree_report.tcl``, slow ``func`` and ``shift``
+   * - clock tree report (the project's script with a print of each block
+       sink added), slow ``func`` and ``shift``
      - skew 0.678 ns
      - (not run)
      - skew 0.676 ns, insertion 4.597 ns, trunk 3.084 ns
@@ -331,7 +333,9 @@ it began with as many violations and had not finished the route when it was
 stopped. Trial C puts the pads in with the first round's delay cells, so the
 layout is routed once, as in the release, and repeats the hold repair, up to
 three rounds, while any endpoint lies within the margin; one round was
-enough. Trial C's flow is the one on the sources after c5df6da.
+enough. Trial C's flow is that of cb407f6 and later. The trials ran on
+different thread counts, and a route depends on its thread count, so a
+release's final stage on 8 threads need not repeat trial C's figures.
 
 Before and after
 ----------------
@@ -418,3 +422,65 @@ stage past synthesis, so its layout, skew and sign-off are open. The skew
 was not traced to a branch of the trunk beyond the two partitions named
 above, and the clock tree report was not run on the route stage before the
 final stage's repair.
+
+Second run (c5df6da), stopped
+-----------------------------
+
+A second ``make signoff`` ran from a fresh clone of c5df6da, with an empty
+``build/`` folder beside the locked limits, started 2026-12-27 21:51 UTC. It
+brings the RTL of 1f0c1cf, whose ``rtl`` fix had not been laid out, and the
+first form of the partition clock balance (trial A above, which routes the
+balance on its own before the hold repair). It was stopped at
+STOPPED_AT UTC, in the top's detailed routing, and gives no verdict.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - From, UTC
+     - To, UTC
+     - Result
+   * - Partition flow, repair and views
+     - 21:51
+     - 22:12
+     - the repaired layout identical byte for byte to release 1.3's
+   * - Partition ``signoff`` run
+     - 22:12
+     - 22:28
+     - SIGNOFF PASS (29 passed)
+   * - Top flow, synthesis to global route
+     - 22:12
+     - 22:42
+     - after the global route's repair: setup +0.371 ns, hold +0.114 ns
+       (slow) and -0.022 ns (fast), against +0.384 / +0.171 / +0.100 ns in
+       release 1.3; clock balance at placement 4.201 to 4.479 ns
+   * - Top detailed routing, main route (12 threads)
+     - 22:42
+     - 00:03
+     - 0 violations after 31 iterations, in 81 minutes (release 1.3: 46
+       minutes)
+   * - Top detailed routing, first antenna round
+     - 00:03
+     - STOPPED_AT
+     - 109 antenna violations, 229 diodes; the route that followed began
+       with 6,287 violations and still had ROUTE_LEFT after ROUTE_ITER
+       iterations
+
+The violations that the antenna round's route could not clear lie in one
+place: on Metal4 and TopMetal1 over the south part of ``u_distance0``'s
+first store macro, ``u_ram0`` (x 2,450 to 2,550 um, y 800 to 1,000 um),
+mostly shorts and spacing against the macro's VSS and at its pins. The nets
+there cross the macro from north to south, for example a hold buffer at
+y 1,047 um that drives an ``access_query`` flop at y 778 um, in the pin
+channel below the macro. Counted on the global route stage's database, 184
+nets have pins both north and south of ``u_ram0`` within its width, against
+135 in release 1.3; the other store macros have the same counts in both
+runs (0 to 60, and 134 or 138 for ``u_distance1``'s ``u_ram1``, the mirror
+of ``u_ram0`` across the band). In release 1.3 the same round's route
+cleared its violations in a few iterations. The run was stopped because the
+route did not converge in the time left. The layout of the RTL of 1f0c1cf
+has therefore no final stage and no sign-off yet, so its ``rtl`` check and
+skew remain open on a layout, and the next release has to clear this route
+within a session. Not tried: steering the global route off Metal4 over the
+store macros, or keeping the band's cells from driving flops in the pin
+channels across a macro.

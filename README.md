@@ -54,9 +54,15 @@ partition ends in SIGNOFF PASS, but release 1.3 is **not signed off**:
   them 0.085 ns apart instead of 0.142 ns, with 0.676 ns of skew and hold
   +0.063 / +0.022 ns. No release has been laid out with it yet.
 
+A second `make signoff`, of commit c5df6da (RTL of 1f0c1cf, first form of
+the balance), was stopped in the top's detailed routing, whose first antenna
+round did not converge over one store macro (record *Release 1.3*, *Second
+run (c5df6da), stopped*). It gives no verdict.
+
 No release is yet signed off against every requirement. The next release
-needs a new layout of the RTL of 1f0c1cf or later, with the final stage's
-partition clock balance.
+needs a new layout of the RTL of 1f0c1cf or later, with the final stage of
+cb407f6 or later, and a route that clears over `u_distance0`'s first store
+macro.
 
 ## Targets and results
 
@@ -81,7 +87,7 @@ signed-off figures are in its section below.
 | Mutants | 85% of 30, 70% of 20 | top 27 of 30 and 18 of 20; partition 27 of 30 and 19 of 20; every survivor argued in *Surviving mutants*, which also lists 24 mutants planted in the changed lines, of which 22 are caught by the bench or `make slot-check` and 2 are equivalent | `signoff` mutants in *Release 1.3* (9d08679); *Surviving mutants* |
 | RTL against the final netlist | `signoff` `rtl` passes | **fails** in release 1.3 (154 registers unpaired, design review row 41); the RTL of 1f0c1cf passes on its synthesized netlist, not yet laid out | `signoff` rtl in *Release 1.3* (9d08679) |
 | Layout | DRC, LVS, antennas clean | partition and top: DRC 0 over the deck's 862 rules (density not checked), LVS pass (top: 185,557 instances, 67,168 nets, 476 ports), antennas and routing pass | `signoff` in *Release 1.3* (9d08679) |
-| Insertion delay, skew | 5.1 ns, 0.7 ns | top 4.573 ns and **0.702 ns, failing**, across both levels at the slow corner in func and shift; 2.023 ns and 0.332 ns at the fast corner, with the capacitance scaled as sign-off scales it; partition alone 1.628 ns and 0.561 ns; trunk 3.060 ns (at most 3.3 ns) | `make clock-tree-report` in *Release 1.3* (9d08679) |
+| Insertion delay, skew | 5.1 ns, 0.7 ns | top 4.573 ns and **0.702 ns, failing**, across both levels at the slow corner in func and shift (0.676 ns after the final stage of cb407f6 on the same routed top, trial C in *Release 1.3*); 2.023 ns and 0.332 ns at the fast corner, with the capacitance scaled as sign-off scales it; partition alone 1.628 ns and 0.561 ns; trunk 3.060 ns (at most 3.3 ns) | `make clock-tree-report` in *Release 1.3* (9d08679) |
 | Port register skew, clock pin slew | sign-off's bars | top passes at every corner and mode (0.206 ns for `clk` at the slow corner) | `signoff` clocks in *Release 1.3* (9d08679) |
 | Clock-path slew | 0.5 ns wherever the SDC limits it | top and partition pass at every corner and mode | `make check-clock-slew` in *Release 1.3* (9d08679) |
 | Slew, capacitance, fanout | Liberty's and the SDC's limits | both levels pass at every corner | `signoff` electrical in *Release 1.3* (9d08679) |
@@ -116,10 +122,17 @@ signed-off figures are in its section below.
   own before the hold repair (the flow of c5df6da), the balance left the
   hold repair's route with three times the violations, 14 leaf clock nets
   routed again and hold at -0.047 ns; the cause was not found, and the flow
-  after c5df6da routes the balance with the first round's delay cells
-  instead. It has not been run in a release.
+  of cb407f6 routes the balance with the first round's delay cells
+  instead. That form has not been run in a release.
 - The `rtl` fix of 1f0c1cf (design review row 41) has been checked on its
   synthesized netlist only.
+- Detailed routing of the RTL of 1f0c1cf: in the stopped second run the main
+  route took 81 minutes (46 in release 1.3) and the first antenna round's
+  route had not cleared its last violations after more than an hour, all on
+  Metal4 and TopMetal1 over `u_distance0.u_ram0`, which 184 nets cross from
+  north to south (135 in release 1.3). No fix has been tried. At this pace a
+  whole `make signoff` takes more than the 4 hours 12 minutes of release
+  1.3.
 - Margins are thin: flat setup +0.046 ns inside a partition and fast-corner
   hold +0.0215 ns at the top, in both releases. Release 1.3's routed top
   missed hold by up to 0.167 ns at the query port's ingress registers before
@@ -170,6 +183,12 @@ same clone afterwards, wrote all 24 views (MANIFEST commit `9d08679-dirty`,
 since the release's `--record` had rewritten `runs/signoff.csv`); the
 read-back gives the top +0.352 ns setup and +0.062 ns hold at the slow
 corner, and the pin plan matches both layouts.
+
+A second `make signoff` of release 1.3's sources, at c5df6da, started
+2026-12-27 21:51 UTC from a fresh clone with an empty `build/` folder, was
+stopped in the top's detailed routing (record *Release 1.3*, *Second run
+(c5df6da), stopped*). Its partition again ended in SIGNOFF PASS (29 passed)
+with the same layout. The top has no verdict.
 
 ## Release 1.2
 
