@@ -602,3 +602,33 @@ read.
      - n/a
      - n/a
      - n/a
+   * - `Release 1.3 <release_1_3.rst>`_, partition clock balance trial A
+     - top
+     - c5df6da's final stage, on release 1.3's routed top
+     - final stage
+     - +0.352
+     - 0
+     - -0.047 / -0.008 (sign-off's view)
+     - 0
+     - 0 (router)
+     - not read
+   * - `Release 1.3 <release_1_3.rst>`_, partition clock balance trial C
+     - top
+     - cb407f6's final stage, on release 1.3's routed top
+     - final stage (skew 0.676 ns)
+     - +0.352
+     - 0
+     - +0.063 / +0.022 (sign-off's view)
+     - 0
+     - 0 (router)
+     - not read
+   * - `Release 1.3 <release_1_3.rst>`_, second run, stopped
+     - both
+     - c5df6da, from a fresh clone
+     - partition SIGNOFF PASS; top stopped in detailed routing
+     - top +0.371 at global route
+     - 0
+     - top +0.114 / -0.022 at global route
+     - n/a
+     - 44 (router, stopped)
+     - not read

@@ -17,6 +17,10 @@ slot-check``.
 Started 2026-12-27 16:49 UTC; ended 21:01 UTC (4 hours 12 minutes); ``make
 signoff`` exited with status 2, because two of its parts failed (below).
 
+The record also gives three trials of a partition clock balance on this
+release's routed top, and a second run of ``make signoff`` at c5df6da, which
+was stopped in the top's detailed routing (the last two sections).
+
 Times
 -----
 
@@ -431,7 +435,7 @@ A second ``make signoff`` ran from a fresh clone of c5df6da, with an empty
 brings the RTL of 1f0c1cf, whose ``rtl`` fix had not been laid out, and the
 first form of the partition clock balance (trial A above, which routes the
 balance on its own before the hold repair). It was stopped at
-STOPPED_AT UTC, in the top's detailed routing, and gives no verdict.
+02:02 UTC on 2026-12-28, in the top's detailed routing, and gives no verdict.
 
 .. list-table::
    :header-rows: 1
@@ -453,18 +457,18 @@ STOPPED_AT UTC, in the top's detailed routing, and gives no verdict.
      - 22:42
      - after the global route's repair: setup +0.371 ns, hold +0.114 ns
        (slow) and -0.022 ns (fast), against +0.384 / +0.171 / +0.100 ns in
-       release 1.3; clock balance at placement 4.201 to 4.479 ns
+       release 1.3; the clock tree stage's balance estimated the top's
+       register and memory clock arrivals at 4.201 to 4.479 ns
    * - Top detailed routing, main route (12 threads)
      - 22:42
      - 00:03
-     - 0 violations after 31 iterations, in 81 minutes (release 1.3: 46
+     - 0 violations after 35 iterations, in 81 minutes (release 1.3: 46
        minutes)
    * - Top detailed routing, first antenna round
      - 00:03
-     - STOPPED_AT
+     - 02:02, stopped
      - 109 antenna violations, 229 diodes; the route that followed began
-       with 6,287 violations and still had ROUTE_LEFT after ROUTE_ITER
-       iterations
+       with 6,287 violations and still had 44 after 30 iterations
 
 The violations that the antenna round's route could not clear lie in one
 place: on Metal4 and TopMetal1 over the south part of ``u_distance0``'s
