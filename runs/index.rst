@@ -609,7 +609,7 @@ read.
      - +0.352
      - 0
      - -0.047 / -0.008 (sign-off's view)
-     - 0
+     - n/a
      - 0 (router)
      - not read
    * - `Release 1.3 <release_1_3.rst>`_, partition clock balance trial C
@@ -619,7 +619,7 @@ read.
      - +0.352
      - 0
      - +0.063 / +0.022 (sign-off's view)
-     - 0
+     - n/a
      - 0 (router)
      - not read
    * - `Release 1.3 <release_1_3.rst>`_, second run, stopped
