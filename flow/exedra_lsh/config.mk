@@ -106,7 +106,7 @@ export HOLD_SLACK_MARGIN = 0.05
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
-export PRE_GLOBAL_ROUTE_TCL = $(EXEDRA_LSH_FLOW)/partition_diodes.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(EXEDRA_LSH_FLOW)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(EXEDRA_LSH_FLOW)/post_global_route.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
