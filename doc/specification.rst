@@ -765,7 +765,13 @@ is 922.08 x 922.32 um, a whole number of Metal2 and Metal4 tracks (0.48 um)
 wide and of Metal3 and Metal5 tracks (0.42 um) high, so that every mirrored
 copy keeps its pins on the top's tracks. A partition's signals route on Metal1 to
 Metal5. The top's signals route on Metal1 to TopMetal1 outside the
-partitions.
+partitions. Over a store macro, TopMetal1 is the only north-south layer that
+a signal could use, since the macro obstructs Metal2 and Metal3 and its
+supply pins and obstructions fill Metal4, and the router's TopMetal1 tracks
+(2.28 um apart) are closer than the layer's pitch (3.28 um). The global route
+therefore has no TopMetal1 capacity over the store macros, so that most
+signals that cross the store column from north to south pass round the
+macros' ends; the detailed router may still take a few across on TopMetal1.
 
 Central band
 ------------
@@ -863,17 +869,21 @@ The four partition clock pins are balanced once more on the routed layout.
 The tree's balance reads placement estimates, and in release 1.3's layout the
 pins came out 0.141 ns apart at the slow corner, 2 ps more than the 0.139 ns
 that the partitions' own spread of 0.561 ns leaves under the 0.7 ns skew
-limit. The final stage therefore reads the four pins' arrivals on the
-extracted routed layout, and where they lie more than 0.07 ns apart it adds
-or takes out pad buffers at the partition taps' inputs, on nets without a
-clock rule, changing the fewest pads that bring the spread within 0.07 ns.
-The pads go in with the hold repair's first round of delay cells, in one
-route, and the hold repair runs again, up to three rounds, while any endpoint
-lies within its margin. Run on release 1.3's routed layout, the stage put
-one pad ahead of ``u_table2``'s tap, which moved that pin from 2.916 to
-3.084 ns in the stage's own reading and left the four pins 0.085 ns apart;
-the clock tree report then read 0.676 ns of skew (run record *Release 1.3*,
-section *Partition clock balance after routing*).
+limit. The final stage therefore reads, on the extracted routed layout at the
+slow corner, the four pins' arrivals and the earliest and latest arrival at
+the top's own registers and store macros, and estimates the skew across both
+levels as the clock tree report reads it, each partition's registers at its
+pin's arrival plus the view's shortest and longest clock path with the late
+derate. Where that estimate exceeds 0.65 ns, 0.05 ns under the limit for the
+pads' placement, it adds or takes out pad buffers at the partition taps'
+inputs, on nets without a clock rule, changing the fewest pads that bring the
+estimate within 0.65 ns, or else leaving the least. The pads go in with the
+hold repair's first round of delay cells, in one route, and the hold repair
+runs again, up to three rounds, while any endpoint lies within its margin.
+An earlier form balanced the four pins against one another alone; on a later
+layout it put a pad ahead of every partition, which moved the latest
+partition registers later while the earliest sink was a top register (run
+record *Release 1.3*).
 
 Every clock path is limited to a slew of 0.5 ns at every corner and in every
 mode (``set_max_transition -clock_path`` in both levels' constraints). Sign-off

@@ -357,11 +357,57 @@ proc hold_eco_delay_cells {endpoints round} {
 # the pins are balanced here by adding or taking out pad buffers at the tap's end of the chain,
 # measured on the extracted routed layout. The pads go in with the hold repair's first round
 # (below).
-# The goal is half of the 0.139 ns that the partitions' own spread leaves, and a plan must gain
-# 0.02 ns to be worth a route.
-set hold_eco_spread_goal 0.07
+# The plan is judged by the skew across both levels, read as the clock tree report reads it: the
+# top's own registers and store macros at their clock pins, and each partition's registers at its
+# clock pin's arrival plus its view's shortest and longest clock paths, scaled by the constraints'
+# late derate. Balancing the four pins alone had put a pad ahead of every partition on the third
+# run of release 1.3's sources, moving the latest partition register 0.13 ns later while the
+# earliest sink was a top register, for an estimated 0.80 ns of skew. The goal leaves 0.05 ns
+# under the limit of 0.7 ns for the pads' placement, since a pad landed 34 um from its tap once and
+# added 0.168 ns where its chain's mean was 0.116 ns. A plan must gain 0.02 ns to be worth a route.
+set hold_eco_skew_goal 0.65
 set hold_eco_partition_gain 0.02
 set ::hold_eco_pad_master sg13g2_buf_2
+set ::hold_eco_view_derate 1.05
+
+# Return the partition view's shortest and longest clock path, derated
+proc hold_eco_partition_view_paths {} {
+    set view [open $::env(LSH_TABLE_SLOW_LIB)]
+    set text [read $view]
+    close $view
+    set paths {}
+    foreach side {min max} {
+        if {![regexp [format {timing_type\s*:\s*%s_clock_tree_path\s*;\s*cell_rise\s*\(\s*scalar\s*\)[^v]*values\s*\(\s*"([-+.0-9eE]+)"} $side] $text -> value]} {
+            error "hold_eco: the partition's slow view gives no ${side}_clock_tree_path"
+        }
+        lappend paths [expr {$::hold_eco_view_derate * $value}]
+    }
+    return $paths
+}
+
+# Return the earliest and latest arrival of clk at the top's own registers and store macros
+proc hold_eco_top_sinks {} {
+    set earliest 1e9
+    set latest -1e9
+    set count 0
+    foreach pin [all_registers -clock_pins] {
+        if {[get_property [get_cells -of_objects $pin] ref_name] eq "lsh_table"
+            || [lsearch -exact [get_name [get_property $pin clocks]] clk] < 0} {
+            continue
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival]} {
+            error "hold_eco: no arrival at [get_full_name $pin]"
+        }
+        set earliest [expr {min($earliest, $arrival)}]
+        set latest [expr {max($latest, $arrival)}]
+        incr count
+    }
+    if {$count == 0} {
+        error "hold_eco: clk reaches no register of the top"
+    }
+    return [list $earliest $latest $count]
+}
 
 # Return each partition's clock arrival, its pad buffers' mean delay and how many of its pads can
 # be taken out
@@ -405,6 +451,20 @@ proc hold_eco_partition_pins {block} {
     return $pins
 }
 
+# Return the estimated skew across both levels after the given pad changes
+# top holds the top's earliest and latest sink, view the partition's derated clock paths.
+proc hold_eco_partition_skew {pins changes top view} {
+    lassign $top earliest latest
+    lassign $view shortest longest
+    foreach name [dict keys $pins] change $changes {
+        lassign [dict get $pins $name] arrival delay
+        set pin [expr {$arrival + $change * $delay}]
+        set earliest [expr {min($earliest, $pin + $shortest)}]
+        set latest [expr {max($latest, $pin + $longest)}]
+    }
+    return [expr {$latest - $earliest}]
+}
+
 # Return the spread of the pins' arrivals after the given pad changes
 proc hold_eco_partition_spread {pins changes} {
     set arrivals {}
@@ -416,13 +476,13 @@ proc hold_eco_partition_spread {pins changes} {
 }
 
 # Find the pad changes, from two taken out to two added at each partition
-# The plan changes the fewest pads that bring the spread within the goal, and of those it leaves
-# the least spread. If no plan reaches the goal, the plan with the least spread is taken. Seeking
-# the least spread alone had put five pads in on release 1.3's routed top, four of them to move
-# every pin later, for 0.011 ns less spread than one pad gives.
-proc hold_eco_partition_plan {pins goal} {
+# The plan changes the fewest pads that bring the estimated skew within the goal, and of those it
+# leaves the least skew. If no plan reaches the goal, the plan with the least skew is taken.
+# Seeking the least spread of the pins alone had put five pads in on release 1.3's routed top,
+# four of them to move every pin later, for 0.011 ns less spread than one pad gives.
+proc hold_eco_partition_plan {pins goal top view} {
     set best {}
-    set best_spread 1e9
+    set best_skew 1e9
     set best_moves 1e9
     set ranges {}
     foreach name [dict keys $pins] {
@@ -438,23 +498,24 @@ proc hold_eco_partition_plan {pins goal} {
             foreach c [lindex $ranges 2] {
                 foreach d [lindex $ranges 3] {
                     set changes [list $a $b $c $d]
-                    set spread [hold_eco_partition_spread $pins $changes]
+                    set skew [hold_eco_partition_skew $pins $changes $top $view]
                     set moves [expr {abs($a) + abs($b) + abs($c) + abs($d)}]
-                    set meets [expr {$spread <= $goal}]
-                    set best_meets [expr {$best_spread <= $goal}]
+                    set meets [expr {$skew <= $goal}]
+                    set best_meets [expr {$best_skew <= $goal}]
                     if {$meets && !$best_meets
                         || ($meets && $best_meets && ($moves < $best_moves
-                            || ($moves == $best_moves && $spread < $best_spread - 1e-6)))
-                        || (!$meets && !$best_meets && $spread < $best_spread - 1e-6)} {
+                            || ($moves == $best_moves && $skew < $best_skew - 1e-6)))
+                        || (!$meets && !$best_meets && ($skew < $best_skew - 1e-6
+                            || (abs($skew - $best_skew) <= 1e-6 && $moves < $best_moves)))} {
                         set best $changes
-                        set best_spread $spread
+                        set best_skew $skew
                         set best_moves $moves
                     }
                 }
             }
         }
     }
-    return [list $best $best_spread]
+    return [list $best $best_skew]
 }
 
 # Add or take out pad buffers at each partition tap's input, and return the number changed
@@ -517,11 +578,18 @@ set label "routed:"
 hold_eco_report $label
 set partition_pins [hold_eco_partition_pins $block]
 hold_eco_partition_report $label $partition_pins
-lassign [hold_eco_partition_plan $partition_pins $hold_eco_spread_goal] partition_changes partition_spread
-set spread [hold_eco_partition_spread $partition_pins {0 0 0 0}]
-puts [format "hold_eco: pad changes %s at the partition taps would leave a spread of %.3f ns" \
-    $partition_changes $partition_spread]
-if {$spread > $hold_eco_spread_goal && $partition_spread < $spread - $hold_eco_partition_gain} {
+set partition_view [hold_eco_partition_view_paths]
+set top_sinks [hold_eco_top_sinks]
+set skew [hold_eco_partition_skew $partition_pins {0 0 0 0} $top_sinks $partition_view]
+puts [format "hold_eco: %s top sinks %d from %.3f to %.3f ns, partition view paths %.3f to %.3f ns\
+    (derated), estimated skew %.3f ns" $label [lindex $top_sinks 2] [lindex $top_sinks 0] \
+    [lindex $top_sinks 1] {*}$partition_view $skew]
+lassign [hold_eco_partition_plan $partition_pins $hold_eco_skew_goal $top_sinks $partition_view] \
+    partition_changes partition_skew
+puts [format "hold_eco: pad changes %s at the partition taps would leave a spread of %.3f ns and\
+    an estimated skew of %.3f ns" $partition_changes \
+    [hold_eco_partition_spread $partition_pins $partition_changes] $partition_skew]
+if {$skew > $hold_eco_skew_goal && $partition_skew < $skew - $hold_eco_partition_gain} {
     puts "hold_eco: the partition clock pins are balanced in the first round"
 } else {
     puts "hold_eco: partition clock pins left as routed"
@@ -574,5 +642,8 @@ while {1} {
     annotate_parasitics $routed_database $hold_eco_rules
     set label "repaired $round:"
     hold_eco_report $label
-    hold_eco_partition_report $label [hold_eco_partition_pins $block]
+    set pins_after [hold_eco_partition_pins $block]
+    hold_eco_partition_report $label $pins_after
+    puts [format "hold_eco: %s estimated skew %.3f ns" $label \
+        [hold_eco_partition_skew $pins_after {0 0 0 0} [hold_eco_top_sinks] $partition_view]]
 }
