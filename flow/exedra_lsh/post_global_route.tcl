@@ -86,6 +86,60 @@ proc legalize_repairs {masters tag} {
 # Keep the stage's database, from which this repair can be tried again
 write_db $::env(RESULTS_DIR)/5_1_grt_stage.odb
 
+# Buffer a clock port whose net reaches logic
+# The flow's port buffering passes over the clock ports. clk enters the trunk's root buffer, but
+# pclk reaches the test clock multiplexer and its tile copies directly, and sign-off's electrical
+# check wants a buffer or pad between a port and logic. The third run of release 1.3's sources
+# failed it on pclk, where release 1.3 had a repair buffer by chance. The buffer is put at the
+# port's pin, on the core's edge, and legalized with the repairs below. Returns the number of ports
+# buffered.
+proc buffer_clock_ports {ports master} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set count 0
+    foreach port $ports {
+        set bterm [$block findBTerm $port]
+        if {$bterm eq "NULL"} {
+            error "post_global_route: no port $port"
+        }
+        set loads {}
+        set logic 0
+        foreach iterm [[$bterm getNet] getITerms] {
+            set master_name [[[$iterm getInst] getMaster] getName]
+            if {[$iterm isOutputSignal] || $master_name eq "sg13g2_antennanp"} {
+                continue
+            }
+            lappend loads [get_pins [$iterm getName]]
+            if {![string match sg13g2_buf_* $master_name]} {
+                set logic 1
+            }
+        }
+        if {!$logic} {
+            continue
+        }
+        insert_buffer -buffer_cell $master -load_pins $loads -buffer_name ${port}_port_buffer \
+            -net_name ${port}_port_net
+        set buffer ""
+        foreach iterm [[$bterm getNet] getITerms] {
+            if {[string match ${port}_port_buffer* [[$iterm getInst] getName]]} {
+                set buffer [$iterm getInst]
+            }
+        }
+        if {$buffer eq ""} {
+            error "post_global_route: no buffer found on port $port after its insertion"
+        }
+        [[$buffer findITerm X] getNet] setSigType CLOCK
+        set pin [$bterm getBBox]
+        set x [expr {max([$core xMin], min([$core xMax] - [[$buffer getMaster] getWidth],
+            ([$pin xMin] + [$pin xMax]) / 2))}]
+        $buffer setLocation $x [$core yMin]
+        puts "post_global_route: [$buffer getName] put between port $port and [llength $loads] loads"
+        incr count
+    }
+    return $count
+}
+buffer_clock_ports {clk pclk} sg13g2_buf_8
+
 # Repair slew, capacitance, setup and hold once more after the stage's hold repair
 # The stage repairs the design before its timing repair, so the hold buffers and the nets that
 # its incremental routes lengthened are not repaired for slew and capacitance: one run left a
@@ -134,6 +188,17 @@ foreach round {1 2} {
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_buffer_removal -verbose
 post_global_route_report "after sizing:"
 legalize_repairs $masters "after sizing and legalization"
+set masters [placed_masters]
+
+# Repair slew and capacitance once more after the timing repairs
+# The timing repairs change nets after the design repair above, and the global route takes no
+# net across a store macro on TopMetal1: on the third run of release 1.3's sources, a nand4_1 in
+# the band was left driving 0.17 pF round u_distance1.u_ram1, at 3.13 ns of slew against the
+# limit of 2.51 ns in this view (3.29 ns at sign-off).
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+set_case_analysis 0 [get_ports test_mode]
+legalize_repairs $masters "after the last design repair and legalization"
 
 # Connect the supplies of the cells added since the grid was built
 # This comes last, since a changed supply connection leaves the parasitics estimate out of date and
