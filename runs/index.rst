@@ -632,3 +632,43 @@ read.
      - n/a
      - 44 (router, stopped)
      - not read
+   * - `Release 1.3 <release_1_3.rst>`_, third run, partition
+     - partition
+     - b050efe, from a fresh clone
+     - routed (sign-off, SIGNOFF PASS)
+     - +0.038
+     - 0
+     - +0.133 / +0.040
+     - 0
+     - 0
+     - 198,646
+   * - `Release 1.3 <release_1_3.rst>`_, third run, top
+     - top
+     - b050efe, from a fresh clone
+     - routed (sign-off, SIGNOFF FAIL on electrical; skew 0.963 ns)
+     - +0.132
+     - 0
+     - +0.197 / +0.0222
+     - 0
+     - 0
+     - 1,217,750
+   * - `Release 1.3 <release_1_3.rst>`_, trial D
+     - top
+     - 9ae4e6f's final stage, on the third run's routed top
+     - final stage (skew 0.648 ns)
+     - +0.419 (flow's view)
+     - 0
+     - +0.197 / +0.022 (sign-off's view)
+     - n/a
+     - 0 (router)
+     - not read
+   * - `Release 1.3 <release_1_3.rst>`_, trial E
+     - top
+     - 38dda65's global route stage, on the third run's clock tree
+     - global route (no slew or capacitance violator in the stage's view)
+     - +0.401
+     - 0
+     - +0.238 / +0.050
+     - 0
+     - see record
+     - not read

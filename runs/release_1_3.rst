@@ -18,8 +18,10 @@ Started 2026-12-27 16:49 UTC; ended 21:01 UTC (4 hours 12 minutes); ``make
 signoff`` exited with status 2, because two of its parts failed (below).
 
 The record also gives three trials of a partition clock balance on this
-release's routed top, and a second run of ``make signoff`` at c5df6da, which
-was stopped in the top's detailed routing (the last two sections).
+release's routed top, a second run of ``make signoff`` at c5df6da, which
+was stopped in the top's detailed routing, and a third at b050efe, which
+ran to its end and is not signed off, with a fourth trial of the balance on
+its routed top (the last three sections).
 
 Times
 -----
@@ -488,3 +490,201 @@ skew remain open on a layout, and the next release has to clear this route
 within a session. Not tried: steering the global route off Metal4 over the
 store macros, or keeping the band's cells from driving flops in the pin
 channels across a macro.
+
+Third run (b050efe)
+-------------------
+
+A third ``make signoff`` ran from a fresh clone of b050efe, with an empty
+``build/`` folder beside the locked limits, started 2026-12-28 02:28 UTC. It
+brings the RTL of 1f0c1cf, the final stage of cb407f6 (the partition clock
+balance routed with the hold repair's first round) and, new in b050efe, a
+global route with no TopMetal1 capacity over the store macros (specification,
+*Partition placement*; below). It ended at 06:27 UTC with ``make signoff``'s exit status 2, because two of
+its parts failed (below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - From, UTC
+     - To, UTC
+     - Result
+   * - Partition flow, repair and views
+     - 02:28
+     - 02:47
+     - the repaired layout identical byte for byte to release 1.3's
+   * - Partition ``signoff`` run
+     - 02:47
+     - 03:05
+     - SIGNOFF PASS (29 passed)
+   * - Top flow, synthesis to global route
+     - 02:47
+     - 03:12
+     - no overflow; after the global route's repair setup +0.401 ns, hold
+       +0.238 ns (slow) and +0.091 ns (fast), against +0.371 / +0.114 /
+       -0.022 ns in the second run
+   * - Top detailed routing (12 threads)
+     - 03:12
+     - 04:46
+     - main route 0 violations after 8 iterations in 42 minutes (81 in the
+       second run, 46 in release 1.3); four antenna rounds (104, 16, 3 and 1
+       violations; 218, 29, 6 and 5 diodes), each route clean in 6 to 13
+       minutes; 0 antenna violations at the end
+   * - Top final stage (8 threads)
+     - 04:47
+     - 05:27
+     - see below
+   * - Top GDS, then the own checks beside the top's ``signoff`` run
+     - 05:27
+     - 06:12
+     - every own check passes except the top's clock tree report (skew
+       0.963 ns)
+   * - Top ``signoff`` run
+     - 05:31
+     - 06:27
+     - SIGNOFF FAIL (29 passed; failed: electrical)
+
+**Global route over the store macros.** Over a store macro, TopMetal1 is the
+only north-south layer left to a signal: the macro obstructs Metal2 and
+Metal3, and its supply pins and obstructions fill Metal4. The router's
+TopMetal1 tracks stand 2.28 um apart, closer than the layer's pitch of
+3.28 um. On the second run's placed top (its ``5_1_grt_stage.odb``), a global
+route alone took 71 nets across ``u_distance0.u_ram0``'s middle line on
+TopMetal1 (13 in release 1.3's route guides), up to 5 in 20 um, about what
+the layer holds there. With the eight macros' regions given no TopMetal1
+capacity (``flow/exedra_lsh/pre_global_route.tcl``), the same global route
+took 2, with no overflow and 6.99 m of wire against 6.88 m. The regions are
+set in the global route's session and are not kept in the database: read
+again in a new session, the same database routed as before. In this run's
+routed top (``5_route.odb``), TopMetal1 wires of 30 nets still lie over
+store macros, about 100 um each (12 over ``u_distance0.u_ram0``), against 89
+nets in release 1.3's, so the detailed router strays from its guides there;
+the final stage's routes do not set the regions.
+
+**Final stage.** The partition pins read 3.066, 2.966, 2.903 and 3.004 ns as
+routed (0.163 ns apart). The balance of cb407f6 weighs the spread of the four
+pins alone, and planned one pad ahead of ``u_table0`` and ``u_table3`` and two
+ahead of ``u_table1`` and ``u_table2`` for a spread of 0.076 ns. The pads
+added more than planned (``u_table0`` 0.215 ns for one pad of 0.126 ns), and
+after the first round the pins read 3.281, 3.227, 3.199 and 3.157 ns. Hold
+was repaired in two rounds (15 and 3 delay cells) to +0.197 ns (slow) and
++0.0222 ns (fast) in sign-off's view, in ``func`` and ``shift``; setup read
++0.132 ns at the slow corner in the flow's view after the second round.
+Seven clock nets of the balance and two leaf nets of ``u_distance1`` were
+routed again.
+
+**Clock tree report: fail.** Insertion 4.793 ns (at most 5.1), **skew
+0.963 ns** against 0.7 ns at the slow corner in ``func`` and ``shift``, trunk
+3.281 ns (at most 3.3). The latest sink is ``u_table0``'s registers (pin
+3.281 ns plus the view's 1.513 ns) and the earliest a top flop of
+``u_distance0`` at 3.830 ns, so the balance moved the partitions away from
+the top's own registers. As routed, before the final stage, the same reading
+gives 0.749 ns: ``u_table0``'s pin at 3.066 ns plus 1.513 ns against the top
+flop at 3.830 ns.
+
+**Top ``signoff`` run: SIGNOFF FAIL** (29 passed; failed: electrical; not
+applicable: frozen, rebuilt, faults, record). The top is not signed off.
+
+* **electrical: fail**, 16 of 19 items::
+
+      fail slew/func/slow_1p08V_125C: 2 pins over; worst wire11013/A 3.294 ns (at most 2.507), _49181_/Y 3.292 ns (at most 2.507)
+      fail slew/shift/slow_1p08V_125C: 2 pins over; worst wire11013/A 3.294 ns (at most 2.507), _49181_/Y 3.292 ns (at most 2.507)
+      fail port_buffers: 1 ports meet logic with no buffer or pad between: pclk
+
+  The slew is one net, ``store_rd_desc[467]``: a ``sg13g2_nand4_1`` in the
+  band at y 1,104 um drives a repair buffer at y 1,395 um, above
+  ``u_distance1.u_ram1`` (y 1,183 to 1,374 um), through 0.17 pF of wire
+  that the global route takes round the macro. The global route stage's
+  database already reads 3.13 ns against 2.51 ns in the flow's own view;
+  the stage's last design repair ran before its timing repairs, which
+  changed the net. ``pclk`` reaches the test clock multiplexer and its two
+  tile copies with no buffer between; in release 1.3 a repair buffer of the
+  clock tree stage happened to sit there, in this run none did. Both stand
+  in the route stage's database, before the final stage.
+* **rtl: pass**, 7 of 7 items: the fix of 1f0c1cf passes on a layout.
+* **Every other check: pass.** Setup +0.132 ns at the slow corner (44,939
+  timed endpoints; +0.352 ns in release 1.3, the difference being the final
+  stage's pads, which made the partition pins later); hold +0.0222 ns at the
+  fast corner; DRC 0 over the deck's rules in 52 minutes (density not
+  checked); LVS pass; goals pass (``bench_query_interval_full_load_cycles``
+  8.000); IR drop, power 163.6 mW, bench, gatesim, coverage, mutants (the
+  same survivors), equiv, crossings, clocks, routing, antenna; 52,352
+  synthesized cells. ``--record`` wrote both levels' figures to the clone's
+  ``runs/signoff.csv``; they are not committed, since the run is not a
+  release.
+
+**Own checks.** Every one passes except the top's clock tree report: scan
+shift at both levels and its self-test, scan exit, scan chains (and the
+five broken copies fail), TopMetal2, channels, clock-path slew at both levels
+and every corner and mode, the layout and timing scripts' self-tests, the
+partition's clock tree report, capture-mode hold (every path +0.197 / +0.022 ns
+slow / fast), flat timing (slow ``func`` setup +0.046 ns, hold +0.137 ns slow
+and +0.022 ns fast), latency, ``make rate-full`` and ``make slot-check``.
+
+Trial D: the balance on the estimated skew (9ae4e6f)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The final stage of 9ae4e6f plans the balance on the skew across both levels
+as the clock tree report reads it: the top's own registers and store macros,
+and each partition's registers at its pin's arrival plus the view's shortest
+and longest clock path (0.952 and 1.513 ns derated), with a goal of 0.65 ns
+(specification, *Clocking*). It ran alone (7 threads, cores 8 to 14, 05:08
+to 05:57 UTC) on a copy of this run's work folder, so that only the final
+stage ran again, on the same routed top. It is a trial, not a release.
+
+::
+
+    hold_eco: routed: top sinks 8773 from 3.830 to 4.457 ns, partition view paths 0.952 to 1.513 ns (derated), estimated skew 0.749 ns
+    hold_eco: pad changes -1 0 0 -1 at the partition taps would leave a spread of 0.086 ns and an estimated skew of 0.648 ns
+    hold_eco: clock_partition_u_table0_balance1_14 taken out ahead of clock_partition_u_table0
+    hold_eco: clock_partition_u_table3_balance1_11 taken out ahead of clock_partition_u_table3
+    hold_eco: repaired 2: partition clock pins at the slow corner: u_table0 2.959 (...), u_table1 2.966 (...), u_table2 2.903 (...), u_table3 2.895 (...); spread 0.071 ns
+    hold_eco: repaired 2: estimated skew 0.648 ns
+    hold_eco: repaired 2: slow: hold 0.1966 ns (sign-off's view, func)
+    hold_eco: repaired 2: fast: hold 0.0222 ns (sign-off's view, func)
+
+The plan took one pad out ahead of ``u_table0`` and ``u_table3``, which moved
+those pins by 0.107 and 0.109 ns against the 0.127 and 0.125 ns planned, and
+the hold repair ran the same two rounds as the run (15 and 3 delay cells),
+with setup +0.419 ns at the slow corner in the flow's view. On its
+``6_final.odb`` and ``6_final.spef``, from the trial's clone:
+
+* ``make clock-tree-report CLOCK_TREE_DESIGN=exedra_lsh``: **pass**, skew
+  **0.648 ns**, insertion 4.479 ns (latest ``u_table1``'s registers, earliest
+  the same top flop at 3.830 ns), trunk 2.966 ns, at the slow corner in
+  ``func`` and ``shift``; ``query_ready`` register 4.238 ns.
+* ``make flat-timing``: **pass**, slow ``func`` setup +0.046 ns, hold
+  +0.137 ns (slow) and +0.022 ns (fast) in ``func`` and ``shift``.
+* ``make capture-hold``: **pass**, every path +0.197 / +0.022 ns (slow /
+  fast), core to APB +0.216 / +0.053 ns, APB to core +0.286 / +0.090 ns.
+
+Not run on the trial: ``signoff`` and the other own checks. The skew margin
+is 52 ps, set by a top flop of ``u_distance0`` that the partitions cannot
+move. The next release runs this final stage on 8 threads, and a route
+depends on its thread count, so it need not repeat these figures exactly.
+
+Trial E: the global route stage of 38dda65
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The global route stage of 38dda65 buffers a clock port that meets logic and
+repairs slew and capacitance once more after its timing repairs. It ran on
+a copy of the third run's work folder restarted at global routing (8
+threads, 06:37 to 06:52 UTC). It is a trial, not a release.
+
+::
+
+    post_global_route: pclk_port_buffer20037 put between port pclk and 3 loads
+    post_global_route: after sizing and legalization (2496 cells near setup held in place): setup 0.401 ns (TNS 0.0), hold 0.238 ns slow, 0.091 ns fast
+    [INFO RSZ-0034] Found 1 slew violations.
+    [INFO RSZ-0036] Found 5 capacitance violations.
+    [INFO RSZ-0038] Inserted 5 buffers in 6 nets.
+    post_global_route: after the last design repair and legalization (2485 cells near setup held in place): setup 0.401 ns (TNS 0.0), hold 0.238 ns slow, 0.050 ns fast
+
+Read again on the stage's ``5_1_grt.odb`` with the global routes' parasitics
+at the slow corner, ``report_check_types -max_slew -max_capacitance
+-violators`` lists no pin, and ``store_rd_desc[467]`` now drives a new
+buffer 170 um away at 0.93 ns of slew (3.13 ns in the third run's stage).
+``pclk`` meets only the new buffer and four diodes. The trial's detailed
+routing was started after it; what it reached is in the runs table. Its
+final stage and sign-off have not been run, so the electrical check on
+these changes is open until the next release.

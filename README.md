@@ -59,10 +59,31 @@ the balance), was stopped in the top's detailed routing, whose first antenna
 round did not converge over one store macro (record *Release 1.3*, *Second
 run (c5df6da), stopped*). It gives no verdict.
 
-No release is yet signed off against every requirement. The next release
-needs a new layout of the RTL of 1f0c1cf or later, with the final stage of
-cb407f6 or later, and a route that clears over `u_distance0`'s first store
-macro.
+A third `make signoff`, of commit b050efe, lays out the RTL of 1f0c1cf with
+a global route that has no TopMetal1 capacity over the store macros, where
+the router's tracks overstate the layer's pitch (specification, *Partition
+placement*). Its detailed routing took 1 hour 34 minutes and ended clean,
+and the top's `rtl` check now passes. The run is **not a release** (record
+*Release 1.3*, *Third run (b050efe)*):
+
+* The top's `signoff` run ends in SIGNOFF FAIL on its electrical check: one
+  net at 3.29 ns of slew against 2.51 ns, which the global route takes round
+  a store macro and which the global route stage's timing repairs changed
+  after its last design repair, and the `pclk` port, which meets the test
+  clock multiplexer with no buffer between. Since 38dda65,
+  the global route stage buffers a clock port that meets logic and repairs
+  slew and capacitance once more after its timing repairs.
+* The top's clock tree report fails on 0.963 ns of skew: the final stage of
+  cb407f6 balanced the four partition pins against one another and put a
+  pad ahead of each, which moved the partitions' registers away from the
+  top's earliest register. Since 9ae4e6f the final stage plans the balance
+  on the skew across both levels; run alone on the third run's routed top
+  (trial D), it took one pad out ahead of two partitions, and the clock tree
+  report, flat timing and capture-mode hold then pass (skew 0.648 ns).
+
+No release is yet signed off against every requirement. The next release is
+a `make signoff` of the landed commit, whose stages up to the clock tree are
+those of the third run.
 
 ## Targets and results
 
@@ -85,9 +106,9 @@ signed-off figures are in its section below.
 | Testbench | every run passes | 12 of 12 runs, 16 of 16 bench items; synthesized and final netlists pass `gatesim` (24 of 24 items); `make slot-check` passes in all 12 runs, and in 13 with `+test=queue_bound` since 5ad3c3e | `signoff` bench and gatesim in *Release 1.3* (9d08679); `make slot-check` in CI |
 | Coverage | 90% of lines and branches | top 100% and 99.2%, partition 100% and 100% | `signoff` coverage in *Release 1.3* (9d08679) |
 | Mutants | 85% of 30, 70% of 20 | top 27 of 30 and 18 of 20; partition 27 of 30 and 19 of 20; every survivor argued in *Surviving mutants*, which also lists 24 mutants planted in the changed lines, of which 22 are caught by the bench or `make slot-check` and 2 are equivalent | `signoff` mutants in *Release 1.3* (9d08679); *Surviving mutants* |
-| RTL against the final netlist | `signoff` `rtl` passes | **fails** in release 1.3 (154 registers unpaired, design review row 41); the RTL of 1f0c1cf passes on its synthesized netlist, not yet laid out | `signoff` rtl in *Release 1.3* (9d08679) |
+| RTL against the final netlist | `signoff` `rtl` passes | **fails** in release 1.3 (154 registers unpaired, design review row 41); the RTL of 1f0c1cf passes on the third run's final netlist (7 of 7 items) | `signoff` rtl in *Release 1.3* (9d08679) and its *Third run* (b050efe) |
 | Layout | DRC, LVS, antennas clean | partition and top: DRC 0 over the deck's 862 rules (density not checked), LVS pass (top: 185,557 instances, 67,168 nets, 476 ports), antennas and routing pass | `signoff` in *Release 1.3* (9d08679) |
-| Insertion delay, skew | 5.1 ns, 0.7 ns | top 4.573 ns and **0.702 ns, failing**, across both levels at the slow corner in func and shift (0.676 ns after the final stage of cb407f6 on the same routed top, trial C in *Release 1.3*); 2.023 ns and 0.332 ns at the fast corner, with the capacitance scaled as sign-off scales it; partition alone 1.628 ns and 0.561 ns; trunk 3.060 ns (at most 3.3 ns) | `make clock-tree-report` in *Release 1.3* (9d08679) |
+| Insertion delay, skew | 5.1 ns, 0.7 ns | top 4.573 ns and **0.702 ns, failing**, across both levels at the slow corner in func and shift (0.676 ns after the final stage of cb407f6 on the same routed top, trial C in *Release 1.3*); third run (b050efe) 4.793 ns and **0.963 ns, failing**; trial D (final stage of 9ae4e6f on the third run's route) 4.479 ns and 0.648 ns, passing; 2.023 ns and 0.332 ns at the fast corner, with the capacitance scaled as sign-off scales it; partition alone 1.628 ns and 0.561 ns; trunk 3.060 ns (at most 3.3 ns) | `make clock-tree-report` in *Release 1.3* (9d08679) |
 | Port register skew, clock pin slew | sign-off's bars | top passes at every corner and mode (0.206 ns for `clk` at the slow corner) | `signoff` clocks in *Release 1.3* (9d08679) |
 | Clock-path slew | 0.5 ns wherever the SDC limits it | top and partition pass at every corner and mode | `make check-clock-slew` in *Release 1.3* (9d08679) |
 | Slew, capacitance, fanout | Liberty's and the SDC's limits | both levels pass at every corner | `signoff` electrical in *Release 1.3* (9d08679) |
@@ -104,35 +125,42 @@ signed-off figures are in its section below.
 
 - Release 1.3 is not signed off, so no release meets every requirement.
   Release 1.2 is signed off and misses the full-load rate; release 1.3 meets
-  it and fails the top's `rtl` check and the skew limit. The next release is
-  a new `make signoff` of the RTL of 1f0c1cf or later.
+  it and fails the top's `rtl` check and the skew limit, and the third run
+  of its sources (b050efe) fails the skew limit. The next release is a
+  `make signoff` of 9ae4e6f or later.
 - The top's clock skew across both levels: 0.702 ns against 0.7 ns in
-  release 1.3. Each partition's own tree spreads over 0.561 ns, so the four
-  partition clock pins must be reached within about 0.139 ns of one another,
-  and `u_table0` and `u_table2` were 0.141 ns apart (3.060 and 2.919 ns,
-  against 0.046 ns between the four pins in release 1.2; record *Release
-  1.3*). The trunk is balanced after the clock tree from placement estimates,
-  in pad buffers of about 0.115 ns. The final stage now balances the
-  partition pins again on the extracted routed layout, by adding or taking
-  out pad buffers at their taps. In trials on release 1.3's routed top
-  (record *Release 1.3*, *Partition clock balance after routing*) it put one
-  pad ahead of `u_table2`'s tap and left the pins 0.085 ns apart, with
-  0.676 ns of skew, a margin of 24 ps. The pad added 0.168 ns where 0.116 ns
-  was planned, since legalization put it 34 um from its tap. Routed on its
-  own before the hold repair (the flow of c5df6da), the balance left the
-  hold repair's route with three times the violations, 14 leaf clock nets
-  routed again and hold at -0.047 ns; the cause was not found, and the flow
-  of cb407f6 routes the balance with the first round's delay cells
-  instead. That form has not been run in a release.
-- The `rtl` fix of 1f0c1cf (design review row 41) has been checked on its
-  synthesized netlist only.
-- Detailed routing of the RTL of 1f0c1cf: in the stopped second run the main
-  route took 81 minutes (46 in release 1.3) and the first antenna round's
-  route had not cleared its last violations after more than an hour, all on
-  Metal4 and TopMetal1 over `u_distance0.u_ram0`, which 184 nets cross from
-  north to south (135 in release 1.3). No fix has been tried. At this pace a
-  whole `make signoff` takes more than the 4 hours 12 minutes of release
-  1.3.
+  release 1.3, and 0.963 ns in the third run (b050efe), whose final stage
+  balanced the partition pins among themselves and made them later than the
+  top's earliest register by more than the partitions' own spread allows.
+  Since 9ae4e6f the balance is planned on the estimated skew across both
+  levels, the top's own sinks included; trial D on the third run's routed
+  top read 0.648 ns, a margin of 52 ps, set by a top flop of `u_distance0`
+  at 3.830 ns that the partitions cannot move. No release has run it yet.
+  In release 1.3, `u_table0` and `u_table2` were 0.141 ns apart where the
+  partitions' own spread of 0.561 ns left 0.139 ns. Pads added by the final
+  stage have come out larger than planned (0.168 ns for 0.116 ns in trial
+  C, 0.215 ns for 0.126 ns in the third run), since legalization puts them
+  away from their taps; pads taken out in trial D came within 0.02 ns of
+  plan. Routed on its own before the hold repair (the flow of c5df6da), the
+  balance left the hold repair's route with three times the violations and
+  hold at -0.047 ns; the cause was not found, and since cb407f6 it is routed
+  with the first round's delay cells (record *Release 1.3*, *Partition
+  clock balance after routing*).
+- The `rtl` fix of 1f0c1cf (design review row 41) passes on the third
+  run's final netlist, which is not a release.
+- Detailed routing of the RTL of 1f0c1cf: in the stopped second run the
+  first antenna round's route did not clear over `u_distance0.u_ram0`,
+  where the global route had filled TopMetal1. Since b050efe the global
+  route has no TopMetal1 capacity over the store macros, and the third
+  run's detailed routing ended clean in 1 hour 34 minutes (main route 42
+  minutes). The regions are not kept in the database, so the final stage's
+  routes do not use them, and the detailed router still left TopMetal1
+  wires of 30 nets over store macros (89 in release 1.3).
+- Sign-off's electrical check on the flow of 38dda65: the third run
+  failed it on `pclk`'s missing port buffer and one net over the slew
+  limit. The global route stage now fixes both in its own view (record
+  *Release 1.3*, trial E), but no route, final stage or sign-off has run
+  on it.
 - Margins are thin: flat setup +0.046 ns inside a partition and fast-corner
   hold +0.0215 ns at the top, in both releases. Release 1.3's routed top
   missed hold by up to 0.167 ns at the query port's ingress registers before
@@ -189,6 +217,18 @@ A second `make signoff` of release 1.3's sources, at c5df6da, started
 stopped in the top's detailed routing (record *Release 1.3*, *Second run
 (c5df6da), stopped*). Its partition again ended in SIGNOFF PASS (29 passed)
 with the same layout. The top has no verdict.
+
+A third `make signoff`, of b050efe, started 2026-12-28 02:28 UTC from a
+fresh clone with an empty `build/` folder and ended 06:27 UTC, exit status 2
+(record *Release 1.3*, *Third run (b050efe)*). It is not a release.
+
+| Level | `signoff` verdict | Figures |
+|---|---|---|
+| partition `lsh_table` | SIGNOFF PASS (29 passed) | as release 1.3, layout identical byte for byte |
+| top `exedra_lsh` | SIGNOFF FAIL (29 passed; failed: electrical) | setup +0.132 ns, hold +0.0222 ns (fast), `rtl` pass, full-load goal 8.000, DRC 0, LVS pass, 163.6 mW; one net over the slew limit (3.29 ns), `pclk` unbuffered |
+
+Every own check passes except the top's clock tree report (skew 0.963 ns).
+`make handoff` was not run on it.
 
 ## Release 1.2
 
