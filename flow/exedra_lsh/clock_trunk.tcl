@@ -314,16 +314,8 @@ dict for {key members} $tiles {
 # Read the partition's own clock latency from its slow view
 # The view gives the shortest and longest path from its clk pin to its registers without the
 # derate, so their mean is scaled by the late derate of the constraints.
-set view [open $::env(LSH_TABLE_SLOW_LIB)]
-set text [read $view]
-close $view
-set view_paths {}
-foreach side {min max} {
-    if {![regexp [format {timing_type\s*:\s*%s_clock_tree_path\s*;\s*cell_rise\s*\(\s*scalar\s*\)[^v]*values\s*\(\s*"([-+.0-9eE]+)"} $side] $text -> value]} {
-        error "clock_trunk: the partition's slow view gives no ${side}_clock_tree_path"
-    }
-    lappend view_paths $value
-}
+source [file join [file dirname [info script]] partition_view.tcl]
+set view_paths [partition_view_clock_paths]
 set partition_latency [expr {1.05 * ([lindex $view_paths 0] + [lindex $view_paths 1]) / 2}]
 puts [format "clock_trunk: partition latency %.3f ns from its view" $partition_latency]
 

@@ -371,15 +371,10 @@ set ::hold_eco_pad_master sg13g2_buf_2
 set ::hold_eco_view_derate 1.05
 
 # Return the partition view's shortest and longest clock path, derated
+source [file join [file dirname [info script]] partition_view.tcl]
 proc hold_eco_partition_view_paths {} {
-    set view [open $::env(LSH_TABLE_SLOW_LIB)]
-    set text [read $view]
-    close $view
     set paths {}
-    foreach side {min max} {
-        if {![regexp [format {timing_type\s*:\s*%s_clock_tree_path\s*;\s*cell_rise\s*\(\s*scalar\s*\)[^v]*values\s*\(\s*"([-+.0-9eE]+)"} $side] $text -> value]} {
-            error "hold_eco: the partition's slow view gives no ${side}_clock_tree_path"
-        }
+    foreach value [partition_view_clock_paths] {
         lappend paths [expr {$::hold_eco_view_derate * $value}]
     }
     return $paths
