@@ -670,5 +670,5 @@ read.
      - 0
      - +0.238 / +0.050
      - 0
-     - see record
+     - main route 0 (router); stopped in the first antenna round
      - not read

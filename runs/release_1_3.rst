@@ -685,6 +685,9 @@ at the slow corner, ``report_check_types -max_slew -max_capacitance
 -violators`` lists no pin, and ``store_rd_desc[467]`` now drives a new
 buffer 170 um away at 0.93 ns of slew (3.13 ns in the third run's stage).
 ``pclk`` meets only the new buffer and four diodes. The trial's detailed
-routing was started after it; what it reached is in the runs table. Its
-final stage and sign-off have not been run, so the electrical check on
-these changes is open until the next release.
+routing ran after it on 12 threads from 06:58 UTC: the main route ended with
+0 violations after 9 iterations in 38 minutes, and the first antenna round
+(116 violations, 263 diodes) had begun its route at 6,771 violations when
+the trial was stopped at 07:43 UTC, for the end of the session. Its later
+antenna rounds, final stage and sign-off have not been run, so the
+electrical check on these changes is open until the next release.

@@ -82,8 +82,10 @@ and the top's `rtl` check now passes. The run is **not a release** (record
   report, flat timing and capture-mode hold then pass (skew 0.648 ns).
 
 No release is yet signed off against every requirement. The next release is
-a `make signoff` of the landed commit, whose stages up to the clock tree are
-those of the third run.
+a `make signoff` of the landed commit. Its stages up to the clock tree read
+the same sources as the third run's (one procedure moved to a file of its
+own), so they should repeat it; its global route stage is trial E's, and
+its route and final stage have not been run.
 
 ## Targets and results
 
