@@ -78,6 +78,8 @@ signoff-checks: signoff-top-gds
 	      CLOCK_TREE_DATABASE=$(EXEDRA_LSH_RESULTS)/6_final.odb CLOCK_TREE_SPEF=$(EXEDRA_LSH_RESULTS)/6_final.spef" \
 	    "$(MAKE) -j1 capture-hold CAPTURE_DATABASE=$(EXEDRA_LSH_RESULTS)/6_final.odb CAPTURE_SPEF=$(EXEDRA_LSH_RESULTS)/6_final.spef" \
 	    "$(MAKE) -j1 flat-timing FLAT_TOP_DATABASE=$(EXEDRA_LSH_RESULTS)/6_final.odb FLAT_TOP_SPEF=$(EXEDRA_LSH_RESULTS)/6_final.spef" \
+	    "$(MAKE) -j1 flat-timing FLAT_TOP=lsh_table FLAT_TOP_DATABASE=$(LSH_TABLE_ECO_RESULTS)/6_final.odb \
+	      FLAT_TOP_SPEF=$(LSH_TABLE_ECO_RESULTS)/6_final.spef FLAT_PARTITION_DATABASE=" \
 	    "$(MAKE) -j1 timing-scripts-selftest" "$(MAKE) -j1 latency" "$(MAKE) -j1 rate-full" "$(MAKE) -j1 slot-check"; do \
 	  echo "signoff: $$step"; taskset -c $(SIGNOFF_SIDE_CPUS) \
 	    env TIMING_SCRIPTS_CPUS=$(SIGNOFF_SIDE_CPUS) $$step || failed="$$failed; $$step"; \

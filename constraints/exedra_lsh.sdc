@@ -43,10 +43,10 @@ set_timing_derate -late 1.05 -net_delay
 
 # Test controls
 if {$mode eq "shift"} {
-    # Shift mode: test_mode high, so the APB flops run on clk and every reset comes from rst_n
+    # Shift mode: test_mode high, so the APB flops run on clk and every reset comes from rst_n.
+    # scan_en stays free, so that its paths to every scan-enable and clock-gate test-enable pin
+    # are timed against the 40 ns test clock, both into shift and into capture.
     set_case_analysis 1 [get_ports test_mode]
-    # Shift mode: scan_en high, so every flop shifts and every clock gate is open
-    set_case_analysis 1 [get_ports scan_en]
 } else {
     # Functional timing: test_mode low, so the test clock multiplexer passes pclk alone
     set_case_analysis 0 [get_ports test_mode]
@@ -57,9 +57,10 @@ if {$mode eq "shift"} {
 }
 
 # Scan enable in the flow
-# Setup from scan_en is left out of the flow's view only. It is proven by the signed-off modes,
-# which hold scan_en constant in func and time it against the 40 ns test clock in shift, so the
-# flow keeps just its hold check, which shift needs.
+# Setup from scan_en is left out of the flow's view only. scan_en changes only between shift and
+# capture, against the 40 ns test clock, and sign-off's shift mode, which leaves scan_en free,
+# times its setup and hold there. func holds it at 0. The flow keeps the hold check, which shift
+# needs.
 if {$mode eq "flow"} {
     set_false_path -setup -from [get_ports scan_en]
 }
@@ -155,9 +156,11 @@ if {$mode ne "shift"} {
 # early one, where pclk's 0.8 ns tree gives 0.08 ns. The flow holds test_mode at 0, so
 # that path does not exist here, and the routed top missed shift hold at the APB flops
 # by 0.149 ns. The flow's view holds these inputs 0.45 ns longer instead, which covers
-# the difference at every corner.
+# the difference at every corner. scan_en, which the flow times against clk, gets the same
+# hold against pclk as well, for its paths to the APB flops.
 if {$mode eq "flow"} {
     set_input_delay {*}$outside -min -0.45 [get_ports {psel penable pwrite paddr[*] pwdata[*] scan_in[31]}]
+    set_input_delay {*}$outside -min -0.45 -add_delay [get_ports scan_en]
 }
 
 # Asynchronous resets

@@ -40,9 +40,9 @@ if {$mode eq "func"} {
     # Functional mode: test mode low
     set_case_analysis 0 [get_ports test_mode]
 } elseif {$mode eq "shift"} {
-    # Shift mode: scan enable high, so every flop shifts and every clock gate is open
-    set_case_analysis 1 [get_ports scan_en]
-    # Shift mode: test mode high
+    # Shift mode: test mode high. The scan enable stays free, so that its paths to every
+    # scan-enable and clock-gate test-enable pin are timed against the 40 ns test clock, both into
+    # shift and into capture.
     set_case_analysis 1 [get_ports test_mode]
 }
 

@@ -71,11 +71,12 @@ read_parasitics [setting CAPTURE_SPEF ""] $corner
 # Read the shift constraints
 # Capture is the shift mode with scan_en low. The shift mode holds test_mode high, clocks clk at
 # 40 ns and creates no pclk. The APB flops then run on clk through the test clock multiplexer, and
-# every reset comes straight from rst_n.
+# every reset comes straight from rst_n. The shift mode leaves scan_en free and times its own
+# paths; capture holds it low, so that only the functional paths between the flops remain.
 set ::env(SIGNOFF_MODE) shift
 read_constraints [setting CAPTURE_SDC] [clock_tree_built]
 
-# Hold scan_en low for capture
+# Hold scan_en low for capture, in place of any value that the constraints give it
 unset_case_analysis [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_en]
 

@@ -158,6 +158,57 @@ foreach {check side} {setup max hold min} {
 worst_endpoints setup max 10
 worst_endpoints hold min 10
 
+# Scan enable
+# In the modes of FLAT_SCAN_ENABLE_MODES, scan_en must be free and timed, setup and hold, to every
+# scan-enable pin of the scan flops and clock gates. Elsewhere a case value may hold it.
+set enable_port [get_ports -quiet scan_en]
+if {$enable_port eq ""} {
+    stop "$top has no port scan_en"
+}
+set enable_pins {}
+foreach pin [get_pins -quiet -hierarchical */SCE] {
+    if {[get_property $pin direction] eq "input"} {
+        dict set enable_pins [get_full_name $pin] 1
+    }
+}
+if {[dict size $enable_pins] == 0} {
+    stop "$top has no scan-enable pin SCE"
+}
+set held [sta::pin_sim_logic_value [sta::get_port_pin $enable_port]]
+if {$mode ni [setting FLAT_SCAN_ENABLE_MODES shift]} {
+    puts "flat_timing: $label scan_en is not timed in this mode, its logic value is $held"
+} elseif {$held in {0 1}} {
+    puts "flat_timing: $label FAIL scan_en is held at $held, so none of [dict size $enable_pins] scan-enable pins is timed from it"
+    incr failures
+} else {
+    foreach {check side} {setup max hold min} {
+        set paths [find_timing_paths -from $enable_port -path_delay $side -group_path_count 1000000 \
+            -endpoint_path_count 1 -unique_paths_to_endpoint]
+        set timed 0
+        set worst ""
+        foreach path $paths {
+            if {![dict exists $enable_pins [get_full_name [get_property $path endpoint]]]} {
+                continue
+            }
+            incr timed
+            set slack [get_property $path slack]
+            if {$worst eq "" || $slack < $worst} {
+                set worst $slack
+            }
+        }
+        set untimed [expr {[dict size $enable_pins] - $timed}]
+        if {$untimed > 0} {
+            puts "flat_timing: $label FAIL scan_en $check timed to $timed of [dict size $enable_pins] scan-enable pins"
+            incr failures
+        } elseif {$worst < 0} {
+            puts [format "flat_timing: %s FAIL scan_en %s worst %.3f ns at %d scan-enable pins" $label $check $worst $timed]
+            incr failures
+        } else {
+            puts [format "flat_timing: %s scan_en %s worst %.3f ns at %d scan-enable pins, pass" $label $check $worst $timed]
+        }
+    }
+}
+
 if {$failures > 0} {
     puts "FLAT TIMING FAIL"
     exit 1

@@ -56,6 +56,12 @@ bad_input "the partition parasitics missing" flat_timing "missing parasitics of 
     FLAT_PARTITION_NETLIST="$work/partition.v" FLAT_PARTITION_SPEF="$work/missing.spef" \
     FLAT_SDC="$root/constraints/exedra_lsh.sdc"
 
+# Hold scan_en by case analysis in shift, so that no path from it is timed
+{ cat "$root/constraints/lsh_table.sdc"; echo 'if {$mode eq "shift"} { set_case_analysis 1 [get_ports scan_en] }'; } \
+    >"$work/lsh_table_enable_held.sdc"
+bad_input "shift constraints that hold scan_en at 1" flat_timing "scan_en is held at 1" \
+    SIGNOFF_MODE=shift FLAT_SDC="$work/lsh_table_enable_held.sdc"
+
 # Take the capacitance unit out of the partition's parasitics, which the corner's scaling needs
 grep -v '^\*C_UNIT' "$PARTITION_RESULTS/6_final.spef" >"$work/lsh_table_no_unit.spef"
 grep -q '^\*C_UNIT' "$work/lsh_table_no_unit.spef" && stop "the parasitics still have a capacitance unit"
