@@ -306,7 +306,8 @@ mode the APB flops are clocked from ``clk`` through the test clock
 multiplexer, every asynchronous reset comes straight from ``rst_n``
 (``presetn`` and the synchronizers are bypassed), and ``pclk`` clocks
 nothing. You therefore hold ``rst_n`` high during shift and capture. Both
-resets must be asserted across the fall of ``test_mode``, because the scan
+resets must be asserted across the fall of ``test_mode``, and held for their
+minimum lengths after it, because the scan
 unload leaves every register at a random value, including those of the APB
 crossing.
 

@@ -162,7 +162,7 @@ Every ``lsh_table`` instance has these ports. The top drives the ``req_`` and
      - in
      - 1
      - reset, active low, asynchronous assertion, released in step with
-       ``clk`` by the top
+       ``clk`` by the top, held low for at least 8 ``clk`` cycles
    * - ``scan_en``, ``test_mode``
      - in
      - 1 each
@@ -191,7 +191,9 @@ Every ``lsh_table`` instance has these ports. The top drives the ``req_`` and
      - out
      - 1
      - from a flop. High when the request buffer has a free entry, no clear
-       is running and the partition is out of reset.
+       is running and the partition is out of reset. How many requests are
+       taken while ``cand_ready`` is low is free, and at least
+       ``QUERY_DEPTH``.
    * - ``cand_valid``
      - out
      - 1
@@ -241,6 +243,9 @@ Every ``lsh_table`` instance has these ports. The top drives the ``req_`` and
 partition. ``cfg_clear`` is pulsed only while no request is in the partition.
 A pulse that arrives while a clear is already running either restarts it or
 is absorbed in it, and the table is empty when ``stat_clearing`` falls.
+The clear starts at the edge after the one that samples ``cfg_clear``.
+``req_ready`` and ``stat_pool_full`` can stay high until then, and a request
+taken at that edge is performed after the clear.
 
 While ``rst_n`` is low, ``req_ready`` and ``cand_valid`` are 0 and
 ``stat_clearing`` is 1. After ``rst_n`` rises the partition clears its table
@@ -455,14 +460,15 @@ A refused write changes nothing, in any field.
      - Outcome
    * - any transfer while the core is seen in reset
      - ``pslverr`` = 1, ``prdata`` = 0, no effect, ``pready`` in the first
-       cycle of the access phase
+       cycle of the access phase, or up to two cycles later when the setup
+       phase begins within two ``pclk`` cycles of the release of ``presetn``
    * - write to RATIO, CHAIN_LIMIT or BITPOS while enabled or not idle
      - ``pslverr`` = 1, no effect
    * - write to CTRL that sets enable from 0 to 1, or writes 1 to the clear
        command, unless disabled and idle
      - ``pslverr`` = 1, no effect
-   * - write to CTRL that clears enable, or writes enable = 1 while enabled
-       with clear command 0
+   * - write to CTRL with clear command 0 that clears enable, or that writes
+       enable = 1 while enabled
      - accepted at any time
    * - write to STATUS or DROP_COUNT
      - ``pslverr`` = 1, no effect
@@ -592,7 +598,9 @@ The clear
 ---------
 
 A clear empties all four tables and resets their pool pointers. It takes 512
-cycles. DROP_COUNT and the pool-full bits read 0 from the cycle the clear
+cycles. ``query_ready`` rises at most 520 ``clk`` cycles after the release of
+``rst_n``, or after the ``pready`` of the write that starts the clear, if the
+enable is set by then. DROP_COUNT and the pool-full bits read 0 from the cycle the clear
 starts. The store keeps its rows, and they are unreachable until their IDs are
 inserted again. While STATUS.clearing is 1, ``query_ready`` is low. Clearing
 the enable during a clear is accepted, and the clear runs to its end. A query
@@ -708,6 +716,7 @@ reset, and normally after that.
 Leaving test mode
 -----------------
 
-Both resets must be asserted across the fall of ``test_mode``. The scan unload
+Both resets must be asserted across the fall of ``test_mode``, and held for
+their minimum lengths after it. The scan unload
 leaves every register at a random value, including those of the APB crossing,
 which could otherwise perform a write.

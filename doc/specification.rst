@@ -226,7 +226,8 @@ Sustained rate
 The engine sustains one query every 8 cycles when, for every query, the four
 tables return at most 16 candidates in all, no bank receives more than eight
 unique ones, and no walk follows more than two links, with ``match_ready``
-high. At that load the merge is busy in every cycle (16 candidates at two a
+high. The condition counts queries alone, and a stream with inserts mixed in
+is outside it. At that load the merge is busy in every cycle (16 candidates at two a
 cycle) and so is each distance unit (eight reads). The testbench gives two
 figures for it, and the top's sign-off holds each to at most 8:
 
@@ -434,7 +435,8 @@ positions, the ratio and the chain limit can be written only while the engine
 is disabled and idle. The clear command and the setting of the enable are
 refused under the same condition, because a clear would otherwise empty the
 tables under queries already accepted. A refused write completes at once with
-``pslverr`` and changes nothing. Clearing the enable is accepted at any time,
+``pslverr`` and changes nothing. Clearing the enable with the clear command 0
+is accepted at any time,
 and the requests in flight then complete normally.
 
 A bit-position write or a clear command makes a clear owed. Setting the enable
