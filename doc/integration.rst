@@ -313,9 +313,10 @@ crossing.
 
 ``scan_en`` selects shift in every scan flop and opens every clock gate. It
 is 0 in functional use. The shift clock is ``clk`` at 25 MHz (40 ns), with
-10 ns of the period outside the block on every port. Capture also runs on
-``clk``, with ``test_mode`` = 1 and ``scan_en`` = 0, and the project's own
-timing scripts check its hold at 40 ns.
+10 ns of the period outside the block on every port, ``scan_en`` included:
+its setup and hold to every scan flop and clock gate are timed in ``shift``
+against that clock. Capture also runs on ``clk``, with ``test_mode`` = 1 and
+``scan_en`` = 0, and the project's own timing scripts check its hold at 40 ns.
 
 The block has 32 chains, stitched by location, none longer than 600 flops
 and none ending on the first stage of a synchronizer.
@@ -346,7 +347,7 @@ Timing views and corners
 ========================
 
 The block is timed in two modes, ``func`` (``test_mode`` = 0, ``scan_en`` = 0)
-and ``shift`` (``test_mode`` = 1, ``scan_en`` = 1), with 5% on-chip variation
+and ``shift`` (``test_mode`` = 1, ``scan_en`` free), with 5% on-chip variation
 on cells and nets, 0.26 ns of setup uncertainty and 0.05 ns of hold
 uncertainty on every clock.
 

@@ -517,7 +517,10 @@ Clocks, resets and test modes
 
 Setup uncertainty is 0.26 ns and hold uncertainty 0.05 ns on every clock.
 Sign-off times two modes, ``func`` (``test_mode`` = 0, ``scan_en`` = 0) and
-``shift`` (``test_mode`` = 1, ``scan_en`` = 1). The project's own timing
+``shift`` (``test_mode`` = 1, ``scan_en`` free). In ``shift``, ``scan_en`` is
+timed, setup and hold, to every scan flop and clock gate against the 40 ns
+test clock, which covers its change into shift and into capture, and the
+project's flat timing fails where it is not. The project's own timing
 scripts add a capture analysis (``test_mode`` = 1, ``scan_en`` = 0, ``clk`` at
 40 ns). In test mode the APB flops are clocked from ``clk``, which makes the
 paths between APB and core flops synchronous during capture. Their hold is
@@ -1070,8 +1073,9 @@ paths have the same form.
      - flop and output buffer 0.45
    * - scan
      - in ``shift``, the top's own scan ports (10 ns of 40 ns) and the wire
-       between the south edge and the pin cluster, through buffers only. In
-       ``func``, ``scan_en`` is held at 0 and ``scan_in`` is static.
+       between the south edge and the pin cluster, through buffers only,
+       ``scan_en`` included. In ``func``, ``scan_en`` is held at 0 and
+       ``scan_in`` is static.
      - ``scan_in`` into the first flop of a chain, ``scan_out`` from the
        last, ``scan_en`` to every scan flop and clock gate
    * - ``rst_n`` from the partition's release flop
