@@ -251,37 +251,19 @@ proc hold_eco_block_wide_wires {block names} {
     return $blockages
 }
 
-# Change the routed layout and route what changed
-# The edit is a command that changes cells and nets and returns how many it changed; the cells
-# that it adds are legalized, and the nets whose pins changed or moved are routed again with the
-# ruled clock nets held as routed. Returns the edit's count.
-proc hold_eco_change_and_route {block tag report edit} {
-    set clock_wires [hold_eco_clock_wires $block]
-
-    # Open the layout for changes
-    set fillers {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
-            lappend fillers [[$inst getMaster] getName]
+# Return the names of the signal nets with two or more pins and no wire
+proc hold_eco_open_nets {block} {
+    set open {}
+    foreach net [signal_nets $block] {
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+            lappend open [$net getName]
         }
     }
-    set fillers [lsort -unique $fillers]
-    remove_fillers
-    global_route -start_incremental
-    set before [net_pins_by_name $block]
-    set masters [masters_by_name $block]
+    return $open
+}
 
-    # insert_buffer legalizes each new cell with the detailed placer, whose grid exists only after
-    # its first run in the session, so the unchanged layout is legalized first.
-    legalize_changes $block $masters
-    set count [{*}$edit]
-    legalize_changes $block $masters
-
-    # Drop the wires of every net whose pins changed or moved, and route them
-    set rerouted [drop_changed_wires $block $before]
-    puts "$tag: $count changes, $rerouted nets routed again"
-    global_route -end_incremental
-
+# Route the open nets and repair antennas, with the ruled clock nets that have wires held as routed
+proc hold_eco_route_held {block tag report} {
     # Hold the ruled clock wires as routed while the router runs
     # The router reads a routed wire without its taper or its rule's width. Read in a session of its
     # own, every tapered pin access of a clock net then breaks the net's double spacing (951 places
@@ -321,6 +303,51 @@ proc hold_eco_change_and_route {block tag report edit} {
         if {[$net getWire] ne "NULL"} {
             hold_eco_set_wire_type $net ROUTED
         }
+    }
+}
+
+# Change the routed layout and route what changed
+# The edit is a command that changes cells and nets and returns how many it changed; the cells
+# that it adds are legalized, and the nets whose pins changed or moved are routed again with the
+# ruled clock nets held as routed. Returns the edit's count.
+proc hold_eco_change_and_route {block tag report edit} {
+    set clock_wires [hold_eco_clock_wires $block]
+
+    # Open the layout for changes
+    set fillers {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+            lappend fillers [[$inst getMaster] getName]
+        }
+    }
+    set fillers [lsort -unique $fillers]
+    remove_fillers
+    global_route -start_incremental
+    set before [net_pins_by_name $block]
+    set masters [masters_by_name $block]
+
+    # insert_buffer legalizes each new cell with the detailed placer, whose grid exists only after
+    # its first run in the session, so the unchanged layout is legalized first.
+    legalize_changes $block $masters
+    set count [{*}$edit]
+    legalize_changes $block $masters
+
+    # Drop the wires of every net whose pins changed or moved, and route them
+    set rerouted [drop_changed_wires $block $before]
+    puts "$tag: $count changes, $rerouted nets routed again"
+    global_route -end_incremental
+
+    hold_eco_route_held $block $tag $report
+
+    # Route again the nets that are left open
+    # The final stage of a28a3a0 left two ruled nets of the tree under clock_tap_38 without a wire
+    # after a route with three antenna rounds, and the cause was not found. One candidate is that a
+    # held net lost its wire in an antenna round while the blockage over its own wide wires stayed.
+    # The second route holds and blocks only the clock nets that still have their wires.
+    set open [hold_eco_open_nets $block]
+    if {[llength $open] > 0} {
+        puts "$tag: [llength $open] nets open after routing, routed again: [lrange $open 0 19]"
+        hold_eco_route_held $block $tag $report
     }
     filler_placement $fillers
     global_connect
