@@ -341,12 +341,32 @@ proc hold_eco_change_and_route {block tag report edit} {
 
     # Route again the nets that are left open
     # The final stage of a28a3a0 left two ruled nets of the tree under clock_tap_38 without a wire
-    # after a route with three antenna rounds, and the cause was not found. One candidate is that a
-    # held net lost its wire in an antenna round while the blockage over its own wide wires stayed.
-    # The second route holds and blocks only the clock nets that still have their wires.
+    # after a route with three antenna rounds, held as routed until then, and a second route alone
+    # left them open too; the cause was not found. The second route now first gives each open net
+    # a new global route, by connecting its driver again inside an incremental global route.
     set open [hold_eco_open_nets $block]
     if {[llength $open] > 0} {
         puts "$tag: [llength $open] nets open after routing, routed again: [lrange $open 0 19]"
+        global_route -start_incremental
+        foreach name $open {
+            set net [$block findNet $name]
+            puts "$tag: $name has [llength [$net getGuides]] route guides"
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver $iterm
+                }
+            }
+            if {$driver eq ""} {
+                error "$tag: the open net $name has no driving cell pin"
+            }
+            $driver disconnect
+            $driver connect $net
+        }
+        global_route -end_incremental
+        foreach name $open {
+            puts "$tag: $name has [llength [[$block findNet $name] getGuides]] route guides after the global route"
+        }
         hold_eco_route_held $block $tag $report
     }
     filler_placement $fillers
