@@ -251,19 +251,37 @@ proc hold_eco_block_wide_wires {block names} {
     return $blockages
 }
 
-# Return the names of the signal nets with two or more pins and no wire
-proc hold_eco_open_nets {block} {
-    set open {}
-    foreach net [signal_nets $block] {
-        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
-            lappend open [$net getName]
+# Change the routed layout and route what changed
+# The edit is a command that changes cells and nets and returns how many it changed; the cells
+# that it adds are legalized, and the nets whose pins changed or moved are routed again with the
+# ruled clock nets held as routed. Returns the edit's count.
+proc hold_eco_change_and_route {block tag report edit} {
+    set clock_wires [hold_eco_clock_wires $block]
+
+    # Open the layout for changes
+    set fillers {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+            lappend fillers [[$inst getMaster] getName]
         }
     }
-    return $open
-}
+    set fillers [lsort -unique $fillers]
+    remove_fillers
+    global_route -start_incremental
+    set before [net_pins_by_name $block]
+    set masters [masters_by_name $block]
 
-# Route the open nets and repair antennas, with the ruled clock nets that have wires held as routed
-proc hold_eco_route_held {block tag report} {
+    # insert_buffer legalizes each new cell with the detailed placer, whose grid exists only after
+    # its first run in the session, so the unchanged layout is legalized first.
+    legalize_changes $block $masters
+    set count [{*}$edit]
+    legalize_changes $block $masters
+
+    # Drop the wires of every net whose pins changed or moved, and route them
+    set rerouted [drop_changed_wires $block $before]
+    puts "$tag: $count changes, $rerouted nets routed again"
+    global_route -end_incremental
+
     # Hold the ruled clock wires as routed while the router runs
     # The router reads a routed wire without its taper or its rule's width. Read in a session of its
     # own, every tapered pin access of a clock net then breaks the net's double spacing (951 places
@@ -303,71 +321,6 @@ proc hold_eco_route_held {block tag report} {
         if {[$net getWire] ne "NULL"} {
             hold_eco_set_wire_type $net ROUTED
         }
-    }
-}
-
-# Change the routed layout and route what changed
-# The edit is a command that changes cells and nets and returns how many it changed; the cells
-# that it adds are legalized, and the nets whose pins changed or moved are routed again with the
-# ruled clock nets held as routed. Returns the edit's count.
-proc hold_eco_change_and_route {block tag report edit} {
-    set clock_wires [hold_eco_clock_wires $block]
-
-    # Open the layout for changes
-    set fillers {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
-            lappend fillers [[$inst getMaster] getName]
-        }
-    }
-    set fillers [lsort -unique $fillers]
-    remove_fillers
-    global_route -start_incremental
-    set before [net_pins_by_name $block]
-    set masters [masters_by_name $block]
-
-    # insert_buffer legalizes each new cell with the detailed placer, whose grid exists only after
-    # its first run in the session, so the unchanged layout is legalized first.
-    legalize_changes $block $masters
-    set count [{*}$edit]
-    legalize_changes $block $masters
-
-    # Drop the wires of every net whose pins changed or moved, and route them
-    set rerouted [drop_changed_wires $block $before]
-    puts "$tag: $count changes, $rerouted nets routed again"
-    global_route -end_incremental
-
-    hold_eco_route_held $block $tag $report
-
-    # Route again the nets that are left open
-    # The final stage of a28a3a0 left two ruled nets of the tree under clock_tap_38 without a wire
-    # after a route with three antenna rounds, held as routed until then, and a second route alone
-    # left them open too; the cause was not found. The second route now first gives each open net
-    # a new global route, by connecting its driver again inside an incremental global route.
-    set open [hold_eco_open_nets $block]
-    if {[llength $open] > 0} {
-        puts "$tag: [llength $open] nets open after routing, routed again: [lrange $open 0 19]"
-        global_route -start_incremental
-        foreach name $open {
-            set net [$block findNet $name]
-            puts "$tag: $name has [llength [$net getGuides]] route guides"
-            set driver ""
-            foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    set driver $iterm
-                }
-            }
-            if {$driver eq ""} {
-                error "$tag: the open net $name has no driving cell pin"
-            }
-            $driver disconnect
-            $driver connect $net
-        }
-        global_route -end_incremental
-        foreach name $open {
-            puts "$tag: $name has [llength [[$block findNet $name] getGuides]] route guides after the global route"
-        }
-        hold_eco_route_held $block $tag $report
     }
     filler_placement $fillers
     global_connect
