@@ -17,7 +17,8 @@ after RTL freeze by the failing full-load runs and changed the request store's
 release, the selection and the bank queues. Rows 34 to 40 come from two reviews
 of that change by reviewers who had no part in it, made before its RTL was
 committed, each given the requirements, the specification and the change.
-Every later change to the architecture gets the same review. No requirement
+Row 42 was found in the constraints after release 1.3 and changed the
+shift mode. Every later change to the architecture gets the same review. No requirement
 was eased.
 
 A serious fault breaks a requirement or loses data. A minor fault is a gap in
@@ -547,3 +548,20 @@ plusargs.
      - ``signoff``'s ``rtl`` check on the synthesized netlist of the changed
        RTL passes (7 of 7 items, 14 points on random cycles as in release
        1.2); every bench run and ``make slot-check`` pass
+   * - 42
+     - The shift mode held ``scan_en`` at 1 by case analysis at both levels,
+       and static timing starts no path at a port with a case value. No
+       signed-off mode timed ``scan_en`` to a scan flop's or clock gate's
+       scan-enable pin, for setup or hold; only the flow's view checked its
+       hold.
+     - serious
+     - The shift mode holds ``test_mode`` alone and leaves ``scan_en`` free,
+       against the 40 ns test clock with its 10 ns budget. The flow's view
+       keeps its false path on setup from ``scan_en``, and also holds
+       ``scan_en`` 0.45 ns longer against ``pclk``, as it does the other
+       inputs of the APB flops.
+     - ``make flat-timing`` fails a ``shift`` session in which ``scan_en``
+       is held or any scan-enable pin lacks a setup or a hold path from it;
+       its self-test case holds ``scan_en`` at 1 in ``shift``. On the
+       fourth run's partition it passes with all 1,346 pins timed and fails
+       with the constraints of 502b4a2

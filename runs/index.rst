@@ -672,3 +672,23 @@ read.
      - 0
      - main route 0 (router); stopped in the first antenna round
      - not read
+   * - `Release 1.3 <release_1_3.rst>`_, fourth run, partition
+     - partition
+     - a28a3a0, from a fresh clone
+     - routed (sign-off, SIGNOFF PASS)
+     - +0.038
+     - 0
+     - +0.133 / +0.040
+     - 0
+     - 0
+     - 198,646
+   * - `Release 1.3 <release_1_3.rst>`_, fourth run, top
+     - top
+     - a28a3a0, from a fresh clone
+     - detailed route; final stage stopped on two unrouted clock nets
+     - +0.401 (global route stage's view)
+     - 0
+     - +0.238 / +0.050 (global route stage's view)
+     - n/a
+     - 0 (router)
+     - not read

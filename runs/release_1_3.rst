@@ -691,3 +691,101 @@ routing ran after it on 12 threads from 06:58 UTC: the main route ended with
 the trial was stopped at 07:43 UTC, for the end of the session. Its later
 antenna rounds, final stage and sign-off have not been run, so the
 electrical check on these changes is open until the next release.
+
+Fourth run (a28a3a0), stopped in the final stage
+------------------------------------------------
+
+A fourth ``make signoff`` ran from a fresh clone of a28a3a0, with an empty
+``build/`` folder beside the locked limits, started 2026-12-28 16:40 UTC. It
+brings the global route stage of 38dda65 (trial E), the final stage's
+balance of 9ae4e6f (trial D), and, new in a28a3a0, ``scan_en`` timed in
+``shift`` at both levels (specification, *Clocks, resets and test modes*).
+The top's final stage
+stopped at 18:55 UTC on two open clock nets, and ``make signoff`` ended with
+exit status 2 before the top's ``signoff`` run and the own checks. The run
+gives the partition's verdict and no top verdict. It is not a release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - From, UTC
+     - To, UTC
+     - Result
+   * - Partition flow, repair and views
+     - 16:40
+     - 16:57
+     - cell area 198,646 um², wire 815,628 um, as release 1.3's
+   * - Partition ``signoff`` run
+     - 16:57
+     - 17:12
+     - SIGNOFF PASS (29 passed); setup +0.038 ns, hold +0.040 ns (fast);
+       7,214 timed endpoints (5,868 in release 1.3: the 1,346 scan-enable
+       pins now timed in ``shift``) and 3 exceptions (4: the case value on
+       ``scan_en`` is gone)
+   * - Top flow, synthesis to global route
+     - 16:57
+     - 17:18
+     - no overflow; ``pclk_port_buffer20037`` between ``pclk`` and its 3
+       loads; the last design repair fixed 1 slew and 5 capacitance
+       violations; setup +0.401 ns, hold +0.238 ns (slow) and +0.050 ns
+       (fast), as in trial E
+   * - Top detailed routing (12 threads)
+     - 17:18
+     - 18:25
+     - main route 0 violations after 9 iterations; four antenna rounds
+       (116, 16, 4 and 2 violations; 263, 25, 5 and 5 diodes), each route
+       clean; 0 antenna violations at the end
+   * - Top final stage (8 threads)
+     - 18:25
+     - 18:55
+     - stopped: two nets not routed (below)
+
+From 17:03 to 17:22 the top's flow shared its cores with a ``make test``
+started by mistake in another checkout on this machine.
+
+**Final stage.** On the routed top the balance read the partition pins
+0.174 ns apart and an estimated skew of 0.755 ns across both levels, and
+planned one pad out ahead of ``u_table0`` and of ``u_table3`` (estimated
+skew 0.650 ns, spread 0.089 ns), as in trial D. The first round put in 17
+delay cells and took out the two pads (19 changes, 34 nets routed again).
+Its route, with 643 ruled clock nets held as routed, took three antenna
+rounds (one violation in each of the first two, with 2 and 1 diodes). Two
+ruled nets of the tree under ``clock_tap_38`` then had no wire, and the
+stage stopped::
+
+    hold_eco: 5 clock nets with a different wire record (new, routed again or only written back): clknet_0_clock_tap_38 clknet_2_3_0_clock_tap_38 clock_partition_u_table0_balance1_13_net clock_partition_u_table3_balance1_10_net clock_tap_38_balance1_7_net
+    hold_eco: unrouted net clknet_0_clock_tap_38
+    hold_eco: unrouted net clknet_2_3_0_clock_tap_38
+    Error: final_report.tcl, 5 hold_eco: 2 nets are not routed
+
+``clknet_0_clock_tap_38`` (5 pins) and ``clknet_2_3_0_clock_tap_38`` (3
+pins) share the buffer ``clkbuf_2_3_0_clock_tap_38``. Both have the rule
+``CTS_NDR_30``, and both had wires when the route began, so both were held
+as routed through it. The cause was not found. Two restarts of the final
+stage, each in the same clone moved forward to the commit named, with the
+earlier stages kept by their content hashes, stopped the same way:
+
+* a2f235f routed the open nets once more, with only the clock nets that
+  still had wires held and blocked. The second route left both nets open.
+* 4591457 first gave them a new global route. They had 24 and 16 route
+  guides before and after it, and the second route again left them open.
+
+Both changes are taken out again at 0383a88, so the final stage stands as at
+a28a3a0. The partition's ``signoff`` run passed again in each restart (29
+passed).
+
+**Scan enable timing on the partition.** ``make flat-timing FLAT_TOP=lsh_table``
+(scripts of a28a3a0) on this run's repaired partition passes at the slow and
+fast corners in both modes. Setup is +0.038 ns (slow ``func``) and hold
++0.133 / +0.040 ns. In ``shift``, ``scan_en`` is timed to all 1,346
+scan-enable pins: setup +24.538 ns (slow) and +27.846 ns (fast), hold
++1.220 ns (slow) and +0.393 ns (fast). Read with the partition constraints of
+502b4a2, the same check fails::
+
+    flat_timing: slow shift FAIL scan_en is held at 1, so none of 1346 scan-enable pins is timed from it
+    FLAT TIMING FAIL
+
+Not run: the top's ``signoff``, the own checks of ``make signoff`` on the
+top, and ``make handoff``. ``scan_en`` has not been timed in ``shift`` on a
+routed top.

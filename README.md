@@ -81,11 +81,27 @@ and the top's `rtl` check now passes. The run is **not a release** (record
   (trial D), it took one pad out ahead of two partitions, and the clock tree
   report, flat timing and capture-mode hold then pass (skew 0.648 ns).
 
-No release is yet signed off against every requirement. The next release is
-a `make signoff` of the landed commit. Its stages up to the clock tree read
-the same sources as the third run's (one procedure moved to a file of its
-own), so they should repeat it; its global route stage is trial E's, and
-its route and final stage have not been run.
+A fourth `make signoff`, of commit a28a3a0, brings those two changes and
+times `scan_en` in `shift` at both levels (specification, *Clocks, resets and
+test modes*). It is **not a release** and gives no top verdict (record
+*Release 1.3*, *Fourth run (a28a3a0), stopped in the final stage*):
+
+* The partition ends in SIGNOFF PASS (29 passed), now with `scan_en` timed
+  to its 1,346 scan-enable pins in `shift` (7,214 timed endpoints, 5,868
+  before). Its flat timing in `shift` reads `scan_en` setup +24.538 ns and
+  hold +0.393 ns at the fast corner.
+* The top routes clean (9 main iterations, four antenna rounds), and its
+  global route stage buffers `pclk` and leaves no slew or capacitance
+  violator in its view.
+* The top's final stage stops: after the first hold round's route, two
+  ruled nets of the clock tree under `clock_tap_38` have no wire. Two
+  restarts with a second route of the open nets left them open, and the
+  cause was not found. The top's `signoff` run, its own checks and `make
+  handoff` did not run.
+
+No release is yet signed off against every requirement, and `scan_en` has
+not been timed in `shift` on a routed top. The next release is a `make
+signoff` of the landed commit, once the final stage routes those two nets.
 
 ## Targets and results
 
@@ -122,14 +138,25 @@ signed-off figures are in its section below.
 | Unknown control outputs after reset | none | none (four-state simulation) | `make four-state` in CI |
 | Capture-mode hold | slack >= 0 | every path +0.063 / +0.021 ns (slow / fast), core to APB +0.186 / +0.058 ns, APB to core +0.402 / +0.103 ns, with the capacitance scaled as sign-off scales it | `make capture-hold` in *Release 1.3* (9d08679) |
 | Flat timing, four contexts | slack >= 0 | slow func setup +0.046 ns (inside a partition, at its bucket SRAM's address); hold +0.107 ns slow and +0.022 ns fast, in func and shift alike; capacitance scaled as sign-off scales it | `make flat-timing` in *Release 1.3* (9d08679) |
+| `scan_en` in shift, to every scan-enable pin | timed, slack >= 0 | partition: 1,346 of 1,346 pins, setup +24.538 ns (slow), hold +1.220 / +0.393 ns (slow / fast); fails on the constraints of 502b4a2, which held `scan_en` at 1; top not yet measured | `make flat-timing FLAT_TOP=lsh_table` on the fourth run's partition (a28a3a0), record *Release 1.3* |
 
 ## What is open
 
 - Release 1.3 is not signed off, so no release meets every requirement.
   Release 1.2 is signed off and misses the full-load rate; release 1.3 meets
-  it and fails the top's `rtl` check and the skew limit, and the third run
-  of its sources (b050efe) fails the skew limit. The next release is a
-  `make signoff` of 9ae4e6f or later.
+  it and fails the top's `rtl` check and the skew limit, the third run of its
+  sources (b050efe) fails the skew limit, and the fourth (a28a3a0) stops in
+  the top's final stage.
+- The top's final stage on the fourth run's route leaves two ruled clock
+  nets, `clknet_0_clock_tap_38` and `clknet_2_3_0_clock_tap_38`, without a
+  wire after its first round's route, which held them as routed; a second
+  route, with or without a new global route, left them open (record
+  *Release 1.3*, *Fourth run*). The cause is not known.
+- `scan_en` in `shift` (0 in `func`) is timed on the routed partition, but
+  not yet on a routed top: the top's flat timing and `signoff` in `shift`
+  with `scan_en` free have not run. The flow's view also holds `scan_en`
+  0.45 ns longer against `pclk`, for its hold at the APB flops in `shift`;
+  whether that margin is needed is not measured.
 - The top's clock skew across both levels: 0.702 ns against 0.7 ns in
   release 1.3, and 0.963 ns in the third run (b050efe), whose final stage
   balanced the partition pins among themselves and made them later than the
@@ -160,9 +187,8 @@ signed-off figures are in its section below.
   wires of 30 nets over store macros (89 in release 1.3).
 - Sign-off's electrical check on the flow of 38dda65: the third run
   failed it on `pclk`'s missing port buffer and one net over the slew
-  limit. The global route stage now fixes both in its own view (record
-  *Release 1.3*, trial E), but no route, final stage or sign-off has run
-  on it.
+  limit. The global route stage now fixes both in its own view (trial E
+  and the fourth run), but no final stage or sign-off has run on it.
 - Margins are thin: flat setup +0.046 ns inside a partition and fast-corner
   hold +0.0215 ns at the top, in both releases. Release 1.3's routed top
   missed hold by up to 0.167 ns at the query port's ingress registers before
@@ -231,6 +257,16 @@ fresh clone with an empty `build/` folder and ended 06:27 UTC, exit status 2
 
 Every own check passes except the top's clock tree report (skew 0.963 ns).
 `make handoff` was not run on it.
+
+A fourth `make signoff`, of a28a3a0, started 2026-12-28 16:40 UTC from a
+fresh clone with an empty `build/` folder and stopped in the top's final
+stage at 18:55 UTC, exit status 2 (record *Release 1.3*, *Fourth run
+(a28a3a0), stopped in the final stage*). It is not a release.
+
+| Level | `signoff` verdict | Figures |
+|---|---|---|
+| partition `lsh_table` | SIGNOFF PASS (29 passed) | setup +0.038 ns, hold +0.040 ns (fast), 7,214 timed endpoints with `scan_en` timed in `shift`; cell area and wire length as release 1.3's |
+| top `exedra_lsh` | not run | routed clean; final stage stopped on two unrouted clock nets |
 
 ## Release 1.2
 
@@ -318,7 +354,7 @@ which is the project's sign-off.
 | `make handoff` | the hand-off views of both levels in `build/handoff/`, listed with their sizes, commit and run in `MANIFEST`: GDS (the top's own and the assembled one), LEF abstracts, Liberty and SPEF at the slow, typical and fast corners, netlists and SDC for `func` and `shift`. It rebuilds this checkout's routed levels first, or reads the results folders given as `HANDOFF_PARTITION=` and `HANDOFF_TOP=` as they stand |
 | `make pin-plan` | regenerates the pin plan (`doc/pin_plan.rst`) from both routed layouts. `make pin-plan-check`, which `make handoff` runs, fails when the committed one differs |
 | `make model` | the Murphi models of the walker pipeline and the APB handshake (outside CI) |
-| `make signoff` | every level to GDS, a whole `signoff` run of each, and the project's own checks: scan shift, leaving test mode after a scan load, scan chains, TopMetal2 spacing, channels, clock-path slew, insertion delay and skew, capture-mode hold, flat timing, latency, `make rate-full` and `make slot-check`. The partition's `signoff` run goes beside the top's flow and the own checks beside the top's `signoff` run, on cores 12 to 14 (`SIGNOFF_SIDE_CPUS`); the top's `signoff` run takes cores 0 to 11 (`SIGNOFF_TOP_CPUS`). Both `signoff` runs take `--record` and write their figures to `runs/signoff.csv`, which a release commits (`SIGNOFF_RECORD=` leaves it out). `make signoff-partition`, `signoff-top` and `signoff-checks` run one part |
+| `make signoff` | every level to GDS, a whole `signoff` run of each, and the project's own checks: scan shift, leaving test mode after a scan load, scan chains, TopMetal2 spacing, channels, clock-path slew, insertion delay and skew, capture-mode hold, flat timing of the top and of the partition alone (which also fails where `scan_en` is not timed in `shift`), latency, `make rate-full` and `make slot-check`. The partition's `signoff` run goes beside the top's flow and the own checks beside the top's `signoff` run, on cores 12 to 14 (`SIGNOFF_SIDE_CPUS`); the top's `signoff` run takes cores 0 to 11 (`SIGNOFF_TOP_CPUS`). Both `signoff` runs take `--record` and write their figures to `runs/signoff.csv`, which a release commits (`SIGNOFF_RECORD=` leaves it out). `make signoff-partition`, `signoff-top` and `signoff-checks` run one part |
 | `make scan-shift`, `scan-exit`, `four-state`, `check-channels`, `check-clock-slew`, `clock-tree-report`, `capture-hold`, `flat-timing` | one of the project's own checks, with its inputs as make variables |
 
 CI runs `.ci/run`, which calls `make test`. Results go to `build/`, which a
