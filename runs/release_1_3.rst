@@ -772,7 +772,19 @@ earlier stages kept by their content hashes, stopped the same way:
   guides before and after it, and the second route again left them open.
 
 Both changes are taken out again at 0383a88, so the final stage stands as at
-a28a3a0. The partition's ``signoff`` run passed again in each restart (29
+a28a3a0.
+
+A scratch copy of the final stage (0383a88 on a copy of the run's work
+folder, 8 threads, 21:15 to 21:42 UTC) printed the two nets' wires and their
+cells' places after each route and each antenna repair. Both nets kept their
+wires through the first route, the first antenna repair (2 diodes on
+``net8254``) and its route. The second antenna repair put 1 diode on
+``_16512_`` (at ``_55923_/A``), and after it both nets had no wire, while
+their 24 and 16 route guides stayed and none of the seven buffers of that
+tree moved. Here the antenna repair took the wires off two held nets that it
+did not repair, and the router did not route them again. Why the router
+leaves them open, even in a second route without holding them, was not
+found. The copy was stopped there. The partition's ``signoff`` run passed again in each restart (29
 passed).
 
 **Scan enable timing on the partition.** ``make flat-timing FLAT_TOP=lsh_table``

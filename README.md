@@ -94,9 +94,9 @@ test modes*). It is **not a release** and gives no top verdict (record
   global route stage buffers `pclk` and leaves no slew or capacitance
   violator in its view.
 * The top's final stage stops: after the first hold round's route, two
-  ruled nets of the clock tree under `clock_tap_38` have no wire. Two
-  restarts with a second route of the open nets left them open, and the
-  cause was not found. The top's `signoff` run, its own checks and `make
+  ruled nets of the clock tree under `clock_tap_38` have no wire. The
+  route's second antenna repair takes their wires off, and two restarts with
+  a second route of the open nets left them open. The top's `signoff` run, its own checks and `make
   handoff` did not run.
 
 No release is yet signed off against every requirement, and `scan_en` has
@@ -151,7 +151,9 @@ signed-off figures are in its section below.
   nets, `clknet_0_clock_tap_38` and `clknet_2_3_0_clock_tap_38`, without a
   wire after its first round's route, which held them as routed; a second
   route, with or without a new global route, left them open (record
-  *Release 1.3*, *Fourth run*). The cause is not known.
+  *Release 1.3*, *Fourth run*). A scratch copy shows that the route's
+  second antenna repair, for a diode on another net, takes both wires off.
+  Why the router then leaves them open is not known.
 - `scan_en` in `shift` (0 in `func`) is timed on the routed partition, but
   not yet on a routed top: the top's flat timing and `signoff` in `shift`
   with `scan_en` free have not run. The flow's view also holds `scan_en`
