@@ -167,11 +167,15 @@ proc drop_changed_wires {block before} {
 }
 
 # Route the open nets, then repair antennas as the flow does, for at most the given rounds
-proc route_and_repair_antennas {report rounds} {
+# The command after_repair, when given, runs after each antenna repair and before its route.
+proc route_and_repair_antennas {report rounds {after_repair {}}} {
     route_open_nets $report
     set antenna_rounds 0
     while {[check_antennas] && $antenna_rounds < $rounds} {
         repair_antennas
+        if {[llength $after_repair] > 0} {
+            {*}$after_repair
+        }
         route_open_nets $report
         incr antenna_rounds
     }

@@ -150,9 +150,9 @@ proc hold_eco_clock_wires {block} {
     return $wires
 }
 
-# Rewrite a net's wire with another wire type, path by path
+# Read a net's wire, path by path
 # The decoder gives a patch's offsets to no script, so they are read from the wire's data.
-proc hold_eco_set_wire_type {net type} {
+proc hold_eco_wire_paths {net} {
     set wire [$net getWire]
     set decoder [odb::dbWireDecoder]
     $decoder begin $wire
@@ -194,7 +194,16 @@ proc hold_eco_set_wire_type {net type} {
         lset paths end [concat [lindex $paths end] [list $item]]
     }
     rename $decoder ""
+    return $paths
+}
 
+# Write a net's wire from the paths that hold_eco_wire_paths read, with the given wire type
+# A net without a wire gets a new one.
+proc hold_eco_write_wire {net paths type} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        set wire [odb::dbWire_create $net]
+    }
     set encoder [odb::dbWireEncoder]
     $encoder begin $wire
     set junctions {}
@@ -224,6 +233,36 @@ proc hold_eco_set_wire_type {net type} {
     }
     $encoder end
     rename $encoder ""
+}
+
+# Rewrite a net's wire with another wire type
+proc hold_eco_set_wire_type {net type} {
+    hold_eco_write_wire $net [hold_eco_wire_paths $net] $type
+}
+
+# Write back the wires that an antenna repair took off the held clock nets
+# The repair routes its changed nets again globally, and the global router's incremental route
+# then also rips up nets that cross its congested edges and destroys their wires. In the final
+# stage of a28a3a0, a repair of one diode on a signal net took the wires off two held clock nets
+# whose cells had not moved, and the router left them open. A held net whose pins did not move
+# gets its saved wire back, still held; one whose pins moved stops the stage.
+proc hold_eco_restore_held {block tag} {
+    set restored {}
+    dict for {name record} $::hold_eco_held_wires {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            continue
+        }
+        if {[pin_places $net] ne [dict get $record pins]} {
+            error "$tag: the antenna repair took the wire off the held clock net $name and moved its pins"
+        }
+        hold_eco_write_wire $net [dict get $record paths] FIXED
+        lappend restored $name
+    }
+    if {[llength $restored] > 0} {
+        puts "$tag: the antenna repair took the wires off [llength $restored] held clock nets, whose pins\
+            did not move; their wires are written back: [lrange $restored 0 19]"
+    }
 }
 
 # Block every wire of the given nets that is wider than its layer's width, and return the blockages
@@ -292,10 +331,13 @@ proc hold_eco_change_and_route {block tag report edit} {
     # held leaf net was then left open. A ruled net whose pins changed has lost its wire and is
     # routed anew with its rule.
     set held {}
+    set ::hold_eco_held_wires {}
     foreach net [$block getNets] {
         if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
-            hold_eco_set_wire_type $net FIXED
+            set paths [hold_eco_wire_paths $net]
+            hold_eco_write_wire $net $paths FIXED
             dict set held [$net getName] [llength [$net getITerms]]
+            dict set ::hold_eco_held_wires [$net getName] [dict create paths $paths pins [pin_places $net]]
         }
     }
 
@@ -305,7 +347,7 @@ proc hold_eco_change_and_route {block tag report edit} {
     set blockages [hold_eco_block_wide_wires $block [dict keys $held]]
     puts "$tag: [dict size $held] clock nets held as routed, [llength $blockages] blockages over\
         their wide wires"
-    route_and_repair_antennas $report $::hold_eco_antenna_rounds
+    route_and_repair_antennas $report $::hold_eco_antenna_rounds [list hold_eco_restore_held $block $tag]
     foreach blockage $blockages {
         odb::dbObstruction_destroy $blockage
     }
