@@ -801,3 +801,45 @@ scan-enable pins: setup +24.538 ns (slow) and +27.846 ns (fast), hold
 Not run: the top's ``signoff``, the own checks of ``make signoff`` on the
 top, and ``make handoff``. ``scan_en`` has not been timed in ``shift`` on a
 routed top.
+
+Trial F: the final stage of 008415a on the fourth run's route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The antenna repair (``repair_antennas``) routes the nets that it changed
+again in an incremental global route, and that route destroys the wire of
+every net that it takes as changed (``GlobalRouter::updateDirtyNets`` in
+OpenROAD's global router, read in its public source). Here it took the two
+held nets as changed although no cell of theirs moved; why it did was not
+found. Since 008415a the final stage saves the wire of each clock net that
+it holds, and after each antenna repair writes the saved wire back, still
+held, onto any held net that lost its wire while its pins stayed where they
+were. A held net whose pins moved stops the stage. The guard was seen to
+act on a bad input: with one buffer of ``clknet_2_3_0_clock_tap_38`` moved
+by 0.48 um after its wire was dropped, the write-back stopped with "the
+antenna repair took the wire off the held clock net
+clknet_2_3_0_clock_tap_38 and moved its pins".
+
+The final stage of 008415a ran on a copy of the fourth run's work folder
+(7 threads, 21:55 to 22:43 UTC). It repeated the fourth run's first round
+to the same point, and then::
+
+    [INFO GRT-0015] Inserted 1 diodes.
+    hold_eco: the antenna repair took the wires off 2 held clock nets, whose pins did not move; their wires are written back: clknet_0_clock_tap_38 clknet_2_3_0_clock_tap_38
+
+The route after it completed, and the stage went on to the end in two hold
+rounds (17 delay cells and 2 pads out, then 2 delay cells). The stage's own
+figures after round 2: setup +0.461 ns (slow), hold in sign-off's view
++0.1216 / +0.0247 ns (slow / fast, ``func``; ``shift`` the same to
+0.0001 ns), partition clock pins 0.075 ns apart, estimated skew 0.643 ns.
+On that copy's final database, with the scripts of 008415a:
+
+* ``make flat-timing`` passes: slow ``func`` setup +0.046 ns, hold +0.122 ns
+  (slow) and +0.025 ns (fast) in both modes. In ``shift``, ``scan_en`` is
+  timed to all 14,464 scan-enable pins of both levels: setup +14.172 ns
+  (slow) and +24.183 ns (fast), hold +1.164 ns (slow) and +0.451 ns (fast).
+* ``make clock-tree-report`` passes: insertion delay 4.469 ns and skew
+  0.643 ns at the slow corner in ``func`` and ``shift`` (0.304 ns fast),
+  trunk 2.956 ns.
+
+Not run on the copy: ``signoff`` and the other own checks. The fifth run
+below is the clean run of 008415a.

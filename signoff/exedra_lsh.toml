@@ -53,6 +53,12 @@ modes = ["func"]
 reason = "each reset asserts asynchronously and is released through its own domain's reset synchronizer; test mode bypasses the synchronizers"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test mode takes every reset straight from its port, so in shift rst_n reaches the flops through the reset bypass, each partition's rst_n pin included; it is held inactive through shift and capture, and the constraints bound it to one clk period with no removal check"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_apb_slave.reg_addr", "u_apb_slave.reg_wdata", "u_apb_slave.reg_write"]
 reason = "held from before the request rises until the acknowledge falls, and captured by the core on its synchronized request's rise"
