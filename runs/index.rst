@@ -692,3 +692,33 @@ read.
      - n/a
      - 0 (router)
      - not read
+   * - `Release 1.3 <release_1_3.rst>`_, trial F
+     - top
+     - 008415a's final stage, on the fourth run's route
+     - final stage (flat timing and clock tree report pass)
+     - +0.046 (flat)
+     - 0
+     - +0.122 / +0.025 (flat)
+     - n/a
+     - 0 (router)
+     - not read
+   * - `Release 1.3 <release_1_3.rst>`_, fifth run, partition
+     - partition
+     - 008415a, from a fresh clone
+     - routed (sign-off, SIGNOFF PASS)
+     - +0.038
+     - 0
+     - +0.133 / +0.040
+     - 0
+     - 0
+     - 198,646
+   * - `Release 1.3 <release_1_3.rst>`_, fifth run, top
+     - top
+     - 008415a, from a fresh clone
+     - routed (sign-off, SIGNOFF FAIL on ``crossings`` in ``shift``; 775b194's listing passes on it)
+     - +0.461
+     - 0
+     - +0.122 / +0.0247
+     - 0
+     - 0
+     - 1,218,080

@@ -843,3 +843,125 @@ On that copy's final database, with the scripts of 008415a:
 
 Not run on the copy: ``signoff`` and the other own checks. The fifth run
 below is the clean run of 008415a.
+
+Fifth run (008415a)
+-------------------
+
+One ``make signoff`` of 008415a from a fresh clone with an empty ``build/``
+folder, beside the locked limits, started 2026-12-28 21:55 UTC and ended
+2026-12-29 00:42 UTC, exit status 2. Against the fourth run it adds the
+final stage's write-back of held clock wires (trial F). The top's
+``signoff`` run fails on its ``crossings`` check alone, so the run is **not
+a release**.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - From, UTC
+     - To, UTC
+     - Result
+   * - Partition flow, repair and views
+     - 21:55
+     - 22:07
+     - cell area 198,646 um², wire 815,628 um, as in the fourth run
+   * - Partition ``signoff`` run
+     - 22:07
+     - 22:24
+     - SIGNOFF PASS (29 passed); setup +0.038 ns, hold +0.040 ns (fast),
+       7,214 timed endpoints, 3 exceptions
+   * - Top flow, synthesis to global route
+     - 22:07
+     - 22:25
+     - as in the fourth run: ``pclk`` buffered, setup +0.401 ns, hold
+       +0.238 / +0.050 ns in the stage's view
+   * - Top detailed routing (12 threads)
+     - 22:25
+     - 23:23
+     - main route 0 violations after 9 iterations; four antenna rounds
+       (116, 16, 4 and 2 violations), 0 antenna violations at the end
+   * - Top final stage (8 threads)
+     - 23:23
+     - 00:01
+     - the two held clock nets' wires written back after the second antenna
+       repair of round 1, as in trial F; two hold rounds (19 and 2
+       changes); the final netlist and DEF are identical to trial F's
+   * - Top ``signoff`` run (12 threads)
+     - 00:01
+     - 00:41
+     - SIGNOFF FAIL (29 passed; failed: crossings); DRC took 40 minutes
+   * - Own checks (3 threads)
+     - 00:01
+     - 00:27
+     - every one passes
+
+**Top sign-off.** Every check but ``crossings`` passes:
+
+* Setup +0.461 ns (slow ``func``), hold +0.1216 / +0.0659 / +0.0247 ns
+  (slow / typical / fast) in ``func`` and the same to 0.0001 ns in
+  ``shift``. In ``shift``, ``scan_en`` sets the worst setup: +14.210 ns
+  (slow) at a store clock gate's test enable.
+* 54,023 timed endpoints (44,873 in release 1.3), 13 exceptions.
+* ``rtl`` 7 of 7 items, DRC 0, LVS 11 of 11 items, IR drop 0.070% (VSS),
+  163.6 mW.
+* Full-load goal 8 (at most 8), workload 7.76.
+* Mutants 27 of 30 and 18 of 20, lines 100% and branches 99.2%.
+
+``crossings`` fails in ``shift``::
+
+    fail unlisted/shift: 2452 crossings with no [[crossing]] entry: rst_n (asynchronous) to u_table3.rst_n (clk).
+
+With ``scan_en`` no longer held at 1 in ``shift``, the check takes it as 0
+and searches the functional paths in ``shift``. There ``test_mode`` takes
+every reset straight from ``rst_n``, past the synchronizers. The top's list
+named ``rst_n`` only in ``func``. Since 775b194 it lists ``rst_n`` in
+``shift`` with scheme ``other``, which sign-off takes on its reason alone.
+The reason: test mode takes every reset from its port, ``rst_n`` is held
+inactive through shift and capture, and the constraints bound it to one
+``clk`` period with no removal check. ``signoff run --only crossings``
+with 775b194's configuration, on this run's final netlist, passes (1
+passed).
+
+**Own checks.** Each passed in this run:
+
+* Scan shift at both levels: 32 chains at the top.
+* Scan exit and scan chains.
+* TopMetal2, and channels (39.84 um).
+* Clock-path slew at both levels, and the layout checks' self-test.
+* Clock tree report:
+  * Partition: 1.628 ns insertion delay, 0.561 ns skew.
+  * Top, slow corner, ``func`` and ``shift``: 4.469 ns insertion delay,
+    0.643 ns skew, trunk 2.956 ns.
+* Capture-mode hold: every path +0.122 / +0.025 ns (slow / fast), APB to
+  core +0.313 / +0.099 ns, core to APB +0.208 / +0.050 ns.
+* Flat timing of the top:
+  * Slow ``func`` setup +0.046 ns; hold +0.122 / +0.025 ns in both modes.
+  * ``scan_en`` to all 14,464 scan-enable pins: setup +14.172 / +24.183
+    ns, hold +1.164 / +0.451 ns (slow / fast).
+* Flat timing of the partition: ``scan_en`` setup +24.538 ns and hold
+  +0.393 ns (fast), at 1,346 pins.
+* The timing scripts' self-test (13 cases).
+* Latency: 7 cycles.
+* ``make rate-full``: 8.000.
+* ``make slot-check``: 13 runs.
+
+``runs/signoff.csv`` holds this run's figures of both levels, as its
+``--record`` wrote them.
+
+**Sign-off of the run's layout with 775b194's configuration.** In the same
+clone moved forward to 775b194 (no flow input changes), a whole top
+``signoff`` run on this run's results, 12 threads, 01:06 to 01:37 UTC,
+ends in SIGNOFF PASS (31 passed; not applicable: frozen, rebuilt, faults).
+Its ``crossings`` check passes 11 of 11 items, and its ``record`` check 24
+of 24 against this run's figures. This is a verdict on the fifth run's
+layout, not a release run.
+
+**Hand-off views.** ``make handoff`` with both levels' results folders
+given, in that clone, 3 threads, wrote all 24 views (MANIFEST commit
+``775b194-dirty``, since the run's ``--record`` had rewritten
+``runs/signoff.csv``). The read-back gives the top +0.461 ns setup and
++0.122 ns hold at the slow corner in ``func``, +14.210 ns setup in
+``shift``, and the partition +0.038 / +0.133 ns. The pin plan matches both
+layouts.
+
+Not run: a ``make signoff`` of 775b194 from a fresh clone.

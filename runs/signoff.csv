@@ -8,19 +8,19 @@ exedra_lsh,bench_query_interval_light_mixed_cycles,5.71
 exedra_lsh,bench_record_latency_cycles,28
 exedra_lsh,bench_workload_from_ns,29706
 exedra_lsh,bench_workload_to_ns,171033
-exedra_lsh,cell_area_um2,1.21573e+06
+exedra_lsh,cell_area_um2,1.21808e+06
 exedra_lsh,core_area_um2,7.56034e+06
 exedra_lsh,die_area_um2,7.77056e+06
-exedra_lsh,excepted_endpoints,5146
-exedra_lsh,exceptions,14
-exedra_lsh,hold_slack_ns,0.021296
-exedra_lsh,max_delays_ns,74.6683
+exedra_lsh,excepted_endpoints,5150
+exedra_lsh,exceptions,13
+exedra_lsh,hold_slack_ns,0.024658
+exedra_lsh,max_delays_ns,74.8926
 exedra_lsh,period_ns,8.695
-exedra_lsh,power_mw,162.633
-exedra_lsh,setup_slack_ns,0.351511
-exedra_lsh,synth_cells,52619
-exedra_lsh,timed_endpoints,44873
-exedra_lsh,wire_length_um,5.64864e+06
+exedra_lsh,power_mw,163.579
+exedra_lsh,setup_slack_ns,0.461042
+exedra_lsh,synth_cells,52352
+exedra_lsh,timed_endpoints,54023
+exedra_lsh,wire_length_um,5.74099e+06
 lsh_table,bench_query_interval_cycles,7.76
 lsh_table,bench_query_interval_full_cycles,7.683
 lsh_table,bench_query_interval_full_mixed_cycles,7.76
@@ -33,11 +33,11 @@ lsh_table,cell_area_um2,198646
 lsh_table,core_area_um2,835578
 lsh_table,die_area_um2,850453
 lsh_table,excepted_endpoints,0
-lsh_table,exceptions,4
+lsh_table,exceptions,3
 lsh_table,hold_slack_ns,0.040374
 lsh_table,period_ns,8.695
 lsh_table,power_mw,9.81012
 lsh_table,setup_slack_ns,0.037651
 lsh_table,synth_cells,9584
-lsh_table,timed_endpoints,5868
+lsh_table,timed_endpoints,7214
 lsh_table,wire_length_um,815628

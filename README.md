@@ -9,11 +9,12 @@ units. Each partition holds two SRAMs, so the block has 16.
 
 ![Routed top](doc/images/exedra_lsh_routed.png)
 
-The routed top of release 1.3 (commit 9d08679, record *Release 1.3*), which
-is not signed off: the four partitions around the 320 um central band, whose
-east-west wires fill it, and the store column on the right with its four
-facing pairs of macros. The clock, reset, APB and scan pins sit on the south
-edge at the south-west corner.
+The routed top of the fifth `make signoff` of release 1.3's sources (commit
+008415a, record *Release 1.3*, *Fifth run*), which is not signed off: the
+four partitions around the 320 um central band, whose east-west wires fill
+it, and the store column on the right with its four facing pairs of macros.
+The clock, reset, APB and scan pins sit on the south edge at the south-west
+corner. Written by `make exedra_lsh-image EXEDRA_LSH_STAGE=6_final`.
 
 ## State
 
@@ -34,175 +35,121 @@ Release 1.2 stands at commit 3c260a0 and is still the released design. It is
 target of the requirements, the rate at the full load of 16 candidates a
 query (`make rate-full` 8.036, the full-load run 8.057).
 
-Release 1.3 is one `make signoff` of commit 9d08679 from a fresh clone with
-an empty `build/` folder, beside the locked limits, in 4 hours 12 minutes (record
-*Release 1.3*). It meets the full-load rate in the layout's own sign-off
-(`make rate-full` and every stream of `+test=full_load` 8.000), and the
-partition ends in SIGNOFF PASS, but release 1.3 is **not signed off**:
+Release 1.3's sources have had five `make signoff` runs from a fresh clone
+with an empty `build/` folder, beside the locked limits (record *Release
+1.3*). None is signed off at both levels, so release 1.3 is **not signed
+off**:
 
-* The top's `signoff` run ends in SIGNOFF FAIL on its `rtl` check alone:
-  synthesis named the store slot hold's unpacked slot line so that the check
-  paired its flops with the wrong stages of the RTL. The netlists pass the
-  bench (`gatesim`) and the layout's other checks pass. The fix of 1f0c1cf
-  passes the `rtl` check on its synthesized netlist, but has not been laid
-  out.
-* One own check fails: the top's clock skew across both levels is 0.702 ns
-  against the requirement of 0.7 ns at the slow corner (`make
-  clock-tree-report`). The final stage now balances the four partition
-  clock pins on the routed layout, in its hold repair's first round
-  (specification, *Clocking*). In a trial on release 1.3's routed top it left
-  them 0.085 ns apart instead of 0.142 ns, with 0.676 ns of skew and hold
-  +0.063 / +0.022 ns. No release has been laid out with it yet.
+| Run | Commit | Partition | Top |
+|---|---|---|---|
+| release 1.3 | 9d08679 | SIGNOFF PASS | SIGNOFF FAIL on `rtl`; clock tree report fails (skew 0.702 ns) |
+| second | c5df6da | SIGNOFF PASS | stopped in detailed routing |
+| third | b050efe | SIGNOFF PASS | SIGNOFF FAIL on `electrical`; clock tree report fails (skew 0.963 ns) |
+| fourth | a28a3a0 | SIGNOFF PASS | final stage stopped on two clock nets left without a wire |
+| fifth | 008415a | SIGNOFF PASS | SIGNOFF FAIL on `crossings` alone; every own check passes |
 
-A second `make signoff`, of commit c5df6da (RTL of 1f0c1cf, first form of
-the balance), was stopped in the top's detailed routing, whose first antenna
-round did not converge over one store macro (record *Release 1.3*, *Second
-run (c5df6da), stopped*). It gives no verdict.
+The fifth run is the latest. Its figures are the ones in *Targets and results*
+below:
 
-A third `make signoff`, of commit b050efe, lays out the RTL of 1f0c1cf with
-a global route that has no TopMetal1 capacity over the store macros, where
-the router's tracks overstate the layer's pitch (specification, *Partition
-placement*). Its detailed routing took 1 hour 34 minutes and ended clean,
-and the top's `rtl` check now passes. The run is **not a release** (record
-*Release 1.3*, *Third run (b050efe)*):
+* **Partition.** SIGNOFF PASS (29 passed). `scan_en` is timed in `shift` to
+  all 1,346 scan-enable pins.
+* **Top sign-off.** Every check passes but `crossings`: setup +0.461 ns,
+  hold +0.0247 ns at the fast corner, `rtl`, DRC 0, LVS, and the full-load
+  goal of 8.000.
+* **Own checks.** Every one passes, the clock tree report included (skew
+  0.643 ns across both levels). `scan_en` is timed in `shift` to all 14,464
+  scan-enable pins of both levels.
+* **Why `crossings` fails.** With `scan_en` free in `shift`, the check
+  searches the functional paths in `shift`. There `test_mode` takes every
+  reset straight from `rst_n`, and the top listed `rst_n` only in `func`
+  (2,452 unlisted crossings).
+* **The fix.** Commit 775b194 lists `rst_n` in `shift` (scheme `other`,
+  with its reason). With it, a whole top `signoff` run on the fifth run's
+  results ends in SIGNOFF PASS (31 passed; section *Release 1.3* below).
 
-* The top's `signoff` run ends in SIGNOFF FAIL on its electrical check: one
-  net at 3.29 ns of slew against 2.51 ns, which the global route takes round
-  a store macro and which the global route stage's timing repairs changed
-  after its last design repair, and the `pclk` port, which meets the test
-  clock multiplexer with no buffer between. Since 38dda65,
-  the global route stage buffers a clock port that meets logic and repairs
-  slew and capacitance once more after its timing repairs.
-* The top's clock tree report fails on 0.963 ns of skew: the final stage of
-  cb407f6 balanced the four partition pins against one another and put a
-  pad ahead of each, which moved the partitions' registers away from the
-  top's earliest register. Since 9ae4e6f the final stage plans the balance
-  on the skew across both levels; run alone on the third run's routed top
-  (trial D), it took one pad out ahead of two partitions, and the clock tree
-  report, flat timing and capture-mode hold then pass (skew 0.648 ns).
-
-A fourth `make signoff`, of commit a28a3a0, brings those two changes and
-times `scan_en` in `shift` at both levels (specification, *Clocks, resets and
-test modes*). It is **not a release** and gives no top verdict (record
-*Release 1.3*, *Fourth run (a28a3a0), stopped in the final stage*):
-
-* The partition ends in SIGNOFF PASS (29 passed), now with `scan_en` timed
-  to its 1,346 scan-enable pins in `shift` (7,214 timed endpoints, 5,868
-  before). Its flat timing in `shift` reads `scan_en` setup +24.538 ns and
-  hold +0.393 ns at the fast corner.
-* The top routes clean (9 main iterations, four antenna rounds), and its
-  global route stage buffers `pclk` and leaves no slew or capacitance
-  violator in its view.
-* The top's final stage stops: after the first hold round's route, two
-  ruled nets of the clock tree under `clock_tap_38` have no wire. The
-  route's second antenna repair takes their wires off, and two restarts with
-  a second route of the open nets left them open. The top's `signoff` run, its own checks and `make
-  handoff` did not run.
-
-No release is yet signed off against every requirement, and `scan_en` has
-not been timed in `shift` on a routed top. The next release is a `make
-signoff` of the landed commit, once the final stage routes those two nets.
+No release is yet signed off against every requirement. The next step is a
+`make signoff` of the landed commit from a fresh clone. Its flow inputs
+equal the fifth run's, so it is expected to rebuild the same layout; it has
+not run.
 
 ## Targets and results
 
 Each figure names the run that gave it (records in `runs/`). Unless a row
-says otherwise, the figures are those of release 1.3 (commit 9d08679, RTL of
-d74ce04, record *Release 1.3*), which is not signed off; release 1.2's
-signed-off figures are in its section below.
+says otherwise, the figures are those of the fifth `make signoff` of release
+1.3's sources (commit 008415a, record *Release 1.3*, *Fifth run*), whose top
+is not signed off; release 1.2's signed-off figures are in its section below.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner, 5% OCV | slack >= 0 at 8.695 ns | partition +0.038 ns; top +0.352 ns, no endpoint failing (sign-off) | `signoff` slack in *Release 1.3* (9d08679) |
-| Hold, every corner, func and shift | slack >= 0 | partition +0.133 / +0.078 / +0.040 ns; top func +0.062 / +0.038 / +0.0215, shift +0.063 / +0.038 / +0.0213 ns (slow / typical / fast, sign-off) | same |
-| Size | about 71,000 cells | partition 8,569 logic cells; top 52,619 synthesized cells (40,968 logic cells); 75,244 logic cells over both levels | `signoff` size in *Release 1.3* (9d08679) |
+| Setup, slow corner, 5% OCV | slack >= 0 at 8.695 ns | partition +0.038 ns; top +0.461 ns, no endpoint failing (sign-off) | `signoff` slack in *Release 1.3*, fifth run (008415a) |
+| Hold, every corner, func and shift | slack >= 0 | partition +0.133 / +0.078 / +0.040 ns; top func +0.1216 / +0.0659 / +0.0247, shift +0.1215 / +0.0659 / +0.0247 ns (slow / typical / fast, sign-off) | same |
+| Size | about 71,000 cells | partition 8,569 logic cells; top 52,352 synthesized cells (40,769 logic cells); 75,045 logic cells over both levels | `signoff` size in *Release 1.3*, fifth run (008415a) |
 | Partition starting utilization | 52% | 52.0% on the snapped core of 913.44 x 914.76 um | `make lsh_table-check-floorplan` (8b2158d) |
-| Outline | 1.6:1, never grows | 3,526.08 x 2,203.74 um (1.600), fixed; `signoff` goal on the die area passes | *Top through the clock tree*; `signoff` goals in *Release 1.3* (9d08679) |
-| Plain channel between partitions | at most 60 um | 39.84 um | `make check-channels` in *Release 1.3* (9d08679) |
-| Query accepted to first candidate at the merge | at most 8 cycles | 7 cycles idle and in the workload | `make latency` in *Release 1.3* (9d08679) |
-| Query interval, sustained workload | at most 8 cycles | 7.760 at seed 1 (`signoff` goal) | bench `+test=workload` in *Release 1.3* (9d08679) |
-| Query interval at the full load (16 candidates a query) | at most 8 cycles (`signoff` goal) | 8.000 in every stream of `+test=full_load` (`signoff` goal) and in `make rate-full`; release 1.2: 8.057 and 8.036, failing | *Release 1.3* (9d08679) |
-| Testbench | every run passes | 12 of 12 runs, 16 of 16 bench items; synthesized and final netlists pass `gatesim` (24 of 24 items); `make slot-check` passes in all 12 runs, and in 13 with `+test=queue_bound` since 5ad3c3e | `signoff` bench and gatesim in *Release 1.3* (9d08679); `make slot-check` in CI |
-| Coverage | 90% of lines and branches | top 100% and 99.2%, partition 100% and 100% | `signoff` coverage in *Release 1.3* (9d08679) |
-| Mutants | 85% of 30, 70% of 20 | top 27 of 30 and 18 of 20; partition 27 of 30 and 19 of 20; every survivor argued in *Surviving mutants*, which also lists 24 mutants planted in the changed lines, of which 22 are caught by the bench or `make slot-check` and 2 are equivalent | `signoff` mutants in *Release 1.3* (9d08679); *Surviving mutants* |
-| RTL against the final netlist | `signoff` `rtl` passes | **fails** in release 1.3 (154 registers unpaired, design review row 41); the RTL of 1f0c1cf passes on the third run's final netlist (7 of 7 items) | `signoff` rtl in *Release 1.3* (9d08679) and its *Third run* (b050efe) |
-| Layout | DRC, LVS, antennas clean | partition and top: DRC 0 over the deck's 862 rules (density not checked), LVS pass (top: 185,557 instances, 67,168 nets, 476 ports), antennas and routing pass | `signoff` in *Release 1.3* (9d08679) |
-| Insertion delay, skew | 5.1 ns, 0.7 ns | top 4.573 ns and **0.702 ns, failing**, across both levels at the slow corner in func and shift (0.676 ns after the final stage of cb407f6 on the same routed top, trial C in *Release 1.3*); third run (b050efe) 4.793 ns and **0.963 ns, failing**; trial D (final stage of 9ae4e6f on the third run's route) 4.479 ns and 0.648 ns, passing; 2.023 ns and 0.332 ns at the fast corner, with the capacitance scaled as sign-off scales it; partition alone 1.628 ns and 0.561 ns; trunk 3.060 ns (at most 3.3 ns) | `make clock-tree-report` in *Release 1.3* (9d08679) |
-| Port register skew, clock pin slew | sign-off's bars | top passes at every corner and mode (0.206 ns for `clk` at the slow corner) | `signoff` clocks in *Release 1.3* (9d08679) |
-| Clock-path slew | 0.5 ns wherever the SDC limits it | top and partition pass at every corner and mode | `make check-clock-slew` in *Release 1.3* (9d08679) |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | both levels pass at every corner | `signoff` electrical in *Release 1.3* (9d08679) |
-| Scan chains in the layout | by location, at most 600, APB apart, none ending on a synchronizer | routed top passes, and five broken copies fail | `tests/scan_chains/run.sh` in *Release 1.3* (9d08679) |
-| Static IR drop | 1.0% partition, 2.0% top | partition 0.078%; top 0.109% | `signoff` ir in *Release 1.3* (9d08679) |
-| Power | (reported) | partition 9.81 mW; top 162.6 mW over the workload at the typical corner | `signoff` power in *Release 1.3* (9d08679) |
-| TopMetal2 spacing | 5 um beside wide lines | top passes (no TopMetal2 line is wider than 5 um) | `make check-topmetal2` on the assembled GDS in *Release 1.3* (9d08679) |
-| Scan shift | every chain shifts | 32 chains shift intact in the routed top's netlist: 4 x 4 partition chains of 335 or 336, 15 top chains of 584 or 585, the APB chain of 87 | `make scan-shift SCAN_LEVEL=exedra_lsh` in *Release 1.3* (9d08679) |
+| Outline | 1.6:1, never grows | 3,526.08 x 2,203.74 um (1.600), fixed; `signoff` goal on the die area passes | *Top through the clock tree*; `signoff` goals in *Release 1.3*, fifth run (008415a) |
+| Plain channel between partitions | at most 60 um | 39.84 um | `make check-channels` in *Release 1.3*, fifth run (008415a) |
+| Query accepted to first candidate at the merge | at most 8 cycles | 7 cycles idle and in the workload | `make latency` in *Release 1.3*, fifth run (008415a) |
+| Query interval, sustained workload | at most 8 cycles | 7.760 at seed 1 (`signoff` goal) | bench `+test=workload` in *Release 1.3*, fifth run (008415a) |
+| Query interval at the full load (16 candidates a query) | at most 8 cycles (`signoff` goal) | 8.000 in every stream of `+test=full_load` (`signoff` goal) and in `make rate-full`; release 1.2: 8.057 and 8.036, failing | *Release 1.3*, fifth run (008415a) |
+| Testbench | every run passes | 12 of 12 runs, 16 of 16 bench items; synthesized and final netlists pass `gatesim` (24 of 24 items); `make slot-check` passes in all 12 runs, and in 13 with `+test=queue_bound` | `signoff` bench and gatesim in *Release 1.3*, fifth run (008415a); `make slot-check` there and in CI |
+| Coverage | 90% of lines and branches | top 100% and 99.2%, partition 100% and 100% | `signoff` coverage in *Release 1.3*, fifth run (008415a) |
+| Mutants | 85% of 30, 70% of 20 | top 27 of 30 and 18 of 20; partition 27 of 30 and 19 of 20; every survivor argued in *Surviving mutants*, which also lists 24 mutants planted in the changed lines, of which 22 are caught by the bench or `make slot-check` and 2 are equivalent | `signoff` mutants in *Release 1.3*, fifth run (008415a); *Surviving mutants* |
+| RTL against the final netlist | `signoff` `rtl` passes | top 7 of 7 items (it failed in release 1.3 at 9d08679, design review row 41) | `signoff` rtl in *Release 1.3*, fifth run (008415a) |
+| Layout | DRC, LVS, antennas clean | partition and top: DRC 0 over the deck's 862 rules (density not checked), LVS pass (top: 184,987 instances, 67,124 nets, 476 ports), antennas and routing pass | `signoff` in *Release 1.3*, fifth run (008415a) |
+| Insertion delay, skew | 5.1 ns, 0.7 ns | top 4.469 ns and 0.643 ns across both levels at the slow corner in func and shift; 1.977 ns and 0.304 ns at the fast corner, with the capacitance scaled as sign-off scales it; partition alone 1.628 ns and 0.561 ns; trunk 2.956 ns (at most 3.3 ns) | `make clock-tree-report` in *Release 1.3*, fifth run (008415a) |
+| Port register skew, clock pin slew | sign-off's bars | top passes at every corner and mode (0.223 ns for `clk` at the slow corner) | `signoff` clocks in *Release 1.3*, fifth run (008415a) |
+| Clock-path slew | 0.5 ns wherever the SDC limits it | top and partition pass at every corner and mode | `make check-clock-slew` in *Release 1.3*, fifth run (008415a) |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | both levels pass at every corner | `signoff` electrical in *Release 1.3*, fifth run (008415a) |
+| Clock-domain crossings | every crossing listed with its scheme | partition passes; top **fails** in shift, 2,452 crossings from `rst_n` unlisted; with the listing of 775b194 the check passes on the same netlist | `signoff` crossings in *Release 1.3*, fifth run (008415a); `signoff run --only crossings` of 775b194 on it |
+| Scan chains in the layout | by location, at most 600, APB apart, none ending on a synchronizer | routed top passes, and five broken copies fail | `tests/scan_chains/run.sh` in *Release 1.3*, fifth run (008415a) |
+| Static IR drop | 1.0% partition, 2.0% top | partition 0.078%; top 0.070% | `signoff` ir in *Release 1.3*, fifth run (008415a) |
+| Power | (reported) | partition 9.81 mW; top 163.6 mW over the workload at the typical corner | `signoff` power in *Release 1.3*, fifth run (008415a) |
+| TopMetal2 spacing | 5 um beside wide lines | top passes (no TopMetal2 line is wider than 5 um) | `make check-topmetal2` on the assembled GDS in *Release 1.3*, fifth run (008415a) |
+| Scan shift | every chain shifts | 32 chains shift intact in the routed top's netlist: 4 x 4 partition chains of 335 or 336, 15 top chains of 584 or 585, the APB chain of 87 | `make scan-shift SCAN_LEVEL=exedra_lsh` in *Release 1.3*, fifth run (008415a) |
 | Unknown control outputs after reset | none | none (four-state simulation) | `make four-state` in CI |
-| Capture-mode hold | slack >= 0 | every path +0.063 / +0.021 ns (slow / fast), core to APB +0.186 / +0.058 ns, APB to core +0.402 / +0.103 ns, with the capacitance scaled as sign-off scales it | `make capture-hold` in *Release 1.3* (9d08679) |
-| Flat timing, four contexts | slack >= 0 | slow func setup +0.046 ns (inside a partition, at its bucket SRAM's address); hold +0.107 ns slow and +0.022 ns fast, in func and shift alike; capacitance scaled as sign-off scales it | `make flat-timing` in *Release 1.3* (9d08679) |
-| `scan_en` in shift, to every scan-enable pin | timed, slack >= 0 | partition: 1,346 of 1,346 pins, setup +24.538 ns (slow), hold +1.220 / +0.393 ns (slow / fast); fails on the constraints of 502b4a2, which held `scan_en` at 1; top not yet measured | `make flat-timing FLAT_TOP=lsh_table` on the fourth run's partition (a28a3a0), record *Release 1.3* |
+| Capture-mode hold | slack >= 0 | every path +0.122 / +0.025 ns (slow / fast), core to APB +0.208 / +0.050 ns, APB to core +0.313 / +0.099 ns, with the capacitance scaled as sign-off scales it | `make capture-hold` in *Release 1.3*, fifth run (008415a) |
+| Flat timing, four contexts | slack >= 0 | slow func setup +0.046 ns (inside a partition, at its bucket SRAM's address); hold +0.122 ns slow and +0.025 ns fast, in func and shift alike; capacitance scaled as sign-off scales it | `make flat-timing` in *Release 1.3*, fifth run (008415a) |
+| `scan_en` in shift, to every scan-enable pin | timed, slack >= 0 | top and partitions: 14,464 of 14,464 pins, setup +14.172 / +24.183 ns, hold +1.164 / +0.451 ns (slow / fast); partition alone: 1,346 of 1,346 pins, setup +24.538 ns (slow), hold +1.220 / +0.393 ns; fails on the constraints of 502b4a2, which held `scan_en` at 1 | `make flat-timing` of both levels in *Release 1.3*, fifth run (008415a) |
 
 ## What is open
 
 - Release 1.3 is not signed off, so no release meets every requirement.
-  Release 1.2 is signed off and misses the full-load rate; release 1.3 meets
-  it and fails the top's `rtl` check and the skew limit, the third run of its
-  sources (b050efe) fails the skew limit, and the fourth (a28a3a0) stops in
-  the top's final stage.
-- The top's final stage on the fourth run's route leaves two ruled clock
-  nets, `clknet_0_clock_tap_38` and `clknet_2_3_0_clock_tap_38`, without a
-  wire after its first round's route, which held them as routed; a second
-  route, with or without a new global route, left them open (record
-  *Release 1.3*, *Fourth run*). A scratch copy shows that the route's
-  second antenna repair, for a diode on another net, takes both wires off.
-  Why the router then leaves them open is not known.
-- `scan_en` in `shift` (0 in `func`) is timed on the routed partition, but
-  not yet on a routed top: the top's flat timing and `signoff` in `shift`
-  with `scan_en` free have not run. The flow's view also holds `scan_en`
-  0.45 ns longer against `pclk`, for its hold at the APB flops in `shift`;
-  whether that margin is needed is not measured.
-- The top's clock skew across both levels: 0.702 ns against 0.7 ns in
-  release 1.3, and 0.963 ns in the third run (b050efe), whose final stage
-  balanced the partition pins among themselves and made them later than the
-  top's earliest register by more than the partitions' own spread allows.
-  Since 9ae4e6f the balance is planned on the estimated skew across both
-  levels, the top's own sinks included; trial D on the third run's routed
-  top read 0.648 ns, a margin of 52 ps, set by a top flop of `u_distance0`
-  at 3.830 ns that the partitions cannot move. No release has run it yet.
-  In release 1.3, `u_table0` and `u_table2` were 0.141 ns apart where the
-  partitions' own spread of 0.561 ns left 0.139 ns. Pads added by the final
-  stage have come out larger than planned (0.168 ns for 0.116 ns in trial
-  C, 0.215 ns for 0.126 ns in the third run), since legalization puts them
-  away from their taps; pads taken out in trial D came within 0.02 ns of
-  plan. Routed on its own before the hold repair (the flow of c5df6da), the
-  balance left the hold repair's route with three times the violations and
-  hold at -0.047 ns; the cause was not found, and since cb407f6 it is routed
-  with the first round's delay cells (record *Release 1.3*, *Partition
-  clock balance after routing*).
-- The `rtl` fix of 1f0c1cf (design review row 41) passes on the third
-  run's final netlist, which is not a release.
-- Detailed routing of the RTL of 1f0c1cf: in the stopped second run the
-  first antenna round's route did not clear over `u_distance0.u_ram0`,
-  where the global route had filled TopMetal1. Since b050efe the global
-  route has no TopMetal1 capacity over the store macros, and the third
-  run's detailed routing ended clean in 1 hour 34 minutes (main route 42
-  minutes). The regions are not kept in the database, so the final stage's
-  routes do not use them, and the detailed router still left TopMetal1
-  wires of 30 nets over store macros (89 in release 1.3).
-- Sign-off's electrical check on the flow of 38dda65: the third run
-  failed it on `pclk`'s missing port buffer and one net over the slew
-  limit. The global route stage now fixes both in its own view (trial E
-  and the fourth run), but no final stage or sign-off has run on it.
+  Release 1.2 is signed off and misses the full-load rate. The fifth run of
+  release 1.3's sources (008415a) meets it and fails only the top's
+  `crossings` check, on the listing that 775b194 adds. A `make signoff` of
+  the landed commit from a fresh clone has not run.
+- The top's `crossings` entry for `rst_n` in `shift` has scheme `other`,
+  which sign-off takes on its reason alone and prints as not verified: that
+  `rst_n` stays inactive through shift and capture is the tester's part, as
+  the constraints assume.
+- The final stage writes back the saved wire of a held clock net when an
+  antenna repair's incremental global route destroys it while its pins stay
+  put (two nets of the tree under `clock_tap_38` in the fourth and fifth
+  runs). Why the global router took those two nets as changed is not known.
+- The flow's view holds `scan_en` 0.45 ns longer against `pclk`, for its hold
+  at the APB flops in `shift`; whether that margin is needed is not measured.
+- The top's clock skew across both levels is 0.643 ns against 0.7 ns, a
+  margin of 57 ps, set by top registers that the partitions cannot move
+  (earliest 3.826 ns at the slow corner). Pads added by the final stage have
+  come out larger than planned in earlier runs (0.168 ns for 0.116 ns in
+  trial C, 0.215 ns for 0.126 ns in the third run), since legalization puts
+  them away from their taps; the fifth run's balance only took pads out. The
+  record *Release 1.3*, *Partition clock balance after routing*, keeps the
+  earlier forms of the balance and why they were left.
+- The global route has no TopMetal1 capacity over the store macros (since
+  b050efe). The regions are not kept in the database, so the final stage's
+  routes do not use them; the third run's detailed router still left
+  TopMetal1 wires of 30 nets over store macros (89 in release 1.3). The
+  fifth run's count was not taken.
 - Margins are thin: flat setup +0.046 ns inside a partition and fast-corner
-  hold +0.0215 ns at the top, in both releases. Release 1.3's routed top
-  missed hold by up to 0.167 ns at the query port's ingress registers before
-  the final stage put in 57 delay cells.
+  hold +0.0247 ns at the top.
 - Counted from the edge at the `clk` pin, the output budgets are missed: the
-  `query_ready` register is reached at 4.193 ns in release 1.3 (4.321 ns in
-  release 1.2), where about 3.9 ns would be needed. Sign-off counts the
+  `query_ready` register is reached at 4.221 ns in the fifth run (4.321 ns
+  in release 1.2), where about 3.9 ns would be needed. Sign-off counts the
   budgets from the mean arrival at the port registers, where they pass; chip
   integration must balance the neighbouring blocks' clocks to the block's
   latency (specification, *Clocking*).
 - The merge's issue level one higher, a mutant planted by hand, survives
-  `signoff`'s mutant draw, which runs the bench's list alone. Since 5ad3c3e
+  `signoff`'s mutant draw, which runs the bench's list alone.
   `+test=queue_bound` in `make slot-check` catches it and fills both bank
   queues to exactly their 15 entries, so the queues' bound has no margin
   (*Surviving mutants*).
@@ -218,8 +165,8 @@ signed-off figures are in its section below.
   sign-off has to run again before the top's `levels` and `lvs` accept it;
   `make signoff` does so in one run.
 - `signoff/pending` is empty: on the landed sources every check that CI runs
-  passes. The top's `rtl` check and the clock tree report run only on a
-  layout, in `make signoff`.
+  passes. The top's `rtl` and `crossings` checks on the final netlist and the
+  clock tree report run only on a layout, in `make signoff`.
 
 ## Release 1.3
 
@@ -242,33 +189,35 @@ since the release's `--record` had rewritten `runs/signoff.csv`); the
 read-back gives the top +0.352 ns setup and +0.062 ns hold at the slow
 corner, and the pin plan matches both layouts.
 
-A second `make signoff` of release 1.3's sources, at c5df6da, started
-2026-12-27 21:51 UTC from a fresh clone with an empty `build/` folder, was
-stopped in the top's detailed routing (record *Release 1.3*, *Second run
-(c5df6da), stopped*). Its partition again ended in SIGNOFF PASS (29 passed)
-with the same layout. The top has no verdict.
+Four more `make signoff` runs of release 1.3's sources followed, each from
+a fresh clone with an empty `build/` folder, beside the locked limits. Each
+partition ended in SIGNOFF PASS with the same layout. The second (c5df6da)
+was stopped in the top's detailed routing. The third (b050efe) ended with
+the top in SIGNOFF FAIL on `electrical` and a skew of 0.963 ns. The fourth
+(a28a3a0) stopped in the top's final stage. Their records are sections of
+*Release 1.3*.
 
-A third `make signoff`, of b050efe, started 2026-12-28 02:28 UTC from a
-fresh clone with an empty `build/` folder and ended 06:27 UTC, exit status 2
-(record *Release 1.3*, *Third run (b050efe)*). It is not a release.
-
-| Level | `signoff` verdict | Figures |
-|---|---|---|
-| partition `lsh_table` | SIGNOFF PASS (29 passed) | as release 1.3, layout identical byte for byte |
-| top `exedra_lsh` | SIGNOFF FAIL (29 passed; failed: electrical) | setup +0.132 ns, hold +0.0222 ns (fast), `rtl` pass, full-load goal 8.000, DRC 0, LVS pass, 163.6 mW; one net over the slew limit (3.29 ns), `pclk` unbuffered |
-
-Every own check passes except the top's clock tree report (skew 0.963 ns).
-`make handoff` was not run on it.
-
-A fourth `make signoff`, of a28a3a0, started 2026-12-28 16:40 UTC from a
-fresh clone with an empty `build/` folder and stopped in the top's final
-stage at 18:55 UTC, exit status 2 (record *Release 1.3*, *Fourth run
-(a28a3a0), stopped in the final stage*). It is not a release.
+The fifth, of 008415a, started 2026-12-28 21:55 UTC and ended 2026-12-29
+00:42 UTC, exit status 2 (record *Release 1.3*, *Fifth run (008415a)*). It
+is not a release.
 
 | Level | `signoff` verdict | Figures |
 |---|---|---|
-| partition `lsh_table` | SIGNOFF PASS (29 passed) | setup +0.038 ns, hold +0.040 ns (fast), 7,214 timed endpoints with `scan_en` timed in `shift`; cell area and wire length as release 1.3's |
-| top `exedra_lsh` | not run | routed clean; final stage stopped on two unrouted clock nets |
+| partition `lsh_table` | SIGNOFF PASS (29 passed) | setup +0.038 ns, hold +0.040 ns (fast), 7,214 timed endpoints with `scan_en` timed in `shift`, DRC 0, LVS pass, IR 0.078%, 9.81 mW |
+| top `exedra_lsh` | SIGNOFF FAIL (29 passed; failed: crossings) | setup +0.461 ns, hold +0.0247 ns (fast), `rtl` pass, full-load goal 8.000, DRC 0, LVS pass, IR 0.070%, 163.6 mW; 2,452 crossings from `rst_n` unlisted in `shift` |
+
+Every own check of `make signoff` passes, the clock tree report included
+(skew 0.643 ns). `runs/signoff.csv` holds the run's figures. With the
+crossing listing of 775b194, `signoff run --only crossings` on the run's
+final netlist passes.
+A whole top `signoff` run with 775b194's configuration on the fifth run's
+results, run in the same clone moved forward to 775b194, ends in **SIGNOFF
+PASS** (31 passed, `record` included). That is a verdict on the fifth run's
+layout, not a release: the release needs a `make signoff` of the landed
+commit from a fresh clone. `make handoff` on the fifth run's results wrote
+all 24 views (MANIFEST commit `775b194-dirty`, since the run's `--record` had
+rewritten `runs/signoff.csv`); the read-back gives the top +0.461 ns setup
+and +0.122 ns hold at the slow corner, and the pin plan matches both layouts.
 
 ## Release 1.2
 
