@@ -964,4 +964,12 @@ given, in that clone, 3 threads, wrote all 24 views (MANIFEST commit
 ``shift``, and the partition +0.038 / +0.133 ns. The pin plan matches both
 layouts.
 
+**TopMetal1 over the store macros.** In this run's detailed route
+(``5_route.odb``), TopMetal1 wire shapes of 25 nets overlap a store macro's
+box: 9 over ``u_distance0.u_ram0``, 9 over ``u_distance1.u_ram1``, 3 over
+``u_distance0.u_ram2`` and 2 each over ``u_distance1.u_ram0`` and
+``u_distance1.u_ram3``. The count comes from a scratch OpenROAD script that
+is not in the repository, and the third run's count of 30 may have been
+taken another way.
+
 Not run: a ``make signoff`` of 775b194 from a fresh clone.
