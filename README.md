@@ -141,8 +141,8 @@ is not signed off; release 1.2's signed-off figures are in its section below.
   TopMetal1 wires of 30 nets over store macros (89 in release 1.3). In the
   fifth run's detailed route (`5_route.odb`), TopMetal1 wire shapes of 25
   nets overlap a store macro's box (9 over `u_distance0.u_ram0`), counted
-  by a script outside the repository whose method may differ from the
-  earlier counts'.
+  by a script outside the repository, which may not count as the earlier
+  counts did.
 - Margins are thin: flat setup +0.046 ns inside a partition and fast-corner
   hold +0.0247 ns at the top.
 - Counted from the edge at the `clk` pin, the output budgets are missed: the
