@@ -564,8 +564,9 @@ plusargs.
        is held or any scan-enable pin lacks a setup or a hold path from it;
        its self-test case holds ``scan_en`` at 1 in ``shift``. On the
        fourth run's partition it passes with all 1,346 pins timed and fails
-       with the constraints of 502b4a2. On the fifth run's top (008415a) it
-       passes with all 14,464 pins of both levels timed, and ``signoff``'s
-       slack check times ``scan_en`` in ``shift`` (setup +14.210 ns slow);
-       its ``crossings`` check then needed ``rst_n`` listed in ``shift``
-       (775b194)
+       with the constraints of 502b4a2. In release 1.3 (3ab9305, record
+       *Release 1.3*, sixth run) it passes with all 14,464 pins of both
+       levels timed, and ``signoff``'s slack check times ``scan_en`` in
+       ``shift`` (setup +14.210 ns slow). Its ``crossings`` check needed
+       ``rst_n`` listed in ``shift`` (775b194), and passes with it; both
+       levels end in SIGNOFF PASS

@@ -10,22 +10,19 @@ the descriptor store of eight SRAMs and the two distance units. The block
 contains 16 SRAMs (``RM_IHPSG13_1P_512x64_c2_bm_bist``) and runs at 115 MHz in
 IHP SG13G2. What the ports do is given in the Exedra-LSH interface document.
 
-Both levels are signed off in release 1.2 (commit 3c260a0, run record
-*Release 1.2*): one ``make signoff`` from a fresh clone ends in SIGNOFF PASS
-for the partition and for the top. Every figure below comes from that
-release's layouts unless another run is named. The section Open items lists
-what is still open.
+Both levels are signed off in release 1.3 (commit 3ab9305, run record
+*Release 1.3*, section *Sixth run (3ab9305), the release*): one ``make
+signoff`` from a fresh clone ends in SIGNOFF PASS for the partition and for
+the top, with every own check of the project passing. Every figure below
+comes from that release's layouts unless another run is named. The section
+Open items lists what is still open.
 
-The top's RTL has changed since release 1.2 (commit d74ce04) so that the
-block holds one query per 8 cycles at the full load of 16 candidates. Two
-things change at the ports. A saturated source is no longer slowed where its
-queries' bank order changes, and with ``match_ready`` held low the block now
-accepts 14 queries before it holds ``query_ready`` low, where release 1.2
-accepted 12. Release 1.3 laid that RTL out (commit 9d08679, run record
-*Release 1.3*), but it is not signed off: the top's ``signoff`` run fails
-its ``rtl`` check, and the clock skew across both levels is 0.702 ns against
-0.7 ns. The views and figures below therefore remain those of release 1.2.
-Where release 1.3 read differently, the section Open items says so.
+Against release 1.2 (commit 3c260a0), the top's RTL holds one query per 8
+cycles at the full load of 16 candidates. Two things change at the ports. A
+saturated source is no longer slowed where its queries' bank order changes,
+and with ``match_ready`` held low the block now accepts 14 queries before it
+holds ``query_ready`` low, where release 1.2 accepted 12. The partition's
+layout is the same in both releases.
 
 
 Block at chip level
@@ -117,7 +114,7 @@ macro's Metal4 supply pins to TopMetal1.
 
 Because no TopMetal2 line of the block is wider than 5 um, the kit's
 wide-line rule (TM2.bR) does not apply inside it (``make check-topmetal2`` on
-the assembled GDS passes in release 1.2, 3c260a0). If your chip ring or straps beside the
+the assembled GDS passes in release 1.3, 3ab9305). If your chip ring or straps beside the
 block's ring are wider than 5 um and run alongside it for more than 50 um, you
 must keep them 5 um from it.
 
@@ -136,16 +133,16 @@ top of these figures.
    * - partition
      - 1.0% (12 mV)
      - 0.078%
-     - sign-off in *Release 1.2* (3c260a0)
+     - sign-off in *Release 1.3* (3ab9305)
    * - top
      - 2.0% (24 mV)
-     - 0.080% VSS, 0.065% VDD
-     - sign-off of the routed top in *Release 1.2* (3c260a0)
+     - 0.070% VSS, 0.064% VDD
+     - sign-off of the routed top in *Release 1.3* (3ab9305)
    * - top, flow report
      - 2.0% (24 mV)
      - 0.86% VDD, 1.16% VSS
      - final report of the routed top in *Top repair margins* (2f8404a), an
-       earlier layout; not read in release 1.2
+       earlier layout; not read in release 1.3
 
 
 Clock
@@ -165,10 +162,10 @@ latency. The extractor's flops that drive the query stream and the pose
 solver's flops that take the match stream must see the clock edge this long
 after it reaches the block's ``clk`` pin, and the APB master's flops this long
 after it reaches ``pclk``. The figures come from the sign-off run of
-release 1.2's routed top (``clocks``), which is signed off. The top's
+release 1.3's routed top (``clocks``), which is signed off. The top's
 Liberty views from ``make handoff`` are written from the same layout, and
-give the mean arrival as 3.928 / 2.524 / 1.748 ns for ``clk`` and 0.598 /
-0.386 / 0.267 ns for ``pclk``, read on the flow's own view of it.
+give the mean arrival as 3.874 / 2.468 / 1.697 ns for ``clk`` and 0.820 /
+0.519 / 0.350 ns for ``pclk``, read on the flow's own view of it.
 
 .. list-table::
    :header-rows: 1
@@ -179,40 +176,41 @@ give the mean arrival as 3.928 / 2.524 / 1.748 ns for ``clk`` and 0.598 /
      - Typical
      - Fast
    * - ``clk`` in ``func``, mean over 464 port registers
-     - 3.96
-     - 2.54
-     - 1.76
+     - 3.91
+     - 2.49
+     - 1.71
    * - ``clk`` in ``func``, port register farthest from the mean
-     - 4.115
-     - 2.490
-     - 1.691
+     - 4.128
+     - 2.593
+     - 1.758
    * - ``pclk`` in ``func``, mean over 80 port registers
-     - 0.68
-     - 0.43
-     - 0.29
+     - 1.00
+     - 0.60
+     - 0.39
    * - ``pclk`` in ``func``, port register farthest from the mean
-     - 0.479
-     - 0.313
-     - 0.214
-   * - ``clk`` in ``shift``, mean over 572 port registers
-     - 3.96
-     - 2.54
-     - 1.76
+     - 0.872
+     - 0.536
+     - 0.348
+   * - ``clk`` in ``shift``, mean over 8,852 port registers
+     - 3.91
+     - 2.49
+     - 1.71
    * - ``clk`` in ``shift``, port register farthest from the mean
-     - 3.768
-     - 2.372
-     - 1.626
+     - 4.215
+     - 2.342
+     - 1.811
 
 No port register lies farther from the mean than the one in the table, so at
 the slow corner in ``func`` every port register of ``clk`` sees the edge
-within 0.156 ns of 3.96 ns. The ``query_ready`` register sees it at
-4.321 ns in ``make clock-tree-report`` on the same layout. Sign-off holds a
-port register within 0.5 ns of the mean in ``func`` (0.6 ns for ``pclk``)
-and 1.2 ns in ``shift``, and every corner and mode passes (at most
-0.156 ns for ``clk`` in ``func``, 0.202 ns for ``pclk`` and 0.192 ns in
-``shift``). The APB flops are clocked through the test clock multiplexer and
-its copies, which sit on balanced taps of the trunk, so in ``shift`` they
-see the edge with the other registers.
+within 0.223 ns of 3.91 ns. In ``shift`` every register counts as a port
+register, since ``scan_en`` reaches each one. The ``query_ready`` register
+sees the edge at 4.221 ns in ``make clock-tree-report`` on the same layout.
+Sign-off holds a port register within 0.5 ns of the mean in ``func``
+(0.6 ns for ``pclk``) and 1.2 ns in ``shift``, and every corner and mode
+passes (at most 0.223 ns for ``clk`` in ``func``, 0.124 ns for ``pclk`` and
+0.309 ns in ``shift``). The APB flops are clocked through the test clock
+multiplexer and its copies, which sit on balanced taps of the trunk, so in
+``shift`` they see the edge with the other registers.
 
 Insertion delay
 ---------------
@@ -232,31 +230,31 @@ partitions estimates.
      - Slow
      - Typical
      - Fast
-   * - latest sink (inside ``u_table3``, estimate)
-     - 4.535
-     - 2.916
-     - 2.034
+   * - latest sink (inside ``u_table1``, estimate)
+     - 4.469
+     - 2.852
+     - 1.977
    * - earliest sink
-     - 3.896 (``u_distance1.compare_id[8]``)
-     - 2.498 (inside ``u_table0``, estimate)
-     - 1.725 (inside ``u_table0``, estimate)
+     - 3.826 (``u_request_store.g_entry[4].desc_q[184]``)
+     - 2.431 (inside ``u_table3``, estimate)
+     - 1.673 (inside ``u_table3``, estimate)
    * - skew across both levels (estimate)
-     - 0.639
-     - 0.419
-     - 0.308
+     - 0.643
+     - 0.421
+     - 0.304
    * - trunk, ``clk`` pin to the partition ``clk`` pins
-     - 3.023
+     - 2.956
      -
      -
 
 All figures come from ``make clock-tree-report`` on the routed top of
-release 1.2 (commit 3c260a0, record *Release 1.2*), with the extracted
+release 1.3 (commit 3ab9305, record *Release 1.3*), with the extracted
 capacitance scaled by 1.12 at the slow corner and 0.88 at the fast corner
-as sign-off scales it; ``shift`` reads the same at the slow corner. The
-insertion delay meets 5.1 ns and the skew meets 0.7 ns at every corner. The
-``query_ready`` register sees the edge at 4.321 ns at the slow corner; the
-specification's first pin-edge targets (3.6 ns there, 4.3 ns at every sink)
-are given up, and the port budgets count from the mean arrival given above
+as sign-off scales it; ``shift`` reads the same. The insertion delay meets
+5.1 ns and the skew meets 0.7 ns at every corner. The ``query_ready``
+register sees the edge at 4.221 ns at the slow corner; the specification's
+first pin-edge targets (3.6 ns there, 4.3 ns at every sink) are given up,
+and the port budgets count from the mean arrival given above
 (specification, *Clocking*). The partition alone reads 1.628 ns of
 insertion delay and 0.561 ns of skew from its ``clk`` pin at the slow corner,
 within the specification's partition share of 0.7 to 1.7 ns
@@ -333,13 +331,13 @@ and none ending on the first stage of a synchronizer.
      - 335 or 336
    * - 16 to 30
      - the top's core flops
-     - 581 or 582
+     - 584 or 585
    * - 31
      - the APB flops
      - 87
 
 Every chain shifts intact in the routed top's netlist (``make scan-shift
-SCAN_LEVEL=exedra_lsh`` in release 1.2, 3c260a0), and every chain captures
+SCAN_LEVEL=exedra_lsh`` in release 1.3, 3ab9305), and every chain captures
 in its eight capture cycles.
 
 
@@ -395,14 +393,14 @@ top-side paths from which they are derived, are given in the Exedra-LSH
 specification, section Port budgets.
 
 Each partition meets its budgets alone: the partition's whole sign-off run
-in release 1.2 (commit 3c260a0) ends in SIGNOFF PASS, with +0.038 ns of
+in release 1.3 (commit 3ab9305) ends in SIGNOFF PASS, with +0.038 ns of
 setup slack at the slow corner and +0.040 ns of hold slack at the fast
-corner (record *Release 1.2*). The top's side of each budget is checked by
+corner (record *Release 1.3*). The top's side of each budget is checked by
 the top's timing, through the partition's timing view, and by flat timing.
 
 Flat timing of both levels, with the partition's netlist and extracted
 parasitics in each of the four placed instances (``make flat-timing`` on the
-routed top and partition of release 1.2), gives these results. The
+routed top and partition of release 1.3), gives these results. The
 extracted capacitance is scaled by 1.12 at the slow corner and 0.88 at the
 fast corner, as sign-off scales it.
 
@@ -415,19 +413,22 @@ fast corner, as sign-off scales it.
      - Hold, ns
    * - ``func``, slow
      - +0.046
-     - +0.097
+     - +0.122
    * - ``func``, fast
-     - +3.361
-     - +0.022
+     - +3.222
+     - +0.025
    * - ``shift``, slow
-     - +22.661
-     - +0.097
+     - +14.172
+     - +0.122
    * - ``shift``, fast
-     - +26.931
-     - +0.022
+     - +24.183
+     - +0.025
 
-The worst setup path lies inside a partition, at its bucket SRAM's address;
-the top alone, through the partition's timing view, reads +0.349 ns.
+The worst ``func`` setup path lies inside a partition, at its bucket SRAM's
+address; the top alone, through the partition's timing view, reads
++0.461 ns. In ``shift`` the worst setup is from ``scan_en``, which is timed
+to all 14,464 scan-enable pins of both levels, with hold +1.164 / +0.451 ns
+(slow / fast) there.
 
 
 Hand-off views
@@ -437,8 +438,8 @@ Hand-off views
 ``build/handoff``, with a MANIFEST that gives each view's size, the commit and
 the flow run that made it. The partition's views come from its routed and
 repaired layout, and the top's from its routed layout. In the clone of
-release 1.2, ``make handoff`` read both levels as the release run left them
-and wrote all 24 views, listed with commit 3c260a0 (record *Release 1.2*).
+release 1.3, ``make handoff`` read both levels as the release run left them
+and wrote all 24 views, listed with commit 3ab9305 (record *Release 1.3*).
 The partition's Liberty views are written from its SPEF scaled to each
 corner as sign-off scales its extraction.
 
@@ -493,23 +494,21 @@ corner as sign-off scales its extraction.
 Open items
 ==========
 
-* Release 1.2 misses the rate at the full load: a stream in which every
-  query has exactly 16 candidates reads 8.036 in ``make rate-full``, and the
-  full-load run reads 8.057. A source that keeps that release saturated at
-  this load can see acceptance slip by up to 3 cycles where its queries' bank
-  order changes. The RTL of d74ce04 reads 8.000 in both (specification,
-  *Store slots*), also in release 1.3's sign-off, but release 1.3 is not
-  signed off.
-* In release 1.3's layout the mean arrival at the ``query_ready`` register
-  is 4.193 ns at the slow corner (4.321 ns in release 1.2), and the skew
-  across both levels is 0.702 ns, 2 ps over the limit.
-* Release 1.2's clock trunk is at single width on Metal4 and Metal5 in the
-  signed-off layout, because the final stage routed its changed nets with the
-  clock rules off (run record *Clock rules in a new session*). Its timing and
-  skew were signed off as built. Release 1.3's final stage held the ruled
-  clock nets, so its trunk keeps its 0.4 um wires.
-* Margins are thin: flat setup +0.046 ns inside a partition, 0.639 ns of
-  skew against 0.7 ns, and fast-corner hold +0.021 ns at the top.
+* Release 1.2, the release before, misses the rate at the full load: a
+  stream in which every query has exactly 16 candidates reads 8.036 in
+  ``make rate-full``, and the full-load run reads 8.057. A source that keeps
+  that release saturated at this load can see acceptance slip by up to 3
+  cycles where its queries' bank order changes. Release 1.3 reads 8.000 in
+  both (specification, *Store slots*).
+* Release 1.2's clock trunk is at single width on Metal4 and Metal5 in its
+  signed-off layout, because its final stage routed its changed nets with
+  the clock rules off (run record *Clock rules in a new session*). Release
+  1.3's final stage holds the ruled clock nets' wires while it routes.
+* Margins are thin: flat setup +0.046 ns inside a partition, 0.643 ns of
+  skew against 0.7 ns, and fast-corner hold +0.0247 ns at the top (sign-off).
+* ``rst_n`` must stay high through shift and capture (section Test mode and
+  scan). Sign-off takes this on the constraints' reason; no check of the
+  block can hold the tester to it.
 * The specification's first pin-edge targets are given up (*Clocking*).
   Balance the neighbouring blocks' clocks to the latency given above.
 * Figures that read a partition through its timing view (the top's

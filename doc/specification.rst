@@ -855,15 +855,12 @@ limits of 5.1 and 0.7 ns at every corner.
 The top's tree is balanced to the partition's mean latency, every top
 register is aimed at the partition pins' arrival plus that mean, and the
 latest sink is a partition's longest path. The pin-edge targets are given up.
-On the routed top of the flow of 64bc98c (run *Top hold repair at the final
-stage*) the ``query_ready`` register is reached at 4.321 ns and the latest
-sink at 4.535 ns, with 0.639 ns of skew, at the slow corner with the extracted
+In release 1.3's layout (commit 3ab9305, run record *Release 1.3*) the
+``query_ready`` register is reached at 4.221 ns and the latest sink at
+4.469 ns, with 0.643 ns of skew, at the slow corner with the extracted
 capacitance scaled by 1.12 as sign-off scales it. From the pin edge,
 ``query_ready``'s register would have to be reached by about 3.9 ns (above),
-so that reading misses by about 0.42 ns (estimate). In release 1.3's layout
-the ``query_ready`` register is reached at 4.193 ns and the latest sink at
-4.573 ns, with 0.702 ns of skew, which is over the limit (run record
-*Release 1.3*). The port budgets hold
+so that reading misses by about 0.32 ns (estimate). The port budgets hold
 under sign-off's reading, from the mean arrival at the port registers, which
 assumes that the neighbouring blocks' clocks are balanced to that latency at
 chip level. The integration notes and the top's Liberty view give that
@@ -871,15 +868,15 @@ latency at each corner, and the clock tree script prints the ``query_ready``
 register's arrival for them, without a target.
 
 The four partition clock pins are balanced once more on the routed layout.
-The tree's balance reads placement estimates, and in release 1.3's layout the
-pins came out 0.141 ns apart at the slow corner, 2 ps more than the 0.139 ns
-that the partitions' own spread of 0.561 ns leaves under the 0.7 ns skew
-limit. The final stage therefore reads, on the extracted routed layout at the
-slow corner, the four pins' arrivals and the earliest and latest arrival at
-the top's own registers and store macros, and estimates the skew across both
-levels as the clock tree report reads it, each partition's registers at its
-pin's arrival plus the view's shortest and longest clock path with the late
-derate. Where that estimate exceeds 0.65 ns, 0.05 ns under the limit for the
+The tree's balance reads placement estimates, and in the first layout of
+release 1.3's sources (commit 9d08679) the pins came out 0.141 ns apart at
+the slow corner, 2 ps more than the 0.139 ns that the partitions' own spread
+of 0.561 ns leaves under the 0.7 ns skew limit. The final stage therefore
+reads, on the extracted routed layout at the slow corner, the four pins'
+arrivals and the earliest and latest arrival at the top's own registers and
+store macros, and estimates the skew across both levels as the clock tree
+report reads it, each partition's registers at its pin's arrival plus the
+view's shortest and longest clock path with the late derate. Where that estimate exceeds 0.65 ns, 0.05 ns under the limit for the
 pads' placement, it adds or takes out pad buffers at the partition taps'
 inputs, on nets without a clock rule, changing the fewest pads that bring the
 estimate within 0.65 ns, or else leaving the least. The pads go in with the

@@ -722,3 +722,23 @@ read.
      - 0
      - 0
      - 1,218,080
+   * - `Release 1.3 <release_1_3.rst>`_, sixth run (the release), partition
+     - partition
+     - 3ab9305, from a fresh clone
+     - routed (sign-off, SIGNOFF PASS)
+     - +0.038
+     - 0
+     - +0.133 / +0.040
+     - 0
+     - 0
+     - 198,646
+   * - `Release 1.3 <release_1_3.rst>`_, sixth run (the release), top
+     - top
+     - 3ab9305, from a fresh clone
+     - routed (sign-off, SIGNOFF PASS; layout identical to the fifth run's)
+     - +0.461
+     - 0
+     - +0.122 / +0.0247
+     - 0
+     - 0
+     - 1,218,080

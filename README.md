@@ -9,12 +9,13 @@ units. Each partition holds two SRAMs, so the block has 16.
 
 ![Routed top](doc/images/exedra_lsh_routed.png)
 
-The routed top of the fifth `make signoff` of release 1.3's sources (commit
-008415a, record *Release 1.3*, *Fifth run*), which is not signed off: the
-four partitions around the 320 um central band, whose east-west wires fill
-it, and the store column on the right with its four facing pairs of macros.
-The clock, reset, APB and scan pins sit on the south edge at the south-west
-corner. Written by `make exedra_lsh-image EXEDRA_LSH_STAGE=6_final`.
+The routed top of release 1.3 (the sixth `make signoff` of its sources,
+commit 3ab9305, record *Release 1.3*, *Sixth run (3ab9305), the release*):
+the four partitions around the 320 um central band, whose east-west wires
+fill it, and the store column on the right with its four facing pairs of
+macros. The clock, reset, APB and scan pins sit on the south edge at the
+south-west corner. Written by `make exedra_lsh-image
+EXEDRA_LSH_STAGE=6_final`.
 
 ## State
 
@@ -30,101 +31,70 @@ to 40), because `make rate-full` failed. Since 1f0c1cf the hold's slot line
 is written as a packed array (row 41), because `signoff`'s `rtl` check
 failed on it. The partition's RTL and layout are unchanged throughout.
 
-Release 1.2 stands at commit 3c260a0 and is still the released design. It is
-**signed off** at both levels (record *Release 1.2*), and it misses one
-target of the requirements, the rate at the full load of 16 candidates a
-query (`make rate-full` 8.036, the full-load run 8.057).
+Release 1.3 stands at commit 3ab9305 and is the released design. It is
+**signed off** at both levels: one `make signoff` from a fresh clone with an
+empty `build/` folder, beside the locked limits, ended in SIGNOFF PASS for
+the partition (29 passed) and the top (30 passed), with every own check
+passing (record *Release 1.3*, *Sixth run (3ab9305), the release*). It
+meets every target in the table below, the rate at the full load included.
+Release 1.2 (3c260a0), signed off before it, misses that rate (`make
+rate-full` 8.036, the full-load run 8.057).
 
-Release 1.3's sources have had five `make signoff` runs from a fresh clone
-with an empty `build/` folder, beside the locked limits (record *Release
-1.3*). None is signed off at both levels, so release 1.3 is **not signed
-off**:
-
-| Run | Commit | Partition | Top |
-|---|---|---|---|
-| release 1.3 | 9d08679 | SIGNOFF PASS | SIGNOFF FAIL on `rtl`; clock tree report fails (skew 0.702 ns) |
-| second | c5df6da | SIGNOFF PASS | stopped in detailed routing |
-| third | b050efe | SIGNOFF PASS | SIGNOFF FAIL on `electrical`; clock tree report fails (skew 0.963 ns) |
-| fourth | a28a3a0 | SIGNOFF PASS | final stage stopped on two clock nets left without a wire |
-| fifth | 008415a | SIGNOFF PASS | SIGNOFF FAIL on `crossings` alone; every own check passes |
-
-The fifth run is the latest. Its figures are the ones in *Targets and results*
-below:
-
-* **Partition.** SIGNOFF PASS (29 passed). `scan_en` is timed in `shift` to
-  all 1,346 scan-enable pins.
-* **Top sign-off.** Every check passes but `crossings`: setup +0.461 ns,
-  hold +0.0247 ns at the fast corner, `rtl`, DRC 0, LVS, and the full-load
-  goal of 8.000.
-* **Own checks.** Every one passes, the clock tree report included (skew
-  0.643 ns across both levels). `scan_en` is timed in `shift` to all 14,464
-  scan-enable pins of both levels.
-* **Why `crossings` fails.** With `scan_en` free in `shift`, the check
-  searches the functional paths in `shift`. There `test_mode` takes every
-  reset straight from `rst_n`, and the top listed `rst_n` only in `func`
-  (2,452 unlisted crossings).
-* **The fix.** Commit 775b194 lists `rst_n` in `shift` (scheme `other`,
-  with its reason). With it, a whole top `signoff` run on the fifth run's
-  results ends in SIGNOFF PASS (31 passed; section *Release 1.3* below).
-
-No release is yet signed off against every requirement. The next step is a
-`make signoff` of the landed commit from a fresh clone. Its flow inputs
-equal the fifth run's, so it is expected to rebuild the same layout; it has
-not run.
+Five earlier `make signoff` runs of release 1.3's sources (9d08679, c5df6da,
+b050efe, a28a3a0 and 008415a) are not signed off; the record gives each
+cause and fix. The sixth run's layout is identical byte for byte to the
+fifth's (DEF and netlist), whose top failed `crossings` alone until
+775b194 listed `rst_n` in `shift`.
 
 ## Targets and results
 
 Each figure names the run that gave it (records in `runs/`). Unless a row
-says otherwise, the figures are those of the fifth `make signoff` of release
-1.3's sources (commit 008415a, record *Release 1.3*, *Fifth run*), whose top
-is not signed off; release 1.2's signed-off figures are in its section below.
+says otherwise, the figures are those of release 1.3, the sixth `make
+signoff` of its sources (commit 3ab9305, record *Release 1.3*, *Sixth
+run*); release 1.2's figures are in its section below.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner, 5% OCV | slack >= 0 at 8.695 ns | partition +0.038 ns; top +0.461 ns, no endpoint failing (sign-off) | `signoff` slack in *Release 1.3*, fifth run (008415a) |
+| Setup, slow corner, 5% OCV | slack >= 0 at 8.695 ns | partition +0.038 ns; top +0.461 ns, no endpoint failing (sign-off) | `signoff` slack in *Release 1.3*, sixth run (3ab9305) |
 | Hold, every corner, func and shift | slack >= 0 | partition +0.133 / +0.078 / +0.040 ns; top func +0.1216 / +0.0659 / +0.0247, shift +0.1215 / +0.0659 / +0.0247 ns (slow / typical / fast, sign-off) | same |
-| Size | about 71,000 cells | partition 8,569 logic cells; top 52,352 synthesized cells (40,769 logic cells); 75,045 logic cells over both levels | `signoff` size in *Release 1.3*, fifth run (008415a) |
+| Size | about 71,000 cells | partition 8,569 logic cells; top 52,352 synthesized cells (40,769 logic cells); 75,045 logic cells over both levels | `signoff` size in *Release 1.3*, sixth run (3ab9305) |
 | Partition starting utilization | 52% | 52.0% on the snapped core of 913.44 x 914.76 um | `make lsh_table-check-floorplan` (8b2158d) |
-| Outline | 1.6:1, never grows | 3,526.08 x 2,203.74 um (1.600), fixed; `signoff` goal on the die area passes | *Top through the clock tree*; `signoff` goals in *Release 1.3*, fifth run (008415a) |
-| Plain channel between partitions | at most 60 um | 39.84 um | `make check-channels` in *Release 1.3*, fifth run (008415a) |
-| Query accepted to first candidate at the merge | at most 8 cycles | 7 cycles idle and in the workload | `make latency` in *Release 1.3*, fifth run (008415a) |
-| Query interval, sustained workload | at most 8 cycles | 7.760 at seed 1 (`signoff` goal) | bench `+test=workload` in *Release 1.3*, fifth run (008415a) |
-| Query interval at the full load (16 candidates a query) | at most 8 cycles (`signoff` goal) | 8.000 in every stream of `+test=full_load` (`signoff` goal) and in `make rate-full`; release 1.2: 8.057 and 8.036, failing | *Release 1.3*, fifth run (008415a) |
-| Testbench | every run passes | 12 of 12 runs, 16 of 16 bench items; synthesized and final netlists pass `gatesim` (24 of 24 items); `make slot-check` passes in all 12 runs, and in 13 with `+test=queue_bound` | `signoff` bench and gatesim in *Release 1.3*, fifth run (008415a); `make slot-check` there and in CI |
-| Coverage | 90% of lines and branches | top 100% and 99.2%, partition 100% and 100% | `signoff` coverage in *Release 1.3*, fifth run (008415a) |
-| Mutants | 85% of 30, 70% of 20 | top 27 of 30 and 18 of 20; partition 27 of 30 and 19 of 20; every survivor argued in *Surviving mutants*, which also lists 24 mutants planted in the changed lines, of which 22 are caught by the bench or `make slot-check` and 2 are equivalent | `signoff` mutants in *Release 1.3*, fifth run (008415a); *Surviving mutants* |
-| RTL against the final netlist | `signoff` `rtl` passes | top 7 of 7 items (it failed in release 1.3 at 9d08679, design review row 41) | `signoff` rtl in *Release 1.3*, fifth run (008415a) |
-| Layout | DRC, LVS, antennas clean | partition and top: DRC 0 over the deck's 862 rules (density not checked), LVS pass (top: 184,987 instances, 67,124 nets, 476 ports), antennas and routing pass | `signoff` in *Release 1.3*, fifth run (008415a) |
-| Insertion delay, skew | 5.1 ns, 0.7 ns | top 4.469 ns and 0.643 ns across both levels at the slow corner in func and shift; 1.977 ns and 0.304 ns at the fast corner, with the capacitance scaled as sign-off scales it; partition alone 1.628 ns and 0.561 ns; trunk 2.956 ns (at most 3.3 ns) | `make clock-tree-report` in *Release 1.3*, fifth run (008415a) |
-| Port register skew, clock pin slew | sign-off's bars | top passes at every corner and mode (0.223 ns for `clk` at the slow corner) | `signoff` clocks in *Release 1.3*, fifth run (008415a) |
-| Clock-path slew | 0.5 ns wherever the SDC limits it | top and partition pass at every corner and mode | `make check-clock-slew` in *Release 1.3*, fifth run (008415a) |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | both levels pass at every corner | `signoff` electrical in *Release 1.3*, fifth run (008415a) |
-| Clock-domain crossings | every crossing listed with its scheme | partition passes; top **fails** in shift, 2,452 crossings from `rst_n` unlisted; with the listing of 775b194 the check passes on the same netlist | `signoff` crossings in *Release 1.3*, fifth run (008415a); `signoff run --only crossings` of 775b194 on it |
-| Scan chains in the layout | by location, at most 600, APB apart, none ending on a synchronizer | routed top passes, and five broken copies fail | `tests/scan_chains/run.sh` in *Release 1.3*, fifth run (008415a) |
-| Static IR drop | 1.0% partition, 2.0% top | partition 0.078%; top 0.070% | `signoff` ir in *Release 1.3*, fifth run (008415a) |
-| Power | (reported) | partition 9.81 mW; top 163.6 mW over the workload at the typical corner | `signoff` power in *Release 1.3*, fifth run (008415a) |
-| TopMetal2 spacing | 5 um beside wide lines | top passes (no TopMetal2 line is wider than 5 um) | `make check-topmetal2` on the assembled GDS in *Release 1.3*, fifth run (008415a) |
-| Scan shift | every chain shifts | 32 chains shift intact in the routed top's netlist: 4 x 4 partition chains of 335 or 336, 15 top chains of 584 or 585, the APB chain of 87 | `make scan-shift SCAN_LEVEL=exedra_lsh` in *Release 1.3*, fifth run (008415a) |
+| Outline | 1.6:1, never grows | 3,526.08 x 2,203.74 um (1.600), fixed; `signoff` goal on the die area passes | *Top through the clock tree*; `signoff` goals in *Release 1.3*, sixth run (3ab9305) |
+| Plain channel between partitions | at most 60 um | 39.84 um | `make check-channels` in *Release 1.3*, sixth run (3ab9305) |
+| Query accepted to first candidate at the merge | at most 8 cycles | 7 cycles idle and in the workload | `make latency` in *Release 1.3*, sixth run (3ab9305) |
+| Query interval, sustained workload | at most 8 cycles | 7.760 at seed 1 (`signoff` goal) | bench `+test=workload` in *Release 1.3*, sixth run (3ab9305) |
+| Query interval at the full load (16 candidates a query) | at most 8 cycles (`signoff` goal) | 8.000 in every stream of `+test=full_load` (`signoff` goal) and in `make rate-full`; release 1.2: 8.057 and 8.036, failing | *Release 1.3*, sixth run (3ab9305) |
+| Testbench | every run passes | 12 of 12 runs, 16 of 16 bench items; synthesized and final netlists pass `gatesim` (24 of 24 items); `make slot-check` passes in all 12 runs, and in 13 with `+test=queue_bound` | `signoff` bench and gatesim in *Release 1.3*, sixth run (3ab9305); `make slot-check` there and in CI |
+| Coverage | 90% of lines and branches | top 100% and 99.2%, partition 100% and 100% | `signoff` coverage in *Release 1.3*, sixth run (3ab9305) |
+| Mutants | 85% of 30, 70% of 20 | top 27 of 30 and 18 of 20; partition 27 of 30 and 19 of 20; every survivor argued in *Surviving mutants*, which also lists 24 mutants planted in the changed lines, of which 22 are caught by the bench or `make slot-check` and 2 are equivalent | `signoff` mutants in *Release 1.3*, sixth run (3ab9305); *Surviving mutants* |
+| RTL against the final netlist | `signoff` `rtl` passes | top 7 of 7 items (it failed in release 1.3 at 9d08679, design review row 41) | `signoff` rtl in *Release 1.3*, sixth run (3ab9305) |
+| Layout | DRC, LVS, antennas clean | partition and top: DRC 0 over the deck's 862 rules (density not checked), LVS pass (top: 184,987 instances, 67,124 nets, 476 ports), antennas and routing pass | `signoff` in *Release 1.3*, sixth run (3ab9305) |
+| Insertion delay, skew | 5.1 ns, 0.7 ns | top 4.469 ns and 0.643 ns across both levels at the slow corner in func and shift; 1.977 ns and 0.304 ns at the fast corner, with the capacitance scaled as sign-off scales it; partition alone 1.628 ns and 0.561 ns; trunk 2.956 ns (at most 3.3 ns) | `make clock-tree-report` in *Release 1.3*, sixth run (3ab9305) |
+| Port register skew, clock pin slew | sign-off's bars | top passes at every corner and mode (0.223 ns for `clk` at the slow corner) | `signoff` clocks in *Release 1.3*, sixth run (3ab9305) |
+| Clock-path slew | 0.5 ns wherever the SDC limits it | top and partition pass at every corner and mode | `make check-clock-slew` in *Release 1.3*, sixth run (3ab9305) |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | both levels pass at every corner | `signoff` electrical in *Release 1.3*, sixth run (3ab9305) |
+| Clock-domain crossings | every crossing listed with its scheme | partition passes; top passes (11 of 11 items), with `rst_n` listed in `shift` as scheme `other` (2,452 crossings, taken on the entry's reason) | `signoff` crossings in *Release 1.3*, sixth run (3ab9305) |
+| Scan chains in the layout | by location, at most 600, APB apart, none ending on a synchronizer | routed top passes, and five broken copies fail | `tests/scan_chains/run.sh` in *Release 1.3*, sixth run (3ab9305) |
+| Static IR drop | 1.0% partition, 2.0% top | partition 0.078%; top 0.070% | `signoff` ir in *Release 1.3*, sixth run (3ab9305) |
+| Power | (reported) | partition 9.81 mW; top 163.6 mW over the workload at the typical corner | `signoff` power in *Release 1.3*, sixth run (3ab9305) |
+| TopMetal2 spacing | 5 um beside wide lines | top passes (no TopMetal2 line is wider than 5 um) | `make check-topmetal2` on the assembled GDS in *Release 1.3*, sixth run (3ab9305) |
+| Scan shift | every chain shifts | 32 chains shift intact in the routed top's netlist: 4 x 4 partition chains of 335 or 336, 15 top chains of 584 or 585, the APB chain of 87 | `make scan-shift SCAN_LEVEL=exedra_lsh` in *Release 1.3*, sixth run (3ab9305) |
 | Unknown control outputs after reset | none | none (four-state simulation) | `make four-state` in CI |
-| Capture-mode hold | slack >= 0 | every path +0.122 / +0.025 ns (slow / fast), core to APB +0.208 / +0.050 ns, APB to core +0.313 / +0.099 ns, with the capacitance scaled as sign-off scales it | `make capture-hold` in *Release 1.3*, fifth run (008415a) |
-| Flat timing, four contexts | slack >= 0 | slow func setup +0.046 ns (inside a partition, at its bucket SRAM's address); hold +0.122 ns slow and +0.025 ns fast, in func and shift alike; capacitance scaled as sign-off scales it | `make flat-timing` in *Release 1.3*, fifth run (008415a) |
-| `scan_en` in shift, to every scan-enable pin | timed, slack >= 0 | top and partitions: 14,464 of 14,464 pins, setup +14.172 / +24.183 ns, hold +1.164 / +0.451 ns (slow / fast); partition alone: 1,346 of 1,346 pins, setup +24.538 ns (slow), hold +1.220 / +0.393 ns; fails on the constraints of 502b4a2, which held `scan_en` at 1 | `make flat-timing` of both levels in *Release 1.3*, fifth run (008415a) |
+| Capture-mode hold | slack >= 0 | every path +0.122 / +0.025 ns (slow / fast), core to APB +0.208 / +0.050 ns, APB to core +0.313 / +0.099 ns, with the capacitance scaled as sign-off scales it | `make capture-hold` in *Release 1.3*, sixth run (3ab9305) |
+| Flat timing, four contexts | slack >= 0 | slow func setup +0.046 ns (inside a partition, at its bucket SRAM's address); hold +0.122 ns slow and +0.025 ns fast, in func and shift alike; capacitance scaled as sign-off scales it | `make flat-timing` in *Release 1.3*, sixth run (3ab9305) |
+| `scan_en` in shift, to every scan-enable pin | timed, slack >= 0 | top and partitions: 14,464 of 14,464 pins, setup +14.172 / +24.183 ns, hold +1.164 / +0.451 ns (slow / fast); partition alone: 1,346 of 1,346 pins, setup +24.538 ns (slow), hold +1.220 / +0.393 ns; fails on the constraints of 502b4a2, which held `scan_en` at 1 | `make flat-timing` of both levels in *Release 1.3*, sixth run (3ab9305) |
 
 ## What is open
 
-- Release 1.3 is not signed off, so no release meets every requirement.
-  Release 1.2 is signed off and misses the full-load rate. The fifth run of
-  release 1.3's sources (008415a) meets it and fails only the top's
-  `crossings` check, on the listing that 775b194 adds. A `make signoff` of
-  the landed commit from a fresh clone has not run.
 - The top's `crossings` entry for `rst_n` in `shift` has scheme `other`,
   which sign-off takes on its reason alone and prints as not verified: that
   `rst_n` stays inactive through shift and capture is the tester's part, as
   the constraints assume.
 - The final stage writes back the saved wire of a held clock net when an
   antenna repair's incremental global route destroys it while its pins stay
-  put (two nets of the tree under `clock_tap_38` in the fourth and fifth
-  runs). Why the global router took those two nets as changed is not known.
+  put (two nets of the tree under `clock_tap_38` in the fourth, fifth and
+  sixth runs). Why the global router took those two nets as changed is not
+  known.
 - The flow's view holds `scan_en` 0.45 ns longer against `pclk`, for its hold
   at the APB flops in `shift`; whether that margin is needed is not measured.
 - The top's clock skew across both levels is 0.643 ns against 0.7 ns, a
@@ -132,22 +102,23 @@ is not signed off; release 1.2's signed-off figures are in its section below.
   (earliest 3.826 ns at the slow corner). Pads added by the final stage have
   come out larger than planned in earlier runs (0.168 ns for 0.116 ns in
   trial C, 0.215 ns for 0.126 ns in the third run), since legalization puts
-  them away from their taps; the fifth run's balance only took pads out. The
-  record *Release 1.3*, *Partition clock balance after routing*, keeps the
+  them away from their taps; the balance of release 1.3 only took pads out.
+  The record *Release 1.3*, *Partition clock balance after routing*, keeps the
   earlier forms of the balance and why they were left.
 - The global route has no TopMetal1 capacity over the store macros (since
   b050efe). The regions are not kept in the database, so the final stage's
   routes do not use them; the third run's detailed router still left
-  TopMetal1 wires of 30 nets over store macros (89 in release 1.3). In the
-  fifth run's detailed route (`5_route.odb`), TopMetal1 wire shapes of 25
+  TopMetal1 wires of 30 nets over store macros (89 in the first run of
+  release 1.3's sources). In the fifth run's detailed route (`5_route.odb`,
+  identical byte for byte to release 1.3's), TopMetal1 wire shapes of 25
   nets overlap a store macro's box (9 over `u_distance0.u_ram0`), counted
   by a script outside the repository, which may not count as the earlier
   counts did.
 - Margins are thin: flat setup +0.046 ns inside a partition and fast-corner
   hold +0.0247 ns at the top.
 - Counted from the edge at the `clk` pin, the output budgets are missed: the
-  `query_ready` register is reached at 4.221 ns in the fifth run (4.321 ns
-  in release 1.2), where about 3.9 ns would be needed. Sign-off counts the
+  `query_ready` register is reached at 4.221 ns in release 1.3 (4.321 ns in
+  release 1.2), where about 3.9 ns would be needed. Sign-off counts the
   budgets from the mean arrival at the port registers, where they pass; chip
   integration must balance the neighbouring blocks' clocks to the block's
   latency (specification, *Clocking*).
@@ -173,54 +144,34 @@ is not signed off; release 1.2's signed-off figures are in its section below.
 
 ## Release 1.3
 
-Release 1.3 stands at commit 9d08679. It is **not signed off**. Its record is
-*Release 1.3* (`runs/release_1_3.rst`): one `make signoff` from a fresh clone
-with an empty `build/` folder, beside the locked limits, started 2026-12-27
-16:49 UTC and ended 21:01 UTC, exit status 2.
-
-| Level | `signoff` verdict | Figures |
-|---|---|---|
-| partition `lsh_table` | SIGNOFF PASS (29 passed) | setup +0.038 ns, hold +0.040 ns (fast), DRC 0, LVS pass, IR 0.078%, 9.81 mW; layout identical byte for byte to release 1.2's |
-| top `exedra_lsh` | SIGNOFF FAIL (29 passed; failed: rtl) | setup +0.352 ns, hold +0.0213 ns (fast), full-load goal 8.000, DRC 0, LVS pass, IR 0.109%, 162.6 mW |
-
-Every own check of `make signoff` passes except the top's clock tree report
-(skew 0.702 ns); `make rate-full` passes at 8.000. The final stage routed
-with the clock rules on: of 3,769 clock nets only one leaf net without a
-rule moved, and the trunk keeps its 0.4 um wires. `make handoff`, run in the
-same clone afterwards, wrote all 24 views (MANIFEST commit `9d08679-dirty`,
-since the release's `--record` had rewritten `runs/signoff.csv`); the
-read-back gives the top +0.352 ns setup and +0.062 ns hold at the slow
-corner, and the pin plan matches both layouts.
-
-Four more `make signoff` runs of release 1.3's sources followed, each from
-a fresh clone with an empty `build/` folder, beside the locked limits. Each
-partition ended in SIGNOFF PASS with the same layout. The second (c5df6da)
-was stopped in the top's detailed routing. The third (b050efe) ended with
-the top in SIGNOFF FAIL on `electrical` and a skew of 0.963 ns. The fourth
-(a28a3a0) stopped in the top's final stage. Their records are sections of
-*Release 1.3*.
-
-The fifth, of 008415a, started 2026-12-28 21:55 UTC and ended 2026-12-29
-00:42 UTC, exit status 2 (record *Release 1.3*, *Fifth run (008415a)*). It
-is not a release.
+Release 1.3 stands at commit 3ab9305. It is **signed off** at both levels.
+Its record is *Release 1.3* (`runs/release_1_3.rst`), section *Sixth run
+(3ab9305), the release*: one `make signoff` from a fresh clone with an
+empty `build/` folder, beside the locked limits, started 2026-12-29 02:29
+UTC and ended 05:44 UTC. The run was started detached, so its exit status
+was not captured; its log ends with both verdicts and no `make` error.
 
 | Level | `signoff` verdict | Figures |
 |---|---|---|
 | partition `lsh_table` | SIGNOFF PASS (29 passed) | setup +0.038 ns, hold +0.040 ns (fast), 7,214 timed endpoints with `scan_en` timed in `shift`, DRC 0, LVS pass, IR 0.078%, 9.81 mW |
-| top `exedra_lsh` | SIGNOFF FAIL (29 passed; failed: crossings) | setup +0.461 ns, hold +0.0247 ns (fast), `rtl` pass, full-load goal 8.000, DRC 0, LVS pass, IR 0.070%, 163.6 mW; 2,452 crossings from `rst_n` unlisted in `shift` |
+| top `exedra_lsh` | SIGNOFF PASS (30 passed) | setup +0.461 ns, hold +0.0247 ns (fast), `shift` setup +14.210 ns at a `scan_en` path, `rtl` pass, `crossings` 11 of 11, full-load goal 8.000, DRC 0, LVS pass, IR 0.070%, 163.6 mW |
 
-Every own check of `make signoff` passes, the clock tree report included
-(skew 0.643 ns). `runs/signoff.csv` holds the run's figures. With the
-crossing listing of 775b194, `signoff run --only crossings` on the run's
-final netlist passes.
-A whole top `signoff` run with 775b194's configuration on the fifth run's
-results, run in the same clone moved forward to 775b194, ends in **SIGNOFF
-PASS** (31 passed, `record` included). That is a verdict on the fifth run's
-layout, not a release: the release needs a `make signoff` of the landed
-commit from a fresh clone. `make handoff` on the fifth run's results wrote
-all 24 views (MANIFEST commit `775b194-dirty`, since the run's `--record` had
-rewritten `runs/signoff.csv`); the read-back gives the top +0.461 ns setup
-and +0.122 ns hold at the slow corner, and the pin plan matches both layouts.
+Every own check of `make signoff` passes, the clock tree report (skew
+0.643 ns), capture-mode hold, flat timing with `scan_en` timed to all
+14,464 scan-enable pins, `make rate-full` (8.000) and `make slot-check`
+among them. Its `--record` left `runs/signoff.csv` unchanged.
+`make handoff`, run in the same clone afterwards on the release's results
+(cores 12 to 14), wrote all 24 views, listed in their MANIFEST with commit
+3ab9305; the read-back gives the top +0.461 ns setup and +0.122 ns hold at
+the slow corner in `func` and +14.210 ns setup in `shift`, and the pin plan
+matches both layouts. `make exedra_lsh-image` on the release's results
+gives the picture above, identical byte for byte to the committed one.
+
+`make signoff` runs `signoff` without `--release`. Two more runs on the
+release's results, in the same clone, take `--release`, which holds the
+release bars with nothing open: the top's ends in SIGNOFF PASS (31 passed,
+`record` 24 of 24 against `runs/signoff.csv`), and the partition's as well
+(30 passed, `record` included).
 
 ## Release 1.2
 
