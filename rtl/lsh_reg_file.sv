@@ -58,6 +58,7 @@ module lsh_reg_file (
   logic        clear_busy_q;
   logic [3:0]  clearing_seen_q;
   logic        cfg_clear_q;
+  logic        cfg_clear_late_q;
   logic        query_enable_q;
 
   logic        decode_ctrl;
@@ -242,8 +243,10 @@ module lsh_reg_file (
   end
 
   // Track enable, owed clear and the clear in progress
-  // The clear counts as done only once every table has shown stat_clearing
-  // high and then low, because the tables answer the pulse a cycle or two late.
+  // A clear counts as done once every table has shown stat_clearing high and
+  // then low. The tables answer cfg_clear from the third cycle after
+  // start_clear, and until then stat_clearing can still show the clear that
+  // was running before, so clearing_seen_q is held at 0 over those cycles.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       enable_q <= 1'b0;
@@ -251,11 +254,13 @@ module lsh_reg_file (
       clear_busy_q <= 1'b0;
       clearing_seen_q <= '0;
       cfg_clear_q <= 1'b0;
+      cfg_clear_late_q <= 1'b0;
       query_enable_q <= 1'b0;
     end else begin
       enable_q <= enable_d;
       clear_busy_q <= clear_busy_d;
       cfg_clear_q <= start_clear;
+      cfg_clear_late_q <= cfg_clear_q;
       query_enable_q <= enable_d & ~clear_busy_d & ~(|stat_clearing);
 
       if (start_clear) begin
@@ -264,7 +269,7 @@ module lsh_reg_file (
         clear_owed_q <= 1'b1;
       end
 
-      if (start_clear) begin
+      if (start_clear || cfg_clear_q || cfg_clear_late_q) begin
         clearing_seen_q <= '0;
       end else begin
         clearing_seen_q <= clearing_seen_q | stat_clearing;
