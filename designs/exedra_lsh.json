@@ -71,7 +71,8 @@
       "+test=apb_reset +seed=7",
       "+test=pool_full +seed=8",
       "+test=backpressure +seed=9",
-      "+test=random +seed=10"
+      "+test=random +seed=10",
+      "+test=clear_restart +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

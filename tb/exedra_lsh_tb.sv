@@ -87,6 +87,7 @@ module exedra_lsh_tb;
   bit apb_outputs_live = 0;
   bit ctrl_write_active = 0;
   bit apb_aligned = 0;
+  real pclk_stretch_ns = 0.0;
 
   // Table clear window in core cycles
   longint clear_from_cycle = 0;
@@ -389,6 +390,8 @@ module exedra_lsh_tb;
   int apb_done = 0;
   logic [31:0] apb_done_data = '0;
   bit apb_done_error = 0;
+  realtime apb_done_start_time = 0.0;
+  realtime apb_done_end_time = 0.0;
 
   task automatic reg_access(input bit write, input logic [11:0] addr, input logic [31:0] data, input bit start_now,
                             output logic [31:0] rdata, output bit error);
@@ -632,6 +635,8 @@ module exedra_lsh_tb;
         check_read(request, result, falls_at_start, low_at_start, idle_at_start, expected, mask);
       apb_done_data = result.rdata;
       apb_done_error = result.error;
+      apb_done_start_time = result.start_time;
+      apb_done_end_time = result.end_time;
       apb_done++;
 
       // Stay selected when the next transfer is already waiting
@@ -946,8 +951,16 @@ module exedra_lsh_tb;
     fork
       forever #(clk_period_ns / 2.0) clk = ~clk;
       begin
+        real stretch;
         #(random_below(1000) * pclk_period_ns / 1000.0);
-        forever #(pclk_period_ns / 2.0) pclk = ~pclk;
+
+        // Stretch one high phase when a test asks, so that a transfer can start off the pclk grid
+        forever begin
+          #(pclk_period_ns / 2.0) pclk = 1;
+          stretch = pclk_stretch_ns;
+          pclk_stretch_ns = 0.0;
+          #(pclk_period_ns / 2.0 + stretch) pclk = 0;
+        end
       end
     join_none
 
@@ -966,6 +979,7 @@ module exedra_lsh_tb;
       "backpressure": test_backpressure();
       "random": test_random();
       "queue_bound": test_queue_bound();
+      "clear_restart": test_clear_restart();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

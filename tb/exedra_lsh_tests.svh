@@ -1246,6 +1246,188 @@
     check_quiet();
   endtask
 
+  // Enables that start an owed clear around the end of a running clear
+  localparam int RESTART_FIRST_CYCLE = 500;
+  localparam int RESTART_LAST_CYCLE = 520;
+  localparam int RESTART_STEPS_PER_CYCLE = 4;
+  localparam int RESTART_RISE_BOUND = 520;
+
+  int restart_early = 0;
+  int restart_late = 0;
+
+  // Start the next transfer at a given time
+  // The setup phase begins on a falling pclk edge, so one high phase is stretched to move that edge
+  // off the pclk grid. A longer pclk cycle is legal on APB.
+  task automatic start_next_transfer_at(input realtime start_at);
+    repeat (2) @(negedge pclk);
+    if ($realtime + pclk_period_ns > start_at) begin
+      fail($sformatf("clear_restart: no room to start a transfer at %0.3f ns", start_at));
+      return;
+    end
+    while ($realtime + 2.0 * pclk_period_ns <= start_at) @(negedge pclk);
+    pclk_stretch_ns = start_at - $realtime - pclk_period_ns;
+  endtask
+
+  // Read STATUS and sample query_ready between clk edges while the read runs
+  task automatic status_beside_ready(input logic [31:0] expected, input string when);
+    logic [31:0] status;
+    bit reading;
+    bit ready_throughout;
+    reading = 1;
+    ready_throughout = 1;
+    fork
+      begin
+        reg_read(ADDR_STATUS, status);
+        reading = 0;
+      end
+      while (reading) begin
+        @(negedge clk);
+        if (reading && query_ready !== 1'b1) ready_throughout = 0;
+      end
+    join
+
+    // Check the pair, then the value
+    if (status[2] && ready_throughout)
+      fail($sformatf("clear_restart: STATUS.clearing and query_ready both 1 %s", when));
+    if (status !== expected)
+      fail($sformatf("clear_restart: STATUS %08h %s, expected %08h", status, when, expected));
+  endtask
+
+  // Write an enable that starts an owed clear, and watch query_ready from the write's start until it rises
+  task automatic watched_enable(input logic [31:0] word, input realtime start_at, input real offset_cycles);
+    realtime low_until;
+    realtime watch_until;
+    realtime started;
+    realtime ready_time;
+    realtime early_time;
+    realtime rise_time;
+    bit error;
+
+    start_next_transfer_at(start_at);
+    low_until = start_at + CLEAR_CYCLES * clk_period_ns;
+    watch_until = start_at + (CLEAR_CYCLES + 200) * clk_period_ns;
+    started = 0.0;
+    ready_time = 0.0;
+    early_time = 0.0;
+    rise_time = 0.0;
+    fork
+      begin
+        reg_write(ADDR_CTRL, word, error);
+        started = apb_done_start_time;
+        ready_time = apb_done_end_time;
+        status_beside_ready(32'h7, "in the new clear");
+      end
+
+      // Sample between clk edges, so that a one-cycle pulse is seen
+      while (rise_time == 0.0 && $realtime < watch_until) begin
+        @(negedge clk);
+        if (query_ready === 1'b1) begin
+          if ($realtime < low_until) begin
+            if (early_time == 0.0) early_time = $realtime;
+          end else begin
+            rise_time = $realtime;
+          end
+        end
+      end
+    join
+
+    // Check the start, the low window and the rise
+    if (started - start_at > 0.01 || start_at - started > 0.01)
+      fail($sformatf("clear_restart: CTRL = 0x%0h started at %0.3f ns, not at %0.3f ns", word, started, start_at));
+    if (early_time != 0.0) begin
+      restart_early++;
+      fail($sformatf("clear_restart: CTRL = 0x%0h started %0.2f clk cycles after the running clear, query_ready high %0.1f cycles later, inside the clear it starts",
+                     word, offset_cycles, (early_time - started) / clk_period_ns));
+    end
+    if (rise_time == 0.0) begin
+      restart_late++;
+      fail($sformatf("clear_restart: query_ready still low %0d clk cycles after CTRL = 0x%0h began",
+                     CLEAR_CYCLES + 200, word));
+    end else if (rise_time - clk_period_ns / 2.0 - ready_time > RESTART_RISE_BOUND * clk_period_ns) begin
+      restart_late++;
+      fail($sformatf("clear_restart: query_ready rose %0.1f clk cycles after the pready of CTRL = 0x%0h",
+                     (rise_time - clk_period_ns / 2.0 - ready_time) / clk_period_ns, word));
+    end
+    status_beside_ready(32'h3, "after query_ready rose");
+  endtask
+
+  // Any bit-position word
+  function automatic logic [11:0] random_position_address();
+    return ADDR_BITPOS + 12'(16 * random_below(TABLES) + 4 * random_below(3));
+  endfunction
+
+  // Clear after a core reset, restarted by BITPOS and CTRL = 0x1, or by CTRL = 0x3
+  task automatic restart_after_reset(input bit by_position, input real offset_cycles);
+    realtime released;
+    @(negedge clk);
+    #(timing.below(1000) * clk_period_ns / 1000.0);
+    core_reset_pulse(RESET_NS, 0);
+    released = $realtime;
+    repeat (12) @(negedge pclk);
+
+    if (by_position) begin
+      write_reg(random_position_address(), random32());
+      status_beside_ready(32'h106, "with a clear owed");
+      watched_enable(32'h1, released + offset_cycles * clk_period_ns, offset_cycles);
+    end else begin
+      status_beside_ready(32'h6, "in the clear after reset");
+      watched_enable(32'h3, released + offset_cycles * clk_period_ns, offset_cycles);
+    end
+  endtask
+
+  // Clear started by CTRL = 0x3, then disabled, a clear owed again and the enable
+  task automatic restart_after_command(input bit by_position, input real offset_cycles);
+    realtime commanded;
+    write_reg(ADDR_CTRL, 32'h0);
+
+    // Leave the bus idle before CTRL = 0x3, so that its request does not wait for the last acknowledge to fall
+    repeat (5) @(negedge pclk);
+    write_reg(ADDR_CTRL, 32'h3);
+    commanded = apb_done_start_time;
+    write_reg(ADDR_CTRL, 32'h0);
+    if (by_position) write_reg(random_position_address(), random32());
+    else write_reg(ADDR_CTRL, 32'h2);
+    status_beside_ready(32'h106, "with a clear owed");
+    watched_enable(32'h1, commanded + offset_cycles * clk_period_ns, offset_cycles);
+  endtask
+
+  // Sweep the enable's start in quarter cycles for one kind of running clear
+  task automatic restart_sweep(input int kind, input string name);
+    int early_before;
+    int late_before;
+    int enables;
+    early_before = restart_early;
+    late_before = restart_late;
+    enables = 0;
+    $display("BENCH clear_restart: %s, enable %0d to %0d clk cycles after the clear's start, in quarter cycles",
+             name, RESTART_FIRST_CYCLE, RESTART_LAST_CYCLE);
+    for (int step = 0; step <= (RESTART_LAST_CYCLE - RESTART_FIRST_CYCLE) * RESTART_STEPS_PER_CYCLE; step++) begin
+      real offset_cycles;
+      offset_cycles = RESTART_FIRST_CYCLE + real'(step) / RESTART_STEPS_PER_CYCLE;
+      case (kind)
+        0: restart_after_reset(1, offset_cycles);
+        1: restart_after_reset(0, offset_cycles);
+        default: restart_after_command(step % 2 == 1, offset_cycles);
+      endcase
+      enables++;
+    end
+
+    // Fill and query the cleared tables
+    for (int i = 0; i < 16; i++) send_insert(random_below(MAP_IDS), random_desc());
+    for (int i = 0; i < 16; i++) send_query(model.store[random_below(MAP_IDS)]);
+    drain();
+    go_idle();
+    $display("BENCH clear_restart: %s, %0d enables, %0d with query_ready high inside the new clear, %0d risen late",
+             name, enables, restart_early - early_before, restart_late - late_before);
+  endtask
+
+  task automatic test_clear_restart();
+    restart_sweep(0, "clear after rst_n, BITPOS then CTRL = 0x1");
+    restart_sweep(1, "clear after rst_n, CTRL = 0x3 as the enable");
+    restart_sweep(2, "clear by CTRL = 0x3, then CTRL = 0x0, CTRL = 0x2 or BITPOS, CTRL = 0x1");
+    check_quiet();
+  endtask
+
   // Pool flags of the model, bit t for table t
   function automatic logic [3:0] model_pool_flags();
     logic [3:0] flags;
