@@ -37,9 +37,11 @@ proc remove_delay_cells_on_setup_paths {setup_margin} {
         }
     }
     set names [lsort -unique $names]
-    # An empty list would make remove_buffers take out every buffer.
-    if {[llength $names] > 0} {
-        remove_buffers {*}$names
+    # Remove them one at a time. Given in one call, 147 delay cells made the global router crash
+    # as it merged their nets (segmentation fault in GlobalRouter::removeNet), and the same cells
+    # came out one by one.
+    foreach name $names {
+        remove_buffers $name
     }
     puts "post_global_route: removed [llength $names] delay cells from paths within $setup_margin ns of setup"
     return [llength $names]
