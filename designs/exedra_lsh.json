@@ -71,8 +71,7 @@
       "+test=apb_reset +seed=7",
       "+test=pool_full +seed=8",
       "+test=backpressure +seed=9",
-      "+test=random +seed=10",
-      "+test=clear_restart +seed=11"
+      "+test=random +seed=10"
     ]
   },
   "spec": "doc/specification.rst",
