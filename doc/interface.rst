@@ -602,8 +602,11 @@ cycles. ``query_ready`` rises at most 520 ``clk`` cycles after the release of
 ``rst_n``, or after the ``pready`` of the write that starts the clear, if the
 enable is set by then. DROP_COUNT and the pool-full bits read 0 from the cycle the clear
 starts. The store keeps its rows, and they are unreachable until their IDs are
-inserted again. While STATUS.clearing is 1, ``query_ready`` is low. Clearing
-the enable during a clear is accepted, and the clear runs to its end. A query
+inserted again. While STATUS.clearing is 1, ``query_ready`` is low. An
+enable that starts an owed clear while another clear is running, in any of
+its cycles, keeps ``query_ready`` low until the clear that it starts has
+ended. Clearing the enable during a clear is accepted, and the clear runs to
+its end. A query
 accepted after the clear returns only IDs inserted after it.
 
 

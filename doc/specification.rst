@@ -855,12 +855,12 @@ limits of 5.1 and 0.7 ns at every corner.
 The top's tree is balanced to the partition's mean latency, every top
 register is aimed at the partition pins' arrival plus that mean, and the
 latest sink is a partition's longest path. The pin-edge targets are given up.
-In release 1.3's layout (commit 3ab9305, run record *Release 1.3*) the
-``query_ready`` register is reached at 4.221 ns and the latest sink at
-4.469 ns, with 0.643 ns of skew, at the slow corner with the extracted
+In release 1.4's layout (commit d74b9df, run record *Release 1.4*) the
+``query_ready`` register is reached at 4.233 ns and the latest sink at
+4.546 ns, with 0.643 ns of skew, at the slow corner with the extracted
 capacitance scaled by 1.12 as sign-off scales it. From the pin edge,
 ``query_ready``'s register would have to be reached by about 3.9 ns (above),
-so that reading misses by about 0.32 ns (estimate). The port budgets hold
+so that reading misses by about 0.33 ns (estimate). The port budgets hold
 under sign-off's reading, from the mean arrival at the port registers, which
 assumes that the neighbouring blocks' clocks are balanced to that latency at
 chip level. The integration notes and the top's Liberty view give that

@@ -742,3 +742,33 @@ read.
      - 0
      - 0
      - 1,218,080
+   * - `Release 1.4 <release_1_4.rst>`_, first run, stopped
+     - top
+     - 14a5634, from a fresh clone
+     - global route (crash in the router)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `Release 1.4 <release_1_4.rst>`_, second run (the release), partition
+     - partition
+     - a129fd1 and d74b9df, build of the first run
+     - routed (sign-off, SIGNOFF PASS)
+     - +0.038
+     - 0
+     - +0.133 / +0.040
+     - 0
+     - 0
+     - 198,646
+   * - `Release 1.4 <release_1_4.rst>`_, second run (the release), top
+     - top
+     - a129fd1 and d74b9df, build of the first run
+     - routed (sign-off, SIGNOFF PASS)
+     - +0.391
+     - 0
+     - +0.065 / +0.0232
+     - 0
+     - 0
+     - 1,218,550

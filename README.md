@@ -9,8 +9,7 @@ units. Each partition holds two SRAMs, so the block has 16.
 
 ![Routed top](doc/images/exedra_lsh_routed.png)
 
-The routed top of release 1.3 (the sixth `make signoff` of its sources,
-commit 3ab9305, record *Release 1.3*, *Sixth run (3ab9305), the release*):
+The routed top of release 1.4 (commit d74b9df, record *Release 1.4*):
 the four partitions around the 320 um central band, whose east-west wires
 fill it, and the store column on the right with its four facing pairs of
 macros. The clock, reset, APB and scan pins sit on the south edge at the
@@ -22,69 +21,76 @@ EXEDRA_LSH_STAGE=6_final`.
 The RTL was frozen at commit ccf2a0d, and the outline is fixed at 3,526.08 x
 2,203.74 um (7.771 mm², 1.600:1), derived from the measured partition, the
 320 um central band and the power ring's margin (see the specification,
-*Outline*). Four changes came after the freeze, all in the top. The merge
+*Outline*). Five changes came after the freeze, all in the top. The merge
 starts the next query in a query's last merge cycle when its second pick is
 free (design review row 31), and its single-cycle loop was restructured for
 timing (row 32). Since d74ce04 a query's store slot is freed on a fixed hold
 after its merge, and the bank queues hold what the full load brings (rows 33
 to 40), because `make rate-full` failed. Since 1f0c1cf the hold's slot line
 is written as a packed array (row 41), because `signoff`'s `rtl` check
-failed on it. The partition's RTL and layout are unchanged throughout.
+failed on it. Since 14a5634 a clear started by an enable counts as done only
+on the tables' answer to its own pulse, because an enable in the last cycles
+of a running clear raised `query_ready` for one cycle inside the clear that
+it started (`+test=clear_restart`). The partition's RTL and layout are
+unchanged throughout.
 
-Release 1.3 stands at commit 3ab9305 and is the released design. It is
-**signed off** at both levels: one `make signoff` from a fresh clone with an
-empty `build/` folder, beside the locked limits, ended in SIGNOFF PASS for
-the partition (29 passed) and the top (30 passed), with every own check
-passing (record *Release 1.3*, *Sixth run (3ab9305), the release*). It
-meets every target in the table below, the rate at the full load included.
-Release 1.2 (3c260a0), signed off before it, misses that rate (`make
-rate-full` 8.036, the full-load run 8.057).
+Release 1.4 stands at commit d74b9df and is the released design. Its `make
+signoff` ended in SIGNOFF PASS for the partition (29 passed) and the top (30
+passed), with every own check passing (record *Release 1.4*). That run is
+not one run from a fresh clone. It began at 14a5634 in a fresh clone with an
+empty `build/` folder and stopped when the top's global route stage crashed
+in the router. The same clone, moved on to a129fd1 (the fix), ran `make
+signoff` again, redoing only the stages whose inputs had changed, and was
+moved on to d74b9df, which changes no flow input, before the top's
+`signoff` run. A single run from a fresh clone of d74b9df has not been
+made. The layout meets every target in the table below.
 
-Five earlier `make signoff` runs of release 1.3's sources (9d08679, c5df6da,
-b050efe, a28a3a0 and 008415a) are not signed off; the record gives each
-cause and fix. The sixth run's layout is identical byte for byte to the
-fifth's (DEF and netlist), whose top failed `crossings` alone until
-775b194 listed `rst_n` in `shift`.
+Release 1.3 (3ab9305), signed off before it, has the clear tracking fault
+above. Release 1.2 (3c260a0) misses the rate at the full load.
 
 ## Targets and results
 
 Each figure names the run that gave it (records in `runs/`). Unless a row
-says otherwise, the figures are those of release 1.3, the sixth `make
-signoff` of its sources (commit 3ab9305, record *Release 1.3*, *Sixth
-run*); release 1.2's figures are in its section below.
+says otherwise, the figures are those of release 1.4 (commit d74b9df,
+record *Release 1.4*); earlier releases' figures are in their sections
+below.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner, 5% OCV | slack >= 0 at 8.695 ns | partition +0.038 ns; top +0.461 ns, no endpoint failing (sign-off) | `signoff` slack in *Release 1.3*, sixth run (3ab9305) |
-| Hold, every corner, func and shift | slack >= 0 | partition +0.133 / +0.078 / +0.040 ns; top func +0.1216 / +0.0659 / +0.0247, shift +0.1215 / +0.0659 / +0.0247 ns (slow / typical / fast, sign-off) | same |
-| Size | about 71,000 cells | partition 8,569 logic cells; top 52,352 synthesized cells (40,769 logic cells); 75,045 logic cells over both levels | `signoff` size in *Release 1.3*, sixth run (3ab9305) |
+| Setup, slow corner, 5% OCV | slack >= 0 at 8.695 ns | partition +0.038 ns; top +0.391 ns, no endpoint failing (sign-off) | `signoff` slack in *Release 1.4* (d74b9df) |
+| Hold, every corner, func and shift | slack >= 0 | partition +0.133 / +0.078 / +0.040 ns; top func +0.0646 / +0.0485 / +0.0232, shift +0.0658 / +0.0486 / +0.0232 ns (slow / typical / fast, sign-off) | same |
+| Size | about 71,000 cells | partition 8,569 logic cells; top 52,415 synthesized cells (40,842 logic cells); 75,118 logic cells over both levels | `signoff` size in *Release 1.4* (d74b9df) |
 | Partition starting utilization | 52% | 52.0% on the snapped core of 913.44 x 914.76 um | `make lsh_table-check-floorplan` (8b2158d) |
-| Outline | 1.6:1, never grows | 3,526.08 x 2,203.74 um (1.600), fixed; `signoff` goal on the die area passes | *Top through the clock tree*; `signoff` goals in *Release 1.3*, sixth run (3ab9305) |
-| Plain channel between partitions | at most 60 um | 39.84 um | `make check-channels` in *Release 1.3*, sixth run (3ab9305) |
-| Query accepted to first candidate at the merge | at most 8 cycles | 7 cycles idle and in the workload | `make latency` in *Release 1.3*, sixth run (3ab9305) |
-| Query interval, sustained workload | at most 8 cycles | 7.760 at seed 1 (`signoff` goal) | bench `+test=workload` in *Release 1.3*, sixth run (3ab9305) |
-| Query interval at the full load (16 candidates a query) | at most 8 cycles (`signoff` goal) | 8.000 in every stream of `+test=full_load` (`signoff` goal) and in `make rate-full`; release 1.2: 8.057 and 8.036, failing | *Release 1.3*, sixth run (3ab9305) |
-| Testbench | every run passes | 12 of 12 runs, 16 of 16 bench items; synthesized and final netlists pass `gatesim` (24 of 24 items); `make slot-check` passes in all 12 runs, and in 13 with `+test=queue_bound` | `signoff` bench and gatesim in *Release 1.3*, sixth run (3ab9305); `make slot-check` there and in CI |
-| Coverage | 90% of lines and branches | top 100% and 99.2%, partition 100% and 100% | `signoff` coverage in *Release 1.3*, sixth run (3ab9305) |
-| Mutants | 85% of 30, 70% of 20 | top 27 of 30 and 18 of 20; partition 27 of 30 and 19 of 20; every survivor argued in *Surviving mutants*, which also lists 24 mutants planted in the changed lines, of which 22 are caught by the bench or `make slot-check` and 2 are equivalent | `signoff` mutants in *Release 1.3*, sixth run (3ab9305); *Surviving mutants* |
-| RTL against the final netlist | `signoff` `rtl` passes | top 7 of 7 items (it failed in release 1.3 at 9d08679, design review row 41) | `signoff` rtl in *Release 1.3*, sixth run (3ab9305) |
-| Layout | DRC, LVS, antennas clean | partition and top: DRC 0 over the deck's 862 rules (density not checked), LVS pass (top: 184,987 instances, 67,124 nets, 476 ports), antennas and routing pass | `signoff` in *Release 1.3*, sixth run (3ab9305) |
-| Insertion delay, skew | 5.1 ns, 0.7 ns | top 4.469 ns and 0.643 ns across both levels at the slow corner in func and shift; 1.977 ns and 0.304 ns at the fast corner, with the capacitance scaled as sign-off scales it; partition alone 1.628 ns and 0.561 ns; trunk 2.956 ns (at most 3.3 ns) | `make clock-tree-report` in *Release 1.3*, sixth run (3ab9305) |
-| Port register skew, clock pin slew | sign-off's bars | top passes at every corner and mode (0.223 ns for `clk` at the slow corner) | `signoff` clocks in *Release 1.3*, sixth run (3ab9305) |
-| Clock-path slew | 0.5 ns wherever the SDC limits it | top and partition pass at every corner and mode | `make check-clock-slew` in *Release 1.3*, sixth run (3ab9305) |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | both levels pass at every corner | `signoff` electrical in *Release 1.3*, sixth run (3ab9305) |
-| Clock-domain crossings | every crossing listed with its scheme | partition passes; top passes (11 of 11 items), with `rst_n` listed in `shift` as scheme `other` (2,452 crossings, taken on the entry's reason) | `signoff` crossings in *Release 1.3*, sixth run (3ab9305) |
-| Scan chains in the layout | by location, at most 600, APB apart, none ending on a synchronizer | routed top passes, and five broken copies fail | `tests/scan_chains/run.sh` in *Release 1.3*, sixth run (3ab9305) |
-| Static IR drop | 1.0% partition, 2.0% top | partition 0.078%; top 0.070% | `signoff` ir in *Release 1.3*, sixth run (3ab9305) |
-| Power | (reported) | partition 9.81 mW; top 163.6 mW over the workload at the typical corner | `signoff` power in *Release 1.3*, sixth run (3ab9305) |
-| TopMetal2 spacing | 5 um beside wide lines | top passes (no TopMetal2 line is wider than 5 um) | `make check-topmetal2` on the assembled GDS in *Release 1.3*, sixth run (3ab9305) |
-| Scan shift | every chain shifts | 32 chains shift intact in the routed top's netlist: 4 x 4 partition chains of 335 or 336, 15 top chains of 584 or 585, the APB chain of 87 | `make scan-shift SCAN_LEVEL=exedra_lsh` in *Release 1.3*, sixth run (3ab9305) |
+| Outline | 1.6:1, never grows | 3,526.08 x 2,203.74 um (1.600), fixed; `signoff` goal on the die area passes | *Top through the clock tree*; `signoff` goals in *Release 1.4* (d74b9df) |
+| Plain channel between partitions | at most 60 um | 39.84 um | `make check-channels` in *Release 1.4* (d74b9df) |
+| Query accepted to first candidate at the merge | at most 8 cycles | 7 cycles idle and in the workload | `make latency` in *Release 1.4* (d74b9df) |
+| Query interval, sustained workload | at most 8 cycles | 7.760 at seed 1 (`signoff` goal) | bench `+test=workload` in *Release 1.4* (d74b9df) |
+| Query interval at the full load (16 candidates a query) | at most 8 cycles (`signoff` goal) | 8.000 in every stream of `+test=full_load` (`signoff` goal) and in `make rate-full`; release 1.2: 8.057 and 8.036, failing | *Release 1.4* (d74b9df) |
+| Testbench | every run passes | 12 of 12 runs; synthesized and final netlists pass `gatesim`; `make slot-check` passes in all 14 runs: the bench's 12, `+test=queue_bound` and `+test=clear_restart`, which run only there because `signoff` allows the bench twelve runs | `signoff` bench and gatesim in *Release 1.4* (d74b9df); `make slot-check` there and in CI |
+| Coverage | 90% of lines and branches | top 100% and 99.2%, partition 100% and 100% (the bench's list, without the two runs of `make slot-check`) | `signoff` coverage in *Release 1.4* (d74b9df) |
+| Mutants | 85% of 30, 70% of 20 | top 27 of 30 and 18 of 20; partition 27 of 30 and 19 of 20; every survivor argued in *Surviving mutants*, which also lists 24 mutants planted in the changed lines, of which 22 are caught by the bench or `make slot-check` and 2 are equivalent | `signoff` mutants in *Release 1.4* (d74b9df); *Surviving mutants* |
+| RTL against the final netlist | `signoff` `rtl` passes | top 7 of 7 items (it failed in release 1.3 at 9d08679, design review row 41) | `signoff` rtl in *Release 1.4* (d74b9df) |
+| Layout | DRC, LVS, antennas clean | partition and top: DRC 0 over the deck's 862 rules (density not checked), LVS pass, antennas and routing pass | `signoff` in *Release 1.4* (d74b9df) |
+| Insertion delay, skew | 5.1 ns, 0.7 ns | top 4.546 ns and 0.643 ns across both levels at the slow corner in func and shift; 2.055 ns and 0.355 ns at the fast corner, with the capacitance scaled as sign-off scales it; partition alone 1.628 ns and 0.561 ns; trunk 3.034 ns (at most 3.3 ns) | `make clock-tree-report` in *Release 1.4* (d74b9df) |
+| Port register skew, clock pin slew | sign-off's bars | top passes at every corner and mode (at most 0.246 ns) | `signoff` clocks in *Release 1.4* (d74b9df) |
+| Clock-path slew | 0.5 ns wherever the SDC limits it | top and partition pass at every corner and mode | `make check-clock-slew` in *Release 1.4* (d74b9df) |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | both levels pass at every corner | `signoff` electrical in *Release 1.4* (d74b9df) |
+| Clock-domain crossings | every crossing listed with its scheme | partition passes; top passes, with `rst_n` listed in `shift` as scheme `other` (taken on the entry's reason) | `signoff` crossings in *Release 1.4* (d74b9df) |
+| Scan chains in the layout | by location, at most 600, APB apart, none ending on a synchronizer | routed top passes, and five broken copies fail | `tests/scan_chains/run.sh` in *Release 1.4* (d74b9df) |
+| Static IR drop | 1.0% partition, 2.0% top | partition 0.078%; top 0.114% | `signoff` ir in *Release 1.4* (d74b9df) |
+| Power | (reported) | partition 9.81 mW; top 163.0 mW over the workload at the typical corner | `signoff` power in *Release 1.4* (d74b9df) |
+| TopMetal2 spacing | 5 um beside wide lines | top passes (no TopMetal2 line is wider than 5 um) | `make check-topmetal2` on the assembled GDS in *Release 1.4* (d74b9df) |
+| Scan shift | every chain shifts | every chain shifts intact in the routed top's netlist (32 chains) | `make scan-shift SCAN_LEVEL=exedra_lsh` in *Release 1.4* (d74b9df) |
 | Unknown control outputs after reset | none | none (four-state simulation) | `make four-state` in CI |
-| Capture-mode hold | slack >= 0 | every path +0.122 / +0.025 ns (slow / fast), core to APB +0.208 / +0.050 ns, APB to core +0.313 / +0.099 ns, with the capacitance scaled as sign-off scales it | `make capture-hold` in *Release 1.3*, sixth run (3ab9305) |
-| Flat timing, four contexts | slack >= 0 | slow func setup +0.046 ns (inside a partition, at its bucket SRAM's address); hold +0.122 ns slow and +0.025 ns fast, in func and shift alike; capacitance scaled as sign-off scales it | `make flat-timing` in *Release 1.3*, sixth run (3ab9305) |
-| `scan_en` in shift, to every scan-enable pin | timed, slack >= 0 | top and partitions: 14,464 of 14,464 pins, setup +14.172 / +24.183 ns, hold +1.164 / +0.451 ns (slow / fast); partition alone: 1,346 of 1,346 pins, setup +24.538 ns (slow), hold +1.220 / +0.393 ns; fails on the constraints of 502b4a2, which held `scan_en` at 1 | `make flat-timing` of both levels in *Release 1.3*, sixth run (3ab9305) |
+| Capture-mode hold | slack >= 0 | every path +0.066 / +0.023 ns (slow / fast), core to APB +0.266 / +0.082 ns, APB to core +0.412 / +0.128 ns, with the capacitance scaled as sign-off scales it | `make capture-hold` in *Release 1.4* (d74b9df) |
+| Flat timing, four contexts | slack >= 0 | slow func setup +0.046 ns (inside a partition, at its bucket SRAM's address); hold +0.112 ns slow and +0.023 ns fast, in func and shift alike; capacitance scaled as sign-off scales it | `make flat-timing` in *Release 1.4* (d74b9df) |
+| `scan_en` in shift, to every scan-enable pin | timed, slack >= 0 | top and partitions: all 14,474 pins, setup +17.439 / +25.232 ns, hold +1.017 / +0.402 ns (slow / fast); partition alone: 1,346 of 1,346 pins, setup +24.538 ns (slow), hold +1.220 / +0.393 ns; fails on the constraints of 502b4a2, which held `scan_en` at 1 | `make flat-timing` of both levels in *Release 1.4* (d74b9df) |
 
 ## What is open
+
+- Release 1.4's `make signoff` is not one run from a fresh clone: it
+  continued the build of a stopped run in the same clone (section Release
+  1.4). Its hand-off views and `signoff --release` runs were not made.
 
 - The top's `crossings` entry for `rst_n` in `shift` has scheme `other`,
   which sign-off takes on its reason alone and prints as not verified: that
@@ -99,7 +105,7 @@ run*); release 1.2's figures are in its section below.
   at the APB flops in `shift`; whether that margin is needed is not measured.
 - The top's clock skew across both levels is 0.643 ns against 0.7 ns, a
   margin of 57 ps, set by top registers that the partitions cannot move
-  (earliest 3.826 ns at the slow corner). Pads added by the final stage have
+  (earliest 3.903 ns at the slow corner in release 1.4). Pads added by the final stage have
   come out larger than planned in earlier runs (0.168 ns for 0.116 ns in
   trial C, 0.215 ns for 0.126 ns in the third run), since legalization puts
   them away from their taps; the balance of release 1.3 only took pads out.
@@ -113,12 +119,12 @@ run*); release 1.2's figures are in its section below.
   identical byte for byte to release 1.3's), TopMetal1 wire shapes of 25
   nets overlap a store macro's box (9 over `u_distance0.u_ram0`), counted
   by a script outside the repository, which may not count as the earlier
-  counts did.
+  counts did. Release 1.4's route was not counted.
 - Margins are thin: flat setup +0.046 ns inside a partition and fast-corner
-  hold +0.0247 ns at the top.
+  hold +0.0232 ns at the top.
 - Counted from the edge at the `clk` pin, the output budgets are missed: the
-  `query_ready` register is reached at 4.221 ns in release 1.3 (4.321 ns in
-  release 1.2), where about 3.9 ns would be needed. Sign-off counts the
+  `query_ready` register is reached at 4.233 ns in release 1.4 (4.221 ns in
+  release 1.3), where about 3.9 ns would be needed. Sign-off counts the
   budgets from the mean arrival at the port registers, where they pass; chip
   integration must balance the neighbouring blocks' clocks to the block's
   latency (specification, *Clocking*).
@@ -141,6 +147,35 @@ run*); release 1.2's figures are in its section below.
 - `signoff/pending` is empty: on the landed sources every check that CI runs
   passes. The top's `rtl` and `crossings` checks on the final netlist and the
   clock tree report run only on a layout, in `make signoff`.
+
+## Release 1.4
+
+Release 1.4 stands at commit d74b9df. Its record is *Release 1.4*
+(`runs/release_1_4.rst`). Against release 1.3 it changes the clear tracking
+in the top's register file (14a5634), adds `+test=clear_restart`, which
+fails on release 1.3's register file (6c3019a, run by `make slot-check`
+since d74b9df), and removes the global route hook's delay cells one at a
+time, since removing them in one call crashed the router (a129fd1).
+
+`make signoff` began at 14a5634 in a fresh clone with an empty `build/`
+folder, beside the locked limits, at 2026-12-29 18:38 UTC, and stopped at
+19:24 UTC in the top's global route stage. The same clone, moved on to
+a129fd1, ran `make signoff` from 20:17 to 23:09 UTC, exit status 0; the
+partition and the top's stages up to the clock tree were taken from the
+first run, since their inputs had not changed. During the top's detailed
+routing the clone was moved on to d74b9df, which changes only the bench's
+and the slot check's lists.
+
+| Level | `signoff` verdict | Figures |
+|---|---|---|
+| partition `lsh_table` | SIGNOFF PASS (29 passed) | setup +0.038 ns, hold +0.040 ns (fast), DRC 0, LVS pass, IR 0.078%, 9.81 mW |
+| top `exedra_lsh` | SIGNOFF PASS (30 passed) | setup +0.391 ns, hold +0.0232 ns (fast), `shift` setup +17.490 ns, 54,059 timed endpoints, DRC 0, LVS pass, IR 0.114%, 163.0 mW |
+
+Every own check of `make signoff` passes: the clock tree report (skew
+0.643 ns, insertion delay 4.546 ns), capture-mode hold, flat timing with
+`scan_en` timed to all 14,474 scan-enable pins, `make rate-full`, `make
+latency` and `make slot-check` (14 runs, `+test=clear_restart` among them).
+Its `--record` wrote the top's new figures to `runs/signoff.csv`.
 
 ## Release 1.3
 
@@ -251,7 +286,7 @@ which is the project's sign-off.
 | `make test` | the landing checks: `signoff` lock, design, bench, mutants and coverage on both levels, the latency check, the four-state reset check, the store slot checker, the self-test of the layout checks, the partition through placement with its placement and floorplan checks, and `signoff --early` on both levels |
 | `make latency` | the latency check at the merge input registers |
 | `make rate-full` | the rate test at 16 candidates a query, outside the bench's list; it passes since d74ce04 and runs among `make signoff`'s own checks |
-| `make slot-check` | every bench run, and then `+test=queue_bound`, which fills both bank queues to their depth, with a checker beside it that asserts the store slot rules (no slot freed before both distance units and the selection are done with it, the exact release at the full load, the bank queue bound) |
+| `make slot-check` | every bench run, and then `+test=queue_bound`, which fills both bank queues to their depth, and `+test=clear_restart`, which starts a clear by the enable in every quarter cycle across the end of a running clear and checks that `query_ready` stays low until the new clear has ended, with a checker beside it that asserts the store slot rules (no slot freed before both distance units and the selection are done with it, the exact release at the full load, the bank queue bound) |
 | `make rate-trace` | a bench run (`RATE_ARGS`, the workload at seed 1 by default) with each query's acceptance, merge cycles, bank reads and record, and the merge's busy cycles in each measuring window |
 | `make lsh_table-place`, `-cts`, `-grt`, `-route`, `-final`, `-eco` | the partition flow up to a stage, and its post-route repair |
 | `make exedra_lsh-place`, `-cts`, `-grt`, `-route`, `-final` | the top flow up to a stage; the final stage balances the four partition clock pins and repairs the last hold misses by delay cells on the routed layout, in up to three rounds; detailed routing runs on 12 threads (`EXEDRA_LSH_ROUTE_CORES`, `EXEDRA_LSH_ROUTE_CPUS`), every other stage on 8 (`NUM_CORES`, `EXEDRA_LSH_CPUS`), each count fixed so that a run repeats |
