@@ -27,5 +27,5 @@ if {$::store_route_regions != 8} {
     error "pre_global_route: found $::store_route_regions store macros, expected 8"
 }
 
-# Diodes at the partition edges
-source [file join [file dirname [info script]] partition_diodes.tcl]
+# Diodes at the inputs and block edges
+source [file join [file dirname [info script]] .. block_diodes.tcl]

@@ -85,3 +85,6 @@ puts "passage: $count nets buffered beside the pool"
 # Legalize the buffers and connect their supplies
 detailed_placement
 global_connect
+
+# Diodes at the inputs and the memories' edges
+source [file join [file dirname [info script]] .. block_diodes.tcl]
