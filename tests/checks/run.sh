@@ -35,7 +35,7 @@ expect() {
     "$@" >"$log" 2>&1
     local status=$?
     local last seen=none
-    last=$(grep -E '^(TOPMETAL2|CHANNELS|CLOCK SLEW) (PASS|FAIL)' "$log" | tail -n 1)
+    last=$(grep -E '^(TOPMETAL2|CHANNELS|CLOCK SLEW|ANTENNA) (PASS|FAIL)' "$log" | tail -n 1)
     if [[ $last =~ \ PASS($|\ ) ]]; then
         seen=PASS
         [ $status -eq 0 ] || seen="PASS with exit status $status"
@@ -85,6 +85,36 @@ if [ "$suite" = synthetic ]; then
     expect PASS "0 of them with parts wider than 5 um" topmetal2_narrow_lines "${topmetal2[@]}" "$layouts/narrow_lines.gds"
     expect PASS "0 of them with parts wider than 5 um" topmetal2_under_inductor "${topmetal2[@]}" "$layouts/under_inductor.gds"
     expect PASS "TOPMETAL2 PASS case" topmetal2_named_top "${topmetal2[@]}" --top case "$layouts/two_tops.gds"
+
+    # Check antenna ratios under the strict deck on small generated layouts
+    echo "checks: strict antenna rules"
+    layouts=$work/antenna
+    antenna=("$python" scripts/check_antenna_strict.py)
+    prepare antenna_cases "$python" tests/checks/antenna_cases.py "$layouts"
+    prepare antenna_changed_deck sed -n -e 's/area(d) > 0.16 ? 1 : 0/area(d) >= 0.16 ? 1 : 0/' \
+        -e "w $layouts/changed_antenna.drc" "$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc"
+    expect FAIL "Ant.b_Metal1 ratio 300.00, limit 200 at (0.60, 0.50) um" antenna_metal1_300um \
+        "${antenna[@]}" "$layouts/metal1_300um.gds" case "$layouts/metal1_300um" "$threads"
+    expect FAIL "Ant.b_Metal2 ratio 300.40, limit 200 at (0.60, 0.50) um" antenna_metal2_diode_on_metal3 \
+        "${antenna[@]}" "$layouts/metal2_diode_on_metal3.gds" case "$layouts/metal2_diode_on_metal3" "$threads"
+    expect FAIL "placed 2 times at (100.60, 0.50), (499.40, 400.50) um" antenna_placed_twice \
+        "${antenna[@]}" "$layouts/metal1_300um_placed_twice.gds" case "$layouts/placed_twice" "$threads"
+    expect FAIL "no activ_drw polygon" antenna_no_gate \
+        "${antenna[@]}" "$layouts/no_gate.gds" case "$layouts/no_gate" "$threads"
+    expect FAIL "missing layout" antenna_missing_file \
+        "${antenna[@]}" "$layouts/absent.gds" case "$layouts/absent" "$threads"
+    expect FAIL "Cell name absent not found" antenna_wrong_top \
+        "${antenna[@]}" "$layouts/metal1_300um.gds" absent "$layouts/wrong_top" "$threads"
+    expect FAIL "rewrite 'diode flag held at 0' matched 0 times" antenna_changed_deck \
+        "${antenna[@]}" --deck "$layouts/changed_antenna.drc" "$layouts/metal1_300um.gds" case "$layouts/changed_deck" "$threads"
+    expect FAIL "missing kit deck" antenna_missing_deck \
+        "${antenna[@]}" --deck "$layouts/absent.drc" "$layouts/metal1_300um.gds" case "$layouts/missing_deck" "$threads"
+    expect FAIL "time-out of 1 s" antenna_time_out \
+        "${antenna[@]}" --timeout 1 "$layouts/metal1_300um.gds" case "$layouts/time_out" "$threads"
+    expect PASS "0 markers in 31 categories" antenna_metal1_diode \
+        "${antenna[@]}" "$layouts/metal1_300um_diode.gds" case "$layouts/metal1_300um_diode" "$threads"
+    expect PASS "0 markers in 31 categories" antenna_metal1_150um \
+        "${antenna[@]}" "$layouts/metal1_150um.gds" case "$layouts/metal1_150um" "$threads"
 
     # Check plain channels on partition outlines placed by DEF
     echo "checks: plain channels"
