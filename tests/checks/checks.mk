@@ -7,7 +7,7 @@ CHECKS_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 CHECKS_TOP_RESULTS ?= $(BUILD)/orfs/exedra_lsh/results/ihp-sg13g2/exedra_lsh/base
 PYTHON_EXE ?= python3
 
-.PHONY: checks-selftest checks-selftest-layout check-topmetal2 check-channels check-clock-slew
+.PHONY: checks-selftest checks-selftest-layout check-topmetal2 check-antenna check-channels check-clock-slew
 
 # Test every check on small cases of its own, with no flow results
 checks-selftest:
@@ -29,6 +29,17 @@ TOPMETAL2_TOP ?= exedra_lsh
 
 check-topmetal2:
 	$(PYTHON_EXE) scripts/check_topmetal2_spacing.py --top $(TOPMETAL2_TOP) $(TOPMETAL2_GDS)
+
+# Check antenna ratios with a driver or diode counted only from the layer that joins it
+# The whole top takes over half an hour, so the time-out is four hours.
+ANTENNA_GDS ?= $(CHECKS_TOP_RESULTS)/6_final.gds
+ANTENNA_TOP ?= exedra_lsh
+ANTENNA_THREADS ?= 3
+ANTENNA_TIMEOUT ?= 14400
+
+check-antenna:
+	$(PYTHON_EXE) scripts/check_antenna_strict.py --timeout $(ANTENNA_TIMEOUT) \
+	  $(ANTENNA_GDS) $(ANTENNA_TOP) $(CHECKS_WORK)/antenna_$(ANTENNA_TOP) $(ANTENNA_THREADS)
 
 # Check the plain channels between the partitions on the placed top
 CHANNELS_DATABASE ?= $(CHECKS_TOP_RESULTS)/3_place.odb
