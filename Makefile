@@ -72,7 +72,9 @@ signoff-checks: signoff-top-gds
 	for step in "$(MAKE) -j1 scan-shift" "$(MAKE) -j1 scan-shift SCAN_LEVEL=exedra_lsh" "$(MAKE) -j1 scan-shift-selftest" \
 	    "$(MAKE) -j1 scan-exit" \
 	    "tests/scan_chains/run.sh $(EXEDRA_LSH_RESULTS)/6_final.odb" \
-	    "$(MAKE) -j1 check-topmetal2" "$(MAKE) -j1 check-channels" "$(MAKE) -j1 check-clock-slew" \
+	    "$(MAKE) -j1 check-topmetal2" "$(MAKE) -j1 check-antenna" \
+	    "$(MAKE) -j1 check-antenna ANTENNA_GDS=$(LSH_TABLE_ECO_RESULTS)/6_final.gds ANTENNA_TOP=lsh_table" \
+	    "$(MAKE) -j1 check-channels" "$(MAKE) -j1 check-clock-slew" \
 	    "$(MAKE) -j1 check-clock-slew CLOCK_SLEW_LEVEL=exedra_lsh" "$(MAKE) -j1 checks-selftest-layout" \
 	    "$(MAKE) -j1 clock-tree-report" "$(MAKE) -j1 clock-tree-report CLOCK_TREE_DESIGN=exedra_lsh \
 	      CLOCK_TREE_DATABASE=$(EXEDRA_LSH_RESULTS)/6_final.odb CLOCK_TREE_SPEF=$(EXEDRA_LSH_RESULTS)/6_final.spef" \
