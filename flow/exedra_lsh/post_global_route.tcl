@@ -7,15 +7,20 @@ proc post_global_route_report {tag} {
         [sta::worst_slack -corner slow -min] [sta::worst_slack -corner fast -min]]
 }
 
-# Return the cells on the worst path to each endpoint within a setup slack
+# Return the instances on the worst path to each endpoint within a setup slack, by name
+# The names are taken from the pins' names and looked up in the database. Taken as timing objects
+# from get_cells, one of them stopped get_property with STA-2201 (not a single object) in the first
+# run with diodes at every block input, for a reason not found.
 proc cells_within_setup_slack {slack} {
+    set block [ord::get_db_block]
     set cells {}
     foreach path_end [find_timing_paths -path_delay max -slack_max $slack \
         -group_path_count 100000 -endpoint_path_count 1] {
         foreach pin [[$path_end path] pins] {
-            set cell [get_cells -quiet -of_objects $pin]
-            if {$cell ne ""} {
-                lappend cells $cell
+            set name [get_full_name $pin]
+            set slash [string last / $name]
+            if {$slash > 0 && [$block findInst [string range $name 0 [expr {$slash - 1}]]] ne "NULL"} {
+                lappend cells [string range $name 0 [expr {$slash - 1}]]
             }
         }
     }
@@ -30,10 +35,11 @@ proc cells_within_setup_slack {slack} {
 # Removed here, the hold repair that follows puts them back only ahead of loads that still miss
 # hold and whose setup slack leaves room. Returns the number of cells removed.
 proc remove_delay_cells_on_setup_paths {setup_margin} {
+    set block [ord::get_db_block]
     set names {}
-    foreach cell [cells_within_setup_slack $setup_margin] {
-        if {[string match sg13g2_dlygate* [get_property $cell ref_name]]} {
-            lappend names [get_full_name $cell]
+    foreach name [cells_within_setup_slack $setup_margin] {
+        if {[string match sg13g2_dlygate* [[[$block findInst $name] getMaster] getName]]} {
+            lappend names $name
         }
     }
     set names [lsort -unique $names]
@@ -65,8 +71,7 @@ proc placed_masters {} {
 proc legalize_repairs {masters tag} {
     set block [ord::get_db_block]
     set locked {}
-    foreach cell [cells_within_setup_slack 0.6] {
-        set name [get_full_name $cell]
+    foreach name [cells_within_setup_slack 0.6] {
         set inst [$block findInst $name]
         if {$inst ne "NULL" && [$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
             && [dict get $masters $name] eq [[$inst getMaster] getName]} {
@@ -160,6 +165,7 @@ unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 set_case_analysis 0 [get_ports test_mode]
 post_global_route_report "after design repair:"
+report_checks -path_delay max -fields {slew cap fanout} -digits 3
 
 # Repair setup with a margin for detailed routing and extraction, and hold after it, twice
 # On the routed top (ccc0f9a) the worst path read 0.41 ns worse at sign-off than here: its data
