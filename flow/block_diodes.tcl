@@ -72,16 +72,13 @@ foreach port [$block getBTerms] {
 set port_diodes $::block_diode_count
 puts "block diodes: $port_diodes at the inputs of [$block getName] and their gates"
 
-# Protect each hardened block's inputs and the gates that a partition drives
-# A memory's output drivers join its pins on the lowest metal inside the macro, so its outputs need
-# no diode, and its read path, the tightest of either level, gets no extra load.
+# Protect each hardened block's inputs and the gates it drives
 set blocks 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
     }
     incr blocks
-    set memory [string match RM_IHPSG13_* [[$inst getMaster] getName]]
     foreach pin [$inst getITerms] {
         set net [$pin getNet]
         if {![diode_net $net]} {
@@ -92,7 +89,7 @@ foreach inst [$block getInsts] {
             if {$found} {
                 add_block_diode $block $diode_master $net $x $y
             }
-        } elseif {[$pin isOutputSignal] && !$memory} {
+        } elseif {[$pin isOutputSignal]} {
             add_gate_diodes $block $diode_master $net
         }
     }
