@@ -79,6 +79,10 @@ foreach inst [$block getInsts] {
         continue
     }
     incr blocks
+    if {[info exists ::block_diode_memories] && !$::block_diode_memories
+        && [string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+        continue
+    }
     foreach pin [$inst getITerms] {
         set net [$pin getNet]
         if {![diode_net $net]} {

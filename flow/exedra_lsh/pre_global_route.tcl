@@ -28,4 +28,10 @@ if {$::store_route_regions != 8} {
 }
 
 # Diodes at the inputs and block edges
+# The store macros get none here. Their pin rows hold the read registers and the delay cells that
+# hold repair puts on their data inputs. In a run with diodes on their 1,056 nets, the hook's legalization
+# after global routing moved cells up to 395 um and setup fell to -4.4 ns. The router's antenna
+# repair covers their nets, and the strict antenna check of the final GDS reads them with the
+# macros' own metal.
+set ::block_diode_memories 0
 source [file join [file dirname [info script]] .. block_diodes.tcl]
