@@ -67,6 +67,13 @@ The positions come from the pin placement of the routed top. The pin plan
 document gives every pin of the block in its section Top, and every pin of
 each placed partition in its section Placed copies.
 
+Every input pin has an antenna diode (``sg13g2_antennanp``) inside the block,
+placed beside the pin, and another beside each gate that the pin drives, so
+a chip wire on an input is protected from the layer that joins the pin. The
+outputs have no diodes. The same diodes stand at every input of each
+partition, and the top has one beside each partition input and beside each
+gate that a partition output drives.
+
 The four partitions are placed as follows. The central band between the two
 rows holds the broadcast register and the merge, and the store column lies
 east of the partitions at x = 2,241.60 um.
@@ -508,6 +515,11 @@ Open items
   skew against 0.7 ns, and fast-corner hold +0.0232 ns at the top (sign-off).
 * Release 1.4's ``make signoff`` is not one run from a fresh clone, and its
   hand-off views were not written (record *Release 1.4*).
+* Release 1.4's top GDS, read with the partitions' and memories' own
+  metal, has four nets over the antenna limit of 200 at partition inputs
+  (up to 316 on Metal3). The diodes described in section Block at chip
+  level come with release 1.5, which is not signed off yet (record
+  *Release 1.5*).
 * ``rst_n`` must stay high through shift and capture (section Test mode and
   scan). Sign-off takes this on the constraints' reason; no check of the
   block can hold the tester to it.

@@ -772,3 +772,23 @@ read.
      - 0
      - 0
      - 1,218,550
+   * - `Release 1.5 <release_1_5.rst>`_, partition
+     - partition
+     - fd3f8f8, from a fresh clone
+     - routed (sign-off, SIGNOFF PASS)
+     - +0.077
+     - 0
+     - +0.163 / +0.053
+     - 0
+     - 0
+     - 202,728
+   * - `Release 1.5 <release_1_5.rst>`_, top
+     - top
+     - fd3f8f8, from a fresh clone
+     - routed; final stage stopped (STA-2204)
+     - +0.366 (flow view)
+     - n/a
+     - +0.045 / -0.043 (flow view)
+     - 0
+     - 0
+     - n/a

@@ -29,15 +29,15 @@ lsh_table,bench_query_interval_light_mixed_cycles,5.71
 lsh_table,bench_record_latency_cycles,28
 lsh_table,bench_workload_from_ns,29706
 lsh_table,bench_workload_to_ns,171033
-lsh_table,cell_area_um2,198646
+lsh_table,cell_area_um2,202728
 lsh_table,core_area_um2,835578
 lsh_table,die_area_um2,850453
 lsh_table,excepted_endpoints,0
 lsh_table,exceptions,3
-lsh_table,hold_slack_ns,0.040374
+lsh_table,hold_slack_ns,0.052602
 lsh_table,period_ns,8.695
-lsh_table,power_mw,9.81012
-lsh_table,setup_slack_ns,0.037651
+lsh_table,power_mw,9.79676
+lsh_table,setup_slack_ns,0.077125
 lsh_table,synth_cells,9584
 lsh_table,timed_endpoints,7214
-lsh_table,wire_length_um,815628
+lsh_table,wire_length_um,827826

@@ -21,7 +21,7 @@ EXEDRA_LSH_STAGE=6_final`.
 The RTL was frozen at commit ccf2a0d, and the outline is fixed at 3,526.08 x
 2,203.74 um (7.771 mm², 1.600:1), derived from the measured partition, the
 320 um central band and the power ring's margin (see the specification,
-*Outline*). Five changes came after the freeze, all in the top. The merge
+*Outline*). Five RTL changes came after the freeze, all in the top. The merge
 starts the next query in a query's last merge cycle when its second pick is
 free (design review row 31), and its single-cycle loop was restructured for
 timing (row 32). Since d74ce04 a query's store slot is freed on a fixed hold
@@ -31,22 +31,28 @@ is written as a packed array (row 41), because `signoff`'s `rtl` check
 failed on it. Since 14a5634 a clear started by an enable counts as done only
 on the tables' answer to its own pulse, because an enable in the last cycles
 of a running clear raised `query_ready` for one cycle inside the clear that
-it started (`+test=clear_restart`). The partition's RTL and layout are
-unchanged throughout.
+it started (`+test=clear_restart`).
 
-Release 1.4 stands at commit d74b9df and is the released design. Its `make
-signoff` ended in SIGNOFF PASS for the partition (29 passed) and the top (30
-passed), with every own check passing (record *Release 1.4*). That run is
-not one run from a fresh clone. It began at 14a5634 in a fresh clone with an
-empty `build/` folder and stopped when the top's global route stage crashed
-in the router. The same clone, moved on to a129fd1 (the fix), ran `make
-signoff` again, redoing only the stages whose inputs had changed, and was
-moved on to d74b9df, which changes no flow input, before the top's
-`signoff` run. A single run from a fresh clone of d74b9df has not been
-made. The layout meets every target in the table below.
+Since fd3f8f8 both levels place antenna diodes across the edges of their
+hardened blocks (`flow/block_diodes.tcl`), and `make signoff` runs a strict
+antenna check (`make check-antenna`) on both levels' final GDS. Read with
+the partitions' and memories' own metal, release 1.4's top GDS has four
+nets over the antenna limit of 200, at partition inputs (316 on Metal3 at
+`u_table2/req_desc[116]`), which `signoff` does not see. The partition's
+RTL is unchanged throughout; its layout changed only by the diodes.
 
-Release 1.3 (3ab9305), signed off before it, has the clear tracking fault
-above. Release 1.2 (3c260a0) misses the rate at the full load.
+Release 1.5 (fd3f8f8) is **not signed off**, and release 1.4 (d74b9df)
+stays the last signed-off design, with the antenna faults above. Release
+1.5's `make signoff` from a fresh clone (record *Release 1.5*) gave SIGNOFF
+PASS for the partition (29 passed, setup +0.077 ns, hold +0.053 ns fast)
+and ANTENNA PASS on its GDS, and routed the top with no violation, but its
+final stage stopped with STA-2204 in `hold_eco.tcl`, so the top has no
+sign-off run and no final GDS. The strict check of the routed top before
+the final stage fails at two top gates, ratio 202.88 and 201.57 against
+200, and at no partition input.
+
+Release 1.3 (3ab9305) has the clear tracking fault above. Release 1.2
+(3c260a0) misses the rate at the full load.
 
 ## Targets and results
 
@@ -71,6 +77,7 @@ below.
 | Mutants | 85% of 30, 70% of 20 | top 27 of 30 and 18 of 20; partition 27 of 30 and 19 of 20; every survivor argued in *Surviving mutants*, which also lists 24 mutants planted in the changed lines, of which 22 are caught by the bench or `make slot-check` and 2 are equivalent | `signoff` mutants in *Release 1.4* (d74b9df); *Surviving mutants* |
 | RTL against the final netlist | `signoff` `rtl` passes | top 7 of 7 items (it failed in release 1.3 at 9d08679, design review row 41) | `signoff` rtl in *Release 1.4* (d74b9df) |
 | Layout | DRC, LVS, antennas clean | partition and top: DRC 0 over the deck's 862 rules (density not checked), LVS pass, antennas and routing pass | `signoff` in *Release 1.4* (d74b9df) |
+| Antennas with the blocks' own metal | ratio at most 200 | **missed**: release 1.4's top 316 (Metal3, four nets at partition inputs); release 1.5's partition passes (0 markers); release 1.5's routed top before its final stage 202.88 and 201.57 at two top gates | `make check-antenna` in *Release 1.5* (fd3f8f8) |
 | Insertion delay, skew | 5.1 ns, 0.7 ns | top 4.546 ns and 0.643 ns across both levels at the slow corner in func and shift; 2.055 ns and 0.355 ns at the fast corner, with the capacitance scaled as sign-off scales it; partition alone 1.628 ns and 0.561 ns; trunk 3.034 ns (at most 3.3 ns) | `make clock-tree-report` in *Release 1.4* (d74b9df) |
 | Port register skew, clock pin slew | sign-off's bars | top passes at every corner and mode (at most 0.246 ns) | `signoff` clocks in *Release 1.4* (d74b9df) |
 | Clock-path slew | 0.5 ns wherever the SDC limits it | top and partition pass at every corner and mode | `make check-clock-slew` in *Release 1.4* (d74b9df) |
@@ -88,6 +95,14 @@ below.
 
 ## What is open
 
+- Release 1.5's final stage stops with STA-2204 (`get_property` on an empty
+  object) in `hold_eco.tcl`, so its top has no final layout, `signoff` run,
+  own checks or strict antenna check of a final GDS (record *Release 1.5*).
+  Until then the table below gives release 1.4's figures.
+- The strict antenna check fails on release 1.5's routed top before the
+  final stage: two top gates at ratio 202.88 and 201.57 against 200
+  (Metal3 up). Their nets were not found yet. Release 1.4's top GDS has
+  four nets over the limit at partition inputs (up to 316).
 - Release 1.4's `make signoff` is not one run from a fresh clone: it
   continued the build of a stopped run in the same clone (section Release
   1.4). Its hand-off views and `signoff --release` runs were not made.
@@ -294,7 +309,8 @@ which is the project's sign-off.
 | `make handoff` | the hand-off views of both levels in `build/handoff/`, listed with their sizes, commit and run in `MANIFEST`: GDS (the top's own and the assembled one), LEF abstracts, Liberty and SPEF at the slow, typical and fast corners, netlists and SDC for `func` and `shift`. It rebuilds this checkout's routed levels first, or reads the results folders given as `HANDOFF_PARTITION=` and `HANDOFF_TOP=` as they stand |
 | `make pin-plan` | regenerates the pin plan (`doc/pin_plan.rst`) from both routed layouts. `make pin-plan-check`, which `make handoff` runs, fails when the committed one differs |
 | `make model` | the Murphi models of the walker pipeline and the APB handshake (outside CI) |
-| `make signoff` | every level to GDS, a whole `signoff` run of each, and the project's own checks: scan shift, leaving test mode after a scan load, scan chains, TopMetal2 spacing, channels, clock-path slew, insertion delay and skew, capture-mode hold, flat timing of the top and of the partition alone (which also fails where `scan_en` is not timed in `shift`), latency, `make rate-full` and `make slot-check`. The partition's `signoff` run goes beside the top's flow and the own checks beside the top's `signoff` run, on cores 12 to 14 (`SIGNOFF_SIDE_CPUS`); the top's `signoff` run takes cores 0 to 11 (`SIGNOFF_TOP_CPUS`). Both `signoff` runs take `--record` and write their figures to `runs/signoff.csv`, which a release commits (`SIGNOFF_RECORD=` leaves it out). `make signoff-partition`, `signoff-top` and `signoff-checks` run one part |
+| `make signoff` | every level to GDS, a whole `signoff` run of each, and the project's own checks: scan shift, leaving test mode after a scan load, scan chains, TopMetal2 spacing, channels, clock-path slew, insertion delay and skew, capture-mode hold, flat timing of the top and of the partition alone (which also fails where `scan_en` is not timed in `shift`), latency, `make rate-full`, `make slot-check` and the strict antenna check of the top's and the partition's final GDS. The partition's `signoff` run goes beside the top's flow and the own checks beside the top's `signoff` run, on cores 12 to 14 (`SIGNOFF_SIDE_CPUS`); the top's `signoff` run takes cores 0 to 11 (`SIGNOFF_TOP_CPUS`). Both `signoff` runs take `--record` and write their figures to `runs/signoff.csv`, which a release commits (`SIGNOFF_RECORD=` leaves it out). `make signoff-partition`, `signoff-top` and `signoff-checks` run one part |
+| `make check-antenna` | the kit's antenna deck, rewritten to count a driver or diode only from the metal layer that joins it, on a GDS with the partitions' and memories' own metal (`ANTENNA_GDS`, `ANTENNA_TOP`); it lists every marker with its ratio and fails on any, and on a rewrite that does not match the kit's deck. The top takes over half an hour on 3 threads |
 | `make scan-shift`, `scan-exit`, `four-state`, `check-channels`, `check-clock-slew`, `clock-tree-report`, `capture-hold`, `flat-timing` | one of the project's own checks, with its inputs as make variables |
 
 CI runs `.ci/run`, which calls `make test`. Results go to `build/`, which a
