@@ -167,12 +167,23 @@ proc drop_changed_wires {block before} {
 }
 
 # Route the open nets, then repair antennas as the flow does, for at most the given rounds
-# The command after_repair, when given, runs after each antenna repair and before its route.
-proc route_and_repair_antennas {report rounds {after_repair {}}} {
+# The command after_repair, when given, runs after each antenna repair and before its route. With
+# a margin in percent, a round repairs every net within that margin of a limit, and the rounds go on
+# while a repair finds such a net.
+proc route_and_repair_antennas {report rounds {after_repair {}} {margin 0}} {
     route_open_nets $report
     set antenna_rounds 0
-    while {[check_antennas] && $antenna_rounds < $rounds} {
-        repair_antennas
+    while {$antenna_rounds < $rounds} {
+        if {$margin > 0} {
+            if {![repair_antennas -ratio_margin $margin]} {
+                break
+            }
+        } else {
+            if {![check_antennas]} {
+                break
+            }
+            repair_antennas
+        }
         if {[llength $after_repair] > 0} {
             {*}$after_repair
         }

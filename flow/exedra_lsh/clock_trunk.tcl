@@ -351,6 +351,15 @@ foreach net [$block getNets] {
     }
 }
 
+# Legalize the trunk, the taps, the gate copies and the enable buffers
+# Each copy and tap sits at the mean position of its sinks, so two copies whose registers have one
+# mean share a point, and the tree builder then connects only one of two clock pins on one point,
+# without a warning. On legal sites no two cells overlap, so no two clock pins share a point.
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement -verbose
+
 # Hand the tap nets to clock_tree_synthesis
 # The flow passes CTS_ARGS as they stand after this hook, and without -clk_nets the tree builder
 # would buffer the trunk again from the clock port.

@@ -108,6 +108,10 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export PRE_GLOBAL_ROUTE_TCL = $(EXEDRA_LSH_FLOW)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(EXEDRA_LSH_FLOW)/post_global_route.tcl
+# After the router's antenna rounds, and in the final stage's repair, a net within 10% of an
+# antenna limit is repaired too, since the strict rule deck reads some nets higher than the router.
+export ANTENNA_RATIO_MARGIN = 10
+export POST_DETAIL_ROUTE_TCL = $(EXEDRA_LSH_FLOW)/antenna_margin.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # Reports

@@ -347,7 +347,8 @@ proc hold_eco_change_and_route {block tag report edit} {
     set blockages [hold_eco_block_wide_wires $block [dict keys $held]]
     puts "$tag: [dict size $held] clock nets held as routed, [llength $blockages] blockages over\
         their wide wires"
-    route_and_repair_antennas $report $::hold_eco_antenna_rounds [list hold_eco_restore_held $block $tag]
+    route_and_repair_antennas $report $::hold_eco_antenna_rounds [list hold_eco_restore_held $block $tag] \
+        $::env(ANTENNA_RATIO_MARGIN)
     foreach blockage $blockages {
         odb::dbObstruction_destroy $blockage
     }

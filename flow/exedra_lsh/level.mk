@@ -3,8 +3,8 @@
 EXEDRA_LSH_HOOKS := $(addprefix flow/exedra_lsh/, scan_replace.tcl floorplan.tcl pins.tcl rows.tcl \
   power_grid.tcl route_layers.tcl clear_macros.tcl scan_chains.tcl clock_trunk.tcl post_cts.tcl \
   clock_balance.tcl partition_view.tcl pre_global_route.tcl layer_rc.tcl) \
-  flow/block_diodes.tcl flow/lsh_table/tracks.tcl flow/lsh_table/supplies.tcl
-EXEDRA_LSH_ROUTE_HOOKS := flow/exedra_lsh/post_global_route.tcl
+  flow/block_diodes.tcl flow/connections.tcl flow/lsh_table/tracks.tcl flow/lsh_table/supplies.tcl
+EXEDRA_LSH_ROUTE_HOOKS := flow/exedra_lsh/post_global_route.tcl flow/exedra_lsh/antenna_margin.tcl
 EXEDRA_LSH_FINAL_HOOKS := flow/exedra_lsh/final.tcl flow/exedra_lsh/hold_eco.tcl flow/exedra_lsh/hold_view.tcl \
   flow/exedra_lsh/net_names.tcl \
   flow/eco_steps.tcl

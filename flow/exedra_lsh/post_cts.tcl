@@ -8,6 +8,10 @@ source $::env(EXEDRA_LSH_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Stop if the tree left a signal input on no net or a register clock pin without a clock
+source [file join [file dirname [info script]] .. connections.tcl]
+check_connections post_cts
+
 # Balance the clock gates and the taps of the trunk
 source [file join [file dirname [info script]] clock_balance.tcl]
 detailed_placement
@@ -60,3 +64,6 @@ puts "post_cts: [llength [chained_rebuffers]] chained rebuffers left"
 # Legalize the repair buffers
 detailed_placement
 check_placement -verbose
+
+# Stop if the repair left a signal input on no net or a register clock pin without a clock
+check_connections post_cts

@@ -2,7 +2,7 @@
 
 LSH_TABLE_HOOKS := $(addprefix flow/lsh_table/, tracks.tcl route_layers.tcl floorplan.tcl pins.tcl \
   power_grid.tcl macro_place.tcl scan_chains.tcl supplies.tcl post_cts.tcl pre_global_route.tcl) \
-  flow/block_diodes.tcl
+  flow/block_diodes.tcl flow/connections.tcl
 LSH_TABLE_SOURCES := \
   $(addprefix rtl/, lsh_table.sv lsh_request_buffer.sv lsh_key_select.sv lsh_walker.sv \
     lsh_cand_output.sv sram_512x64.sv clock_gate.sv) \

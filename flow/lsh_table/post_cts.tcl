@@ -8,6 +8,10 @@ source $::env(LSH_TABLE_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Stop if the tree left a signal input on no net or a register clock pin without a clock
+source [file join [file dirname [info script]] .. connections.tcl]
+check_connections post_cts
+
 # Repair setup and hold
 repair_timing_helper
 
@@ -15,3 +19,6 @@ repair_timing_helper
 detailed_placement
 check_placement -verbose
 global_connect
+
+# Stop if the repair left a signal input on no net or a register clock pin without a clock
+check_connections post_cts
