@@ -35,7 +35,7 @@ expect() {
     "$@" >"$log" 2>&1
     local status=$?
     local last seen=none
-    last=$(grep -E '^(TOPMETAL2|CHANNELS|CLOCK SLEW|ANTENNA) (PASS|FAIL)' "$log" | tail -n 1)
+    last=$(grep -E '^(TOPMETAL2|CHANNELS|CLOCK SLEW|ANTENNA|CONNECTIONS) (PASS|FAIL)' "$log" | tail -n 1)
     if [[ $last =~ \ PASS($|\ ) ]]; then
         seen=PASS
         [ $status -eq 0 ] || seen="PASS with exit status $status"
@@ -171,6 +171,25 @@ if [ "$suite" = synthetic ]; then
     expect FAIL "neither func nor shift" clock_slew_flow_mode \
         "${slow[@]}" SIGNOFF_MODE=flow CLOCK_SLEW_DATABASE="$work/clock_tree.odb" CLOCK_SLEW_SDC="$limited" \
         "${openroad[@]}" scripts/check_clock_slew.tcl
+
+    # Check signal inputs and register clocks on the small placed tree, with pins taken off their nets
+    echo "checks: connections"
+    connections=(env CONNECTIONS_LIBS="$platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib" SIGNOFF_MODE=func
+                 CONNECTIONS_DATABASE="$work/clock_tree.odb" CONNECTIONS_SDC=tests/cases/checks/clock_tree.sdc)
+    expect PASS "0 faults" connections_clock_tree \
+        "${connections[@]}" "${openroad[@]}" tests/checks/connections_case.tcl
+    expect FAIL "u_gate/CLK (sg13g2_slgcp_1) is on no net" connections_gate_clock \
+        "${connections[@]}" CONNECTIONS_DISCONNECT=u_gate/CLK "${openroad[@]}" tests/checks/connections_case.tcl
+    expect FAIL "register clock pin u_flop12/CLK (sg13g2_dfrbpq_1) has no clock" connections_gated_register \
+        "${connections[@]}" CONNECTIONS_DISCONNECT=u_gate/CLK "${openroad[@]}" tests/checks/connections_case.tcl
+    expect FAIL "register clock pin u_flop5/CLK (sg13g2_dfrbpq_1) has no clock" connections_register_clock \
+        "${connections[@]}" CONNECTIONS_DISCONNECT=u_flop5/CLK "${openroad[@]}" tests/checks/connections_case.tcl
+    expect FAIL "u_flop2/D (sg13g2_dfrbpq_1) is on no net" connections_data_input \
+        "${connections[@]}" CONNECTIONS_DISCONNECT=u_flop2/D "${openroad[@]}" tests/checks/connections_case.tcl
+    expect FAIL "no clock is defined" connections_no_clock \
+        "${connections[@]}" CONNECTIONS_SDC= "${openroad[@]}" tests/checks/connections_case.tcl
+    expect FAIL "missing database" connections_missing_file \
+        "${connections[@]}" CONNECTIONS_DATABASE="$work/absent.odb" "${openroad[@]}" tests/checks/connections_case.tcl
 
 elif [ "$suite" = layout ]; then
 
