@@ -10,13 +10,12 @@ the descriptor store of eight SRAMs and the two distance units. The block
 contains 16 SRAMs (``RM_IHPSG13_1P_512x64_c2_bm_bist``) and runs at 115 MHz in
 IHP SG13G2. What the ports do is given in the Exedra-LSH interface document.
 
-Both levels pass sign-off in release 1.4 (commit d74b9df, run record
-*Release 1.4*): its ``make signoff`` ends in SIGNOFF PASS for the partition
-and for the top, with every own check of the project passing. That run
-continued, in the same clone, a run from a fresh clone that stopped in the
-top's global routing, so it is not one run from a fresh clone. Every figure
-below comes from release 1.4's layouts unless another run is named. The section
-Open items lists what is still open.
+Both levels pass sign-off in release 1.6 (commit 53e88f1, run record
+*Release 1.6*): one ``make signoff`` from a fresh clone ends in SIGNOFF PASS
+for the partition and for the top, with every own check of the project
+passing, the strict antenna check of both levels' final GDS among them.
+Every figure below comes from release 1.6's layouts unless another run is
+named. The section Open items lists what is still open.
 
 Against release 1.2 (commit 3c260a0), the top's RTL holds one query per 8
 cycles at the full load of 16 candidates. Two things change at the ports. A
@@ -122,7 +121,7 @@ macro's Metal4 supply pins to TopMetal1.
 
 Because no TopMetal2 line of the block is wider than 5 um, the kit's
 wide-line rule (TM2.bR) does not apply inside it (``make check-topmetal2`` on
-the assembled GDS passes in release 1.4, d74b9df). If your chip ring or straps beside the
+the assembled GDS passes in release 1.6, 53e88f1). If your chip ring or straps beside the
 block's ring are wider than 5 um and run alongside it for more than 50 um, you
 must keep them 5 um from it.
 
@@ -141,16 +140,16 @@ top of these figures.
    * - partition
      - 1.0% (12 mV)
      - 0.078%
-     - sign-off in *Release 1.4* (d74b9df)
+     - sign-off in *Release 1.6* (53e88f1)
    * - top
      - 2.0% (24 mV)
-     - 0.114% (worst rail)
-     - sign-off of the routed top in *Release 1.4* (d74b9df)
+     - 0.071% (worst rail)
+     - sign-off of the routed top in *Release 1.6* (53e88f1)
    * - top, flow report
      - 2.0% (24 mV)
      - 0.86% VDD, 1.16% VSS
      - final report of the routed top in *Top repair margins* (2f8404a), an
-       earlier layout; not read in releases 1.3 and 1.4
+       earlier layout; not read in releases 1.3 to 1.6
 
 
 Clock
@@ -170,9 +169,9 @@ latency. The extractor's flops that drive the query stream and the pose
 solver's flops that take the match stream must see the clock edge this long
 after it reaches the block's ``clk`` pin, and the APB master's flops this long
 after it reaches ``pclk``. The figures come from the sign-off run of
-release 1.4's routed top (``clocks``). The top's Liberty views from ``make
+release 1.6's routed top (``clocks``). The top's Liberty views from ``make
 handoff`` give the mean arrival on the flow's own view of the layout; for
-release 1.4 they were not read.
+release 1.6 they were not written.
 
 .. list-table::
    :header-rows: 1
@@ -183,39 +182,39 @@ release 1.4 they were not read.
      - Typical
      - Fast
    * - ``clk`` in ``func``, mean over 464 port registers
-     - 3.96
-     - 2.53
-     - 1.75
+     - 3.90
+     - 2.49
+     - 1.72
    * - ``clk`` in ``func``, port register farthest from the mean
-     - 3.822
-     - 2.463
-     - 1.679
+     - 4.076
+     - 2.431
+     - 1.669
    * - ``pclk`` in ``func``, mean over 80 port registers
-     - 0.96
+     - 0.95
      - 0.59
      - 0.38
    * - ``pclk`` in ``func``, port register farthest from the mean
-     - 0.830
-     - 0.510
-     - 0.324
+     - 0.820
+     - 0.507
+     - 0.329
    * - ``clk`` in ``shift``, mean over 8,853 port registers
-     - 3.96
-     - 2.53
-     - 1.75
+     - 3.91
+     - 2.49
+     - 1.72
    * - ``clk`` in ``shift``, port register farthest from the mean
-     - 3.717
-     - 2.739
-     - 1.914
+     - 3.664
+     - 2.688
+     - 1.880
 
 No port register lies farther from the mean than the one in the table, so at
 the slow corner in ``func`` every port register of ``clk`` sees the edge
-within 0.140 ns of 3.96 ns. In ``shift`` every register counts as a port
+within 0.172 ns of 3.90 ns. In ``shift`` every register counts as a port
 register, since ``scan_en`` reaches each one. The ``query_ready`` register
-sees the edge at 4.233 ns in ``make clock-tree-report`` on the same layout.
+sees the edge at 4.276 ns in ``make clock-tree-report`` on the same layout.
 Sign-off holds a port register within 0.5 ns of the mean in ``func``
 (0.6 ns for ``pclk``) and 1.2 ns in ``shift``, and every corner and mode
-passes (at most 0.139 ns for ``clk`` in ``func``, 0.131 ns for ``pclk`` and
-0.246 ns in ``shift``). The APB flops are clocked through the test clock
+passes (at most 0.172 ns for ``clk`` in ``func``, 0.129 ns for ``pclk`` and
+0.242 ns in ``shift``). The APB flops are clocked through the test clock
 multiplexer and its copies, which sit on balanced taps of the trunk, so in
 ``shift`` they see the edge with the other registers.
 
@@ -238,32 +237,32 @@ partitions estimates.
      - Typical
      - Fast
    * - latest sink (estimate)
-     - 4.546 (inside ``u_table3``)
-     - 2.937 (inside ``u_table3``)
-     - 2.055 (inside ``u_table2``)
-   * - earliest sink
-     - 3.903 (``u_distance1.insert_done_slot[0]``)
-     - 2.489 (inside ``u_table1``, estimate)
-     - 1.700 (inside ``u_table1``, estimate)
+     - 4.442 (inside ``u_table0``)
+     - 2.857 (inside ``u_table0``)
+     - 1.998 (inside ``u_table0``)
+   * - earliest sink (estimate)
+     - 3.814 (inside ``u_table3``)
+     - 2.423 (inside ``u_table1``)
+     - 1.661 (inside ``u_table1``)
    * - skew across both levels (estimate)
-     - 0.643
-     - 0.448
-     - 0.355
+     - 0.629
+     - 0.433
+     - 0.337
    * - trunk, ``clk`` pin to the partition ``clk`` pins
-     - 3.034
+     - 2.869
      -
      -
 
 All figures come from ``make clock-tree-report`` on the routed top of
-release 1.4 (commit d74b9df, record *Release 1.4*), with the extracted
+release 1.6 (commit 53e88f1, record *Release 1.6*), with the extracted
 capacitance scaled by 1.12 at the slow corner and 0.88 at the fast corner
 as sign-off scales it; ``shift`` reads the same. The insertion delay meets
 5.1 ns and the skew meets 0.7 ns at every corner. The ``query_ready``
-register sees the edge at 4.233 ns at the slow corner; the specification's
+register sees the edge at 4.276 ns at the slow corner; the specification's
 first pin-edge targets (3.6 ns there, 4.3 ns at every sink) are given up,
 and the port budgets count from the mean arrival given above
-(specification, *Clocking*). The partition alone reads 1.628 ns of
-insertion delay and 0.561 ns of skew from its ``clk`` pin at the slow corner,
+(specification, *Clocking*). The partition alone reads 1.671 ns of
+insertion delay and 0.589 ns of skew from its ``clk`` pin at the slow corner,
 within the specification's partition share of 0.7 to 1.7 ns
 (``make clock-tree-report`` on the repaired partition in the same run).
 
@@ -344,7 +343,7 @@ and none ending on the first stage of a synchronizer.
      - 87
 
 Every chain shifts intact in the routed top's netlist (``make scan-shift
-SCAN_LEVEL=exedra_lsh`` in release 1.4, d74b9df), and every chain captures
+SCAN_LEVEL=exedra_lsh`` in release 1.6, 53e88f1), and every chain captures
 in its eight capture cycles.
 
 
@@ -400,14 +399,14 @@ top-side paths from which they are derived, are given in the Exedra-LSH
 specification, section Port budgets.
 
 Each partition meets its budgets alone: the partition's whole sign-off run
-in release 1.4 (commit d74b9df) ends in SIGNOFF PASS, with +0.038 ns of
-setup slack at the slow corner and +0.040 ns of hold slack at the fast
-corner (record *Release 1.4*). The top's side of each budget is checked by
+in release 1.6 (commit 53e88f1) ends in SIGNOFF PASS, with +0.077 ns of
+setup slack at the slow corner and +0.053 ns of hold slack at the fast
+corner (record *Release 1.6*). The top's side of each budget is checked by
 the top's timing, through the partition's timing view, and by flat timing.
 
 Flat timing of both levels, with the partition's netlist and extracted
 parasitics in each of the four placed instances (``make flat-timing`` on the
-routed top and partition of release 1.4), gives these results. The
+routed top and partition of release 1.6), gives these results. The
 extracted capacitance is scaled by 1.12 at the slow corner and 0.88 at the
 fast corner, as sign-off scales it.
 
@@ -419,22 +418,22 @@ fast corner, as sign-off scales it.
      - Setup, ns
      - Hold, ns
    * - ``func``, slow
-     - +0.046
-     - +0.112
+     - +0.082
+     - +0.109
    * - ``func``, fast
-     - +3.279
-     - +0.023
+     - +3.283
+     - +0.020
    * - ``shift``, slow
-     - +17.439
-     - +0.112
+     - +17.117
+     - +0.109
    * - ``shift``, fast
-     - +25.232
-     - +0.023
+     - +25.161
+     - +0.020
 
 The worst ``func`` setup path lies inside a partition, at its bucket SRAM's
 address; the top alone, through the partition's timing view, reads
-+0.391 ns. In ``shift`` the worst setup is from ``scan_en``, which is timed
-to all 14,474 scan-enable pins of both levels, with hold +1.017 / +0.402 ns
++0.428 ns. In ``shift`` the worst setup is from ``scan_en``, which is timed
+to all 14,474 scan-enable pins of both levels, with hold +1.098 / +0.425 ns
 (slow / fast) there.
 
 
@@ -444,9 +443,9 @@ Hand-off views
 ``make handoff`` builds every view from a clean checkout and writes it under
 ``build/handoff``, with a MANIFEST that gives each view's size, the commit and
 the flow run that made it. The partition's views come from its routed and
-repaired layout, and the top's from its routed layout. Release 1.4's views
-were not written in its run record; those listed with commit 3ab9305 are
-release 1.3's (record *Release 1.3*).
+repaired layout, and the top's from its routed layout. Release 1.6's views
+were not written in its run record; the last ones written, listed with
+commit 3ab9305, are release 1.3's (record *Release 1.3*).
 The partition's Liberty views are written from its SPEF scaled to each
 corner as sign-off scales its extraction.
 
@@ -511,15 +510,15 @@ Open items
   signed-off layout, because its final stage routed its changed nets with
   the clock rules off (run record *Clock rules in a new session*). Release
   1.3's final stage holds the ruled clock nets' wires while it routes.
-* Margins are thin: flat setup +0.046 ns inside a partition, 0.643 ns of
-  skew against 0.7 ns, and fast-corner hold +0.0232 ns at the top (sign-off).
-* Release 1.4's ``make signoff`` is not one run from a fresh clone, and its
-  hand-off views were not written (record *Release 1.4*).
+* Margins are thin: flat setup +0.082 ns inside a partition, 0.629 ns of
+  skew against 0.7 ns, fast-corner hold +0.0205 ns at the top (sign-off), and
+  the partition's own tree at 1.671 ns against its share of 1.7 ns.
+* Release 1.6's hand-off views were not written (record *Release 1.6*).
 * Release 1.4's top GDS, read with the partitions' and memories' own
   metal, has four nets over the antenna limit of 200 at partition inputs
-  (up to 316 on Metal3). The diodes described in section Block at chip
-  level come with release 1.5, which is not signed off yet (record
-  *Release 1.5*).
+  (up to 316 on Metal3). Release 1.6, with the diodes described in section
+  Block at chip level, has no marker on either level's final GDS (record
+  *Release 1.6*).
 * ``rst_n`` must stay high through shift and capture (section Test mode and
   scan). Sign-off takes this on the constraints' reason; no check of the
   block can hold the tester to it.

@@ -842,11 +842,11 @@ trunk and 0.7 to 1.0 ns inside a partition, with the ``query_ready`` register
 reached by 3.6 ns and no sink later than 4.3 ns, so that the port budgets would
 also hold from the pin edge. Those were plan figures, to be confirmed by the
 clock tree runs. The runs did not confirm the partition's share: the hardened
-partition's own tree reaches its registers 1.067 to 1.628 ns after its ``clk``
+partition's own tree reaches its registers 1.082 to 1.671 ns after its ``clk``
 pin (slow corner, derated, extracted with the capacitance scaled by 1.12 as
-sign-off scales it; ``make clock-tree-report`` on the repaired partition, run
-*Top hold repair at the final stage*), so its registers alone spread over
-0.561 ns of the 0.7 ns skew limit. The split was therefore derived again from
+sign-off scales it; ``make clock-tree-report`` on the repaired partition of
+release 1.6, run record *Release 1.6*), so its registers alone spread over
+0.589 ns of the 0.7 ns skew limit. The split was therefore derived again from
 the runs, as above: the partition's share is its measured tree rounded up to
 1.7 ns, and 3.3 + 1.7 = 5.0 ns leaves 0.1 ns under the 5.1 ns limit. The
 project's clock tree script judges this split at the slow corner and the
@@ -855,12 +855,12 @@ limits of 5.1 and 0.7 ns at every corner.
 The top's tree is balanced to the partition's mean latency, every top
 register is aimed at the partition pins' arrival plus that mean, and the
 latest sink is a partition's longest path. The pin-edge targets are given up.
-In release 1.4's layout (commit d74b9df, run record *Release 1.4*) the
-``query_ready`` register is reached at 4.233 ns and the latest sink at
-4.546 ns, with 0.643 ns of skew, at the slow corner with the extracted
+In release 1.6's layout (commit 53e88f1, run record *Release 1.6*) the
+``query_ready`` register is reached at 4.276 ns and the latest sink at
+4.442 ns, with 0.629 ns of skew, at the slow corner with the extracted
 capacitance scaled by 1.12 as sign-off scales it. From the pin edge,
 ``query_ready``'s register would have to be reached by about 3.9 ns (above),
-so that reading misses by about 0.33 ns (estimate). The port budgets hold
+so that reading misses by about 0.38 ns (estimate). The port budgets hold
 under sign-off's reading, from the mean arrival at the port registers, which
 assumes that the neighbouring blocks' clocks are balanced to that latency at
 chip level. The integration notes and the top's Liberty view give that

@@ -792,3 +792,33 @@ read.
      - 0
      - 0
      - n/a
+   * - `Release 1.6 <release_1_6.rst>`_, first run, stopped
+     - both
+     - 7827447, from a fresh clone
+     - top final stage (stopped with the machine)
+     - +0.428 (flow view)
+     - n/a
+     - -0.012 / -0.074 after round 1 (flow view)
+     - 0
+     - 0
+     - n/a
+   * - `Release 1.6 <release_1_6.rst>`_, partition
+     - partition
+     - 53e88f1, from a fresh clone
+     - routed (sign-off, SIGNOFF PASS)
+     - +0.077
+     - 0
+     - +0.163 / +0.053
+     - 0
+     - 0
+     - 202,728
+   * - `Release 1.6 <release_1_6.rst>`_, top
+     - top
+     - 53e88f1, from a fresh clone
+     - routed (sign-off, SIGNOFF PASS)
+     - +0.428
+     - 0
+     - +0.0887 / +0.0205
+     - 0
+     - 0
+     - 1,218,221

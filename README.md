@@ -9,7 +9,7 @@ units. Each partition holds two SRAMs, so the block has 16.
 
 ![Routed top](doc/images/exedra_lsh_routed.png)
 
-The routed top of release 1.4 (commit d74b9df, record *Release 1.4*):
+The routed top of release 1.6 (commit 53e88f1, record *Release 1.6*):
 the four partitions around the 320 um central band, whose east-west wires
 fill it, and the store column on the right with its four facing pairs of
 macros. The clock, reset, APB and scan pins sit on the south edge at the
@@ -41,15 +41,22 @@ nets over the antenna limit of 200, at partition inputs (316 on Metal3 at
 `u_table2/req_desc[116]`), which `signoff` does not see. The partition's
 RTL is unchanged throughout; its layout changed only by the diodes.
 
-Release 1.5 (fd3f8f8) is **not signed off**, and release 1.4 (d74b9df)
-stays the last signed-off design, with the antenna faults above. Release
-1.5's `make signoff` from a fresh clone (record *Release 1.5*) gave SIGNOFF
-PASS for the partition (29 passed, setup +0.077 ns, hold +0.053 ns fast)
-and ANTENNA PASS on its GDS, and routed the top with no violation, but its
-final stage stopped with STA-2204 in `hold_eco.tcl`, so the top has no
-sign-off run and no final GDS. The strict check of the routed top before
-the final stage fails at two top gates, ratio 202.88 and 201.57 against
-200, and at no partition input.
+Since 7827447 the top's clock trunk hook legalizes its cells before the
+clock tree is built, so that no two clock pins share a point, and both
+levels stop their flow after the tree when a signal input is on no net or
+a register clock pin has no clock (`flow/connections.tcl`). The top's
+route stage and final stage also repair antennas on every net within 10%
+of the limit.
+
+Release 1.6 (53e88f1) is **signed off** at both levels: one `make signoff`
+from a fresh clone ends in SIGNOFF PASS for the partition and the top, with
+every own check passing, the strict antenna check of both levels' final GDS
+among them (record *Release 1.6*). Its sources differ from release 1.5's
+only in the flow scripts above, their tests and the documents.
+
+Release 1.5 (fd3f8f8) is not signed off: its top's final stage stopped on
+two request-store flops that the clock tree had left unclocked (records
+*Release 1.5* and *Release 1.6*). Release 1.4 (d74b9df) has the antenna faults above.
 
 Release 1.3 (3ab9305) has the clear tracking fault above. Release 1.2
 (3c260a0) misses the rate at the full load.
@@ -57,56 +64,56 @@ Release 1.3 (3ab9305) has the clear tracking fault above. Release 1.2
 ## Targets and results
 
 Each figure names the run that gave it (records in `runs/`). Unless a row
-says otherwise, the figures are those of release 1.4 (commit d74b9df,
-record *Release 1.4*); earlier releases' figures are in their sections
+says otherwise, the figures are those of release 1.6 (commit 53e88f1,
+record *Release 1.6*); earlier releases' figures are in their sections
 below.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner, 5% OCV | slack >= 0 at 8.695 ns | partition +0.038 ns; top +0.391 ns, no endpoint failing (sign-off) | `signoff` slack in *Release 1.4* (d74b9df) |
-| Hold, every corner, func and shift | slack >= 0 | partition +0.133 / +0.078 / +0.040 ns; top func +0.0646 / +0.0485 / +0.0232, shift +0.0658 / +0.0486 / +0.0232 ns (slow / typical / fast, sign-off) | same |
-| Size | about 71,000 cells | partition 8,569 logic cells; top 52,415 synthesized cells (40,842 logic cells); 75,118 logic cells over both levels | `signoff` size in *Release 1.4* (d74b9df) |
+| Setup, slow corner, 5% OCV | slack >= 0 at 8.695 ns | partition +0.077 ns; top +0.428 ns, no endpoint failing (sign-off) | `signoff` slack in *Release 1.6* (53e88f1) |
+| Hold, every corner, func and shift | slack >= 0 | partition +0.163 / +0.097 / +0.053 ns; top func +0.0887 / +0.0561 / +0.0205, shift +0.0899 / +0.0564 / +0.0205 ns (slow / typical / fast, sign-off) | same |
+| Size | about 71,000 cells | partition 8,569 logic cells; top 52,415 synthesized cells (40,842 logic cells); 75,118 logic cells over both levels | `signoff` size in *Release 1.6* (53e88f1) |
 | Partition starting utilization | 52% | 52.0% on the snapped core of 913.44 x 914.76 um | `make lsh_table-check-floorplan` (8b2158d) |
-| Outline | 1.6:1, never grows | 3,526.08 x 2,203.74 um (1.600), fixed; `signoff` goal on the die area passes | *Top through the clock tree*; `signoff` goals in *Release 1.4* (d74b9df) |
-| Plain channel between partitions | at most 60 um | 39.84 um | `make check-channels` in *Release 1.4* (d74b9df) |
-| Query accepted to first candidate at the merge | at most 8 cycles | 7 cycles idle and in the workload | `make latency` in *Release 1.4* (d74b9df) |
-| Query interval, sustained workload | at most 8 cycles | 7.760 at seed 1 (`signoff` goal) | bench `+test=workload` in *Release 1.4* (d74b9df) |
-| Query interval at the full load (16 candidates a query) | at most 8 cycles (`signoff` goal) | 8.000 in every stream of `+test=full_load` (`signoff` goal) and in `make rate-full`; release 1.2: 8.057 and 8.036, failing | *Release 1.4* (d74b9df) |
-| Testbench | every run passes | 12 of 12 runs; synthesized and final netlists pass `gatesim`; `make slot-check` passes in all 14 runs: the bench's 12, `+test=queue_bound` and `+test=clear_restart`, which run only there because `signoff` allows the bench twelve runs | `signoff` bench and gatesim in *Release 1.4* (d74b9df); `make slot-check` there and in CI |
-| Coverage | 90% of lines and branches | top 100% and 99.2%, partition 100% and 100% (the bench's list, without the two runs of `make slot-check`) | `signoff` coverage in *Release 1.4* (d74b9df) |
-| Mutants | 85% of 30, 70% of 20 | top 27 of 30 and 18 of 20; partition 27 of 30 and 19 of 20; every survivor argued in *Surviving mutants*, which also lists 24 mutants planted in the changed lines, of which 22 are caught by the bench or `make slot-check` and 2 are equivalent | `signoff` mutants in *Release 1.4* (d74b9df); *Surviving mutants* |
-| RTL against the final netlist | `signoff` `rtl` passes | top 7 of 7 items (it failed in release 1.3 at 9d08679, design review row 41) | `signoff` rtl in *Release 1.4* (d74b9df) |
-| Layout | DRC, LVS, antennas clean | partition and top: DRC 0 over the deck's 862 rules (density not checked), LVS pass, antennas and routing pass | `signoff` in *Release 1.4* (d74b9df) |
-| Antennas with the blocks' own metal | ratio at most 200 | **missed**: release 1.4's top 316 (Metal3, four nets at partition inputs); release 1.5's partition passes (0 markers); release 1.5's routed top before its final stage 202.88 and 201.57 at two top gates | `make check-antenna` in *Release 1.5* (fd3f8f8) |
-| Insertion delay, skew | 5.1 ns, 0.7 ns | top 4.546 ns and 0.643 ns across both levels at the slow corner in func and shift; 2.055 ns and 0.355 ns at the fast corner, with the capacitance scaled as sign-off scales it; partition alone 1.628 ns and 0.561 ns; trunk 3.034 ns (at most 3.3 ns) | `make clock-tree-report` in *Release 1.4* (d74b9df) |
-| Port register skew, clock pin slew | sign-off's bars | top passes at every corner and mode (at most 0.246 ns) | `signoff` clocks in *Release 1.4* (d74b9df) |
-| Clock-path slew | 0.5 ns wherever the SDC limits it | top and partition pass at every corner and mode | `make check-clock-slew` in *Release 1.4* (d74b9df) |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | both levels pass at every corner | `signoff` electrical in *Release 1.4* (d74b9df) |
-| Clock-domain crossings | every crossing listed with its scheme | partition passes; top passes, with `rst_n` listed in `shift` as scheme `other` (taken on the entry's reason) | `signoff` crossings in *Release 1.4* (d74b9df) |
-| Scan chains in the layout | by location, at most 600, APB apart, none ending on a synchronizer | routed top passes, and five broken copies fail | `tests/scan_chains/run.sh` in *Release 1.4* (d74b9df) |
-| Static IR drop | 1.0% partition, 2.0% top | partition 0.078%; top 0.114% | `signoff` ir in *Release 1.4* (d74b9df) |
-| Power | (reported) | partition 9.81 mW; top 163.0 mW over the workload at the typical corner | `signoff` power in *Release 1.4* (d74b9df) |
-| TopMetal2 spacing | 5 um beside wide lines | top passes (no TopMetal2 line is wider than 5 um) | `make check-topmetal2` on the assembled GDS in *Release 1.4* (d74b9df) |
-| Scan shift | every chain shifts | every chain shifts intact in the routed top's netlist (32 chains) | `make scan-shift SCAN_LEVEL=exedra_lsh` in *Release 1.4* (d74b9df) |
+| Outline | 1.6:1, never grows | 3,526.08 x 2,203.74 um (1.600), fixed; `signoff` goal on the die area passes | *Top through the clock tree*; `signoff` goals in *Release 1.6* (53e88f1) |
+| Plain channel between partitions | at most 60 um | 39.84 um | `make check-channels` in *Release 1.6* (53e88f1) |
+| Query accepted to first candidate at the merge | at most 8 cycles | 7 cycles idle and in the workload | `make latency` in *Release 1.6* (53e88f1) |
+| Query interval, sustained workload | at most 8 cycles | 7.760 at seed 1 (`signoff` goal) | bench `+test=workload` in *Release 1.6* (53e88f1) |
+| Query interval at the full load (16 candidates a query) | at most 8 cycles (`signoff` goal) | 8.000 in every stream of `+test=full_load` (`signoff` goal) and in `make rate-full`; release 1.2: 8.057 and 8.036, failing | *Release 1.6* (53e88f1) |
+| Testbench | every run passes | 12 of 12 runs; synthesized and final netlists pass `gatesim`; `make slot-check` passes in all 14 runs: the bench's 12, `+test=queue_bound` and `+test=clear_restart`, which run only there because `signoff` allows the bench twelve runs | `signoff` bench and gatesim in *Release 1.6* (53e88f1); `make slot-check` there and in CI |
+| Coverage | 90% of lines and branches | top 100% and 99.2%, partition 100% and 100% (the bench's list, without the two runs of `make slot-check`) | `signoff` coverage in *Release 1.6* (53e88f1) |
+| Mutants | 85% of 30, 70% of 20 | top 27 of 30 and 18 of 20; partition 27 of 30 and 19 of 20; every survivor argued in *Surviving mutants*, which also lists 24 mutants planted in the changed lines, of which 22 are caught by the bench or `make slot-check` and 2 are equivalent | `signoff` mutants in *Release 1.6* (53e88f1); *Surviving mutants* |
+| RTL against the final netlist | `signoff` `rtl` passes | top 7 of 7 items (it failed in release 1.3 at 9d08679, design review row 41) | `signoff` rtl in *Release 1.6* (53e88f1) |
+| Layout | DRC, LVS, antennas clean | partition and top: DRC 0 over the deck's 862 rules (density not checked), LVS pass, antennas and routing pass | `signoff` in *Release 1.6* (53e88f1) |
+| Antennas with the blocks' own metal | ratio at most 200 | top and partition: 0 markers in 31 categories on the final GDS; release 1.4's top: 316 (Metal3, four nets at partition inputs) | `make check-antenna` in *Release 1.6* (53e88f1) |
+| Insertion delay, skew | 5.1 ns, 0.7 ns | top 4.442 ns and 0.629 ns across both levels at the slow corner in func and shift; 1.998 ns and 0.337 ns at the fast corner, with the capacitance scaled as sign-off scales it; partition alone 1.671 ns and 0.589 ns; trunk 2.869 ns (at most 3.3 ns) | `make clock-tree-report` in *Release 1.6* (53e88f1) |
+| Port register skew, clock pin slew | sign-off's bars | top passes at every corner and mode (at most 0.242 ns) | `signoff` clocks in *Release 1.6* (53e88f1) |
+| Clock-path slew | 0.5 ns wherever the SDC limits it | top and partition pass at every corner and mode | `make check-clock-slew` in *Release 1.6* (53e88f1) |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | both levels pass at every corner | `signoff` electrical in *Release 1.6* (53e88f1) |
+| Clock-domain crossings | every crossing listed with its scheme | partition passes; top passes, with `rst_n` listed in `shift` as scheme `other` (taken on the entry's reason) | `signoff` crossings in *Release 1.6* (53e88f1) |
+| Scan chains in the layout | by location, at most 600, APB apart, none ending on a synchronizer | routed top passes, and five broken copies fail | `tests/scan_chains/run.sh` in *Release 1.6* (53e88f1) |
+| Static IR drop | 1.0% partition, 2.0% top | partition 0.078%; top 0.071% | `signoff` ir in *Release 1.6* (53e88f1) |
+| Power | (reported) | partition 9.80 mW; top 161.5 mW over the workload at the typical corner | `signoff` power in *Release 1.6* (53e88f1) |
+| TopMetal2 spacing | 5 um beside wide lines | top passes (no TopMetal2 line is wider than 5 um) | `make check-topmetal2` on the assembled GDS in *Release 1.6* (53e88f1) |
+| Scan shift | every chain shifts | every chain shifts intact in the routed top's netlist (32 chains) | `make scan-shift SCAN_LEVEL=exedra_lsh` in *Release 1.6* (53e88f1) |
 | Unknown control outputs after reset | none | none (four-state simulation) | `make four-state` in CI |
-| Capture-mode hold | slack >= 0 | every path +0.066 / +0.023 ns (slow / fast), core to APB +0.266 / +0.082 ns, APB to core +0.412 / +0.128 ns, with the capacitance scaled as sign-off scales it | `make capture-hold` in *Release 1.4* (d74b9df) |
-| Flat timing, four contexts | slack >= 0 | slow func setup +0.046 ns (inside a partition, at its bucket SRAM's address); hold +0.112 ns slow and +0.023 ns fast, in func and shift alike; capacitance scaled as sign-off scales it | `make flat-timing` in *Release 1.4* (d74b9df) |
-| `scan_en` in shift, to every scan-enable pin | timed, slack >= 0 | top and partitions: all 14,474 pins, setup +17.439 / +25.232 ns, hold +1.017 / +0.402 ns (slow / fast); partition alone: 1,346 of 1,346 pins, setup +24.538 ns (slow), hold +1.220 / +0.393 ns; fails on the constraints of 502b4a2, which held `scan_en` at 1 | `make flat-timing` of both levels in *Release 1.4* (d74b9df) |
+| Capture-mode hold | slack >= 0 | every path +0.090 / +0.020 ns (slow / fast), core to APB +0.182 / +0.047 ns, APB to core +0.373 / +0.102 ns, with the capacitance scaled as sign-off scales it | `make capture-hold` in *Release 1.6* (53e88f1) |
+| Flat timing, four contexts | slack >= 0 | slow func setup +0.082 ns (inside a partition, at its bucket SRAM's address); hold +0.109 ns slow and +0.020 ns fast, in func and shift alike; capacitance scaled as sign-off scales it | `make flat-timing` in *Release 1.6* (53e88f1) |
+| `scan_en` in shift, to every scan-enable pin | timed, slack >= 0 | top and partitions: all 14,474 pins, setup +17.117 / +25.161 ns, hold +1.098 / +0.425 ns (slow / fast); partition alone: 1,346 of 1,346 pins, setup +24.691 ns (slow), hold +1.287 / +0.405 ns; fails on the constraints of 502b4a2, which held `scan_en` at 1 | `make flat-timing` of both levels in *Release 1.6* (53e88f1) |
 
 ## What is open
 
-- Release 1.5's final stage stops with STA-2204 (`get_property` on an empty
-  object) in `hold_eco.tcl`, so its top has no final layout, `signoff` run,
-  own checks or strict antenna check of a final GDS (record *Release 1.5*).
-  Until then the table below gives release 1.4's figures.
-- The strict antenna check fails on release 1.5's routed top before the
-  final stage: two top gates at ratio 202.88 and 201.57 against 200
-  (Metal3 up). Their nets were not found yet. Release 1.4's top GDS has
-  four nets over the limit at partition inputs (up to 316).
-- Release 1.4's `make signoff` is not one run from a fresh clone: it
-  continued the build of a stopped run in the same clone (section Release
-  1.4). Its hand-off views and `signoff --release` runs were not made.
-
+- Release 1.6's hand-off views (`make handoff`) and its `signoff
+  --release` runs were not made.
+- The antenna rounds with a margin read the count that `repair_antennas`
+  returns as the diodes of that call, but OpenROAD returns the count of
+  the whole session. In release 1.6's route stage the router's own rounds
+  had inserted diodes, so `flow/exedra_lsh/antenna_margin.tcl` ran all
+  five rounds, each finding no net within the margin: 3,318 s of the
+  stage's 2 h 59 min went to detailed routes after repairs that inserted
+  no diode. In the final stage (`route_and_repair_antennas`
+  in `flow/eco_steps.tcl`) the same count can repeat a round that finds
+  nothing, up to its limit of rounds. The rounds' result is not wrong, only
+  their time.
 - The top's `crossings` entry for `rst_n` in `shift` has scheme `other`,
   which sign-off takes on its reason alone and prints as not verified: that
   `rst_n` stays inactive through shift and capture is the tester's part, as
@@ -118,9 +125,10 @@ below.
   known.
 - The flow's view holds `scan_en` 0.45 ns longer against `pclk`, for its hold
   at the APB flops in `shift`; whether that margin is needed is not measured.
-- The top's clock skew across both levels is 0.643 ns against 0.7 ns, a
-  margin of 57 ps, set by top registers that the partitions cannot move
-  (earliest 3.903 ns at the slow corner in release 1.4). Pads added by the final stage have
+- The top's clock skew across both levels is 0.629 ns against 0.7 ns in
+  release 1.6, a margin of 71 ps, between sinks inside `u_table0` (latest,
+  4.442 ns) and `u_table3` (earliest, 3.814 ns), both estimates through the
+  partition's view. Pads added by the final stage have
   come out larger than planned in earlier runs (0.168 ns for 0.116 ns in
   trial C, 0.215 ns for 0.126 ns in the third run), since legalization puts
   them away from their taps; the balance of release 1.3 only took pads out.
@@ -134,12 +142,13 @@ below.
   identical byte for byte to release 1.3's), TopMetal1 wire shapes of 25
   nets overlap a store macro's box (9 over `u_distance0.u_ram0`), counted
   by a script outside the repository, which may not count as the earlier
-  counts did. Release 1.4's route was not counted.
-- Margins are thin: flat setup +0.046 ns inside a partition and fast-corner
-  hold +0.0232 ns at the top.
+  counts did. The routes of releases 1.4 and 1.6 were not counted.
+- Margins are thin in release 1.6: flat setup +0.082 ns inside a partition,
+  fast-corner hold +0.0205 ns at the top (sign-off) and +0.020 ns flat, and
+  the partition's own tree at 1.671 ns against its share of 1.7 ns.
 - Counted from the edge at the `clk` pin, the output budgets are missed: the
-  `query_ready` register is reached at 4.233 ns in release 1.4 (4.221 ns in
-  release 1.3), where about 3.9 ns would be needed. Sign-off counts the
+  `query_ready` register is reached at 4.276 ns in release 1.6 (4.233 ns in
+  release 1.4), where about 3.9 ns would be needed. Sign-off counts the
   budgets from the mean arrival at the port registers, where they pass; chip
   integration must balance the neighbouring blocks' clocks to the block's
   latency (specification, *Clocking*).
@@ -162,6 +171,35 @@ below.
 - `signoff/pending` is empty: on the landed sources every check that CI runs
   passes. The top's `rtl` and `crossings` checks on the final netlist and the
   clock tree report run only on a layout, in `make signoff`.
+
+## Release 1.6
+
+Release 1.6 stands at commit 53e88f1. Its record is *Release 1.6*
+(`runs/release_1_6.rst`): one `make signoff` from a fresh clone with an
+empty `build/` folder, beside the locked limits, started 2026-12-31 22:23 UTC
+and ended 2027-01-01 05:04 UTC, exit status 0. Against release 1.5 it legalizes
+the top's clock trunk cells before the tree, stops either level's flow on
+an unconnected input or an unclocked register after the tree (7827447, with
+seven self-test cases in 53e88f1), and repairs antennas on the routed top
+within 10% of the limit.
+
+| Level | `signoff` verdict | Figures |
+|---|---|---|
+| partition `lsh_table` | SIGNOFF PASS (29 passed) | setup +0.077 ns, hold +0.053 ns (fast), DRC 0, LVS pass, IR 0.078%, 9.80 mW |
+| top `exedra_lsh` | SIGNOFF PASS (30 passed) | setup +0.428 ns, hold +0.0205 ns (fast), `shift` setup +17.138 ns, 54,073 timed endpoints, DRC 0, LVS pass, IR 0.071%, 161.5 mW |
+
+Every own check of `make signoff` passes: the strict antenna check (0
+markers on the top's and the partition's final GDS), the clock tree report
+(skew 0.629 ns, insertion delay 4.442 ns), capture-mode hold, flat timing
+with `scan_en` timed to all 14,474 scan-enable pins, `make rate-full`
+(8.000), `make latency` and `make slot-check` (14 runs). Its `--record`
+wrote the top's new figures to `runs/signoff.csv`.
+
+Every ECO script in the tree runs in release 1.6's flow: the partition's
+repair stage (`flow/eco.tcl`, `flow/eco_steps.tcl`) and the top's final
+stage (`flow/exedra_lsh/hold_eco.tcl`). The final stage's write-back of saved
+clock wires found no wire to write back in this run. Not made in this run:
+`make handoff` and the `signoff --release` runs.
 
 ## Release 1.4
 
@@ -303,8 +341,8 @@ which is the project's sign-off.
 | `make rate-full` | the rate test at 16 candidates a query, outside the bench's list; it passes since d74ce04 and runs among `make signoff`'s own checks |
 | `make slot-check` | every bench run, and then `+test=queue_bound`, which fills both bank queues to their depth, and `+test=clear_restart`, which starts a clear by the enable in every quarter cycle across the end of a running clear and checks that `query_ready` stays low until the new clear has ended, with a checker beside it that asserts the store slot rules (no slot freed before both distance units and the selection are done with it, the exact release at the full load, the bank queue bound) |
 | `make rate-trace` | a bench run (`RATE_ARGS`, the workload at seed 1 by default) with each query's acceptance, merge cycles, bank reads and record, and the merge's busy cycles in each measuring window |
-| `make lsh_table-place`, `-cts`, `-grt`, `-route`, `-final`, `-eco` | the partition flow up to a stage, and its post-route repair |
-| `make exedra_lsh-place`, `-cts`, `-grt`, `-route`, `-final` | the top flow up to a stage; the final stage balances the four partition clock pins and repairs the last hold misses by delay cells on the routed layout, in up to three rounds; detailed routing runs on 12 threads (`EXEDRA_LSH_ROUTE_CORES`, `EXEDRA_LSH_ROUTE_CPUS`), every other stage on 8 (`NUM_CORES`, `EXEDRA_LSH_CPUS`), each count fixed so that a run repeats |
+| `make lsh_table-place`, `-cts`, `-grt`, `-route`, `-final`, `-eco` | the partition flow up to a stage, and its post-route repair; the clock tree stage fails when a signal input is on no net or a register clock pin has no clock (`flow/connections.tcl`), right after the tree and after its repair |
+| `make exedra_lsh-place`, `-cts`, `-grt`, `-route`, `-final` | the top flow up to a stage; the clock tree stage fails as the partition's does on an unconnected input or an unclocked register; the route stage repairs antennas within 10% of the limit after the router's own rounds; the final stage balances the four partition clock pins and repairs the last hold misses by delay cells on the routed layout, in up to three rounds; detailed routing runs on 12 threads (`EXEDRA_LSH_ROUTE_CORES`, `EXEDRA_LSH_ROUTE_CPUS`), every other stage on 8 (`NUM_CORES`, `EXEDRA_LSH_CPUS`), each count fixed so that a run repeats |
 | `make exedra_lsh-top-gds` | the top's GDS with empty partition and store macro cells, beside the assembled GDS (`6_final.gds`) |
 | `make handoff` | the hand-off views of both levels in `build/handoff/`, listed with their sizes, commit and run in `MANIFEST`: GDS (the top's own and the assembled one), LEF abstracts, Liberty and SPEF at the slow, typical and fast corners, netlists and SDC for `func` and `shift`. It rebuilds this checkout's routed levels first, or reads the results folders given as `HANDOFF_PARTITION=` and `HANDOFF_TOP=` as they stand |
 | `make pin-plan` | regenerates the pin plan (`doc/pin_plan.rst`) from both routed layouts. `make pin-plan-check`, which `make handoff` runs, fails when the committed one differs |
